@@ -1,0 +1,111 @@
+// Core clock rate mux and test mux
+
+module top_clock (
+  input  logic rx_clk_f,
+  input  logic rx_clk_h,
+  input  logic scan_clk,
+  input  logic test_mode,
+  input  logic rx_f_rst_n,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic rx_h_rst_n,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic rate_half_req,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic core_clk,
+  output logic sel_half
+);
+
+  // The rx_clk_f side owns the switch. It stops its own clock, then grants rx_clk_h, and withdraws the
+  // grant only after rx_clk_h has shown that it runs, so a request that turns back in mid-switch
+  // cannot enable both clocks. The rx_clk_h registers only follow the grant and need no reset.
+  // scan_en is not used because the test mux selects scan_clk in test mode.
+
+  logic half_request;
+  logic half_grant;
+  logic half_grant_sync;
+  logic enable_full;
+  logic enable_half;
+  logic half_enabled_sync;
+  logic full_enabled_sync;
+  logic rate_clk;
+  logic functional_mode;
+
+  // bring the request into rx_clk_f
+  cdc_sync u_request_sync (
+    .clk   (rx_clk_f),
+    .rst_n (1'b1),
+    .d     (rate_half_req),
+    .q     (half_request)
+  );
+
+  // see the half-rate enable from rx_clk_f
+  cdc_sync u_half_enabled_sync (
+    .clk   (rx_clk_f),
+    .rst_n (1'b1),
+    .d     (enable_half),
+    .q     (half_enabled_sync)
+  );
+
+  // Grant rx_clk_h once the full-rate enable is low. The reset value is the request itself, so a
+  // receive reset alone keeps the rate in effect, and the joint reset reaches full rate through the
+  // cleared request.
+  always_ff @(posedge rx_clk_f) begin
+    if (!rx_f_rst_n) begin
+      half_grant <= half_request;
+    end else if (half_grant) begin
+      half_grant <= half_request | !half_enabled_sync;
+    end else begin
+      half_grant <= half_request & !enable_full;
+    end
+  end
+
+  // switch the full-rate enable while rx_clk_f is low
+  always_ff @(negedge rx_clk_f) begin
+    enable_full <= !half_request & !half_grant & !half_enabled_sync;
+  end
+
+  // bring the grant and the full-rate enable into rx_clk_h
+  cdc_sync u_grant_sync (
+    .clk   (rx_clk_h),
+    .rst_n (1'b1),
+    .d     (half_grant),
+    .q     (half_grant_sync)
+  );
+
+  cdc_sync u_full_enabled_sync (
+    .clk   (rx_clk_h),
+    .rst_n (1'b1),
+    .d     (enable_full),
+    .q     (full_enabled_sync)
+  );
+
+  // switch the half-rate enable while rx_clk_h is low
+  always_ff @(negedge rx_clk_h) begin
+    enable_half <= half_grant_sync & !full_enabled_sync;
+  end
+
+  assign sel_half = enable_half;
+
+  // select the rate
+  clock_mux u_rate_mux (
+    .clk0    (rx_clk_f),
+    .clk1    (rx_clk_h),
+    .enable0 (enable_full),
+    .enable1 (enable_half),
+    .clk_out (rate_clk)
+  );
+
+  // select scan_clk in test mode
+  assign functional_mode = !test_mode;
+
+  clock_mux u_test_mux (
+    .clk0    (rate_clk),
+    .clk1    (scan_clk),
+    .enable0 (functional_mode),
+    .enable1 (test_mode),
+    .clk_out (core_clk)
+  );
+
+endmodule
