@@ -1,0 +1,162 @@
+# Reference model self-check
+
+import argparse
+import sys
+
+import numpy as np
+
+from channel import Channel
+from gen_vectors import LEAD_LINES, SCENARIOS, SIZE_LIMIT, TAIL_LINES, VECTORS, header
+from link import Stream, run_subcarrier, score
+from ptd_model import Partition, pack_symbol_word, read_package
+from top_frames import axi_frames, read_hex
+
+failures = []
+
+
+def check(condition, message):
+    print(("  ok    " if condition else "  FAIL  ") + message, flush=True)
+    if not condition:
+        failures.append(message)
+
+
+def check_defaults():
+    print("register defaults")
+    params = read_package()
+    partition = Partition()
+    for key, name in (("mu", "MU"), ("cpr_kp", "CPR_KP"), ("cpr_ki", "CPR_KI"), ("ted_kp", "TED_KP"), ("ted_ki", "TED_KI")):
+        check(partition.defaults[key] == params[f"{name}_DEFAULT"], f"{key} default {partition.defaults[key]} from the package")
+    check(partition.w == (1024, 0, 0, 0), f"estimate after reset {partition.w}")
+    check(partition.trig == (256, 0, 256, 0), f"table after reset {partition.trig}")
+    check(not (partition.lms_freeze or partition.cpr_freeze or partition.ted_freeze), "freeze bits clear after reset")
+
+
+def check_identity():
+    print("identity channel")
+    for phase in (0, 1):
+        stream = Stream([260, 300, 508], phase, LEAD_LINES, LEAD_LINES + 1100)
+        result = run_subcarrier(Channel(seed=1), stream, seed=1)
+        symbols = np.array(result["symbols"])
+        count = len(symbols)
+        s1 = result["s1"][:count]
+        s2 = result["s2"][:count]
+        exact = all((symbols[:, k] == 256 * values).all()
+                    for k, values in ((1, s1.real), (2, s1.imag), (3, s2.real), (4, s2.imag)))
+        label = "odd" if phase else "even"
+        check(exact, f"{label} pair phase: {count} pairs are exact constellation points")
+        check(not result["ted"].any(), f"{label} pair phase: ted_error stays 0")
+        sof = [int(pair) for pair in np.nonzero(symbols[:, 0])[0]]
+        check(sof == [0, 260, 560, 1068], f"{label} pair phase: sof at pairs {sof}")
+
+
+def check_latency(age_limit):
+    print("estimate age and timing loop latency")
+    interval = read_package()["LMS_INTERVAL"]
+    for lms_interval in sorted({interval, 2, 3, 4, 8}):
+        for phase in (0, 1):
+            channel = Channel(h1=0.88, h2=0.1j, snr_db=24, delay=0.05, seed=700)
+            stream = Stream([256] * 3, phase, LEAD_LINES, LEAD_LINES + 256 * 3 + 60)
+            partition = Partition(lms_interval=lms_interval)
+            run_subcarrier(channel, stream, seed=5, partition=partition)
+            ages = partition.lms_ages
+            label = f"LMS_INTERVAL {lms_interval} {'odd' if phase else 'even'}"
+            expected = 10 if lms_interval >= 4 else 8
+            check(len(ages) > 0 and max(ages) <= age_limit,
+                  f"{label}: {len(ages)} updates, oldest contribution {max(ages)} cycles (limit {age_limit})")
+            check(set(ages) == {expected}, f"{label}: every update {expected} cycles old")
+            latency = partition.pin_to_pin[phase]
+            check(latency == {11 + phase} and max(latency) <= 12,
+                  f"{label}: sample pin to ted_error {sorted(latency)} registers (expected {11 + phase}, limit 12)")
+
+
+def check_lock():
+    print("lock from reset")
+    runs = [
+        ("crosstalk and offsets", SCENARIOS["workload"]["channels"][3], 0, 1024),
+        ("carrier ramp 4e-4", SCENARIOS["disturb"]["channels"][1], 1, 512),
+        ("timing pull-in 0.2", SCENARIOS["disturb"]["channels"][2], 1, 512),
+        ("phase steps 20 deg", SCENARIOS["disturb"]["channels"][0], 0, 512),
+    ]
+    for label, channel, phase, limit in runs:
+        stream = Stream([256] * 16, phase, LEAD_LINES, LEAD_LINES + 256 * 16 + 60)
+        result = run_subcarrier(channel, stream, seed=channel.seed)
+        quality = score(result, channel.event_pairs())
+        recoveries = [segment["lock_pair"] - segment["begin"] if segment["locked"] else None
+                      for segment in quality["segments"]]
+        check(quality["locked"] and all(value <= limit for value in recoveries),
+              f"{label}: lock and recovery {recoveries} pairs (limit {limit})")
+        check(quality["symbol_errors_after_lock"] == 0, f"{label}: {quality['symbol_errors_after_lock']} symbol errors after lock")
+
+
+def check_frames():
+    print("AXI frame builder")
+    streams = []
+    for sc in range(4):
+        streams.append([(1 if pair % 8 == 0 else 0, sc, pair, -sc, -pair) for pair in range(16)])
+    frames = axi_frames(streams, [([0, 0, 0, 0], 8), ([8, 8, 8, 8], 8)])
+    check([len(frame) for frame in frames] == [6, 6], "8-pair frames give 6 beats each")
+    check(frames[0][0][1] == 1 and frames[0][-1][2] == 1 and frames[0][1][1:] == (0, 0), "tuser on the first beat, tlast on the last")
+    group = frames[1][0][0] | (frames[1][1][0] << 256) | (frames[1][2][0] << 512)
+    fields = [((group >> (24 * j)) & 0xFFF, (group >> (24 * j + 12)) & 0xFFF) for j in range(32)]
+    check(fields[0] == (0, 8) and fields[1] == (0, (-8) & 0xFFF) and fields[2] == (0, 9), "sc0 cycle A y1, y2 then cycle B y1")
+    check(fields[4] == (1, 8) and fields[16] == (0, 10), "sc1 follows sc0, odd word starts at symbol 16")
+
+
+def check_vectors():
+    print("bench vectors")
+    if not VECTORS.is_dir() or not any(VECTORS.iterdir()):
+        check(False, f"no vectors in {VECTORS}")
+        return
+    total = 0
+    for name in SCENARIOS:
+        folder = VECTORS / name
+        files = sorted(folder.glob("*")) if folder.is_dir() else []
+        check(len(files) == 18, f"{name}: {len(files)} files")
+        for path in files:
+            total += path.stat().st_size
+            with path.open() as handle:
+                first = handle.readline()
+            if first != header(name):
+                check(False, f"{path.name} lacks the generated-file header")
+        meta = dict(line.split(" ", 1) for line in (folder / "meta.txt").read_text().splitlines()[1:] if " " in line)
+        gains = " ".join(f"{key}={value}" for key, value in Partition().defaults.items())
+        check(meta.get("gains") == gains and meta.get("lms_interval") == str(Partition().lms_interval),
+              f"{name}: vectors made with the current defaults and LMS_INTERVAL")
+    check(total <= SIZE_LIMIT, f"total size {total / 1e6:.2f} MB (limit 8 MB)")
+
+    # regenerate one subcarrier and compare it line by line
+    spec = SCENARIOS["workload"]
+    total_lines = LEAD_LINES + max(spec["skews"]) + sum(spec["frames"]) + TAIL_LINES
+    channel = spec["channels"][0]
+    stream = Stream(spec["frames"], spec["phases"][0], LEAD_LINES + spec["skews"][0], total_lines)
+    result = run_subcarrier(channel, stream, seed=channel.seed)
+    folder = VECTORS / "workload"
+    same_in = read_hex(folder / "sc0_in.hex") == [int(word) for word in result["words"]]
+    same_ted = read_hex(folder / "sc0_ted.hex") == [int(value) & 0x3FF for value in result["ted"]]
+    same_sym = read_hex(folder / "sc0_sym.hex") == [pack_symbol_word(*symbol) for symbol in result["symbols"]]
+    check(same_in and same_ted and same_sym, "workload sc0 regenerates bit for bit")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lms-age-limit", type=int, default=11)
+    parser.add_argument("--skip-vectors", action="store_true")
+    args = parser.parse_args()
+
+    check_defaults()
+    check_identity()
+    check_latency(args.lms_age_limit)
+    check_lock()
+    check_frames()
+    if not args.skip_vectors:
+        check_vectors()
+
+    if failures:
+        print(f"MODEL CHECK FAIL ({len(failures)} failed)")
+        return 1
+    print("MODEL CHECK PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

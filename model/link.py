@@ -1,0 +1,138 @@
+# Closed-loop run of one subcarrier
+
+import numpy as np
+
+from channel import FrontEnd, Transmitter, quantize
+from ptd_model import Partition, pack_sample_word
+
+# Line n is sampled at acc[n] / 2**INTERP_SHIFT symbol late, and acc[n+1] = acc[n] + ted[n - INTERP_LATENCY].
+INTERP_SHIFT = 15
+INTERP_LATENCY = 2
+
+
+class Stream:
+
+    def __init__(self, frame_lengths, pair_phase, lead_lines, total_lines):
+        self.frame_lengths = list(frame_lengths)
+        self.pair_phase = pair_phase
+        self.lead_lines = lead_lines
+        self.total_lines = total_lines
+
+        # fill the tail with a partial frame
+        samples = 2 * (total_lines - lead_lines) - pair_phase
+        self.pairs = samples // 2
+        self.frame_starts = list(np.cumsum([0] + self.frame_lengths))
+        if self.pairs <= self.frame_starts[-1]:
+            raise ValueError("stream too short for its frames")
+
+        # mark every frame start
+        self.markers = np.zeros(total_lines, dtype=int)
+        for start in self.frame_starts:
+            line = lead_lines + (2 * start + pair_phase) // 2
+            self.markers[line - 1] = 1
+            if pair_phase:
+                self.markers[line] = 1
+
+    def line_samples(self, line):
+        first = 2 * (line - self.lead_lines) - self.pair_phase
+        return [(slot, first + slot) for slot in (0, 1) if 0 <= first + slot < 2 * self.pairs]
+
+
+def run_subcarrier(channel, stream, seed, partition=None, rate_half=0, schedule=None, interp_shift=INTERP_SHIFT):
+    partition = partition or Partition()
+    transmitter = Transmitter(stream.pairs, seed)
+    front = FrontEnd(channel, transmitter)
+    lines = stream.total_lines
+    words = np.zeros(lines, dtype=np.int64)
+    ted = np.zeros(lines, dtype=int)
+    mu = np.zeros(lines)
+    symbols = []
+    acc = 0
+
+    for line in range(lines):
+        if schedule and line in schedule:
+            schedule[line](partition)
+
+        # interpolate and quantize
+        mu[line] = acc / 2 ** interp_shift
+        codes = [(0, 0), (0, 0)]
+        placed = stream.line_samples(line)
+        if placed:
+            values = front.samples([j for _, j in placed], mu[line])
+            codes_i, codes_q = quantize(values)
+            for (slot, _), ci, cq in zip(placed, codes_i, codes_q):
+                codes[slot] = (int(ci), int(cq))
+        word = pack_sample_word(codes[0][0], codes[0][1], codes[1][0], codes[1][1], int(stream.markers[line]))
+        words[line] = word
+
+        # clock the partition, close the loop
+        ted_error, valid, sof, sym = partition.step(word, rate_half)
+        ted[line] = ted_error
+        if valid:
+            symbols.append((sof,) + tuple(sym))
+        if line >= INTERP_LATENCY:
+            acc += int(ted[line - INTERP_LATENCY])
+
+    return {
+        "words": words,
+        "ted": ted,
+        "mu": mu,
+        "symbols": symbols,
+        "s1": transmitter.s1,
+        "s2": transmitter.s2,
+        "front": front,
+        "partition": partition,
+    }
+
+
+def decide(values):
+    return np.where(values >= 512, 3, np.where(values >= 0, 1, np.where(values >= -512, -1, -3)))
+
+
+# score decisions and lock points
+def score(result, events=(), window=64):
+    symbols = np.array(result["symbols"], dtype=int).reshape(-1, 5)
+    count = len(symbols)
+    s1 = result["s1"][:count]
+    s2 = result["s2"][:count]
+    wrong = np.stack([
+        decide(symbols[:, 1]) != s1.real, decide(symbols[:, 2]) != s1.imag,
+        decide(symbols[:, 3]) != s2.real, decide(symbols[:, 4]) != s2.imag,
+    ], axis=1)
+    pair_error = wrong.any(axis=1)
+    y1 = (symbols[:, 1] + 1j * symbols[:, 2]) / 256
+    y2 = (symbols[:, 3] + 1j * symbols[:, 4]) / 256
+    error_power = (np.abs(y1 - s1) ** 2 + np.abs(y2 - s2) ** 2) / 2
+
+    # lock each segment between events
+    bounds = [0] + sorted(pair for pair in events if 0 < pair < count) + [count]
+    segments = []
+    for begin, end in zip(bounds[:-1], bounds[1:]):
+        per_window = [int(pair_error[k:min(k + window, end)].sum()) for k in range(begin, end, window)]
+        lock_window = len(per_window)
+        while lock_window > 0 and per_window[lock_window - 1] == 0:
+            lock_window -= 1
+        lock = begin + lock_window * window
+        locked = lock < end - 2 * window
+        segments.append({
+            "begin": begin,
+            "locked": locked,
+            "lock_pair": lock if locked else None,
+            "pair_errors_before_lock": int(pair_error[begin:lock].sum()),
+            "symbol_errors_after_lock": int(wrong[lock:end].sum()) if locked else None,
+        })
+    locked = all(segment["locked"] for segment in segments)
+    settled = np.zeros(count, dtype=bool)
+    for segment, end in zip(segments, bounds[1:]):
+        if segment["locked"]:
+            settled[segment["lock_pair"]:end] = True
+    return {
+        "pairs": count,
+        "locked": locked,
+        "lock_pair": segments[0]["lock_pair"],
+        "segments": segments,
+        "symbol_errors_after_lock": int(wrong[settled].sum()) if locked else None,
+        "snr_after_lock_db": float(10 * np.log10(10 / max(error_power[settled].mean(), 1e-12))) if locked else None,
+        "pair_error": pair_error,
+        "error_power": error_power,
+    }

@@ -1,0 +1,312 @@
+// Carrier phase recovery
+
+module sc_cpr
+  import ptd_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        rate_half,
+  input  logic                        valid_8,
+  input  logic signed [2:0]           dec1_i,
+  input  logic signed [2:0]           dec1_q,
+  input  logic signed [2:0]           dec2_i,
+  input  logic signed [2:0]           dec2_q,
+  input  logic signed [DEROT_W-1:0]   r1_8_i,
+  input  logic signed [DEROT_W-1:0]   r1_8_q,
+  input  logic signed [DEROT_W-1:0]   r2_8_i,
+  input  logic signed [DEROT_W-1:0]   r2_8_q,
+  input  logic signed [COEF_W-1:0]    w1_i,
+  input  logic signed [COEF_W-1:0]    w1_q,
+  input  logic signed [COEF_W-1:0]    w2_i,
+  input  logic signed [COEF_W-1:0]    w2_q,
+  input  logic [3:0]                  cpr_kp,
+  input  logic [4:0]                  cpr_ki,
+  input  logic                        cpr_freeze,
+  output logic signed [14:0]          rh1_i,
+  output logic signed [14:0]          rh1_q,
+  output logic signed [14:0]          rh2_i,
+  output logic signed [14:0]          rh2_q,
+  output logic signed [DEROT_W-1:0]   r1_9_i,
+  output logic signed [DEROT_W-1:0]   r1_9_q,
+  output logic signed [DEROT_W-1:0]   r2_9_i,
+  output logic signed [DEROT_W-1:0]   r2_9_q,
+  output logic                        valid_9,
+  output logic signed [TRIG_W-1:0]    c1,
+  output logic signed [TRIG_W-1:0]    s1,
+  output logic signed [TRIG_W-1:0]    c2,
+  output logic signed [TRIG_W-1:0]    s2,
+  output logic [15:0]                 phase_high,
+  output logic [15:0]                 freq_high
+);
+
+  localparam int ENCODE_W  = 15;
+  localparam int PRODUCT_W = DEROT_W + ENCODE_W;
+  localparam int PD_W      = PRODUCT_W + 2;
+
+  logic signed [ENCODE_W-1:0]  w1_i_triple;
+  logic signed [ENCODE_W-1:0]  w1_q_triple;
+  logic signed [ENCODE_W-1:0]  w2_i_triple;
+  logic signed [ENCODE_W-1:0]  w2_q_triple;
+  logic signed [ENCODE_W-1:0]  rh1_i_next;
+  logic signed [ENCODE_W-1:0]  rh1_q_next;
+  logic signed [ENCODE_W-1:0]  rh2_i_next;
+  logic signed [ENCODE_W-1:0]  rh2_q_next;
+  logic signed [PRODUCT_W-1:0] a1;
+  logic signed [PRODUCT_W-1:0] b1;
+  logic signed [PRODUCT_W-1:0] a2;
+  logic signed [PRODUCT_W-1:0] b2;
+  logic                        valid_10;
+  logic signed [PD_W-1:0]      pd_sum;
+  logic signed [PD_W-1:0]      pd_q;
+  logic                        pd_v;
+  logic signed [PHASE_W-1:0]   pd_integral;
+  logic signed [PHASE_W-1:0]   pd_proportional;
+  logic signed [PHASE_W:0]     freq_sum;
+  logic signed [PHASE_W:0]     freq_double;
+  logic                        rate_d;
+  logic [PHASE_W-1:0]          phase;
+  logic signed [PHASE_W-1:0]   freq;
+  logic [PHASE_W-1:0]          phase_ahead;
+
+  function automatic logic signed [PHASE_W-1:0] saturate_wide(input logic signed [PD_W-1:0] value);
+    if (value[PD_W-1:PHASE_W-1] == {(PD_W-PHASE_W+1){value[PD_W-1]}}) begin
+      return value[PHASE_W-1:0];
+    end
+    return {value[PD_W-1], {(PHASE_W-1){~value[PD_W-1]}}};
+  endfunction
+
+  function automatic logic signed [PHASE_W-1:0] saturate_carry(input logic signed [PHASE_W:0] value);
+    if (value[PHASE_W] == value[PHASE_W-1]) begin
+      return value[PHASE_W-1:0];
+    end
+    return {value[PHASE_W], {(PHASE_W-1){~value[PHASE_W]}}};
+  endfunction
+
+  // look up round(256 sin(2 pi angle / 256)) for angles 0 to 64
+  function automatic logic [8:0] quarter_sine(input logic [6:0] angle);
+    case (angle)
+      7'd0:    return 9'd0;
+      7'd1:    return 9'd6;
+      7'd2:    return 9'd13;
+      7'd3:    return 9'd19;
+      7'd4:    return 9'd25;
+      7'd5:    return 9'd31;
+      7'd6:    return 9'd38;
+      7'd7:    return 9'd44;
+      7'd8:    return 9'd50;
+      7'd9:    return 9'd56;
+      7'd10:   return 9'd62;
+      7'd11:   return 9'd68;
+      7'd12:   return 9'd74;
+      7'd13:   return 9'd80;
+      7'd14:   return 9'd86;
+      7'd15:   return 9'd92;
+      7'd16:   return 9'd98;
+      7'd17:   return 9'd104;
+      7'd18:   return 9'd109;
+      7'd19:   return 9'd115;
+      7'd20:   return 9'd121;
+      7'd21:   return 9'd126;
+      7'd22:   return 9'd132;
+      7'd23:   return 9'd137;
+      7'd24:   return 9'd142;
+      7'd25:   return 9'd147;
+      7'd26:   return 9'd152;
+      7'd27:   return 9'd157;
+      7'd28:   return 9'd162;
+      7'd29:   return 9'd167;
+      7'd30:   return 9'd172;
+      7'd31:   return 9'd177;
+      7'd32:   return 9'd181;
+      7'd33:   return 9'd185;
+      7'd34:   return 9'd190;
+      7'd35:   return 9'd194;
+      7'd36:   return 9'd198;
+      7'd37:   return 9'd202;
+      7'd38:   return 9'd206;
+      7'd39:   return 9'd209;
+      7'd40:   return 9'd213;
+      7'd41:   return 9'd216;
+      7'd42:   return 9'd220;
+      7'd43:   return 9'd223;
+      7'd44:   return 9'd226;
+      7'd45:   return 9'd229;
+      7'd46:   return 9'd231;
+      7'd47:   return 9'd234;
+      7'd48:   return 9'd237;
+      7'd49:   return 9'd239;
+      7'd50:   return 9'd241;
+      7'd51:   return 9'd243;
+      7'd52:   return 9'd245;
+      7'd53:   return 9'd247;
+      7'd54:   return 9'd248;
+      7'd55:   return 9'd250;
+      7'd56:   return 9'd251;
+      7'd57:   return 9'd252;
+      7'd58:   return 9'd253;
+      7'd59:   return 9'd254;
+      7'd60:   return 9'd255;
+      7'd61:   return 9'd255;
+      7'd62:   return 9'd256;
+      7'd63:   return 9'd256;
+      default: return 9'd256;
+    endcase
+  endfunction
+
+  // fold the angle into the first quadrant
+  function automatic logic signed [TRIG_W-1:0] cosine(input logic [7:0] index);
+    logic [6:0] angle;
+    logic [8:0] magnitude;
+    angle     = index[6] ? {1'b0, index[5:0]} : 7'd64 - {1'b0, index[5:0]};
+    magnitude = quarter_sine(angle);
+    if (index[7] ^ index[6]) begin
+      return -TRIG_W'(magnitude);
+    end
+    return TRIG_W'(magnitude);
+  endfunction
+
+  function automatic logic signed [TRIG_W-1:0] sine(input logic [7:0] index);
+    logic [6:0] angle;
+    logic [8:0] magnitude;
+    angle     = index[6] ? 7'd64 - {1'b0, index[5:0]} : {1'b0, index[5:0]};
+    magnitude = quarter_sine(angle);
+    if (index[7]) begin
+      return -TRIG_W'(magnitude);
+    end
+    return TRIG_W'(magnitude);
+  endfunction
+
+  // multiply by a level of -3, -1, 1 or 3
+  function automatic logic signed [ENCODE_W-1:0] scale(input logic signed [COEF_W-1:0]   value,
+                                                       input logic signed [ENCODE_W-1:0] triple,
+                                                       input logic signed [2:0]          level);
+    logic signed [ENCODE_W-1:0] magnitude;
+    magnitude = (level[2] ^ level[1]) ? triple : ENCODE_W'(value);
+    if (level[2]) begin
+      return -magnitude;
+    end
+    return magnitude;
+  endfunction
+
+  // triple every estimate component once for the outer levels
+  assign w1_i_triple = ENCODE_W'(w1_i) + (ENCODE_W'(w1_i) <<< 1);
+  assign w1_q_triple = ENCODE_W'(w1_q) + (ENCODE_W'(w1_q) <<< 1);
+  assign w2_i_triple = ENCODE_W'(w2_i) + (ENCODE_W'(w2_i) <<< 1);
+  assign w2_q_triple = ENCODE_W'(w2_q) + (ENCODE_W'(w2_q) <<< 1);
+
+  // re-encode the decisions: w1 d1 + w2 d2 and -w1 conj(d2) + w2 conj(d1)
+  assign rh1_i_next = scale(w1_i, w1_i_triple, dec1_i) - scale(w1_q, w1_q_triple, dec1_q)
+                    + scale(w2_i, w2_i_triple, dec2_i) - scale(w2_q, w2_q_triple, dec2_q);
+  assign rh1_q_next = scale(w1_i, w1_i_triple, dec1_q) + scale(w1_q, w1_q_triple, dec1_i)
+                    + scale(w2_i, w2_i_triple, dec2_q) + scale(w2_q, w2_q_triple, dec2_i);
+  assign rh2_i_next = scale(w2_i, w2_i_triple, dec1_i) + scale(w2_q, w2_q_triple, dec1_q)
+                    - scale(w1_i, w1_i_triple, dec2_i) - scale(w1_q, w1_q_triple, dec2_q);
+  assign rh2_q_next = scale(w2_q, w2_q_triple, dec1_i) - scale(w2_i, w2_i_triple, dec1_q)
+                    + scale(w1_i, w1_i_triple, dec2_q) - scale(w1_q, w1_q_triple, dec2_i);
+
+  // register for both detectors (stage 9)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rh1_i   <= '0;
+      rh1_q   <= '0;
+      rh2_i   <= '0;
+      rh2_q   <= '0;
+      r1_9_i  <= '0;
+      r1_9_q  <= '0;
+      r2_9_i  <= '0;
+      r2_9_q  <= '0;
+      valid_9 <= 1'b0;
+    end else begin
+      rh1_i   <= rh1_i_next;
+      rh1_q   <= rh1_q_next;
+      rh2_i   <= rh2_i_next;
+      rh2_q   <= rh2_q_next;
+      r1_9_i  <= r1_8_i;
+      r1_9_q  <= r1_8_q;
+      r2_9_i  <= r2_8_i;
+      r2_9_q  <= r2_8_q;
+      valid_9 <= valid_8;
+    end
+  end
+
+  // multiply against the re-encoded decisions (stage 10)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a1       <= '0;
+      b1       <= '0;
+      a2       <= '0;
+      b2       <= '0;
+      valid_10 <= 1'b0;
+    end else begin
+      a1       <= PRODUCT_W'(r1_9_q) * PRODUCT_W'(rh1_i);
+      b1       <= PRODUCT_W'(r1_9_i) * PRODUCT_W'(rh1_q);
+      a2       <= PRODUCT_W'(r2_9_q) * PRODUCT_W'(rh2_i);
+      b2       <= PRODUCT_W'(r2_9_i) * PRODUCT_W'(rh2_q);
+      valid_10 <= valid_9;
+    end
+  end
+
+  // sum the phase error (stage 11)
+  assign pd_sum = (PD_W'(a1) - PD_W'(b1)) + (PD_W'(a2) - PD_W'(b2));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pd_q <= '0;
+      pd_v <= 1'b0;
+    end else begin
+      pd_q <= pd_sum;
+      pd_v <= valid_10;
+    end
+  end
+
+  // scale the phase error
+  assign pd_integral     = saturate_wide(pd_q >>> cpr_ki);
+  assign pd_proportional = saturate_wide(pd_q >>> cpr_kp);
+  assign freq_sum        = (PHASE_W+1)'(freq) + (PHASE_W+1)'(pd_integral);
+  assign freq_double     = (PHASE_W+1)'(freq) <<< 1;
+
+  // update the loop filter and oscillator (stage 12)
+  // A rate change rescales the frequency to the new cycle length and holds the phase, whatever the error.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rate_d <= 1'b0;
+      freq   <= '0;
+      phase  <= '0;
+    end else begin
+      rate_d <= rate_half;
+      if (rate_half != rate_d) begin
+        if (rate_half) begin
+          freq <= saturate_carry(freq_double);
+        end else begin
+          freq <= freq >>> 1;
+        end
+      end else if (pd_v & ~cpr_freeze) begin
+        freq  <= saturate_carry(freq_sum);
+        phase <= phase + PHASE_W'(freq) + PHASE_W'(pd_proportional);
+      end
+    end
+  end
+
+  // advance the phase half a step for the second sample
+  assign phase_ahead = phase + PHASE_W'(freq >>> 1);
+
+  // look up both phases (stage 13)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c1 <= TRIG_W'(256);
+      s1 <= '0;
+      c2 <= TRIG_W'(256);
+      s2 <= '0;
+    end else begin
+      c1 <= cosine(phase[PHASE_W-1:PHASE_W-8]);
+      s1 <= sine(phase[PHASE_W-1:PHASE_W-8]);
+      c2 <= cosine(phase_ahead[PHASE_W-1:PHASE_W-8]);
+      s2 <= sine(phase_ahead[PHASE_W-1:PHASE_W-8]);
+    end
+  end
+
+  // export the loop state for the register bank
+  assign phase_high = phase[PHASE_W-1:PHASE_W-16];
+  assign freq_high  = freq[PHASE_W-1:PHASE_W-16];
+
+endmodule
