@@ -1,0 +1,37 @@
+Dacite-PTD design review
+========================
+
+The plan was reviewed against the requirements before design work by working
+concrete cases through it, and reviewed again after the first fixes. The table
+keeps every fault that was shown, with its fix and the test or run that covers
+it. DR-1 to DR-13 come from the first review and DR-14 to DR-18 from the second.
+DR-19 to DR-23 were found while the specification was written. A status of
+open means that the design does not fix the fault yet.
+
+.. csv-table::
+   :header: "ID", "Failing case", "Severity", "Fix or reason for none", "Covered by"
+   :widths: 6, 40, 8, 32, 14
+
+   "DR-1", "With a converged estimate at h1 and h2 of magnitude 0.707, a common 20 degree phase step turns the combiner output into 0.94 s1 plus 0.34 s2, and an outer 16QAM point moves by 1.45 against a half spacing of 1.0.", "high", "Fixed in the design. Both samples are derotated ahead of the combiner, and the phase error is formed in the received frame against re-encoded decisions.", "``model/check_model.py``, ``+test=disturb``"
+   "DR-2", "At a timing offset of 0.1 symbol, Mueller-Muller on the combined symbols averages -0.001 to -0.007 against 1.91 in the received frame, so the timing loop cannot lock.", "high", "Fixed in the design. The detector works on the received samples against the re-encoded decisions.", "``model/check_model.py`` (S-curve), ``+test=disturb``"
+   "DR-3", "With ``LMS_INTERVAL`` = 4 and a 9-cycle path, the term of pair p joins the estimate 12 cycles after p entered the combiner, against at most 11.", "high", "Fixed in the design. The path is 7 cycles, and an update takes terms from at most four consecutive pairs, so the oldest is 10 cycles old.", "assertion in ``sc_lms`` in every run, ``model/check_model.py``"
+   "DR-4", "A pair that starts on the second sample of a cycle makes the timing loop 13 registers, against at most 12.", "medium", "Fixed in the design. The loop filter register is the ``ted_error`` output register (11 registers even, 12 odd).", "``+test=latency``"
+   "DR-5", "A 1,000-pair frame ends at pointer 243. A restart at 0 changes three Gray bits at once, and the reader sends 12 stale words at every frame boundary.", "high", "Fixed in the design. Write pointers run free and step by one word, and frame starts travel in the word's flags.", "``+test=frames``"
+   "DR-6", "A core reset alone moves the write pointer from 90 to 0 with the reader at 86, which then sees 42 stale words. A host reset alone resends addresses 0 to 85.", "high", "Fixed in the design. The pointer logic of both sides is reset as one unit, and the writers restart at the next common frame start.", "``+test=reset_core``, ``reset_host``, ``reset_all``"
+   "DR-7", "A rate change after 301 words of a frame leaves 451.5 beats sent, and every symbol of the next frame is misplaced by 5.33 symbols.", "high", "Fixed in the design. All writers cut at one word, and the packer closes the frame with a bad-frame beat that carries ``m_axis_tlast``.", "``+test=ratechange``, ``+test=tready``"
+   "DR-8", "At half rate a ring reset alone returns the rate select to full rate while the demux still sends half-rate samples.", "high", "Fixed in the design. The rate select is cleared only while the receive and ring resets are asserted together.", "``+test=reset_ring``"
+   "DR-9", "The full-rate phase is 470.6 ps against a 470 ps floor. An AO22 mux with 5 ps between rise and fall gives 465 ps, and an enable flop swapped to ``SDFH`` cuts a phase to about 100 ps.", "medium", "Fixed in the design. Both muxes are built from matched ``NAND2x2`` gates, and the scan swap keeps falling-edge flops on ``SDFL``.", "``+test=ratechange``, rate-switch netlist simulation with extracted delays"
+   "DR-10", "A ring write to a partition held in reset waits for an acknowledge that never comes, and every later packet waits behind it.", "medium", "Fixed in the design. The node answers at once with the error bit while it sees the core reset and for 3 ring cycles after.", "``+test=ring``, ``+test=reset_core``"
+   "DR-11", "440 ps of tree below the mux at 5% OCV gives 44 ps between launch and capture, so a 50 ps partition skew leaves 6 ps for the top.", "medium", "Partition skew at most 30 ps, top trunk and sinks 20 ps, 44 ps kept for OCV.", "per-sink insertion and skew script on the routed design, both modes"
+   "DR-12", "``SDFHx1`` is 0.073 um² larger than ``DFFHQNx1``, so with 3,000 flops a 6,500 um² partition reaches 61% before taps and buffers.", "medium", "The outline is fixed from the scan-swapped, repaired trial placement.", "floorplan target script in CI"
+   "DR-13", "350 ps of insertion and a select fanned out to 256 muxes were reported as 701 ps against 553 ps. Budgets count from the mean clock arrival, so the select path (about 320 ps) fits, and the finding is taken for margin.", "medium", "Fixed in the design. The stream outputs come straight from flops, with a one-beat skid register that ``m_axis_tready`` loads.", "``+test=tready``, sign-off timing of the stream ports"
+   "DR-14", "Writers armed at a fixed time after a cut can fall between the skewed frame starts of one frame, so that two writers join frame f and two join frame f+1.", "high", "Fixed in the design. The writers are armed only after 65 cycles without a frame start, which falls only between frames.", "``+test=workload``, ``+test=frames``"
+   "DR-15", "After a switch to half rate the carrier loop keeps its frequency term, a phase step per pair, so it tracks half the offset and loses lock.", "high", "Fixed in the design. When ``rate_half`` changes, the frequency term is doubled or halved, and the phase holds for that cycle.", "``+test=ratechange``, ``model/check_model.py``"
+   "DR-16", "A restart after an overflow or a rate change that loads the write pointers breaks their Gray code, as in DR-5.", "high", "Fixed in the design. Pointers only step by one, and after a cut the writers behind write cut words until all pointers are equal and even.", "``+test=ratechange``, ``+test=tready``"
+   "DR-17", "Case analysis on the rate mux enables removes the paths through the enable flops, so no timing check shows that an enable settles while its clock is low.", "medium", "Open. The functional modes set the case analysis on the enable pins of the mux gates, so only the rate-switch netlist simulation checks the switch. Case analysis on the rate request instead, with both generated clocks and a gating check on the mux, would keep the check.", "rate-switch netlist simulation"
+   "DR-18", "The top-level IR check, with the partitions as abstracts, draws no current for them, so the top's 2.0% share is checked on a lightly loaded grid.", "medium", "Fixed in the design. The top's sign-off configuration declares ``ptd_sc`` a hardened block, so its IR check loads each partition with the power of the partition's own workload run.", "sign-off IR drop of ``ptd_top``"
+   "DR-19", "With ``m_axis_tready`` held low, an overflow cut lands just before the next frame starts. With equal pointers the writers arm, start and overflow again five core cycles (4.7 ns) later. The cut toggle can return before a ``ring_clk`` edge sees it, and ``CUTS`` then counts neither cut.", "low", "Open. Counting cuts in ``core_clk`` and passing the count over in Gray code would fix it.", "``+test=tready``, which checks only that ``CUTS`` moves"
+   "DR-20", "A read of ``u_sc0`` sent in the first ring cycle after a ring reset alone reaches the node in its third cycle, while the core reset flag, whose synchronizer the ring reset clears, blocks it for five. It returns the error bit without a core reset.", "low", "Open. Resetting that synchronizer to the running state would fix it, because the node drops a request once it sees a core reset.", "``+test=reset_ring`` once it reads ``u_sc0`` at once"
+   "DR-21", "``rx_rst_n`` held for 10 ns during a write to ``u_sc2`` ends before the ring node sees it. The core side performs the held write after its reset, and the packet still returns the error bit.", "medium", "The specification sets the minimum length of ``rx_rst_n`` to 32 ns, by which time the node has dropped its request.", "``+test=reset_core``, ``+test=ring``"
+   "DR-22", "A write to a read-only partition register returns the written data without the error bit, while the same write to the top returns the error bit.", "low", "None. The interface states both outcomes.", "not tested yet"
+   "DR-23", "After the last frame of a burst the partitions keep sending the pairs between frames, so that frame grows by three beats every four cycles and ends only at the next frame start.", "low", "None. The demux sends frames back to back, and the FEC side knows the frame length.", "not tested (stated in the specification)"

@@ -1,0 +1,692 @@
+Dacite-PTD specification
+========================
+
+Dacite-PTD is the polarization-time decoder and tracker of a coherent PON ONU
+receiver. It takes the four downstream digital subcarriers from the subcarrier
+demux, decodes the Alamouti code that each subcarrier carries across the two
+polarizations, tracks the channel, the carrier phase and the symbol timing, and
+sends the decided soft symbols to the FEC side on a 256-bit AXI4-Stream. It
+carries 8 symbols per core cycle, which is 8.5 GBd at full rate (16QAM, 34 Gb/s)
+and 4.25 GBd at half rate.
+
+The block is built in ASAP7 in two levels. The subcarrier partition ``ptd_sc``
+is hardened once and placed four times (``u_sc0`` to ``u_sc3``, about 25,000
+cells each). The top ``ptd_top`` holds the clock and reset control, the
+alignment buffers with eight two-clock SRAMs (``fakeregfile_128x64``), the
+stream packer and the register ring (about 14,000 cells). The core clock runs at
+1.0625 GHz (941.2 ps) and is checked at the SS corner (0.63 V, 100 C) with 5%
+OCV, and hold also at FF.
+
+Data flow
+---------
+
+Each subcarrier enters on the west edge as a 33-bit word per core cycle, with
+two 8-bit I/Q samples and a frame marker. Its partition aligns the samples into
+Alamouti pairs, derotates both samples of a pair by the tracked carrier phase,
+combines the pair with the tracked channel estimate and decides both symbols. It
+sends the two 12-bit I/Q soft symbols of each pair east to the top and a 10-bit
+timing error west to the demux's interpolator.
+
+In the top, the alignment logic of subcarrier k writes its symbols into the
+SRAM pair k on ``core_clk``. The readout takes one address from all eight SRAMs
+on ``host_clk`` once all four subcarriers have written it, so the four
+subcarriers leave the buffer aligned to their common frame start. The packer
+puts the symbols onto the stream. A register ring on ``ring_clk`` runs from the
+north pins through the top and every partition and back.
+
+Partition pipeline
+------------------
+
+Every register updates on the rising edge of ``core_clk`` and is cleared by the
+partition's synchronous core reset. Stage s is the s-th register from the sample
+pin, and one pair moves one stage per cycle.
+
+===== ================= =======================================================
+Stage Module            Registered result
+===== ================= =======================================================
+1     ``ptd_sc``        input word ``in_q`` beside the west pins
+2     ``sc_pair_align`` aligned pair (r1, r2), valid, start of frame
+3     ``sc_derotate``   eight products of the samples with cosine and sine
+4     ``sc_derotate``   derotated pair, 11-bit I/Q
+5     ``sc_cmult``      four real products in each of four complex multipliers
+6     ``sc_cmult``      complex sum of each multiplier
+7     ``sc_combiner``   combined symbols y1, y2, saturated to 12 bits
+8     ``sc_slicer``     decisions, errors, output symbols ``sc_sym``
+9     ``sc_cpr``        decisions re-encoded through the estimate
+9     ``sc_lms``        selected gradient operands
+10    ``sc_cpr``        phase detector and timing detector products
+10    ``sc_lms``        gradient product
+11    ``sc_ted``        timing loop filter and ``ted_error`` output register
+11    ``sc_cpr``        phase detector sum
+11    ``sc_lms``        gradient accumulate, estimate accumulate-and-saturate
+12    ``sc_cpr``        frequency and phase (loop filter and NCO)
+13    ``sc_cpr``        cosine and sine of both samples' phases
+===== ================= =======================================================
+
+The LMS loop is 7 cycles from the combiner input (stage 5) to the updated
+estimate (stage 11). An update at edge t is used by the pair captured into
+stage 5 at edge t+1. With ``LMS_INTERVAL`` of 4 or more, the pair that gives the
+first gradient term of an update enters stage 5 at edge t, the last one at t+3,
+the update is made at t+9 and first used at t+10, so the oldest contribution is
+10 cycles old against a limit of 11. Below 4, the terms come from two
+consecutive pairs and the oldest is 8 cycles old. A one-cycle gap in the pairs,
+which an odd frame start after an even one causes, adds one cycle.
+
+The timing loop is 11 registers from the sample pin to the ``ted_error`` pin for
+a pair that starts on the first sample of a cycle (stage 1 to stage 11). A pair
+that starts on the second sample is complete only with the next cycle, so its
+loop is 12 registers, against a limit of 12. The carrier loop is 11 cycles from a
+pair's derotation products (stage 3) to the first products that use the phase
+that pair has updated.
+
+Number formats
+--------------
+
+All values are two's complement. ``>>>`` is an arithmetic shift right, which
+rounds toward minus infinity, and satN(x) clamps x to the N-bit range.
+
+=========================== ====== ===========================================
+Quantity                    Bits   Scale
+=========================== ====== ===========================================
+received sample I, Q        8      as delivered by the demux
+cosine, sine table value    10     256 is 1.0, range -256 to 256
+derotated sample I, Q       11     4 times the received sample
+estimate w1, w2 I, Q        12     1024 gives a combiner gain of 2
+soft symbol y1, y2 I, Q     12     16QAM levels at -768, -256, 256, 768
+decision level              3      -3, -1, 1, 3
+slicer error I, Q           13     same scale as the soft symbol
+estimate accumulator        22     10 fraction bits, w = Wacc >>> 10
+gradient accumulator        26     sum of 25-bit products
+NCO phase                   24     unsigned, 2^24 is one turn
+NCO frequency               24     phase step per pair
+timing integrator           20
+timing error                10
+=========================== ====== ===========================================
+
+Algorithm
+---------
+
+Pair alignment
+~~~~~~~~~~~~~~
+
+Stage 1 holds the input word. Bits [15:0] are the earlier sample (smp0, I in
+[7:0], Q in [15:8]), bits [31:16] the later one (smp1) and bit [32] the marker.
+The aligner keeps the markers of the two previous cycles (mk1, mk2). With
+``in_q`` holding cycle n, it detects two kinds of frame start:
+
+* An even start (``mk1 & !mk2 & !mk``) begins the frame with smp0 of cycle n.
+* An odd start (``mk1 & !mk2 & mk``) begins the frame with smp1 of cycle n.
+
+After an even start the pair of each cycle is (smp0, smp1). After an odd start
+the aligner holds smp1 and pairs it with smp0 of the next cycle. The first pair
+of the frame carries the start-of-frame flag. At an odd start, the cycle's
+output is valid only if the aligner was already in the odd phase, in which case
+it completes the last pair of the old frame. Before the first frame start after
+reset no pair is valid. Once acquired, the aligner gives one pair every cycle,
+between frames too, and its state (``acq``, ``ph``) is readable in the
+partition's status register.
+
+Derotation
+~~~~~~~~~~
+
+Each sample is multiplied by the conjugate phasor of its own NCO phase,
+
+.. math::
+
+   z_i = (r_i c + r_q s) \ggg 6, \qquad z_q = (r_q c - r_i s) \ggg 6,
+
+with (c1, s1) for r1 and (c2, s2) for r2. The result cannot overflow 11 bits
+because the table values lie on a circle of radius 256.
+
+Combining
+~~~~~~~~~
+
+With the channel model r1 = h1 s1 + h2 s2 and r2 = -h1 s2* + h2 s1*, the
+combiner forms
+
+.. math::
+
+   y_1 = w_1^* r_1 + w_2 r_2^*, \qquad y_2 = w_2^* r_1 - w_1 r_2^*,
+
+which gives :math:`(|h_1|^2 + |h_2|^2)\, s_1` and
+:math:`(|h_1|^2 + |h_2|^2)\, s_2` when w tracks h. Each of the four complex
+multipliers (A for w1* r1, B for w2 r2*, C for w2* r1, D for w1 r2*) has its own
+copy of the estimate, kept from merging in synthesis, because the estimate's
+fan-out to every multiplier is the worst net of the partition. The master
+estimate in ``sc_lms`` and the four copies load the same next value at the same
+edge. Stage 7 gives y1 = sat12((A + B) >>> 9) and y2 = sat12((C - D) >>> 9) for I
+and Q, so w1 = 1024 with w2 = 0 gives y1 = 2 r1.
+
+Decisions
+~~~~~~~~~
+
+Each component x of y1 and y2 is decided to level L = 3 for x >= 512, 1 for
+0 <= x < 512, -1 for -512 <= x < 0 and -3 for x < -512. The error is
+e = 256 L - x. Stage 8 registers the levels, the errors, the symbols and the
+derotated pair that belongs to them.
+
+Channel estimate
+~~~~~~~~~~~~~~~~
+
+The gradient terms of a pair, with r and e of that pair, are
+
+.. math::
+
+   T_{11} = r_1 e_1^*, \quad T_{12} = -r_2 e_2, \quad
+   T_{21} = r_2 e_1, \quad T_{22} = r_1 e_2^*,
+
+where T11 and T12 update w1 and T21 and T22 update w2. A pair counter runs from
+0 to ``LMS_INTERVAL`` - 1, advances once for every valid pair at stage 8 and is
+cleared only by the core reset, so it is not tied to the frame.
+
+============== ========= ================= ================= ============
+LMS_INTERVAL   Counter   Term into g1      Term into g2      Update
+============== ========= ================= ================= ============
+4 to 8         0         T11               none              no
+4 to 8         1         T12               none              no
+4 to 8         2         none              T21               no
+4 to 8         3         none              T22               yes
+4 to 8         4 to N-1  none              none              no
+2 or 3         0         T11               T21               no
+2 or 3         1         T12               T22               yes
+3              2         none              none              no
+============== ========= ================= ================= ============
+
+From 4 up one complex gradient multiplier serves all terms, and below 4 there
+are two. Stage 9 registers the selected operands and stage 10 the 25-bit
+product. At stage 11 a term without update is added to its accumulator. With the
+update term, Wacc1 = sat22(Wacc1 + ((g1 + term1) >>> MU)) and likewise for w2,
+and both accumulators are cleared. With ``lms_freeze`` set, the estimate holds and
+the accumulators are still cleared at the update. After reset w1 = 1024 and
+w2 = 0.
+
+Carrier recovery
+~~~~~~~~~~~~~~~~
+
+The phase is removed ahead of the combiner, because a common phase on both
+samples turns into crosstalk between s1 and s2 after combining. The phase error
+is therefore formed in the received frame. Stage 9 re-encodes the decisions
+(d1, d2) through the master estimate,
+
+.. math::
+
+   \hat r_1 = w_1 d_1 + w_2 d_2, \qquad \hat r_2 = -w_1 d_2^* + w_2 d_1^*,
+
+which fits in 15 bits. The detector is pd = Im(r1 r̂1*) + Im(r2 r̂2*), formed from four 26-bit products at stage 10 and
+summed at stage 11. For each valid pair, unless ``cpr_freeze`` is set, stage 12
+updates
+
+.. math::
+
+   f \leftarrow sat_{24}(f + sat_{24}(pd \ggg K_I)), \qquad
+   \theta \leftarrow \theta + f + sat_{24}(pd \ggg K_P) \;\mathrm{mod}\; 2^{24},
+
+where the phase update uses the frequency from before the edge. Stage 13 looks
+up both samples' phases every cycle, θ1 = θ and θ2 = θ + (f >>> 1). The table
+index is bits [23:16] of the phase, and the values are the rounded
+256 cos(2πi/256) and 256 sin(2πi/256).
+
+The frequency term is a phase step per pair. At half rate a pair lasts twice as
+long, so in the cycle in which the partition's ``rate_half`` input changes, the
+frequency is doubled (to half rate, saturated) or halved (to full rate) and the
+phase holds. This happens whatever the valid and freeze bits are, and that
+cycle's phase error is not used.
+
+Timing recovery
+~~~~~~~~~~~~~~~
+
+The textbook Mueller-Muller detector on the combined symbols has almost no
+slope, because the combiner conjugates r2. The detector therefore works on the
+received samples against the re-encoded decisions,
+
+.. math::
+
+   t = Re(r_2 \hat r_1^*) - Re(r_1 \hat r_2^*),
+
+formed from four 26-bit products at stage 10 and summed to 28 bits at stage 11.
+For each valid pair, unless ``ted_freeze`` is set, stage 11 updates
+
+.. math::
+
+   I \leftarrow sat_{20}(I + (t \ggg K_I)), \qquad
+   e_{ted} \leftarrow sat_{10}((I \ggg 10) + sat_{16}(t \ggg K_P)),
+
+with I from before the edge. The result register is the partition's
+``ted_error`` output register.
+
+Loop gains
+~~~~~~~~~~
+
+The step size MU and the gains K_P and K_I of both loops are partition registers.
+Their defaults after a core reset are MU = 3, CPR K_P = 4, CPR K_I = 10,
+TED K_P = 11 and TED K_I = 13.
+
+Frames
+------
+
+The demux announces a frame start with one or two consecutive cycles with the
+marker set. One marked cycle n-1 means that the frame's first sample is smp0 of
+cycle n (even pair phase). Two marked cycles n-1 and n mean that it is smp1 of
+cycle n (odd pair phase). A frame is a multiple of 4 pairs long, so that it
+fills whole read groups of the buffer and starts on a stream beat. It is at
+least 256 pairs long, which the arming rule of the buffer needs. Pairs that the
+demux sends between frames travel at the end of the frame before them.
+
+Alignment buffer
+----------------
+
+Words and writers
+~~~~~~~~~~~~~~~~~
+
+Subcarrier k has an SRAM pair. Lane 0 holds y1 and lane 1 holds y2 of every
+pair. A 64-bit word holds two consecutive valid cycles of one lane:
+
+========= =====================================================================
+Bits      Content
+========= =====================================================================
+[23:0]    first cycle's symbol, Q in [23:12], I in [11:0]
+[47:24]   second cycle's symbol, same layout
+[48]      start of frame (the first cycle is the first pair of a frame)
+[49]      cut (the frame is cut here, and the word carries no symbols)
+[63:50]   zero
+========= =====================================================================
+
+A running writer assembles a word of each lane over two valid cycles and writes
+both SRAMs of its pair at its write pointer in the cycle after the second one.
+The pointer is 7 address bits and a wrap bit. It steps by one word and is never
+loaded with another value, so its Gray copy, which steps at the edge that writes
+the word, changes by one bit per step.
+
+Arming and cuts
+~~~~~~~~~~~~~~~
+
+After reset and after every cut the four write pointers are equal and even, and
+the writers are idle. They are armed once no subcarrier has shown a frame start
+for 65 cycles (the quiet window). Each writer then starts with its own next frame
+start. If the other three have not started within 64 cycles of the first one,
+the writers cut.
+
+The writers cut on a rate change, on an overflow of any writer and on a start
+that fails the skew limit. A writer overflows when it has a word to write while
+it is 128 words ahead of the read pointer as seen in ``core_clk``. At a cut every
+writer stops at its current word. One cycle later, every writer whose pointer is
+below the furthest pointer rounded up to even writes cut words until it reaches
+that value, and then all are idle until armed again. Every cut is counted
+in the top's ``CUTS`` register.
+
+Readout and stream
+~~~~~~~~~~~~~~~~~~
+
+The readout on ``host_clk`` brings the four write pointers over in Gray code
+through two-flop synchronizers. It reads an even address from all eight SRAMs
+once all four writers have passed both that address and the next, and it then
+reads the odd one. The two words make a group of 32 symbols (768 bits), which
+the packer sends as three beats. The read pointer returns to ``core_clk`` the
+same way, one cycle after its read.
+
+Symbol j of a group is at bits [24j+23:24j], with I in the low 12 bits, and
+beat b carries bits [256b+255:256b]. Symbols 10 and 21 therefore straddle two
+beats.
+
+====== ========================================================================
+j      Symbol
+====== ========================================================================
+0      subcarrier 0, even word, first cycle, y1 (lane 0)
+1      subcarrier 0, even word, first cycle, y2 (lane 1)
+2      subcarrier 0, even word, second cycle, y1
+3      subcarrier 0, even word, second cycle, y2
+4..15  subcarriers 1, 2 and 3 in the same order
+16..31 the odd word in the same order
+====== ========================================================================
+
+A frame on the stream begins with a group whose even word has the start flag. It
+ends where the next such group or a cut word is read, so the packer sends the
+third beat of a group only once the next group's even word has been read. The
+packer's outputs come straight from flops, with a one-beat skid register that
+``m_axis_tready`` steers, so the ready input drives only load enables.
+
+A cut that reaches the packer in an open frame closes the frame with one beat
+that carries ``m_axis_tlast`` and the bad-frame bit ``m_axis_tuser[1]``. That
+beat is all zeros, except when the cut falls on the odd word of a group. It then
+carries the rest of the even word (group bits [383:256]) in its low 128 bits.
+The next frame starts on a new beat at the next common frame start.
+
+Sizing
+~~~~~~
+
+One SRAM word holds two cycles, so 128 words hold 256 cycles of every
+subcarrier. Two words of all eight SRAMs make three beats, so at full rate the
+stream needs 1.0625 GHz x 3/4 = 796.9 M beats/s against the 850 MHz of
+``host_clk``. ``m_axis_tready`` may therefore be low for at most 6.25% of host
+cycles on average (53.1% at half rate).
+
+The buffer accepts a skew of at most 64 cycles between the frame starts of the
+four subcarriers, for two reasons. First, the quiet window must tell the groups
+of frame starts apart. Within one frame the four starts lie at most 64 cycles
+apart, and the last start of one frame and the first of the next lie at least
+256 - 64 = 192 cycles apart. A gap of more than 64 cycles is therefore found
+only between frames, and the four writers always join one frame. Second, the
+leading subcarrier holds up to 32 words more than the last one, a quarter of the
+buffer. The crossing takes a few words more, which leaves about 90 words, or
+180 core cycles (170 ns at full rate), for a burst of ``m_axis_tready`` low
+before a writer overflows.
+
+Register ring
+-------------
+
+A ring packet carries 16 data bits, a 6-bit address, a write bit, a 3-bit hop
+count, a done bit and an error bit. It travels from ``ring_in`` through the top
+node, ``u_sc0``, ``u_sc1``, ``u_sc2`` and ``u_sc3`` to ``ring_out`` on valid and
+ready links. Each node has a one-entry buffer and a registered output, its ready
+depends only on its own buffer, and it passes one packet every two ring cycles.
+Packets therefore keep their order, and several may be in flight.
+
+A node forwards a packet with done set unchanged. A node that sees hop 0
+performs the access, sets done, returns the read data or the written data and
+forwards the packet. Otherwise it decrements the hop count and forwards the
+packet. The top is reached with hop 0 and partition k with hop k+1, and a packet
+with a larger hop count than 4 leaves the ring with done 0.
+
+A partition node reaches its register bank in ``core_clk`` through a four-phase
+request and acknowledge handshake, with each direction synchronized by two
+flops and the address, data and direction held in the node's buffer. The
+partition's core reset is synchronized into ``ring_clk``. While it is asserted,
+and for 3 ring cycles after it has ended there, the node raises no request and
+answers at once with the error bit and data 0, so the ring never stalls behind a
+partition in reset. A core reset that arrives during an access makes the node
+drop its request at once and answer with the error bit once the acknowledge is
+low. The Dacite-PTD interface gives the fields, the register maps and the
+outcome of every access.
+
+Clocks and modes
+----------------
+
+============= ============== ========== ======================================
+Clock         Source         Period     Registers
+============= ============== ========== ======================================
+``rx_clk_f``  west pin       941.2 ps   rate mux control, ``core_clk`` in full
+``rx_clk_h``  west pin       1882.4 ps  rate mux control, ``core_clk`` in half
+``core_clk``  rate mux       as chosen  partitions, writers, SRAM write
+``host_clk``  east pin       1176.5 ps  SRAM read, readout, packer
+``ring_clk``  north pin      8 ns       ring nodes, top registers
+``scan_clk``  north pin      8 ns       every register in shift mode
+============= ============== ========== ======================================
+
+``core_clk`` is a generated clock at the output of the rate mux in ``ptd_top``
+and the clock of the port ``core_clk`` of ``ptd_sc``. The demux's PHY keeps
+``rx_clk_f`` and ``rx_clk_h`` running together, so the rate can change between
+frames without a relock. Both are defined in every mode because the rate mux
+keeps control flops on each.
+
+======== ========== =========== ============================================
+Mode     test_mode  scan_en     Clock of the core registers
+======== ========== =========== ============================================
+full     0          0           ``rx_clk_f`` through the rate mux
+half     0          0           ``rx_clk_h`` through the rate mux
+shift    1          1           ``scan_clk`` through the test mux
+======== ========== =========== ============================================
+
+Each mode holds ``test_mode`` and ``scan_en`` by case analysis. Each functional
+mode also sets case analysis on the enable inputs of the two rate mux gates, so
+that only its own receive clock reaches ``core_clk``, and ``rx_clk_f`` and
+``rx_clk_h`` are physically exclusive behind the mux. The switch between them is
+therefore not timed by the constraints and is checked by the rate-switch netlist
+simulation. ``host_clk`` and ``ring_clk`` are asynchronous to ``core_clk`` and to
+each other. Every crossing goes through a two-flop synchronizer, a Gray-coded
+pointer or a handshake with held data, and is bounded in the constraints by one
+period of the faster clock.
+
+Rate mux
+~~~~~~~~
+
+The rate mux and the test mux are each built from three ``NAND2x2`` gates, so
+every clock edge passes one rising and one falling gate output, and the rise and
+fall delays match. The full-rate input phase is 470.6 ps, only 0.6 ps above the
+470 ps floor, so any difference between rise and fall delay would break it. Each
+enable flop switches on the falling edge of its own clock, so the gate input
+changes while that clock is low, and it is swapped to ``SDFL`` in scan, never
+to ``SDFH``. The test mux
+selects ``scan_clk`` while ``test_mode`` is set.
+
+The ``rx_clk_f`` side owns the switch. It disables its own clock before it
+grants ``rx_clk_h``, and it withdraws the grant only once it has seen the
+half-rate enable, so a request that turns back during a switch can never enable
+both clocks. The enable flops have no reset, and the grant is reset to the
+request itself, so ``core_clk`` keeps its rate and keeps running through a
+receive reset.
+
+Rate change
+~~~~~~~~~~~
+
+You change the rate by writing the top's ``RATE`` register between frames. The
+switch from full to half rate runs as follows:
+
+1. The request is synchronized into ``rx_clk_f`` by two flops.
+2. The full-rate enable falls on the next falling edge of ``rx_clk_f``. The last
+   full-rate pulse is complete, and ``core_clk`` stops low.
+3. The grant rises on the following rising edge of ``rx_clk_f`` and is
+   synchronized into ``rx_clk_h`` by two flops.
+4. The half-rate enable rises on the next falling edge of ``rx_clk_h``, and
+   ``core_clk`` restarts with the next rising edge of ``rx_clk_h``.
+
+From the last full-rate rising edge to the first half-rate one, ``core_clk``
+pauses for one ``rx_clk_f`` period and two to three ``rx_clk_h`` periods
+(4.7 ns to 6.6 ns). The switch back withdraws the grant, lets the half-rate
+enable fall on a falling edge of ``rx_clk_h`` once the grant is seen there, waits
+until that is seen in ``rx_clk_f`` and raises the full-rate enable on a falling
+edge of ``rx_clk_f``. That pause is half an ``rx_clk_h`` period and two to three
+``rx_clk_f`` periods (2.8 ns to 3.8 ns). No phase of ``core_clk`` is shorter
+than the shorter input phase.
+
+The mux enable reaches ``core_clk`` through a two-flop synchronizer, so the new
+rate is seen after the second ``core_clk`` edge at the new rate. At the third
+edge every partition doubles or halves its frequency term, and the top cuts if
+its writers are starting or running. The open frame is closed on the stream with
+the bad-frame beat, and output resumes at the next common frame start. The demux
+must send frames at the new rate from the switch on.
+
+Resets
+------
+
+``rx_rst_n``, ``host_rst_n`` and ``ring_rst_n`` are asynchronous and active low.
+Each is synchronized in its own domains by a two-flop synchronizer that asserts
+at once and releases after two clock edges. ``rx_rst_n`` is synchronized into
+``rx_clk_f``, ``rx_clk_h``, ``core_clk`` and, for the rate select, ``ring_clk``.
+``host_rst_n`` goes into ``host_clk`` and ``ring_rst_n`` into ``ring_clk``.
+Logic behind the synchronizers uses synchronous resets only, because ASAP7 has
+no scan flop with an asynchronous reset. In ``test_mode`` the synchronized
+resets are held released so that scan controls them. The reset ports of ``ptd_sc`` take the synchronized resets.
+
+A reset of one domain alone does the following:
+
+============== ================================================================
+Reset          Effect
+============== ================================================================
+``rx_rst_n``   Clears every partition, which returns its registers to their
+               defaults, and the writers and pointers on both sides of the
+               buffer. A frame open on the stream is closed with the
+               bad-frame beat. Ring accesses to the partitions are answered
+               with the error bit. The rate and ``core_clk`` are kept.
+``host_rst_n`` Clears the readout and the packer and the pointers on both
+               sides of the buffer. ``m_axis_tvalid`` is low. The partitions
+               keep running and their loops stay locked.
+``ring_rst_n`` Clears the ring nodes, which drops the packets in flight, and
+               the top registers except ``RATE``. Partition registers and the
+               data path are not touched.
+============== ================================================================
+
+The rate select is cleared to full rate only while ``rx_rst_n`` and
+``ring_rst_n`` are asserted together, because a ring reset alone at half rate
+would switch ``core_clk`` while the demux still sends half-rate samples. At
+power-up you must assert all three resets together with all clocks running,
+which also settles the rate mux.
+
+The pointer logic of both sides of the SRAM crossing is reset as one unit. Each
+side's synchronized reset is synchronized again into the other side's clock and
+clears that side's pointers and pointer synchronizers too, so each side leaves
+reset only after both resets have ended. The writers then start together at the
+next common frame start, and no stale or repeated word is sent.
+
+No port accepts a transfer while the logic behind it is in reset. Every
+``ring_in_ready`` is low while the ring is in reset, ``m_axis_tvalid`` is low
+while the host side is in reset, and samples that arrive during a receive reset
+are dropped.
+
+Each reset must be asserted long enough for every clock and handshake that it
+must clear:
+
+============== ============ ==================================================
+Reset          Minimum      Reason
+============== ============ ==================================================
+``rx_rst_n``   32 ns        Four ``ring_clk`` periods. A partition's ring
+                            node sees the core reset after two ring edges, or
+                            three if its synchronizer resolves late, and drops
+                            a pending request at the next edge. The core side
+                            must still be in reset then, or an access in
+                            flight could land on the reset registers.
+``host_rst_n`` 2.4 ns       Two ``host_clk`` periods. Both sides' pointer
+                            logic then stays in reset for two edges of its own
+                            clock after the release.
+``ring_rst_n`` 16 ns        Two ``ring_clk`` periods. A partition's core side
+                            sees the request fall within three core cycles, so
+                            its handshake is idle before the node can take a
+                            new packet.
+joint          16 ns        ``rx_rst_n`` and ``ring_rst_n`` must overlap for
+                            two ``ring_clk`` periods to clear the rate select.
+============== ============ ==================================================
+
+Floorplan
+---------
+
+The outline is about 1.4 to 1 and taller than wide, with the partitions stacked
+on the west edge and the SRAMs on the east edge, as the data flows.
+
+::
+
+    y (um)               north edge with ring, scan and test pins
+    220  +--------------------------------------+----------------+
+         | u_sc0                                | SRAM pair 0    |
+         |                                      | writer 0       |
+    169  +--------------------------------------+                |
+         | channel                              |                |
+    163  +--------------------------------------+----------------+
+         | u_sc1                                | SRAM pair 1    |
+   west  |                                      | writer 1       |  east
+    113  +--------------------------------------+ readout        |
+         | channel, rate mux                    | packer         |
+    107  +--------------------------------------+----------------+
+         | u_sc2                                | SRAM pair 2    |
+         |                                      | writer 2       |
+     57  +--------------------------------------+                |
+         | channel                              |                |
+     51  +--------------------------------------+----------------+
+         | u_sc3                                | SRAM pair 3    |
+         |                                      | writer 3       |
+      0  +--------------------------------------+----------------+
+         x = 0                               131                157
+
+=================== ===========================================================
+Item                Plan
+=================== ===========================================================
+die                 about 157 x 220 um
+partitions          about 130 x 50 um at 58%, stacked on the west edge
+channels            6 um between partitions, at most 10 um
+east strip          about 26 um wide, SRAM pair k in partition k's band
+SRAMs               both macros R0, the outer one flush with the east edge,
+                    5 um of pin access between them kept free of cells
+top logic           writers beside each pair, readout and packer between
+                    pairs 1 and 2 beside the stream pins, rate mux in the
+                    middle channel beside the receive clock pins
+top utilization     52%
+routing layers      ``ptd_sc`` to M5 with supply pins on M5 straps,
+                    ``ptd_top`` to M7 with M6 and M7 straps over the partitions
+=================== ===========================================================
+
+The sizes come from about 0.15 um² a cell. A partition of 25,000 cells is
+3,750 um², which at 58% needs 6,470 um², so 130 x 50 um. Four partitions and
+three 6 um channels stack to 218 um, and 1 um at each end gives 220 um. The
+width is the partition, the 26 um strip and 1 um of margin, 157 um, so the
+outline is 1.40 to 1. The strip holds two SRAMs of 8.36 x 33.6 um side by side
+with 5 um between them (21.7 um) and about 4 um of access to the inner macro's
+west-edge pins on M4. In each 50 um band the 33.6 um tall pair leaves 16 um of the strip for the
+writer. The top's 14,000 cells (2,100 um²) and the eight SRAMs (2,247 um²) over
+the 8,540 um² of the die outside the partitions give 51%, within the 52% target.
+
+The outline is fixed at RTL freeze from the cell area after the scan swap and
+timing repair in a trial placement, not from the synthesized area, because
+every ``SDFH`` scan flop adds 0.073 um² over the plain flop. With 3,000 flops a
+partition would reach 61% before taps, clock and repair buffers.
+
+Pins
+~~~~
+
+The partition's pins follow the data flow. Samples come in and the timing error
+goes out on its west edge (43 pins on 50 um), and symbols go out on its east
+edge (50 pins). Clocks, resets, ``rate_half``, ``ring_in*`` and scan are on its
+north edge (40 pins on 130 um) and ``ring_out*`` on its south edge (30 pins), so
+the ring hops across each channel. The top has the sample and timing error buses
+with the receive clocks and reset on its west edge (175 pins on 220 um), the
+stream with ``host_clk`` and ``host_rst_n`` on its east edge (263 pins), and the
+ring, scan and test pins on its north edge (75 pins on 157 um).
+
+Budgets
+-------
+
+Port paths
+~~~~~~~~~~
+
+Every port budget counts from the mean clock arrival at the registers, so the
+clock insertion delay cancels. The sample input delay is 612 ps at full rate
+(65%, because the demux drives from its last adder). With 3% setup uncertainty
+(28.3 ps) this leaves 941.2 - 612 - 28.3 = 301 ps, about 300 ps, from the pin to
+the partition's input register. At most 90 ps of it is spent in the top (pin,
+one buffer and the channel) and the rest, about 210 ps, in the partition, whose
+input registers sit at its west edge. At half rate the path has
+1882.4 - 1224 - 56.5 = 602 ps, so full rate binds.
+
+The timing error output delay is 45% (423.5 ps), which leaves
+941.2 - 423.5 - 28.3 = 489 ps, about 490 ps, from the clock at the partition's output register
+to the pin. It is split the same way, 90 ps in the top and about 400 ps in the
+partition. The partition's own budgets on both paths are therefore the top's
+plus 90 ps. The stream ports have 50% of ``host_clk`` each way (588 ps, 553 ps
+after uncertainty) and the ring ports 40% of ``ring_clk`` (3.2 ns).
+
+Clock tree
+~~~~~~~~~~
+
+================================= ==========================================
+Budget                            Split
+================================= ==========================================
+``core_clk`` insertion, 600 ps    rate and test mux 120 ps, top trunk to the
+from the receive clock pins       partition pins 200 ps, partition tree
+                                  240 ps, margin 40 ps, in both modes
+``core_clk`` skew, 100 ps         5% OCV 44 ps, partition skew 30 ps, top
+over both levels                  trunk and top sinks 20 ps, margin 6 ps
+``host_clk``                      skew 80 ps, insertion 350 ps, top only
+================================= ==========================================
+
+Below the mux the tree is 200 + 240 = 440 ps. With 5% late derate on the launch
+branch and 5% early derate on the capture branch, two sinks that share nothing
+below the mux differ by 10% of 440 ps, 44 ps, even when balanced. That leaves
+56 ps, of which the partition tree gets 30 ps and the top trunk and the top's
+own sinks 20 ps, balanced to the partitions' measured latency. The project's
+skew script reports the spread with and without the derate.
+
+Power and cells
+~~~~~~~~~~~~~~~
+
+================================= ==========================================
+Budget                            Split
+================================= ==========================================
+static IR drop, 3% a rail         ``ptd_sc`` 1.0%, ``ptd_top`` 2.0%
+SRAM power                        4 mW each, 32 mW for eight (estimate)
+SLVT share                        at most 35% of cells at each level
+cells                             ``ptd_sc`` 25,000 (ceiling 50,000),
+                                  ``ptd_top`` 14,000 (ceiling 28,000)
+================================= ==========================================
+
+A partition's rails hang off the top's grid, so the two drops add and the 3%
+is shared out, 1.0% inside the partition and 2.0% from the top's pins to the
+partitions' supply pins. The SRAM read path (218 ps after ``rclk`` in the typical
+view, 240 ps with the 10% derate that a typical-only view gets), the SRAM
+power and the top's IR drop, which rests on that power, are estimates.
