@@ -1,0 +1,2307 @@
+// Dacite-PTD top-level testbench
+
+`timescale 1ns/1ps
+
+module ptd_tb;
+
+  // set the minimum reset lengths
+  localparam real RX_RESET_NS   = 32.0;
+  localparam real HOST_RESET_NS = 2.4;
+  localparam real RING_RESET_NS = 16.0;
+
+  // set the clock periods
+  localparam real RX_F_HALF_NS  = 0.4706;
+  localparam real HOST_HALF_NS  = 0.58825;
+  localparam real RING_HALF_NS  = 4.0;
+  localparam real SCAN_HALF_NS  = 4.0;
+  localparam real HOST_START_NS = 0.31;
+  localparam real RING_START_NS = 0.13;
+  localparam real SCAN_START_NS = 2.07;
+
+  // Each interface is driven and sampled at a fixed offset after its own rising edge, so the bench
+  // never acts at the instant of an edge of the clock that the interface belongs to.
+  localparam real RX_DRIVE_NS   = 0.2;
+  localparam real HOST_DRIVE_NS = 0.3;
+  localparam real RING_DRIVE_NS = 1.0;
+
+  // size the tables
+  localparam int  MAX_LINES     = 65536;
+  localparam int  MAX_FRAMES    = 512;
+  localparam int  MAX_RING      = 4096;
+  localparam int  MAX_PERTURB   = 8;
+  localparam int  MAX_TED_STEPS = 16;
+  localparam int  MAX_RESETS    = 64;
+  localparam real RING_STALL_NS = 4000.0;
+
+  // name the sample sources
+  localparam int SOURCE_IDLE     = 0;
+  localparam int SOURCE_VECTORS  = 1;
+  localparam int SOURCE_IDENTITY = 2;
+
+  // name the delivery states of a frame
+  localparam int FRAME_NONE      = 0;
+  localparam int FRAME_GOOD      = 1;
+  localparam int FRAME_BAD       = 2;
+  localparam int FRAME_ABANDONED = 3;
+
+  // name the expected ring answers
+  localparam int ANSWER_OK        = 0;
+  localparam int ANSWER_ERROR     = 1;
+  localparam int ANSWER_PARTITION = 2;
+  localparam int ANSWER_PASS      = 3;
+  localparam int ANSWER_UNCHANGED = 4;
+  localparam int ANSWER_ANY       = 5;
+
+  // name the ring packet states
+  localparam int PACKET_QUEUED   = 0;
+  localparam int PACKET_SENT     = 1;
+  localparam int PACKET_ANSWERED = 2;
+  localparam int PACKET_DROPPED  = 3;
+
+  // name the m_axis_tready patterns
+  localparam int READY_HIGH   = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW    = 2;
+
+  // map the registers
+  localparam logic [5:0] TOP_ID      = 6'h00;
+  localparam logic [5:0] TOP_RATE    = 6'h01;
+  localparam logic [5:0] TOP_STATUS  = 6'h02;
+  localparam logic [5:0] TOP_CUTS    = 6'h03;
+  localparam logic [5:0] SC_ID       = 6'h00;
+  localparam logic [5:0] SC_CONTROL  = 6'h01;
+  localparam logic [5:0] SC_MU       = 6'h02;
+  localparam logic [5:0] SC_CPR_GAIN = 6'h03;
+  localparam logic [5:0] SC_TED_GAIN = 6'h04;
+  localparam logic [5:0] SC_STATUS   = 6'h05;
+  localparam logic [5:0] SC_W1_I     = 6'h06;
+  localparam logic [5:0] SC_W1_Q     = 6'h07;
+  localparam logic [5:0] SC_W2_I     = 6'h08;
+  localparam logic [5:0] SC_W2_Q     = 6'h09;
+  localparam logic [5:0] SC_PHASE    = 6'h0A;
+  localparam logic [5:0] SC_FREQ     = 6'h0B;
+  localparam logic [5:0] SC_TED      = 6'h0C;
+
+  // connect the design
+  logic         rx_clk_f;
+  logic         rx_clk_h;
+  logic         rx_rst_n;
+  logic [32:0]  rx_sample [4];
+  logic [9:0]   ted_error0;
+  logic [9:0]   ted_error1;
+  logic [9:0]   ted_error2;
+  logic [9:0]   ted_error3;
+  logic         host_clk;
+  logic         host_rst_n;
+  logic [255:0] m_axis_tdata;
+  logic         m_axis_tvalid;
+  logic         m_axis_tready;
+  logic         m_axis_tlast;
+  logic [1:0]   m_axis_tuser;
+  logic         ring_clk;
+  logic         ring_rst_n;
+  logic         ring_in_valid;
+  logic [27:0]  ring_in_data;
+  logic         ring_in_ready;
+  logic         ring_out_valid;
+  logic [27:0]  ring_out_data;
+  logic         ring_out_ready;
+  logic         scan_clk;
+  logic         test_mode;
+  logic         scan_en;
+  logic [4:0]   scan_in;
+  logic [4:0]   scan_out;
+
+  ptd_top dut (
+    .rx_clk_f       (rx_clk_f),
+    .rx_clk_h       (rx_clk_h),
+    .rx_rst_n       (rx_rst_n),
+    .rx_sample0     (rx_sample[0]),
+    .rx_sample1     (rx_sample[1]),
+    .rx_sample2     (rx_sample[2]),
+    .rx_sample3     (rx_sample[3]),
+    .ted_error0     (ted_error0),
+    .ted_error1     (ted_error1),
+    .ted_error2     (ted_error2),
+    .ted_error3     (ted_error3),
+    .host_clk       (host_clk),
+    .host_rst_n     (host_rst_n),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tuser   (m_axis_tuser),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_in_ready  (ring_in_ready),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_ready (ring_out_ready),
+    .scan_clk       (scan_clk),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // track the run
+  string test_name;
+  bit    trace_beats;
+  bit    bench_ready = 1'b0;
+  bit    watchdog_armed = 1'b0;
+  real   watchdog_ns;
+  int    run_seed;
+
+  // drive the samples
+  int source_mode;
+  bit drive_half;
+  int drive_tick;
+
+  // hold the vectors
+  logic [35:0] in_memory  [4*MAX_LINES];
+  logic [15:0] ted_memory [4*MAX_LINES];
+  logic [51:0] sym_memory [4*MAX_LINES];
+  int vector_base;
+  int vector_lines;
+  int vector_frames;
+  int vector_frame_start  [4][MAX_FRAMES];
+  int vector_frame_length [4][MAX_FRAMES];
+  int vector_input_start  [MAX_FRAMES];
+  int vector_input_frames;
+  bit vector_odd [4];
+
+  // describe the identity streams
+  int tx_count;
+  int tx_length [MAX_FRAMES];
+  bit tx_zero   [MAX_FRAMES];
+  int tx_start  [4][MAX_FRAMES];
+  int lane_skew  [4];
+  bit lane_odd   [4];
+  int lane_frame [4];
+
+  // list the offset pairs
+  int perturb_count;
+  int perturb_lane  [MAX_PERTURB];
+  int perturb_frame [MAX_PERTURB];
+  int perturb_pair  [MAX_PERTURB];
+  int perturb_delta [MAX_PERTURB];
+  int perturb_level [MAX_PERTURB][4];
+
+  // expect the timing errors
+  int ted_step_count [4];
+  int ted_step_tick  [4][MAX_TED_STEPS];
+  int ted_step_value [4][MAX_TED_STEPS];
+  int watch_state  [4];
+  int watch_from   [4];
+  int watch_tick   [4];
+  int watch_first  [4];
+  int watch_second [4];
+
+  // follow the delivered frames
+  int           frame_status [MAX_FRAMES];
+  bit           frame_open;
+  int           frame_beats;
+  int           frame_id;
+  logic [767:0] group_bits;
+  int           last_delivered;
+  int           first_delivered;
+  int           min_allowed_frame;
+  bit           allow_gap;
+  bit           allow_bad;
+  int           good_frames;
+  int           bad_frames;
+  longint       good_symbols;
+  longint       beat_count;
+
+  // watch the AXI stream
+  int           ready_mode;
+  int           ready_low_percent;
+  bit           axi_prev_valid;
+  bit           axi_prev_ready;
+  bit           axi_prev_last;
+  logic [255:0] axi_prev_data;
+  logic [1:0]   axi_prev_user;
+  bit           axi_in_reset;
+  bit           host_reset_seen;
+
+  // log the ring packets
+  logic [27:0] ring_packet [MAX_RING];
+  logic [27:0] ring_answer [MAX_RING];
+  int          ring_kind   [MAX_RING];
+  bit          ring_check  [MAX_RING];
+  logic [15:0] ring_want   [MAX_RING];
+  int          ring_state  [MAX_RING];
+  real         ring_sent_at [MAX_RING];
+  real         ring_offered_at;
+  int          ring_posted;
+  int          ring_sent;
+  int          ring_answered;
+  bit          ring_in_prev_valid;
+  bit          ring_in_prev_ready;
+  bit          ring_out_prev_valid;
+  bit          ring_out_prev_ready;
+  logic [27:0] ring_out_prev_data;
+  int          ring_ready_percent;
+  bit          ring_in_reset;
+  bit          ring_reset_seen;
+
+  // record the receive resets
+  int  rx_reset_count;
+  real rx_reset_assert  [MAX_RESETS];
+  real rx_reset_release [MAX_RESETS];
+
+  // keep the register defaults
+  logic [15:0] default_mu       [4];
+  logic [15:0] default_cpr_gain [4];
+  logic [15:0] default_ted_gain [4];
+
+  // Both receive clocks come from one generator, so rx_clk_h rises with every second rx_clk_f edge.
+  // Each edge is placed from the absolute time to hold the 941.2 ps period at 1 ps precision.
+  initial begin : rx_clock_generator
+    real next_edge;
+    rx_clk_f = 1'b0;
+    rx_clk_h = 1'b0;
+    next_edge = RX_F_HALF_NS;
+    forever begin
+      #(next_edge - $realtime);
+      rx_clk_f = !rx_clk_f;
+      if (rx_clk_f) begin
+        rx_clk_h = !rx_clk_h;
+      end
+      next_edge = next_edge + RX_F_HALF_NS;
+    end
+  end
+
+  initial begin : host_clock_generator
+    real next_edge;
+    host_clk = 1'b0;
+    next_edge = HOST_START_NS;
+    forever begin
+      #(next_edge - $realtime);
+      host_clk = !host_clk;
+      next_edge = next_edge + HOST_HALF_NS;
+    end
+  end
+
+  initial begin : ring_clock_generator
+    ring_clk = 1'b0;
+    #(RING_START_NS);
+    forever begin
+      #(RING_HALF_NS);
+      ring_clk = !ring_clk;
+    end
+  end
+
+  initial begin : scan_clock_generator
+    scan_clk = 1'b0;
+    #(SCAN_START_NS);
+    forever begin
+      #(SCAN_HALF_NS);
+      scan_clk = !scan_clk;
+    end
+  end
+
+  // report the outcome
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL %s: %s (at %0.3f ns)", test_name, message, $realtime);
+    $error("%s", message);
+    $finish;
+  endtask
+
+  task automatic note(input string message);
+    $display("%11.3f ns  %s: %s", $realtime, test_name, message);
+  endtask
+
+  // compute helpers
+
+  function automatic int unsigned mix(input int unsigned value);
+    int unsigned x;
+    x = value;
+    x = x ^ (x >> 16);
+    x = x * 32'h7feb352d;
+    x = x ^ (x >> 15);
+    x = x * 32'h846ca68b;
+    x = x ^ (x >> 16);
+    return x;
+  endfunction
+
+  function automatic int sat(input longint value, input int width);
+    longint low;
+    longint high;
+    low = -(64'sd1 <<< (width - 1));
+    high = (64'sd1 <<< (width - 1)) - 1;
+    if (value < low) begin
+      return int'(low);
+    end
+    if (value > high) begin
+      return int'(high);
+    end
+    return int'(value);
+  endfunction
+
+  // shift right arithmetically (floor)
+  function automatic longint shift_floor(input longint value, input int amount);
+    return value >>> amount;
+  endfunction
+
+  function automatic string pick(input bit condition, input string when_set, input string when_clear);
+    if (condition) begin
+      return when_set;
+    end
+    return when_clear;
+  endfunction
+
+  function automatic int signed12(input logic [11:0] value);
+    return int'($signed(value));
+  endfunction
+
+  function automatic int signed10(input logic [9:0] value);
+    return int'($signed(value));
+  endfunction
+
+  function automatic logic [9:0] ted_pin(input int lane);
+    case (lane)
+      0: return ted_error0;
+      1: return ted_error1;
+      2: return ted_error2;
+      default: return ted_error3;
+    endcase
+  endfunction
+
+  task automatic wait_tick(input int target);
+    while (drive_tick < target) begin
+      @(posedge rx_clk_f);
+    end
+  endtask
+
+  // With h1 = 1, h2 = 0 and no noise, every symbol of an identity stream leaves as 256 times its level.
+
+  function automatic void pair_levels(input int frame, input int lane, input int pair,
+                                      output int d1i, output int d1q, output int d2i, output int d2q,
+                                      output int delta);
+    int unsigned bits;
+    bits = mix(run_seed ^ mix(frame * 8 + lane) ^ (pair * 32'h9e3779b9));
+    d1i = 2 * int'(bits[1:0]) - 3;
+    d1q = 2 * int'(bits[3:2]) - 3;
+    d2i = 2 * int'(bits[5:4]) - 3;
+    d2q = 2 * int'(bits[7:6]) - 3;
+    delta = 0;
+    for (int i = 0; i < perturb_count; i++) begin
+      if (perturb_lane[i] == lane && perturb_frame[i] == frame && perturb_pair[i] == pair) begin
+        d1i = perturb_level[i][0];
+        d1q = perturb_level[i][1];
+        d2i = perturb_level[i][2];
+        d2q = perturb_level[i][3];
+        delta = perturb_delta[i];
+      end
+    end
+  endfunction
+
+  // send r1 = s1 and r2 = -conj(s2), 32 per level
+  function automatic logic [15:0] pair_sample(input int frame, input int lane, input int pair,
+                                              input int second);
+    int d1i;
+    int d1q;
+    int d2i;
+    int d2q;
+    int delta;
+    int i;
+    int q;
+    if (tx_zero[frame]) begin
+      return 16'h0000;
+    end
+    pair_levels(frame, lane, pair, d1i, d1q, d2i, d2q, delta);
+    if (second == 0) begin
+      i = 32 * d1i + delta;
+      q = 32 * d1q;
+    end else begin
+      i = -32 * d2i;
+      q = 32 * d2q;
+    end
+    return {8'(q), 8'(i)};
+  endfunction
+
+  // expect y1 = 8 r1 and y2 = -8 conj(r2) with the reset estimate and no rotation
+  function automatic logic [23:0] identity_symbol(input int frame, input int lane, input int pair,
+                                                  input int second);
+    logic [15:0] sample;
+    int i;
+    int q;
+    if (pair >= tx_length[frame]) begin
+      return 24'h000000;
+    end
+    sample = pair_sample(frame, lane, pair, second);
+    i = 8 * int'($signed(sample[7:0]));
+    q = 8 * int'($signed(sample[15:8]));
+    if (second != 0) begin
+      i = -i;
+    end
+    return {12'(q), 12'(i)};
+  endfunction
+
+  function automatic int schedule_frame(input int length, input bit zero, input int first_tick);
+    int id;
+    id = tx_count;
+    tx_length[id] = length;
+    tx_zero[id] = zero;
+    frame_status[id] = FRAME_NONE;
+    for (int k = 0; k < 4; k++) begin
+      if (id == 0 || first_tick >= 0) begin
+        tx_start[k][id] = 2 * (first_tick + lane_skew[k]) + int'(lane_odd[k]);
+      end else begin
+        tx_start[k][id] = tx_start[k][id-1] + 2 * tx_length[id-1];
+      end
+    end
+    tx_count = tx_count + 1;
+    return id;
+  endfunction
+
+  function automatic int frame_first_tick(input int id);
+    int tick;
+    tick = tx_start[0][id] / 2;
+    for (int k = 1; k < 4; k++) begin
+      if (tx_start[k][id] / 2 < tick) begin
+        tick = tx_start[k][id] / 2;
+      end
+    end
+    return tick;
+  endfunction
+
+  function automatic int frame_last_tick(input int id);
+    int tick;
+    tick = tx_start[0][id] / 2;
+    for (int k = 1; k < 4; k++) begin
+      if (tx_start[k][id] / 2 > tick) begin
+        tick = tx_start[k][id] / 2;
+      end
+    end
+    return tick;
+  endfunction
+
+  // find the first frame that starts on every lane at or after the tick
+  function automatic int first_frame_after(input int tick);
+    for (int id = 0; id < tx_count; id++) begin
+      if (frame_first_tick(id) >= tick) begin
+        return id;
+      end
+    end
+    return tx_count;
+  endfunction
+
+  // find the first data frame whose pair is still ahead by the margin
+  function automatic int upcoming_frame(input int lane, input int pair, input int margin);
+    for (int id = 0; id < tx_count; id++) begin
+      if (!tx_zero[id] && (tx_start[lane][id] + 2 * pair) / 2 >= drive_tick + margin) begin
+        return id;
+      end
+    end
+    return tx_count;
+  endfunction
+
+  // wait for a pair of the next frame that is far enough ahead
+  task automatic wait_for_pair(input int pair, output int id);
+    id = upcoming_frame(0, pair, 20);
+    if (id >= tx_count - 4) begin
+      fail("the scheduled frames ran out before the disruption");
+    end
+    wait_tick(pair_tick(0, id, pair));
+  endtask
+
+  // give the core cycle of the first sample of a pair
+  function automatic int pair_tick(input int lane, input int id, input int pair);
+    return (tx_start[lane][id] + 2 * pair) / 2;
+  endfunction
+
+  function automatic int lane_frame_at(input int lane, input int index);
+    int id;
+    while (lane_frame[lane] + 1 < tx_count && tx_start[lane][lane_frame[lane] + 1] <= index) begin
+      lane_frame[lane] = lane_frame[lane] + 1;
+    end
+    id = lane_frame[lane];
+    if (id >= 0 && index >= tx_start[lane][id] && index < tx_start[lane][id] + 2 * tx_length[id]) begin
+      return id;
+    end
+    return -1;
+  endfunction
+
+  function automatic logic [32:0] identity_word(input int lane, input int tick);
+    logic [15:0] sample [2];
+    logic        marker;
+    int          id;
+    int          offset;
+    for (int slot = 0; slot < 2; slot++) begin
+      id = lane_frame_at(lane, 2 * tick + slot);
+      sample[slot] = 16'h0000;
+      if (id >= 0) begin
+        offset = 2 * tick + slot - tx_start[lane][id];
+        sample[slot] = pair_sample(id, lane, offset / 2, offset % 2);
+      end
+    end
+
+    // mark the cycle before an even start, and both cycles around an odd start
+    marker = 1'b0;
+    for (int j = lane_frame[lane]; j <= lane_frame[lane] + 2; j++) begin
+      if (j >= 0 && j < tx_count) begin
+        if (tx_start[lane][j] == 2 * tick + 1 || tx_start[lane][j] == 2 * tick + 2 ||
+            tx_start[lane][j] == 2 * tick + 3) begin
+          marker = 1'b1;
+        end
+      end
+    end
+    return {marker, sample[1], sample[0]};
+  endfunction
+
+  task automatic start_identity(input int skew0, input int skew1, input int skew2, input int skew3,
+                                input bit odd0, input bit odd1, input bit odd2, input bit odd3);
+    lane_skew[0] = skew0;
+    lane_skew[1] = skew1;
+    lane_skew[2] = skew2;
+    lane_skew[3] = skew3;
+    lane_odd[0] = odd0;
+    lane_odd[1] = odd1;
+    lane_odd[2] = odd2;
+    lane_odd[3] = odd3;
+    for (int k = 0; k < 4; k++) begin
+      lane_frame[k] = -1;
+      ted_step_count[k] = 0;
+      watch_state[k] = 0;
+    end
+    tx_count = 0;
+    perturb_count = 0;
+    source_mode = SOURCE_IDENTITY;
+    note($sformatf("identity streams, skew %0d %0d %0d %0d, pair phase %s %s %s %s",
+                   skew0, skew1, skew2, skew3, pick(odd0, "odd", "even"), pick(odd1, "odd", "even"),
+                   pick(odd2, "odd", "even"), pick(odd3, "odd", "even")));
+  endtask
+
+  task automatic schedule_frames(input int count, input int length, input int first_tick,
+                                 output int first_id);
+    int id;
+    first_id = schedule_frame(length, 1'b0, first_tick);
+    for (int i = 1; i < count; i++) begin
+      id = schedule_frame(length, 1'b0, -1);
+    end
+  endtask
+
+  // expect the symbols
+
+  function automatic logic [23:0] vector_symbol(input int frame, input int lane, input int pair,
+                                                input int second);
+    int index;
+    if (pair >= vector_frame_length[lane][frame]) begin
+      return 24'h000000;
+    end
+    index = lane * MAX_LINES + vector_frame_start[lane][frame] + pair;
+    if (second != 0) begin
+      return sym_memory[index][47:24];
+    end
+    return sym_memory[index][23:0];
+  endfunction
+
+  function automatic logic [23:0] expected_symbol(input int frame, input int lane, input int pair,
+                                                  input int second);
+    if (source_mode == SOURCE_VECTORS) begin
+      return vector_symbol(frame, lane, pair, second);
+    end
+    return identity_symbol(frame, lane, pair, second);
+  endfunction
+
+  // place symbol j of a read pair by word j / 16, subcarrier (j % 16) / 4, pair and y1 or y2
+  function automatic logic [767:0] expected_group(input int frame, input int group);
+    logic [767:0] bits;
+    int word;
+    int lane;
+    int slot;
+    for (int j = 0; j < 32; j++) begin
+      word = j / 16;
+      lane = (j % 16) / 4;
+      slot = j % 4;
+      bits[24*j +: 24] = expected_symbol(frame, lane, 4 * group + 2 * word + slot / 2, slot % 2);
+    end
+    return bits;
+  endfunction
+
+  function automatic int frame_pairs(input int frame);
+    if (source_mode == SOURCE_VECTORS) begin
+      if (frame == vector_frames - 1) begin
+        return MAX_LINES;
+      end
+      return vector_frame_length[0][frame];
+    end
+    // let the last frame run on with the idle zeros behind it
+    if (frame == tx_count - 1) begin
+      return MAX_LINES;
+    end
+    return tx_length[frame];
+  endfunction
+
+  function automatic int frame_candidates();
+    if (source_mode == SOURCE_VECTORS) begin
+      return vector_frames;
+    end
+    return tx_count;
+  endfunction
+
+  // drive samples and check the timing error
+
+  function automatic logic [32:0] sample_word(input int lane, input int tick);
+    int line;
+    if (source_mode == SOURCE_VECTORS) begin
+      line = tick - vector_base;
+      if (line >= 0 && line < vector_lines) begin
+        return in_memory[lane * MAX_LINES + line][32:0];
+      end
+      return '0;
+    end
+    if (source_mode == SOURCE_IDENTITY) begin
+      return identity_word(lane, tick);
+    end
+    return '0;
+  endfunction
+
+  function automatic int ted_expected(input int lane, input int tick);
+    int value;
+    value = 0;
+    for (int i = 0; i < ted_step_count[lane]; i++) begin
+      if (ted_step_tick[lane][i] <= tick) begin
+        value = ted_step_value[lane][i];
+      end
+    end
+    return value;
+  endfunction
+
+  task automatic add_ted_step(input int lane, input int tick, input int value);
+    ted_step_tick[lane][ted_step_count[lane]] = tick;
+    ted_step_value[lane][ted_step_count[lane]] = value;
+    ted_step_count[lane] = ted_step_count[lane] + 1;
+  endtask
+
+  task automatic watch_ted(input int lane, input int tick, input int value);
+    case (watch_state[lane])
+      1: begin
+        if (value != 0) begin
+          watch_tick[lane] = tick;
+          watch_first[lane] = value;
+          watch_state[lane] = 2;
+        end else if (tick > watch_from[lane] + 64) begin
+          fail($sformatf("ted_error%0d never changed after the offset sample of tick %0d", lane,
+                         watch_from[lane]));
+        end
+      end
+      2: begin
+        watch_second[lane] = value;
+        watch_state[lane] = 3;
+      end
+      default: begin
+        if (value != watch_second[lane]) begin
+          fail($sformatf("ted_error%0d = %0d at tick %0d, expected it to hold %0d", lane, value, tick,
+                         watch_second[lane]));
+        end
+      end
+    endcase
+  endtask
+
+  // compare ted_error after the edge that captured the word of this tick
+  task automatic check_ted(input int tick);
+    logic [9:0] got;
+    int         line;
+    int         want;
+    for (int k = 0; k < 4; k++) begin
+      got = ted_pin(k);
+      if (trace_beats && got != 10'd0) begin
+        note($sformatf("tick %0d ted_error%0d %0d", tick, k, signed10(got)));
+      end
+      if (source_mode == SOURCE_VECTORS) begin
+        line = tick - vector_base;
+        if (line >= 0 && line < vector_lines) begin
+          if (got != ted_memory[k * MAX_LINES + line][9:0]) begin
+            fail($sformatf("ted_error%0d after line %0d: got %0d, model %0d", k, line, signed10(got),
+                           signed10(ted_memory[k * MAX_LINES + line][9:0])));
+          end
+        end
+      end else if (source_mode == SOURCE_IDENTITY) begin
+        if (watch_state[k] != 0) begin
+          watch_ted(k, tick, signed10(got));
+        end else begin
+          want = ted_expected(k, tick);
+          if (signed10(got) != want) begin
+            fail($sformatf("ted_error%0d after tick %0d: got %0d, expected %0d", k, tick, signed10(got),
+                           want));
+          end
+        end
+      end
+    end
+  endtask
+
+  initial begin : sample_driver
+    wait (bench_ready);
+    forever begin
+      if (drive_half) begin
+        @(posedge rx_clk_h);
+      end else begin
+        @(posedge rx_clk_f);
+      end
+      #(RX_DRIVE_NS);
+      check_ted(drive_tick);
+      drive_tick = drive_tick + 1;
+      for (int k = 0; k < 4; k++) begin
+        rx_sample[k] = sample_word(k, drive_tick);
+      end
+    end
+  end
+
+  // check the frames
+
+  task automatic report_group_mismatch(input int group, input logic [767:0] want, input int beats);
+    int word;
+    int lane;
+    int slot;
+    for (int j = 0; j < 32; j++) begin
+      if (24 * j + 24 <= 256 * beats && group_bits[24*j +: 24] != want[24*j +: 24]) begin
+        word = j / 16;
+        lane = (j % 16) / 4;
+        slot = j % 4;
+        fail($sformatf("frame %0d subcarrier %0d pair %0d y%0d: got i %0d q %0d, expected i %0d q %0d",
+                       frame_id, lane, 4 * group + 2 * word + slot / 2, slot % 2 + 1,
+                       signed12(group_bits[24*j +: 12]), signed12(group_bits[24*j+12 +: 12]),
+                       signed12(want[24*j +: 12]), signed12(want[24*j+12 +: 12])));
+      end
+    end
+    fail($sformatf("frame %0d group %0d differs from the expected beats", frame_id, group));
+  endtask
+
+  function automatic bit group_matches(input int frame, input int beats);
+    logic [767:0] want;
+    want = expected_group(frame, 0);
+    for (int b = 0; b < beats; b++) begin
+      if (group_bits[256*b +: 256] != want[256*b +: 256]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic logic [255:0] group_low_beat(input int frame);
+    logic [767:0] bits;
+    bits = expected_group(frame, 0);
+    return bits[255:0];
+  endfunction
+
+  task automatic match_frame(input int beats);
+    int found;
+    found = -1;
+    for (int id = last_delivered + 1; id < frame_candidates() && found < 0; id++) begin
+      if (group_matches(id, beats)) begin
+        found = id;
+      end
+    end
+    if (found < 0) begin
+      for (int id = 0; id <= last_delivered; id++) begin
+        if (group_matches(id, beats)) begin
+          fail($sformatf("frame %0d delivered again after frame %0d (stale or repeated)", id,
+                         last_delivered));
+        end
+      end
+      if (trace_beats) begin
+        for (int id = 0; id < frame_candidates() && id < 3; id++) begin
+          note($sformatf("frame %0d starts with %064h", id, group_low_beat(id)));
+        end
+      end
+      fail("delivered frame matches no frame that was sent");
+    end
+    if (found < min_allowed_frame) begin
+      fail($sformatf("frame %0d delivered although it started before the last reset ended", found));
+    end
+    if (last_delivered >= 0 && found != last_delivered + 1 && !allow_gap) begin
+      fail($sformatf("frame %0d follows frame %0d: frames were lost", found, last_delivered));
+    end
+    if (first_delivered < 0) begin
+      first_delivered = found;
+    end
+    frame_id = found;
+  endtask
+
+  // The model lists the open last frame only as far as its pairs left the partitions.
+  function automatic bit group_known(input int frame, input int group);
+    if (source_mode != SOURCE_VECTORS || frame != vector_frames - 1) begin
+      return 1'b1;
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (4 * group + 4 > vector_frame_length[k][frame]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic check_group(input int group, input int beats);
+    logic [767:0] want;
+    if (frame_id < 0) begin
+      match_frame(beats);
+    end
+    if (4 * group >= frame_pairs(frame_id)) begin
+      fail($sformatf("frame %0d runs past its %0d pairs", frame_id, frame_pairs(frame_id)));
+    end
+    if (!group_known(frame_id, group)) begin
+      return;
+    end
+    want = expected_group(frame_id, group);
+    for (int b = 0; b < beats; b++) begin
+      if (group_bits[256*b +: 256] != want[256*b +: 256]) begin
+        report_group_mismatch(group, want, beats);
+      end
+    end
+  endtask
+
+  task automatic close_good();
+    if (source_mode == SOURCE_VECTORS && frame_id == vector_frames - 1) begin
+      fail($sformatf("frame %0d closed although no later frame start was sent", frame_id));
+    end
+    if (frame_beats != 3 * (frame_pairs(frame_id) / 4)) begin
+      fail($sformatf("frame %0d closed after %0d beats, expected %0d", frame_id, frame_beats,
+                     3 * (frame_pairs(frame_id) / 4)));
+    end
+    frame_status[frame_id] = FRAME_GOOD;
+    last_delivered = frame_id;
+    good_frames = good_frames + 1;
+    good_symbols = good_symbols + 8 * frame_pairs(frame_id);
+    frame_open = 1'b0;
+  endtask
+
+  // The closing beat is zeros, or the rest of a complete even word padded with zeros.
+  task automatic close_bad(input logic [255:0] data);
+    logic [767:0] want;
+    if (frame_beats % 3 != 0) begin
+      check_group(frame_beats / 3, frame_beats % 3);
+    end
+    if (data != '0) begin
+      if (frame_beats % 3 != 1 || frame_id < 0 || data[255:128] != '0) begin
+        fail("the padded beat that closes a cut frame carries data");
+      end
+      want = expected_group(frame_id, frame_beats / 3);
+      if (data[127:0] != want[383:256]) begin
+        fail($sformatf("the padded beat that closes frame %0d carries data that is not the rest of its word",
+                       frame_id));
+      end
+    end
+    if (!allow_bad) begin
+      fail($sformatf("frame %0d closed as bad after %0d beats, but no cut was expected", frame_id,
+                     frame_beats));
+    end
+    note($sformatf("cut frame %0d closed after %0d data beats", frame_id, frame_beats));
+    if (frame_id >= 0) begin
+      frame_status[frame_id] = FRAME_BAD;
+      last_delivered = frame_id;
+    end
+    bad_frames = bad_frames + 1;
+    frame_open = 1'b0;
+  endtask
+
+  task automatic abandon_frame();
+    if (frame_open && frame_id >= 0) begin
+      frame_status[frame_id] = FRAME_ABANDONED;
+      last_delivered = frame_id;
+    end
+    frame_open = 1'b0;
+  endtask
+
+  task automatic take_beat(input logic [255:0] data, input bit last, input logic [1:0] user);
+    beat_count = beat_count + 1;
+    if (trace_beats) begin
+      note($sformatf("beat %0d last %0d user %02b data %064h", beat_count, last, user, data));
+    end
+    if (!frame_open) begin
+      if (!user[0]) begin
+        fail("beat outside a frame without tuser[0]");
+      end
+      frame_open = 1'b1;
+      frame_beats = 0;
+      frame_id = -1;
+    end else if (user[0]) begin
+      fail($sformatf("tuser[0] at beat %0d of frame %0d, which was not closed by tlast", frame_beats,
+                     frame_id));
+    end
+    if (user[1] && !last) begin
+      fail("tuser[1] on a beat without tlast");
+    end
+    if (last && user[1]) begin
+      close_bad(data);
+    end else begin
+      group_bits[256*(frame_beats % 3) +: 256] = data;
+      frame_beats = frame_beats + 1;
+      if (frame_beats % 3 == 0) begin
+        check_group(frame_beats / 3 - 1, 3);
+      end
+      if (last) begin
+        close_good();
+      end
+    end
+  endtask
+
+  task automatic reset_checker();
+    for (int i = 0; i < MAX_FRAMES; i++) begin
+      frame_status[i] = FRAME_NONE;
+    end
+    frame_open = 1'b0;
+    frame_beats = 0;
+    frame_id = -1;
+    last_delivered = -1;
+    first_delivered = -1;
+    min_allowed_frame = 0;
+    allow_gap = 1'b0;
+    allow_bad = 1'b0;
+    good_frames = 0;
+    bad_frames = 0;
+    good_symbols = 0;
+  endtask
+
+  // monitor the AXI stream
+
+  task automatic axi_step();
+    if (!host_rst_n) begin
+      if (axi_in_reset && m_axis_tvalid) begin
+        fail("m_axis_tvalid is high while host_rst_n is asserted");
+      end
+      axi_in_reset = 1'b1;
+      abandon_frame();
+      axi_prev_valid = 1'b0;
+      m_axis_tready = 1'b1;
+      axi_prev_ready = 1'b1;
+      return;
+    end
+    if (axi_in_reset || host_reset_seen) begin
+      abandon_frame();
+      axi_prev_valid = 1'b0;
+      axi_in_reset = 1'b0;
+      host_reset_seen = 1'b0;
+    end
+
+    // take the beat of the last edge
+    if (axi_prev_valid && axi_prev_ready) begin
+      take_beat(axi_prev_data, axi_prev_last, axi_prev_user);
+    end else if (axi_prev_valid) begin
+      if (!m_axis_tvalid || m_axis_tdata != axi_prev_data || m_axis_tlast != axi_prev_last ||
+          m_axis_tuser != axi_prev_user) begin
+        fail("AXI beat changed or was withdrawn while m_axis_tready was low");
+      end
+    end
+
+    // drive tready for the next edge
+    case (ready_mode)
+      READY_RANDOM: m_axis_tready = ($urandom_range(99) >= ready_low_percent);
+      READY_LOW:    m_axis_tready = 1'b0;
+      default:      m_axis_tready = 1'b1;
+    endcase
+    axi_prev_valid = m_axis_tvalid;
+    axi_prev_ready = m_axis_tready;
+    axi_prev_last = m_axis_tlast;
+    axi_prev_data = m_axis_tdata;
+    axi_prev_user = m_axis_tuser;
+  endtask
+
+  initial begin : axi_monitor
+    wait (bench_ready);
+    forever begin
+      @(posedge host_clk);
+      #(HOST_DRIVE_NS);
+      axi_step();
+    end
+  end
+
+  // run the ring
+
+  function automatic int ring_post(input int hop, input logic [5:0] address, input bit write,
+                                   input logic [15:0] data, input int kind, input bit check,
+                                   input logic [15:0] want);
+    int index;
+    index = ring_posted;
+    ring_packet[index] = {1'b0, 1'b0, 3'(hop), write, address, data};
+    ring_kind[index] = kind;
+    ring_check[index] = check;
+    ring_want[index] = want;
+    ring_state[index] = PACKET_QUEUED;
+    ring_posted = ring_posted + 1;
+    return index;
+  endfunction
+
+  function automatic int ring_post_raw(input logic [27:0] packet, input int kind);
+    int index;
+    index = ring_posted;
+    ring_packet[index] = packet;
+    ring_kind[index] = kind;
+    ring_check[index] = 1'b0;
+    ring_want[index] = 16'h0000;
+    ring_state[index] = PACKET_QUEUED;
+    ring_posted = ring_posted + 1;
+    return index;
+  endfunction
+
+  // The hop-0 access of a partition packet lies somewhere between its send and its answer. It must
+  // fail when that whole span lies inside a receive reset, and succeed when the span starts well
+  // after the last one ended (the synchronizers and the three guard cycles of the node).
+  function automatic int partition_verdict(input real sent, input real answered);
+    bit enclosed;
+    bit settled;
+    enclosed = 1'b0;
+    settled = 1'b1;
+    for (int i = 0; i < rx_reset_count; i++) begin
+      if (sent >= rx_reset_assert[i] + 3.0 * 2.0 * RING_HALF_NS && answered <= rx_reset_release[i]) begin
+        enclosed = 1'b1;
+      end
+      if (!(answered < rx_reset_assert[i] || sent > rx_reset_release[i] + 12.0 * 2.0 * RING_HALF_NS)) begin
+        settled = 1'b0;
+      end
+    end
+    if (enclosed) begin
+      return ANSWER_ERROR;
+    end
+    if (settled) begin
+      return ANSWER_OK;
+    end
+    return ANSWER_ANY;
+  endfunction
+
+  task automatic ring_take_answer(input logic [27:0] answer);
+    int          index;
+    int          kind;
+    logic [27:0] packet;
+    string       name;
+    if (ring_answered >= ring_sent) begin
+      fail($sformatf("ring_out carried %07h with no packet outstanding", answer));
+    end
+    index = ring_answered;
+    packet = ring_packet[index];
+    ring_answer[index] = answer;
+    ring_state[index] = PACKET_ANSWERED;
+    ring_answered = ring_answered + 1;
+    name = $sformatf("ring packet %0d (hop %0d addr %02h %s)", index, packet[25:23], packet[21:16],
+                     pick(packet[22], "write", "read"));
+    kind = ring_kind[index];
+    if (kind == ANSWER_PARTITION) begin
+      kind = partition_verdict(ring_sent_at[index], $realtime);
+    end
+    if (kind == ANSWER_UNCHANGED) begin
+      if (answer != packet) begin
+        fail($sformatf("%s came back as %07h, expected it unchanged", name, answer));
+      end
+      return;
+    end
+    if (kind == ANSWER_PASS) begin
+      if (answer[26] || answer[27] || answer[25:23] != 3'(packet[25:23] - 3'd5) ||
+          answer[22:0] != packet[22:0]) begin
+        fail($sformatf("%s came back as %07h, expected done=0 and hop %0d", name, answer,
+                       3'(packet[25:23] - 3'd5)));
+      end
+      return;
+    end
+    if (!answer[26] || answer[25:23] != 3'd0 || answer[22:16] != packet[22:16]) begin
+      fail($sformatf("%s came back as %07h: not done or fields changed", name, answer));
+    end
+    if (answer[27] && answer[15:0] != 16'h0000) begin
+      fail($sformatf("%s came back with error and data %04h, expected data 0", name, answer[15:0]));
+    end
+    case (kind)
+      ANSWER_ERROR: begin
+        if (!answer[27]) begin
+          fail($sformatf("%s succeeded, expected the error bit", name));
+        end
+      end
+      ANSWER_OK: begin
+        if (answer[27]) begin
+          fail($sformatf("%s came back with the error bit", name));
+        end
+        if (ring_check[index] && answer[15:0] != ring_want[index]) begin
+          fail($sformatf("%s returned %04h, expected %04h", name, answer[15:0], ring_want[index]));
+        end
+      end
+      default: begin
+        if (!answer[27] && ring_check[index] && answer[15:0] != ring_want[index]) begin
+          fail($sformatf("%s returned %04h, expected %04h", name, answer[15:0], ring_want[index]));
+        end
+      end
+    endcase
+  endtask
+
+  task automatic ring_drop_outstanding();
+    for (int i = ring_answered; i < ring_sent; i++) begin
+      ring_state[i] = PACKET_DROPPED;
+    end
+    ring_answered = ring_sent;
+  endtask
+
+  task automatic ring_step();
+    if (!ring_rst_n) begin
+      if (ring_in_reset && (ring_in_ready || ring_out_valid)) begin
+        fail("ring_in_ready or ring_out_valid is high while ring_rst_n is asserted");
+      end
+      ring_in_reset = 1'b1;
+      ring_drop_outstanding();
+      ring_in_valid = 1'b0;
+      ring_out_ready = 1'b1;
+      ring_in_prev_valid = 1'b0;
+      ring_out_prev_valid = 1'b0;
+      return;
+    end
+    if (ring_in_reset || ring_reset_seen) begin
+      ring_drop_outstanding();
+      ring_in_prev_valid = 1'b0;
+      ring_out_prev_valid = 1'b0;
+      ring_in_reset = 1'b0;
+      ring_reset_seen = 1'b0;
+    end
+
+    // take the transfers of the last edge
+    if (ring_in_prev_valid && ring_in_prev_ready) begin
+      ring_state[ring_sent] = PACKET_SENT;
+      ring_sent_at[ring_sent] = $realtime;
+      ring_sent = ring_sent + 1;
+    end
+    if (ring_out_prev_valid && ring_out_prev_ready) begin
+      ring_take_answer(ring_out_prev_data);
+    end
+
+    // catch a stalled ring
+    if (ring_answered < ring_sent && $realtime - ring_sent_at[ring_answered] > RING_STALL_NS) begin
+      fail($sformatf("ring packet %0d has not come back after %0.0f ns", ring_answered, RING_STALL_NS));
+    end
+    if (ring_in_valid && $realtime - ring_offered_at > RING_STALL_NS) begin
+      fail($sformatf("ring_in has not taken packet %0d for %0.0f ns", ring_sent, RING_STALL_NS));
+    end
+
+    // drive the next edge
+    if (ring_sent < ring_posted && (!ring_in_valid || ring_in_prev_ready)) begin
+      ring_offered_at = $realtime;
+    end
+    ring_in_valid = (ring_sent < ring_posted);
+    ring_in_data = ring_in_valid ? ring_packet[ring_sent] : 28'h0000000;
+    ring_out_ready = ($urandom_range(99) < ring_ready_percent);
+    ring_in_prev_valid = ring_in_valid;
+    ring_in_prev_ready = ring_in_ready;
+    ring_out_prev_valid = ring_out_valid;
+    ring_out_prev_ready = ring_out_ready;
+    ring_out_prev_data = ring_out_data;
+  endtask
+
+  initial begin : ring_driver
+    wait (bench_ready);
+    forever begin
+      @(posedge ring_clk);
+      #(RING_DRIVE_NS);
+      ring_step();
+    end
+  end
+
+  task automatic ring_wait(input int index);
+    real limit;
+    limit = $realtime + 2.0 * RING_STALL_NS;
+    while (ring_state[index] == PACKET_QUEUED || ring_state[index] == PACKET_SENT) begin
+      @(posedge ring_clk);
+      if ($realtime > limit) begin
+        fail($sformatf("ring packet %0d did not come back", index));
+      end
+    end
+  endtask
+
+  task automatic ring_wait_all();
+    if (ring_posted > 0) begin
+      ring_wait(ring_posted - 1);
+    end
+  endtask
+
+  task automatic ring_read(input int hop, input logic [5:0] address, output logic [15:0] data);
+    int index;
+    index = ring_post(hop, address, 1'b0, 16'h0000, ANSWER_OK, 1'b0, 16'h0000);
+    ring_wait(index);
+    data = ring_answer[index][15:0];
+  endtask
+
+  task automatic ring_expect(input int hop, input logic [5:0] address, input logic [15:0] want);
+    int index;
+    index = ring_post(hop, address, 1'b0, 16'h0000, ANSWER_OK, 1'b1, want);
+    ring_wait(index);
+  endtask
+
+  task automatic ring_write(input int hop, input logic [5:0] address, input logic [15:0] data);
+    int index;
+    index = ring_post(hop, address, 1'b1, data, ANSWER_OK, 1'b1, data);
+    ring_wait(index);
+  endtask
+
+  task automatic wait_rate(input bit half);
+    logic [15:0] status;
+    for (int i = 0; i < 60; i++) begin
+      ring_read(0, TOP_STATUS, status);
+      if (status[0] == half) begin
+        return;
+      end
+    end
+    fail($sformatf("STATUS never showed %s rate at the mux", pick(half, "half", "full")));
+  endtask
+
+  // apply the resets
+
+  task automatic assert_rx_reset();
+    rx_rst_n = 1'b0;
+    rx_reset_assert[rx_reset_count] = $realtime;
+    rx_reset_release[rx_reset_count] = 1.0e12;
+    rx_reset_count = rx_reset_count + 1;
+  endtask
+
+  task automatic release_rx_reset();
+    rx_rst_n = 1'b1;
+    rx_reset_release[rx_reset_count - 1] = $realtime;
+  endtask
+
+  task automatic assert_host_reset();
+    host_rst_n = 1'b0;
+    host_reset_seen = 1'b1;
+  endtask
+
+  task automatic assert_ring_reset();
+    ring_rst_n = 1'b0;
+    ring_reset_seen = 1'b1;
+  endtask
+
+  task automatic bring_up(input bit half);
+    note($sformatf("bring-up at %s rate", pick(half, "half", "full")));
+    assert_rx_reset();
+    assert_host_reset();
+    assert_ring_reset();
+    #(200.0);
+    ring_rst_n = 1'b1;
+    #(40.0);
+    if (half) begin
+      ring_write(0, TOP_RATE, 16'h0001);
+    end
+    release_rx_reset();
+    host_rst_n = 1'b1;
+    ring_expect(0, TOP_ID, 16'hd570);
+    ring_expect(0, TOP_RATE, {15'h0000, half});
+    wait_rate(half);
+    drive_half = half;
+    wait_tick(drive_tick + 8);
+  endtask
+
+  // read the partition registers
+
+  task automatic read_defaults();
+    logic [15:0] id;
+    logic [15:0] first_id;
+    for (int k = 0; k < 4; k++) begin
+      ring_read(k + 1, SC_ID, id);
+      if (id[15:8] != 8'hd5 || id[7:4] != 4'h0 || id[3:0] < 4'd2 || id[3:0] > 4'd8) begin
+        fail($sformatf("ID of subcarrier %0d reads %04h", k, id));
+      end
+      if (k == 0) begin
+        first_id = id;
+      end else if (id != first_id) begin
+        fail($sformatf("ID of subcarrier %0d reads %04h, subcarrier 0 %04h", k, id, first_id));
+      end
+      ring_expect(k + 1, SC_CONTROL, 16'h0000);
+      ring_read(k + 1, SC_MU, default_mu[k]);
+      ring_read(k + 1, SC_CPR_GAIN, default_cpr_gain[k]);
+      ring_read(k + 1, SC_TED_GAIN, default_ted_gain[k]);
+      if (default_mu[k][15:4] != 0 || default_cpr_gain[k][15:9] != 0 || default_ted_gain[k][15:9] != 0) begin
+        fail($sformatf("gain registers of subcarrier %0d read with bits above their fields", k));
+      end
+    end
+    note($sformatf("partition ID %04h, MU %0d, CPR gain %03h, TED gain %03h", first_id, default_mu[0],
+                   default_cpr_gain[0], default_ted_gain[0]));
+  endtask
+
+  // expect the reset estimate, no rotation and no timing error
+  task automatic expect_rest_state(input int lane);
+    int index;
+    index = ring_post(lane + 1, SC_W1_I, 1'b0, 16'h0000, ANSWER_OK, 1'b1, 16'h0400);
+    index = ring_post(lane + 1, SC_W1_Q, 1'b0, 16'h0000, ANSWER_OK, 1'b1, 16'h0000);
+    index = ring_post(lane + 1, SC_W2_I, 1'b0, 16'h0000, ANSWER_OK, 1'b1, 16'h0000);
+    index = ring_post(lane + 1, SC_W2_Q, 1'b0, 16'h0000, ANSWER_OK, 1'b1, 16'h0000);
+    index = ring_post(lane + 1, SC_PHASE, 1'b0, 16'h0000, ANSWER_OK, 1'b1, 16'h0000);
+    index = ring_post(lane + 1, SC_FREQ, 1'b0, 16'h0000, ANSWER_OK, 1'b1, 16'h0000);
+    index = ring_post(lane + 1, SC_STATUS, 1'b0, 16'h0000, ANSWER_OK, 1'b1, {14'h0000, lane_odd[lane], 1'b1});
+    ring_wait(index);
+  endtask
+
+  // check the delivery
+
+  task automatic wait_frame(input int id, input real timeout_ns);
+    real limit;
+    limit = $realtime + timeout_ns;
+    while (frame_status[id] == FRAME_NONE) begin
+      @(posedge host_clk);
+      if ($realtime > limit) begin
+        fail($sformatf("frame %0d was not delivered within %0.0f ns", id, timeout_ns));
+      end
+    end
+  endtask
+
+  task automatic expect_good(input int first, input int last);
+    for (int id = first; id <= last; id++) begin
+      if (frame_status[id] != FRAME_GOOD) begin
+        fail($sformatf("frame %0d was %s, expected it whole", id,
+                       pick(frame_status[id] == FRAME_NONE, "not delivered",
+                            pick(frame_status[id] == FRAME_BAD, "cut", "abandoned"))));
+      end
+    end
+  endtask
+
+  task automatic expect_not_good(input int id);
+    if (frame_status[id] == FRAME_GOOD) begin
+      fail($sformatf("frame %0d went through whole, expected a cut", id));
+    end
+  endtask
+
+  task automatic finish_identity_run(input int last_id);
+    wait_frame(last_id, 20000.0);
+    ring_wait_all();
+    note($sformatf("%0d frames whole, %0d cut, %0d beats", good_frames, bad_frames, beat_count));
+  endtask
+
+  // load and play the vectors
+
+  task automatic load_vectors(input string scenario);
+    string path;
+    int    lines [4];
+    int    ted_lines;
+    int    sym_lines;
+    int    count;
+    int    start;
+    bit    marks [3];
+
+    note($sformatf("loading tb/vectors/%s", scenario));
+    for (int i = 0; i < 4 * MAX_LINES; i++) begin
+      in_memory[i] = 36'h800000000;
+      ted_memory[i] = 16'h8000;
+      sym_memory[i] = 52'h8000000000000;
+    end
+    for (int k = 0; k < 4; k++) begin
+      path = $sformatf("tb/vectors/%s/sc%0d_in.hex", scenario, k);
+      $readmemh(path, in_memory, k * MAX_LINES);
+      path = $sformatf("tb/vectors/%s/sc%0d_ted.hex", scenario, k);
+      $readmemh(path, ted_memory, k * MAX_LINES);
+      path = $sformatf("tb/vectors/%s/sc%0d_sym.hex", scenario, k);
+      $readmemh(path, sym_memory, k * MAX_LINES);
+    end
+
+    // count the lines of each file
+    for (int k = 0; k < 4; k++) begin
+      lines[k] = 0;
+      while (lines[k] < MAX_LINES && !in_memory[k * MAX_LINES + lines[k]][35]) begin
+        lines[k] = lines[k] + 1;
+      end
+      ted_lines = 0;
+      while (ted_lines < MAX_LINES && !ted_memory[k * MAX_LINES + ted_lines][15]) begin
+        ted_lines = ted_lines + 1;
+      end
+      if (lines[k] == 0 || lines[k] >= MAX_LINES) begin
+        fail($sformatf("tb/vectors/%s/sc%0d_in.hex is missing, empty or too long", scenario, k));
+      end
+      if (ted_lines != lines[k] || lines[k] != lines[0]) begin
+        fail($sformatf("tb/vectors/%s: subcarrier %0d has %0d input and %0d ted lines, subcarrier 0 %0d",
+                       scenario, k, lines[k], ted_lines, lines[0]));
+      end
+    end
+    vector_lines = lines[0];
+
+    // split the output pairs into frames at their sof flags
+    for (int k = 0; k < 4; k++) begin
+      sym_lines = 0;
+      while (sym_lines < MAX_LINES && !sym_memory[k * MAX_LINES + sym_lines][51]) begin
+        sym_lines = sym_lines + 1;
+      end
+      count = 0;
+      for (int n = 0; n < sym_lines; n++) begin
+        if (sym_memory[k * MAX_LINES + n][48]) begin
+          if (count > 0) begin
+            vector_frame_length[k][count-1] = n - vector_frame_start[k][count-1];
+          end
+          vector_frame_start[k][count] = n;
+          count = count + 1;
+        end
+      end
+      if (count < 3) begin
+        fail($sformatf("tb/vectors/%s/sc%0d_sym.hex holds fewer than three frames", scenario, k));
+      end
+      vector_frame_length[k][count-1] = sym_lines - vector_frame_start[k][count-1];
+      if (k == 0) begin
+        vector_frames = count;
+      end else if (count != vector_frames) begin
+        fail($sformatf("tb/vectors/%s: subcarrier %0d has %0d frames, subcarrier 0 %0d", scenario, k,
+                       count, vector_frames));
+      end
+    end
+    for (int f = 0; f < vector_frames - 1; f++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (vector_frame_length[k][f] != vector_frame_length[0][f] || vector_frame_length[k][f] % 4 != 0) begin
+          fail($sformatf("tb/vectors/%s: frame %0d has %0d pairs on subcarrier %0d", scenario, f,
+                         vector_frame_length[k][f], k));
+        end
+      end
+    end
+
+    // find the frame starts at the sample pins by the marker rule
+    for (int k = 0; k < 4; k++) begin
+      count = 0;
+      for (int n = 2; n < vector_lines; n++) begin
+        marks[0] = in_memory[k * MAX_LINES + n][32];
+        marks[1] = in_memory[k * MAX_LINES + n - 1][32];
+        marks[2] = in_memory[k * MAX_LINES + n - 2][32];
+        if (marks[1] && !marks[2]) begin
+          start = 2 * n + int'(marks[0]);
+          if (count == 0) begin
+            vector_odd[k] = marks[0];
+          end
+          if (k == 0 && count < MAX_FRAMES) begin
+            vector_input_start[count] = start;
+          end
+          count = count + 1;
+        end
+      end
+      if (k == 0) begin
+        vector_input_frames = count;
+      end
+    end
+    note($sformatf("%0d lines, %0d frames, first frame %0d pairs", vector_lines, vector_frames,
+                   vector_frame_length[0][0]));
+  endtask
+
+  task automatic run_vectors(input string scenario, input bit half);
+    logic [15:0] cuts_before;
+    logic [15:0] cuts_after;
+    logic [15:0] status;
+    int          index;
+    int          last_closed;
+    real         cycles;
+    real         figure;
+
+    load_vectors(scenario);
+    bring_up(half);
+    read_defaults();
+    ring_read(0, TOP_CUTS, cuts_before);
+
+    // play the model's streams from line 0
+    vector_base = drive_tick + 120;
+    source_mode = SOURCE_VECTORS;
+    note($sformatf("vectors start at tick %0d", vector_base));
+    wait_tick(vector_base);
+    $display("FIGURE traffic_start_ns %0.1f", $realtime);
+
+    // read the status in mid-traffic
+    wait_tick(vector_base + vector_lines / 2);
+    note("status reads in mid-traffic");
+    ring_read(0, TOP_STATUS, status);
+    if (status != {14'h0000, 1'b1, half}) begin
+      fail($sformatf("top STATUS reads %04h in mid-traffic, expected writers running and %s rate", status,
+                     pick(half, "half", "full")));
+    end
+    for (int k = 0; k < 4; k++) begin
+      index = ring_post(k + 1, SC_STATUS, 1'b0, 16'h0000, ANSWER_OK, 1'b1, {14'h0000, vector_odd[k], 1'b1});
+      index = ring_post(k + 1, SC_W1_I, 1'b0, 16'h0000, ANSWER_OK, 1'b0, 16'h0000);
+      index = ring_post(k + 1, SC_W2_Q, 1'b0, 16'h0000, ANSWER_OK, 1'b0, 16'h0000);
+      index = ring_post(k + 1, SC_PHASE, 1'b0, 16'h0000, ANSWER_OK, 1'b0, 16'h0000);
+      index = ring_post(k + 1, SC_TED, 1'b0, 16'h0000, ANSWER_OK, 1'b0, 16'h0000);
+    end
+    ring_wait_all();
+
+    // wait for the last listed frame, which the partial one behind it closes
+    last_closed = vector_frames - 2;
+    wait_tick(vector_base + vector_lines);
+    $display("FIGURE traffic_end_ns %0.1f", $realtime);
+    wait_frame(last_closed, 20000.0);
+    ring_read(0, TOP_CUTS, cuts_after);
+    if (cuts_after != cuts_before) begin
+      fail($sformatf("CUTS went from %0d to %0d during the run", cuts_before, cuts_after));
+    end
+
+    // expect every complete frame from the first one delivered
+    if (first_delivered < 0) begin
+      fail("no frame was delivered");
+    end
+    if (first_delivered > 1) begin
+      fail($sformatf("output began only at frame %0d", first_delivered));
+    end
+    expect_good(first_delivered, last_closed);
+    if (bad_frames != 0) begin
+      fail("a frame was cut");
+    end
+    note($sformatf("frames %0d to %0d whole and bit exact, %0d beats", first_delivered, last_closed,
+                   beat_count));
+
+    // divide the symbols delivered by the input cycles that carried them
+    if (vector_input_frames != vector_frames) begin
+      fail($sformatf("%0d frame starts at the sample pins against %0d output frames", vector_input_frames,
+                     vector_frames));
+    end
+    cycles = real'(vector_input_start[last_closed + 1] - vector_input_start[first_delivered]) / 2.0;
+    figure = real'(good_symbols) / cycles;
+    $display("FIGURE symbols_per_cycle %0.3f", figure);
+  endtask
+
+  // define the runs
+
+  // Idle samples ride on an open frame of zeros across a rate switch, so samples that the switching
+  // clock repeats or drops are zeros as well. A bounce writes the other rate first, back to back.
+  task automatic switch_rate(input bit half, input bit bounce, output int zero_id);
+    int index;
+    int settled;
+    zero_id = schedule_frame(1 << 20, 1'b1, -1);
+    wait_tick(frame_last_tick(zero_id) + 150);
+    allow_gap = 1'b1;
+    allow_bad = 1'b1;
+    note($sformatf("switch to %s rate%s", pick(half, "half", "full"), pick(bounce, " through a bounced write", "")));
+    if (bounce) begin
+      index = ring_post(0, TOP_RATE, 1'b1, {15'h0000, !half}, ANSWER_OK, 1'b1, {15'h0000, !half});
+    end
+    index = ring_post(0, TOP_RATE, 1'b1, {15'h0000, half}, ANSWER_OK, 1'b1, {15'h0000, half});
+    ring_wait(index);
+    settled = 0;
+    for (int i = 0; i < 60 && settled < 3; i++) begin
+      index = ring_post(0, TOP_STATUS, 1'b0, 16'h0000, ANSWER_OK, 1'b0, 16'h0000);
+      ring_wait(index);
+      settled = (ring_answer[index][0] == half) ? settled + 1 : 0;
+    end
+    if (settled < 3) begin
+      fail($sformatf("STATUS never settled at %s rate", pick(half, "half", "full")));
+    end
+    drive_half = half;
+    tx_length[zero_id] = ((drive_tick + 200 - frame_first_tick(zero_id)) / 4 + 1) * 4;
+  endtask
+
+  task automatic run_ratechange();
+    int          first;
+    int          zero [3];
+    int          last_id;
+    logic [15:0] cuts_before;
+    logic [15:0] cuts_after;
+
+    bring_up(1'b0);
+    read_defaults();
+    ring_read(0, TOP_CUTS, cuts_before);
+    start_identity(0, 9, 30, 51, 1'b0, 1'b1, 1'b0, 1'b1);
+    schedule_frames(3, 256, drive_tick + 120, first);
+
+    switch_rate(1'b1, 1'b0, zero[0]);
+    schedule_frames(3, 256, -1, first);
+    note($sformatf("half-rate frames from frame %0d at tick %0d", first, frame_first_tick(first)));
+
+    switch_rate(1'b0, 1'b0, zero[1]);
+    schedule_frames(2, 256, -1, first);
+    note($sformatf("full-rate frames from frame %0d at tick %0d", first, frame_first_tick(first)));
+
+    switch_rate(1'b0, 1'b1, zero[2]);
+    schedule_frames(2, 256, -1, first);
+    last_id = schedule_frame(256, 1'b0, -1);
+    note($sformatf("full-rate frames from frame %0d at tick %0d", first, frame_first_tick(first)));
+
+    finish_identity_run(last_id - 1);
+    expect_good(0, zero[0] - 1);
+    expect_not_good(zero[0]);
+    expect_good(zero[0] + 1, zero[1] - 1);
+    expect_not_good(zero[1]);
+    expect_good(zero[1] + 1, zero[2] - 1);
+    expect_good(zero[2] + 1, last_id - 1);
+    expect_rate(1'b0);
+    ring_read(0, TOP_CUTS, cuts_after);
+    if (16'(cuts_after - cuts_before) < 16'd2) begin
+      fail($sformatf("CUTS went from %0d to %0d over two rate changes", cuts_before, cuts_after));
+    end
+    note($sformatf("CUTS %0d -> %0d, every symbol exact, ted_error steady", cuts_before, cuts_after));
+  endtask
+
+  task automatic post_partition_reads(input logic [5:0] address);
+    int index;
+    for (int k = 0; k < 4; k++) begin
+      index = ring_post(k + 1, address, 1'b0, 16'h0000, ANSWER_PARTITION, 1'b0, 16'h0000);
+    end
+  endtask
+
+  task automatic write_mu_all(input logic [15:0] value);
+    for (int k = 0; k < 4; k++) begin
+      ring_write(k + 1, SC_MU, value);
+    end
+  endtask
+
+  task automatic expect_mu_all(input bit defaults, input logic [15:0] value);
+    int index;
+    for (int k = 0; k < 4; k++) begin
+      index = ring_post(k + 1, SC_MU, 1'b0, 16'h0000, ANSWER_OK, 1'b1, defaults ? default_mu[k] : value);
+    end
+    ring_wait(index);
+  endtask
+
+  task automatic run_reset_core();
+    int          first;
+    int          last_id;
+    int          release_tick;
+    int          resume_long;
+    int          resume_short;
+    int          index;
+    int          long_frame;
+    int          short_frame;
+    logic [15:0] mu;
+
+    bring_up(1'b1);
+    read_defaults();
+    mu = (default_mu[0] == 16'd5) ? 16'd6 : 16'd5;
+    write_mu_all(mu);
+    start_identity(0, 17, 33, 50, 1'b1, 1'b0, 1'b1, 1'b0);
+    schedule_frames(24, 256, drive_tick + 120, first);
+
+    // hold a long receive reset with ring accesses inside it
+    wait_tick(frame_first_tick(2));
+    wait_for_pair(130, long_frame);
+    allow_gap = 1'b1;
+    allow_bad = 1'b1;
+    note("receive reset of 400 ns with ring accesses to every partition");
+    post_partition_reads(SC_CONTROL);
+    while (ring_sent < ring_posted - 2) begin
+      @(posedge ring_clk);
+    end
+    #(2.0 * RING_HALF_NS + 3.0);
+    assert_rx_reset();
+    #(40.0);
+    post_partition_reads(SC_MU);
+    index = ring_post(0, TOP_ID, 1'b0, 16'h0000, ANSWER_OK, 1'b1, 16'hd570);
+    ring_wait(index);
+    post_partition_reads(SC_ID);
+    ring_wait_all();
+    while ($realtime - rx_reset_assert[rx_reset_count - 1] < 400.0) begin
+      @(posedge ring_clk);
+    end
+    post_partition_reads(SC_MU);
+    release_rx_reset();
+    release_tick = drive_tick;
+    min_allowed_frame = first_frame_after(release_tick + 3);
+    resume_long = first_frame_after(release_tick + 100);
+    ring_wait_all();
+    #(120.0);
+    expect_mu_all(1'b1, 16'h0000);
+    expect_rate(1'b1);
+
+    // apply the minimum receive reset in mid-frame
+    write_mu_all(mu);
+    wait_for_pair(130, short_frame);
+    note($sformatf("receive reset of %0.1f ns in frame %0d", RX_RESET_NS, short_frame));
+    assert_rx_reset();
+    #(RX_RESET_NS);
+    post_partition_reads(SC_MU);
+    release_rx_reset();
+    release_tick = drive_tick;
+    min_allowed_frame = first_frame_after(release_tick + 3);
+    resume_short = first_frame_after(release_tick + 100);
+    ring_wait_all();
+    #(120.0);
+    expect_mu_all(1'b1, 16'h0000);
+    expect_rate(1'b1);
+
+    last_id = resume_short + 2;
+    finish_identity_run(last_id);
+    expect_good(0, long_frame - 1);
+    expect_good(resume_long, short_frame - 1);
+    expect_good(resume_short, last_id);
+    note($sformatf("output resumed at frames %0d and %0d, rate kept at half", resume_long, resume_short));
+  endtask
+
+  task automatic expect_rate(input bit half);
+    int index;
+    index = ring_post(0, TOP_RATE, 1'b0, 16'h0000, ANSWER_OK, 1'b1, {15'h0000, half});
+    index = ring_post(0, TOP_STATUS, 1'b0, 16'h0000, ANSWER_OK, 1'b0, 16'h0000);
+    ring_wait(index);
+    if (ring_answer[index][0] != half) begin
+      fail($sformatf("the mux runs at %s rate, expected %s", pick(ring_answer[index][0], "half", "full"),
+                     pick(half, "half", "full")));
+    end
+  endtask
+
+  task automatic run_reset_host();
+    int          first;
+    int          last_id;
+    int          reset_frame;
+    int          release_tick;
+    int          resume;
+    int          index;
+    logic [15:0] mu;
+
+    bring_up(1'b0);
+    read_defaults();
+    mu = (default_mu[0] == 16'd5) ? 16'd6 : 16'd5;
+    write_mu_all(mu);
+    start_identity(0, 23, 41, 60, 1'b0, 1'b0, 1'b1, 1'b1);
+    schedule_frames(16, 256, drive_tick + 120, first);
+
+    wait_tick(frame_first_tick(2));
+    wait_for_pair(130, reset_frame);
+    allow_gap = 1'b1;
+    allow_bad = 1'b1;
+    note($sformatf("host reset of %0.1f ns in frame %0d", HOST_RESET_NS, reset_frame));
+    assert_host_reset();
+    for (int k = 0; k < 4; k++) begin
+      index = ring_post(k + 1, SC_MU, 1'b0, 16'h0000, ANSWER_OK, 1'b1, mu);
+    end
+    #(HOST_RESET_NS);
+    host_rst_n = 1'b1;
+    release_tick = drive_tick;
+    min_allowed_frame = first_frame_after(release_tick + 3);
+    resume = first_frame_after(release_tick + 100);
+    ring_wait_all();
+    expect_mu_all(1'b0, mu);
+    expect_rate(1'b0);
+
+    last_id = resume + 2;
+    finish_identity_run(last_id);
+    expect_good(0, reset_frame - 1);
+    expect_good(resume, last_id);
+    note($sformatf("output resumed at frame %0d", resume));
+  endtask
+
+  task automatic run_reset_ring();
+    int          first;
+    int          last_id;
+    int          reset_frame;
+    int          index;
+    logic [15:0] mu;
+    logic [15:0] ted_gain;
+
+    bring_up(1'b1);
+    read_defaults();
+    mu = (default_mu[0] == 16'd5) ? 16'd6 : 16'd5;
+    ted_gain = default_ted_gain[2] ^ 16'h0011;
+    write_mu_all(mu);
+    ring_write(3, SC_TED_GAIN, ted_gain);
+    start_identity(0, 11, 29, 47, 1'b0, 1'b1, 1'b1, 1'b0);
+    schedule_frames(16, 256, drive_tick + 120, first);
+
+    // meet the reset with packets in flight and one waiting
+    wait_tick(frame_first_tick(2));
+    wait_for_pair(100, reset_frame);
+    for (int k = 0; k < 4; k++) begin
+      index = ring_post(k + 1, SC_STATUS, 1'b0, 16'h0000, ANSWER_ANY, 1'b0, 16'h0000);
+    end
+    @(posedge ring_clk);
+    #(3.0);
+    note($sformatf("ring reset of %0.1f ns at half rate with packets in flight", RING_RESET_NS));
+    assert_ring_reset();
+    #(RING_RESET_NS / 2.0);
+    index = ring_post(0, TOP_ID, 1'b0, 16'h0000, ANSWER_OK, 1'b1, 16'hd570);
+    index = ring_post(4, SC_MU, 1'b0, 16'h0000, ANSWER_OK, 1'b1, mu);
+    #(RING_RESET_NS / 2.0);
+    ring_rst_n = 1'b1;
+    ring_wait(index);
+    expect_rate(1'b1);
+    expect_mu_all(1'b0, mu);
+    index = ring_post(3, SC_TED_GAIN, 1'b0, 16'h0000, ANSWER_OK, 1'b1, ted_gain);
+    ring_wait(index);
+
+    last_id = first_frame_after(drive_tick + 10) + 1;
+    finish_identity_run(last_id);
+    expect_good(0, last_id);
+    note("ring reset left the data path, the rate and the partition registers untouched");
+  endtask
+
+  task automatic run_reset_all();
+    int  first;
+    int  release_tick;
+    int  resume;
+    int  index;
+    int  zero_id;
+    int  steps;
+    real offset_ns;
+    string clock_name;
+
+    bring_up(1'b0);
+    read_defaults();
+    start_identity(0, 19, 38, 57, 1'b0, 1'b1, 1'b0, 1'b1);
+    schedule_frames(2, 256, drive_tick + 120, first);
+    allow_gap = 1'b1;
+    allow_bad = 1'b1;
+    steps = 16;
+
+    for (int i = 0; i < steps; i++) begin
+      // start two steps at half rate, which the joint reset must clear
+      if (i % 8 == 2 || i % 8 == 5) begin
+        switch_rate(1'b1, 1'b0, zero_id);
+      end
+      schedule_frames(3, 256, -1, first);
+
+      // randomize the backlog, the ring traffic and the place in the frame
+      ready_mode = READY_RANDOM;
+      ready_low_percent = 50;
+      ring_ready_percent = 70;
+      wait_tick(frame_first_tick(first) + $urandom_range(400));
+      for (int j = 0; j < 3; j++) begin
+        index = ring_post($urandom_range(4), SC_ID, 1'b0, 16'h0000, ANSWER_ANY, 1'b0, 16'h0000);
+      end
+
+      // All three resets start together. Even steps release them together after the longest minimum,
+      // odd steps release each after its own minimum. The first eight steps sweep the instant over one
+      // ring_clk period, the last eight over one host_clk period.
+      if (i < 8) begin
+        @(posedge ring_clk);
+        offset_ns = real'(i) * 2.0 * RING_HALF_NS / 8.0;
+        clock_name = "ring_clk";
+      end else begin
+        @(posedge host_clk);
+        offset_ns = real'(i - 8) * 2.0 * HOST_HALF_NS / 8.0;
+        clock_name = "host_clk";
+      end
+      #(offset_ns);
+      assert_rx_reset();
+      assert_host_reset();
+      assert_ring_reset();
+      if (i % 2 == 0) begin
+        #(RX_RESET_NS);
+        release_rx_reset();
+        host_rst_n = 1'b1;
+        ring_rst_n = 1'b1;
+      end else begin
+        #(HOST_RESET_NS);
+        host_rst_n = 1'b1;
+        #(RING_RESET_NS - HOST_RESET_NS);
+        ring_rst_n = 1'b1;
+        #(RX_RESET_NS - RING_RESET_NS);
+        release_rx_reset();
+      end
+      drive_half = 1'b0;
+      ready_mode = READY_HIGH;
+      ring_ready_percent = 100;
+      release_tick = drive_tick;
+      min_allowed_frame = first_frame_after(release_tick + 3);
+      resume = first_frame_after(release_tick + 100);
+      if (resume >= tx_count - 1) begin
+        schedule_frames(2, 256, -1, first);
+      end
+      note($sformatf("resets %s, %0.3f ns after a %s edge, expect frame %0d",
+                     pick(i % 2 == 0, "released together", "each at its minimum"), offset_ns, clock_name,
+                     resume));
+      expect_rate(1'b0);
+      wait_frame(resume, 10000.0);
+      expect_good(resume, resume);
+    end
+    note("output started cleanly after every release");
+  endtask
+
+  task automatic run_tready();
+    int          first;
+    int          last_id;
+    int          reset_frame;
+    int          release_tick;
+    int          resume;
+    logic [15:0] cuts_before;
+    logic [15:0] cuts_after;
+
+    bring_up(1'b0);
+    read_defaults();
+    start_identity(0, 14, 36, 55, 1'b1, 1'b0, 1'b0, 1'b1);
+    schedule_frames(30, 256, drive_tick + 120, first);
+
+    // drop tready at random within the rate margin
+    note("random m_axis_tready, 4% low");
+    ready_mode = READY_RANDOM;
+    ready_low_percent = 4;
+    wait_frame(2, 10000.0);
+
+    // hold tready low within the buffer
+    note("m_axis_tready low for 120 host cycles");
+    ready_mode = READY_LOW;
+    repeat (120) @(posedge host_clk);
+    ready_mode = READY_RANDOM;
+    wait_frame(3, 10000.0);
+
+    // The backlog drains at only the rate margin, so tready stays high before the overflow to make
+    // the cut land in the frame that is being written when tready falls.
+    note("m_axis_tready high while the backlog drains");
+    ready_mode = READY_HIGH;
+    repeat (2000) @(posedge host_clk);
+    ring_read(0, TOP_CUTS, cuts_before);
+
+    // hold tready low until the buffer overflows
+    wait_for_pair(20, reset_frame);
+    allow_gap = 1'b1;
+    allow_bad = 1'b1;
+    note("m_axis_tready low for 700 host cycles");
+    ready_mode = READY_LOW;
+    repeat (700) @(posedge host_clk);
+    ready_mode = READY_HIGH;
+    release_tick = drive_tick;
+    resume = first_frame_after(release_tick + 100);
+    note($sformatf("m_axis_tready high again, expect frame %0d whole", resume));
+
+    last_id = resume + 2;
+    finish_identity_run(last_id);
+    expect_good(0, reset_frame - 1);
+    expect_good(resume, last_id);
+    if (bad_frames == 0) begin
+      fail("the overflow did not close a frame as cut");
+    end
+    ring_read(0, TOP_CUTS, cuts_after);
+    if (cuts_after == cuts_before) begin
+      fail("CUTS did not count the overflow");
+    end
+    note($sformatf("CUTS %0d -> %0d", cuts_before, cuts_after));
+  endtask
+
+  task automatic run_frames();
+    int          id;
+    int          first;
+    int          last_id;
+    int          restart;
+    int          lengths [8];
+    logic [15:0] cuts_before;
+    logic [15:0] cuts_after;
+
+    bring_up(1'b0);
+    read_defaults();
+    ring_read(0, TOP_CUTS, cuts_before);
+
+    // fail every start with a skew beyond the limit
+    note("three frames with lane 2 trailing by 80 cycles");
+    start_identity(0, 21, 80, 40, 1'b0, 1'b1, 1'b0, 1'b1);
+    schedule_frames(3, 256, drive_tick + 120, first);
+    allow_gap = 1'b1;
+    allow_bad = 1'b1;
+
+    // let the even lane 2 trail lane 0 by exactly the largest accepted skew
+    lane_skew[2] = 64;
+    restart = frame_last_tick(2) + 256 + 300;
+    lengths = '{260, 300, 516, 388, 772, 1000, 256, 264};
+    first = schedule_frame(lengths[0], 1'b0, restart);
+    for (int i = 1; i < 8; i++) begin
+      id = schedule_frame(lengths[i], 1'b0, -1);
+    end
+    last_id = schedule_frame(256, 1'b0, -1);
+    note($sformatf("frames of 260 to 1000 pairs with skew 0 21 64 40 from tick %0d", restart));
+    wait_frame(first, 20000.0);
+    allow_gap = 1'b0;
+    allow_bad = 1'b0;
+
+    finish_identity_run(last_id - 1);
+    for (int i = 0; i < first; i++) begin
+      expect_not_good(i);
+    end
+    expect_good(first, last_id - 1);
+    ring_read(0, TOP_CUTS, cuts_after);
+    if (cuts_after == cuts_before) begin
+      fail("CUTS did not count the failed starts");
+    end
+    note($sformatf("CUTS %0d -> %0d", cuts_before, cuts_after));
+    for (int k = 0; k < 4; k++) begin
+      expect_rest_state(k);
+    end
+  endtask
+
+  // The offset sample adds delta to r1i of one pair, with the partition's loops frozen as the caller
+  // set them. It moves the timing error sum by 4096 delta d2i and the phase error by -4096 delta d1q.
+  task automatic perturb(input int lane, input int id, input int pair, input int delta,
+                         input int d1i, input int d1q, input int d2i, input int d2q,
+                         output int capture_tick, output longint ted_sum, output longint pd_sum);
+    perturb_lane[perturb_count] = lane;
+    perturb_frame[perturb_count] = id;
+    perturb_pair[perturb_count] = pair;
+    perturb_delta[perturb_count] = delta;
+    perturb_level[perturb_count][0] = d1i;
+    perturb_level[perturb_count][1] = d1q;
+    perturb_level[perturb_count][2] = d2i;
+    perturb_level[perturb_count][3] = d2q;
+    perturb_count = perturb_count + 1;
+    capture_tick = pair_tick(lane, id, pair);
+    if (capture_tick < drive_tick + 4) begin
+      fail($sformatf("offset sample planned for tick %0d, which has passed", capture_tick));
+    end
+    ted_sum = 64'sd4096 * delta * d2i;
+    pd_sum = -64'sd4096 * delta * d1q;
+  endtask
+
+  task automatic run_latency();
+    int     first;
+    int     last_id;
+    int     capture [4];
+    longint ted_sum [4];
+    longint pd_sum;
+    int     kp;
+    int     ki;
+    int     first_value;
+    int     integral;
+    int     latency;
+    int     d2i [4];
+
+    bring_up(1'b0);
+    read_defaults();
+    for (int k = 0; k < 4; k++) begin
+      ring_write(k + 1, SC_CONTROL, 16'h0003);
+    end
+    start_identity(0, 5, 12, 20, 1'b0, 1'b1, 1'b0, 1'b1);
+    schedule_frames(4, 256, drive_tick + 120, first);
+    last_id = tx_count - 1;
+    d2i = '{1, 1, -1, -3};
+    for (int k = 0; k < 4; k++) begin
+      perturb(k, 1, 40 + 10 * k, 8, 1, 1, d2i[k], -1, capture[k], ted_sum[k], pd_sum);
+      watch_from[k] = capture[k];
+      watch_state[k] = 1;
+    end
+
+    finish_identity_run(last_id - 1);
+    expect_good(0, last_id - 1);
+    for (int k = 0; k < 4; k++) begin
+      kp = int'(default_ted_gain[k][3:0]);
+      ki = int'(default_ted_gain[k][8:4]);
+      first_value = sat(longint'(sat(shift_floor(ted_sum[k], kp), 16)), 10);
+      integral = sat(shift_floor(ted_sum[k], ki), 20);
+      latency = watch_tick[k] - capture[k] + 1;
+      note($sformatf("timing loop latency subcarrier %0d (%s pair phase): %0d core cycles, ted_error %0d then %0d",
+                     k, pick(lane_odd[k], "odd", "even"), latency, watch_first[k], watch_second[k]));
+      if (watch_state[k] != 3) begin
+        fail($sformatf("ted_error%0d did not react to the offset sample", k));
+      end
+      if (latency != 11 + int'(lane_odd[k])) begin
+        fail($sformatf("timing loop latency of subcarrier %0d is %0d cycles, expected %0d", k, latency,
+                       11 + int'(lane_odd[k])));
+      end
+      if (watch_first[k] != first_value || watch_second[k] != sat(shift_floor(integral, 10), 10)) begin
+        fail($sformatf("ted_error%0d went to %0d then %0d, expected %0d then %0d", k, watch_first[k],
+                       watch_second[k], first_value, sat(shift_floor(integral, 10), 10)));
+      end
+    end
+  endtask
+
+  task automatic run_ring();
+    int          first;
+    int          last_id;
+    int          index;
+    int          capture;
+    longint      ted_sum;
+    longint      pd_sum;
+    int          target;
+    logic [15:0] cpr_gain;
+    logic [15:0] ted_gain;
+    int          phase;
+    int          integral;
+
+    bring_up(1'b0);
+    read_defaults();
+    // start the four writers in one cycle with equal skews
+    start_identity(0, 0, 0, 0, 1'b0, 1'b0, 1'b0, 1'b0);
+    schedule_frames(60, 256, drive_tick + 120, first);
+    wait_tick(pair_tick(3, 0, 16));
+
+    // send a write and a read of one register back to back
+    note("write then read of one register in flight together");
+    index = ring_post(3, SC_MU, 1'b1, 16'h0007, ANSWER_OK, 1'b1, 16'h0007);
+    index = ring_post(3, SC_MU, 1'b0, 16'h0000, ANSWER_OK, 1'b1, 16'h0007);
+    ring_wait(index);
+
+    // send two writes to one register, the later one wins
+    note("two writes to one register in flight together");
+    index = ring_post(2, SC_MU, 1'b1, 16'h0003, ANSWER_OK, 1'b1, 16'h0003);
+    index = ring_post(2, SC_MU, 1'b1, 16'h000b, ANSWER_OK, 1'b1, 16'h000b);
+    index = ring_post(2, SC_MU, 1'b0, 16'h0000, ANSWER_OK, 1'b1, 16'h000b);
+    index = ring_post(0, TOP_RATE, 1'b1, 16'h0000, ANSWER_OK, 1'b1, 16'h0000);
+    index = ring_post(0, TOP_RATE, 1'b1, 16'h0000, ANSWER_OK, 1'b1, 16'h0000);
+    index = ring_post(0, TOP_RATE, 1'b0, 16'h0000, ANSWER_OK, 1'b1, 16'h0000);
+    ring_wait(index);
+    write_mu_all(default_mu[0]);
+
+    // read every node with back-pressure on ring_out
+    note("reads of every node in flight, random ring_out_ready");
+    ring_ready_percent = 40;
+    for (int k = 0; k < 4; k++) begin
+      index = ring_post(k + 1, SC_W1_I, 1'b0, 16'h0000, ANSWER_OK, 1'b1, 16'h0400);
+      index = ring_post(0, TOP_ID, 1'b0, 16'h0000, ANSWER_OK, 1'b1, 16'hd570);
+      index = ring_post(k + 1, SC_STATUS, 1'b0, 16'h0000, ANSWER_OK, 1'b1, {14'h0000, lane_odd[k], 1'b1});
+      index = ring_post(k + 1, SC_W1_Q, 1'b0, 16'h0000, ANSWER_OK, 1'b1, 16'h0000);
+      index = ring_post(k + 1, SC_W2_I, 1'b0, 16'h0000, ANSWER_OK, 1'b1, 16'h0000);
+      index = ring_post(k + 1, SC_W2_Q, 1'b0, 16'h0000, ANSWER_OK, 1'b1, 16'h0000);
+      index = ring_post(k + 1, SC_PHASE, 1'b0, 16'h0000, ANSWER_OK, 1'b1, 16'h0000);
+      index = ring_post(k + 1, SC_FREQ, 1'b0, 16'h0000, ANSWER_OK, 1'b1, 16'h0000);
+      index = ring_post(k + 1, SC_TED, 1'b0, 16'h0000, ANSWER_OK, 1'b1, 16'h0000);
+      index = ring_post(k + 1, SC_CONTROL, 1'b0, 16'h0000, ANSWER_OK, 1'b1, 16'h0000);
+      index = ring_post(0, TOP_STATUS, 1'b0, 16'h0000, ANSWER_OK, 1'b1, 16'h0002);
+    end
+    ring_wait(index);
+    ring_ready_percent = 100;
+
+    // send unmapped addresses, long hops and finished packets
+    note("unmapped addresses, hops past the last node, finished packets");
+    index = ring_post(0, 6'h04, 1'b0, 16'h0000, ANSWER_ERROR, 1'b0, 16'h0000);
+    index = ring_post(0, 6'h3f, 1'b0, 16'h0000, ANSWER_ERROR, 1'b0, 16'h0000);
+    for (int k = 0; k < 4; k++) begin
+      index = ring_post(k + 1, 6'h0d, 1'b0, 16'h0000, ANSWER_ERROR, 1'b0, 16'h0000);
+      index = ring_post(k + 1, 6'h3f, 1'b1, 16'h1234, ANSWER_ERROR, 1'b0, 16'h0000);
+    end
+    for (int hop = 5; hop < 8; hop++) begin
+      index = ring_post_raw({1'b0, 1'b0, 3'(hop), 1'b1, SC_MU, 16'h0001}, ANSWER_PASS);
+    end
+    index = ring_post_raw({1'b0, 1'b1, 3'd2, 1'b1, SC_MU, 16'h0001}, ANSWER_UNCHANGED);
+    index = ring_post_raw({1'b1, 1'b1, 3'd0, 1'b0, TOP_ID, 16'hbeef}, ANSWER_UNCHANGED);
+    ring_wait(index);
+    expect_mu_all(1'b1, 16'h0000);
+
+    // write read-only registers and unused bits
+    note("writes to read-only registers and unused bits");
+    index = ring_post(0, TOP_ID, 1'b1, 16'h1234, ANSWER_ERROR, 1'b0, 16'h0000);
+    index = ring_post(0, TOP_ID, 1'b0, 16'h0000, ANSWER_OK, 1'b1, 16'hd570);
+    index = ring_post(0, TOP_CUTS, 1'b1, 16'h00ff, ANSWER_ERROR, 1'b0, 16'h0000);
+    index = ring_post(4, SC_W1_I, 1'b1, 16'h0123, ANSWER_OK, 1'b1, 16'h0123);
+    index = ring_post(4, SC_W1_I, 1'b0, 16'h0000, ANSWER_OK, 1'b1, 16'h0400);
+    index = ring_post(4, SC_ID, 1'b1, 16'h0000, ANSWER_OK, 1'b1, 16'h0000);
+    index = ring_post(4, SC_MU, 1'b1, 16'hfff0 | default_mu[3], ANSWER_OK, 1'b1, 16'hfff0 | default_mu[3]);
+    index = ring_post(4, SC_MU, 1'b0, 16'h0000, ANSWER_OK, 1'b1, default_mu[3]);
+    index = ring_post(1, SC_CONTROL, 1'b1, 16'hfff8, ANSWER_OK, 1'b1, 16'hfff8);
+    index = ring_post(1, SC_CONTROL, 1'b0, 16'h0000, ANSWER_OK, 1'b1, 16'h0000);
+    ring_wait(index);
+
+    // apply loop gains on subcarrier 1
+    note("CPR and TED gains on subcarrier 1, LMS frozen");
+    cpr_gain = {7'h00, 5'd20, 4'd4};
+    ted_gain = {7'h00, 5'd4, 4'd10};
+    ring_write(2, SC_CONTROL, 16'h0001);
+    index = ring_post(2, SC_CPR_GAIN, 1'b1, cpr_gain, ANSWER_OK, 1'b1, cpr_gain);
+    index = ring_post(2, SC_TED_GAIN, 1'b1, 16'h0000, ANSWER_OK, 1'b1, 16'h0000);
+    index = ring_post(2, SC_TED_GAIN, 1'b1, ted_gain, ANSWER_OK, 1'b1, ted_gain);
+    index = ring_post(2, SC_TED_GAIN, 1'b0, 16'h0000, ANSWER_OK, 1'b1, ted_gain);
+    ring_wait(index);
+    target = upcoming_frame(1, 50, 60);
+    perturb(1, target, 50, 8, 3, -3, 3, 1, capture, ted_sum, pd_sum);
+    integral = sat(shift_floor(ted_sum, 4), 20);
+    add_ted_step(1, capture + 10 + int'(lane_odd[1]), sat(longint'(sat(shift_floor(ted_sum, 10), 16)), 10));
+    add_ted_step(1, capture + 11 + int'(lane_odd[1]), sat(shift_floor(integral, 10), 10));
+    phase = int'(shift_floor(pd_sum, 4));
+    wait_tick(capture + 40);
+    index = ring_post(2, SC_TED, 1'b0, 16'h0000, ANSWER_OK, 1'b1, 16'(sat(shift_floor(integral, 10), 10)));
+    index = ring_post(2, SC_PHASE, 1'b0, 16'h0000, ANSWER_OK, 1'b1, 16'(phase >> 8));
+    index = ring_post(2, SC_FREQ, 1'b0, 16'h0000, ANSWER_OK, 1'b1, 16'h0000);
+    index = ring_post(2, SC_W1_I, 1'b0, 16'h0000, ANSWER_OK, 1'b1, 16'h0400);
+    ring_wait(index);
+    note($sformatf("ted_error1 %0d then %0d, PHASE %0d", sat(longint'(sat(shift_floor(ted_sum, 10), 16)), 10),
+                   sat(shift_floor(integral, 10), 10), phase >> 8));
+
+    // freeze every loop of subcarrier 1
+    note("all loops of subcarrier 1 frozen");
+    ring_write(2, SC_CONTROL, 16'h0007);
+    target = upcoming_frame(1, 50, 60);
+    perturb(1, target, 50, 8, 3, -3, 3, 1, capture, ted_sum, pd_sum);
+    wait_tick(capture + 40);
+    index = ring_post(2, SC_TED, 1'b0, 16'h0000, ANSWER_OK, 1'b1, 16'(sat(shift_floor(integral, 10), 10)));
+    index = ring_post(2, SC_PHASE, 1'b0, 16'h0000, ANSWER_OK, 1'b1, 16'(phase >> 8));
+    index = ring_post(2, SC_CONTROL, 1'b0, 16'h0000, ANSWER_OK, 1'b1, 16'h0007);
+    ring_wait(index);
+
+    // drive the timing loop of subcarrier 2 into saturation with two offset pairs
+    note("timing loop of subcarrier 2 into saturation");
+    ring_write(3, SC_CONTROL, 16'h0003);
+    ring_write(3, SC_TED_GAIN, 16'h0000);
+    target = upcoming_frame(2, 60, 60);
+    perturb(2, target, 60, 31, 1, 1, 3, 1, capture, ted_sum, pd_sum);
+    perturb(2, target, 61, 31, 1, 1, 3, 1, capture, ted_sum, pd_sum);
+    capture = capture - 1;
+    integral = 0;
+    for (int n = 0; n < 3; n++) begin
+      add_ted_step(2, capture + 10 + int'(lane_odd[2]) + n,
+                   sat(shift_floor(integral, 10) + (n < 2 ? sat(ted_sum, 16) : 0), 10));
+      integral = sat(longint'(integral) + (n < 2 ? ted_sum : 0), 20);
+    end
+    wait_tick(capture + 40);
+    index = ring_post(3, SC_TED, 1'b0, 16'h0000, ANSWER_OK, 1'b1, 16'h01ff);
+    ring_wait(index);
+
+    // end with the next whole frame, since the stream runs on
+    last_id = first_frame_after(drive_tick + 10);
+    finish_identity_run(last_id);
+    expect_good(0, last_id);
+  endtask
+
+  // run the test
+
+  initial begin : watchdog
+    wait (watchdog_armed);
+    while ($realtime < watchdog_ns) begin
+      #(1000.0);
+    end
+    fail($sformatf("watchdog: the run did not finish within %0.0f ns", watchdog_ns));
+  end
+
+  // Shared bench state is set up here rather than in the main sequence, so that no process holds a
+  // value across a delay that another process changes.
+  initial begin : setup
+    rx_rst_n = 1'b0;
+    host_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      rx_sample[k] = '0;
+      lane_frame[k] = -1;
+      ted_step_count[k] = 0;
+      watch_state[k] = 0;
+    end
+    m_axis_tready = 1'b1;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    ring_out_ready = 1'b1;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    source_mode = SOURCE_IDLE;
+    drive_half = 1'b0;
+    drive_tick = 0;
+    vector_base = 0;
+    vector_lines = 0;
+    tx_count = 0;
+    perturb_count = 0;
+    ready_mode = READY_HIGH;
+    ready_low_percent = 0;
+    axi_prev_valid = 1'b0;
+    axi_prev_ready = 1'b1;
+    axi_in_reset = 1'b0;
+    host_reset_seen = 1'b1;
+    beat_count = 0;
+    ring_posted = 0;
+    ring_sent = 0;
+    ring_answered = 0;
+    ring_in_prev_valid = 1'b0;
+    ring_out_prev_valid = 1'b0;
+    ring_ready_percent = 100;
+    ring_in_reset = 1'b0;
+    ring_reset_seen = 1'b1;
+    ring_offered_at = 0.0;
+    rx_reset_count = 0;
+    reset_checker();
+    bench_ready = 1'b1;
+  end
+
+  initial begin : main
+    wait (bench_ready);
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", run_seed)) begin
+      run_seed = 1;
+    end
+    trace_beats = $test$plusargs("trace");
+    watchdog_ns = 200000.0;
+    watchdog_armed = 1'b1;
+    note("start");
+
+    case (test_name)
+      "workload":   run_vectors("workload", 1'b0);
+      "half":       run_vectors("half", 1'b1);
+      "disturb":    run_vectors("disturb", 1'b0);
+      "ratechange": run_ratechange();
+      "reset_core": run_reset_core();
+      "reset_host": run_reset_host();
+      "reset_ring": run_reset_ring();
+      "reset_all":  run_reset_all();
+      "tready":     run_tready();
+      "frames":     run_frames();
+      "ring":       run_ring();
+      "latency":    run_latency();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    note($sformatf("done after %0d core cycles", drive_tick));
+    $display("FIGURE cycles %0d", drive_tick);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
