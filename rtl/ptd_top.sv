@@ -51,6 +51,10 @@ module ptd_top
 
   // clocks and resets
   logic core_clk;
+  logic rx_f_clk_tree;
+  logic rx_h_clk_tree;
+  logic host_clk_tree;
+  logic ring_clk_tree;
   logic sel_half;
   logic rate_half_req;
   logic rx_f_rst_n;
@@ -132,6 +136,8 @@ module ptd_top
   top_clock u_clock (
     .rx_clk_f      (rx_clk_f),
     .rx_clk_h      (rx_clk_h),
+    .host_clk      (host_clk),
+    .ring_clk      (ring_clk),
     .scan_clk      (scan_clk),
     .test_mode     (test_mode),
     .rx_f_rst_n    (rx_f_rst_n),
@@ -139,6 +145,10 @@ module ptd_top
     .rate_half_req (rate_half_req),
     .scan_en       (scan_en),
     .core_clk      (core_clk),
+    .rx_f_clk_tree (rx_f_clk_tree),
+    .rx_h_clk_tree (rx_h_clk_tree),
+    .host_clk_tree (host_clk_tree),
+    .ring_clk_tree (ring_clk_tree),
     .sel_half      (sel_half)
   );
 
@@ -147,11 +157,11 @@ module ptd_top
     .host_rst_n      (host_rst_n),
     .ring_rst_n      (ring_rst_n),
     .test_mode       (test_mode),
-    .rx_clk_f        (rx_clk_f),
-    .rx_clk_h        (rx_clk_h),
+    .rx_clk_f        (rx_f_clk_tree),
+    .rx_clk_h        (rx_h_clk_tree),
     .core_clk        (core_clk),
-    .host_clk        (host_clk),
-    .ring_clk        (ring_clk),
+    .host_clk        (host_clk_tree),
+    .ring_clk        (ring_clk_tree),
     .rx_f_rst_n      (rx_f_rst_n),
     .rx_h_rst_n      (rx_h_rst_n),
     .core_rst_n      (core_rst_n),
@@ -182,7 +192,7 @@ module ptd_top
 
   // register ring, top node first
   ring_node u_ring (
-    .clk           (ring_clk),
+    .clk           (ring_clk_tree),
     .rst_n         (ring_rst_n_sync),
     .in_valid      (ring_in_valid),
     .in_data       (ring_in_data),
@@ -201,7 +211,7 @@ module ptd_top
   );
 
   top_regs u_regs (
-    .clk              (ring_clk),
+    .clk              (ring_clk_tree),
     .rst_n            (ring_rst_n_sync),
     .rate_clear       (rate_clear),
     .acc_req          (acc_req),
@@ -231,7 +241,7 @@ module ptd_top
   ptd_sc u_sc0 (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
-    .ring_clk       (ring_clk),
+    .ring_clk       (ring_clk_tree),
     .ring_rst_n     (ring_rst_n_sync),
     .rate_half      (rate_half),
     .rx_sample      (rx_sample0),
@@ -255,7 +265,7 @@ module ptd_top
   ptd_sc u_sc1 (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
-    .ring_clk       (ring_clk),
+    .ring_clk       (ring_clk_tree),
     .ring_rst_n     (ring_rst_n_sync),
     .rate_half      (rate_half),
     .rx_sample      (rx_sample1),
@@ -279,7 +289,7 @@ module ptd_top
   ptd_sc u_sc2 (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
-    .ring_clk       (ring_clk),
+    .ring_clk       (ring_clk_tree),
     .ring_rst_n     (ring_rst_n_sync),
     .rate_half      (rate_half),
     .rx_sample      (rx_sample2),
@@ -303,7 +313,7 @@ module ptd_top
   ptd_sc u_sc3 (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
-    .ring_clk       (ring_clk),
+    .ring_clk       (ring_clk_tree),
     .ring_rst_n     (ring_rst_n_sync),
     .rate_half      (rate_half),
     .rx_sample      (rx_sample3),
@@ -549,7 +559,7 @@ module ptd_top
     .wen   (wen[0]),
     .waddr (waddr[0]),
     .wdata (wdata_lane0[0]),
-    .rclk  (host_clk),
+    .rclk  (host_clk_tree),
     .ren   (ren),
     .raddr (raddr),
     .rdata (rdata_lane0[0])
@@ -560,7 +570,7 @@ module ptd_top
     .wen   (wen[0]),
     .waddr (waddr[0]),
     .wdata (wdata_lane1[0]),
-    .rclk  (host_clk),
+    .rclk  (host_clk_tree),
     .ren   (ren),
     .raddr (raddr),
     .rdata (rdata_lane1[0])
@@ -571,7 +581,7 @@ module ptd_top
     .wen   (wen[1]),
     .waddr (waddr[1]),
     .wdata (wdata_lane0[1]),
-    .rclk  (host_clk),
+    .rclk  (host_clk_tree),
     .ren   (ren),
     .raddr (raddr),
     .rdata (rdata_lane0[1])
@@ -582,7 +592,7 @@ module ptd_top
     .wen   (wen[1]),
     .waddr (waddr[1]),
     .wdata (wdata_lane1[1]),
-    .rclk  (host_clk),
+    .rclk  (host_clk_tree),
     .ren   (ren),
     .raddr (raddr),
     .rdata (rdata_lane1[1])
@@ -593,7 +603,7 @@ module ptd_top
     .wen   (wen[2]),
     .waddr (waddr[2]),
     .wdata (wdata_lane0[2]),
-    .rclk  (host_clk),
+    .rclk  (host_clk_tree),
     .ren   (ren),
     .raddr (raddr),
     .rdata (rdata_lane0[2])
@@ -604,7 +614,7 @@ module ptd_top
     .wen   (wen[2]),
     .waddr (waddr[2]),
     .wdata (wdata_lane1[2]),
-    .rclk  (host_clk),
+    .rclk  (host_clk_tree),
     .ren   (ren),
     .raddr (raddr),
     .rdata (rdata_lane1[2])
@@ -615,7 +625,7 @@ module ptd_top
     .wen   (wen[3]),
     .waddr (waddr[3]),
     .wdata (wdata_lane0[3]),
-    .rclk  (host_clk),
+    .rclk  (host_clk_tree),
     .ren   (ren),
     .raddr (raddr),
     .rdata (rdata_lane0[3])
@@ -626,7 +636,7 @@ module ptd_top
     .wen   (wen[3]),
     .waddr (waddr[3]),
     .wdata (wdata_lane1[3]),
-    .rclk  (host_clk),
+    .rclk  (host_clk_tree),
     .ren   (ren),
     .raddr (raddr),
     .rdata (rdata_lane1[3])
@@ -634,7 +644,7 @@ module ptd_top
 
   // read side and host stream
   top_readout u_readout (
-    .host_clk     (host_clk),
+    .host_clk     (host_clk_tree),
     .host_rst_n   (xing_host_rst_n),
     .core_clk     (core_clk),
     .core_rst_n   (xing_core_rst_n),
@@ -647,7 +657,7 @@ module ptd_top
   );
 
   top_packer u_packer (
-    .clk           (host_clk),
+    .clk           (host_clk_tree),
     .rst_n         (host_rst_n_sync),
     .pointer_rst_n (xing_host_rst_n),
     .lane0_rdata   (rdata_lane0),

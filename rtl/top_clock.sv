@@ -3,6 +3,8 @@
 module top_clock (
   input  logic rx_clk_f,
   input  logic rx_clk_h,
+  input  logic host_clk,
+  input  logic ring_clk,
   input  logic scan_clk,
   input  logic test_mode,
   input  logic rx_f_rst_n,
@@ -14,6 +16,10 @@ module top_clock (
   input  logic scan_en,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic core_clk,
+  output logic rx_f_clk_tree,
+  output logic rx_h_clk_tree,
+  output logic host_clk_tree,
+  output logic ring_clk_tree,
   output logic sel_half
 );
 
@@ -34,7 +40,7 @@ module top_clock (
 
   // bring the request into rx_clk_f
   cdc_sync u_request_sync (
-    .clk   (rx_clk_f),
+    .clk   (rx_f_clk_tree),
     .rst_n (1'b1),
     .d     (rate_half_req),
     .q     (half_request)
@@ -42,7 +48,7 @@ module top_clock (
 
   // see the half-rate enable from rx_clk_f
   cdc_sync u_half_enabled_sync (
-    .clk   (rx_clk_f),
+    .clk   (rx_f_clk_tree),
     .rst_n (1'b1),
     .d     (enable_half),
     .q     (half_enabled_sync)
@@ -51,7 +57,7 @@ module top_clock (
   // Grant rx_clk_h once the full-rate enable is low. The reset value is the request itself, so a
   // receive reset alone keeps the rate in effect, and the joint reset reaches full rate through the
   // cleared request.
-  always_ff @(posedge rx_clk_f) begin
+  always_ff @(posedge rx_f_clk_tree) begin
     if (!rx_f_rst_n) begin
       half_grant <= half_request;
     end else if (half_grant) begin
@@ -62,27 +68,27 @@ module top_clock (
   end
 
   // switch the full-rate enable while rx_clk_f is low
-  always_ff @(negedge rx_clk_f) begin
+  always_ff @(negedge rx_f_clk_tree) begin
     enable_full <= !half_request & !half_grant & !half_enabled_sync;
   end
 
   // bring the grant and the full-rate enable into rx_clk_h
   cdc_sync u_grant_sync (
-    .clk   (rx_clk_h),
+    .clk   (rx_h_clk_tree),
     .rst_n (1'b1),
     .d     (half_grant),
     .q     (half_grant_sync)
   );
 
   cdc_sync u_full_enabled_sync (
-    .clk   (rx_clk_h),
+    .clk   (rx_h_clk_tree),
     .rst_n (1'b1),
     .d     (enable_full),
     .q     (full_enabled_sync)
   );
 
   // switch the half-rate enable while rx_clk_h is low
-  always_ff @(negedge rx_clk_h) begin
+  always_ff @(negedge rx_h_clk_tree) begin
     enable_half <= half_grant_sync & !full_enabled_sync;
   end
 
@@ -106,6 +112,39 @@ module top_clock (
     .enable0 (functional_mode),
     .enable1 (test_mode),
     .clk_out (core_clk)
+  );
+
+  // Every other clock gets its own test mux, so that scan_clk shifts every register.
+  clock_mux u_rx_f_test_mux (
+    .clk0    (rx_clk_f),
+    .clk1    (scan_clk),
+    .enable0 (functional_mode),
+    .enable1 (test_mode),
+    .clk_out (rx_f_clk_tree)
+  );
+
+  clock_mux u_rx_h_test_mux (
+    .clk0    (rx_clk_h),
+    .clk1    (scan_clk),
+    .enable0 (functional_mode),
+    .enable1 (test_mode),
+    .clk_out (rx_h_clk_tree)
+  );
+
+  clock_mux u_host_test_mux (
+    .clk0    (host_clk),
+    .clk1    (scan_clk),
+    .enable0 (functional_mode),
+    .enable1 (test_mode),
+    .clk_out (host_clk_tree)
+  );
+
+  clock_mux u_ring_test_mux (
+    .clk0    (ring_clk),
+    .clk1    (scan_clk),
+    .enable0 (functional_mode),
+    .enable1 (test_mode),
+    .clk_out (ring_clk_tree)
   );
 
 endmodule

@@ -1,0 +1,11 @@
+# Top level, scan shift
+
+set mode shift
+
+# ORFS reads a copy of this file from its results folder, so the shared part is also looked for
+# beside the original, which SDC_FILE names.
+set constraints [file dirname [info script]]
+if {![file exists [file join $constraints ptd_top_common.sdc]]} {
+  set constraints [file dirname [file normalize $::env(SDC_FILE)]]
+}
+source [file join $constraints ptd_top_common.sdc]
