@@ -7,6 +7,7 @@
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/ring_node.sv",
+    "rtl/sc_multiplier.sv",
     "rtl/sc_pair_align.sv",
     "rtl/sc_derotate.sv",
     "rtl/sc_cmult.sv",

@@ -5,6 +5,7 @@
     "rtl/cdc_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/ring_node.sv",
+    "rtl/sc_multiplier.sv",
     "rtl/sc_pair_align.sv",
     "rtl/sc_derotate.sv",
     "rtl/sc_cmult.sv",

@@ -300,8 +300,8 @@ class Partition:
             peak = max(abs(rh1i), abs(rh1q), abs(rh2i), abs(rh2q))
             if peak > self.rh_peak:
                 self.rh_peak = peak
-            if not fits(peak, 15):
-                self._count_overflow("rh_15bit")
+            if not fits(peak, 16):
+                self._count_overflow("rh_16bit")
 
         # select LMS operands
         n_l9_ops = (self.r_8, self.err)

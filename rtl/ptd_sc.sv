@@ -59,32 +59,27 @@ module ptd_sc
   logic signed [2:0]          dec1_q;
   logic signed [2:0]          dec2_i;
   logic signed [2:0]          dec2_q;
-  logic signed [ERR_W-1:0]    e1_i;
-  logic signed [ERR_W-1:0]    e1_q;
-  logic signed [ERR_W-1:0]    e2_i;
-  logic signed [ERR_W-1:0]    e2_q;
+  logic signed [ERR_W-1:0]    e1_next_i;
+  logic signed [ERR_W-1:0]    e1_next_q;
+  logic signed [ERR_W-1:0]    e2_next_i;
+  logic signed [ERR_W-1:0]    e2_next_q;
   logic signed [DEROT_W-1:0]  r1_8_i;
   logic signed [DEROT_W-1:0]  r1_8_q;
   logic signed [DEROT_W-1:0]  r2_8_i;
   logic signed [DEROT_W-1:0]  r2_8_q;
   logic                       estimate_load;
-  logic signed [COEF_W-1:0]   w1_next_i;
-  logic signed [COEF_W-1:0]   w1_next_q;
-  logic signed [COEF_W-1:0]   w2_next_i;
-  logic signed [COEF_W-1:0]   w2_next_q;
+  logic signed [WACC_W:0]     w1_step_i;
+  logic signed [WACC_W:0]     w1_step_q;
+  logic signed [WACC_W:0]     w2_step_i;
+  logic signed [WACC_W:0]     w2_step_q;
   logic signed [COEF_W-1:0]   w1_i;
   logic signed [COEF_W-1:0]   w1_q;
   logic signed [COEF_W-1:0]   w2_i;
   logic signed [COEF_W-1:0]   w2_q;
-  logic signed [14:0]         rh1_i;
-  logic signed [14:0]         rh1_q;
-  logic signed [14:0]         rh2_i;
-  logic signed [14:0]         rh2_q;
-  logic signed [DEROT_W-1:0]  r1_9_i;
-  logic signed [DEROT_W-1:0]  r1_9_q;
-  logic signed [DEROT_W-1:0]  r2_9_i;
-  logic signed [DEROT_W-1:0]  r2_9_q;
-  logic                       valid_9;
+  logic signed [15:0]         rh1_i_next;
+  logic signed [15:0]         rh1_q_next;
+  logic signed [15:0]         rh2_i_next;
+  logic signed [15:0]         rh2_q_next;
   logic [15:0]                phase_high;
   logic [15:0]                freq_high;
   logic                       lms_freeze;
@@ -161,10 +156,10 @@ module ptd_sc
     .d_valid       (d_valid),
     .d_sof         (d_sof),
     .estimate_load (estimate_load),
-    .w1_next_i     (w1_next_i),
-    .w1_next_q     (w1_next_q),
-    .w2_next_i     (w2_next_i),
-    .w2_next_q     (w2_next_q),
+    .w1_step_i     (w1_step_i),
+    .w1_step_q     (w1_step_q),
+    .w2_step_i     (w2_step_i),
+    .w2_step_q     (w2_step_q),
     .y1_i          (y1_i),
     .y1_q          (y1_q),
     .y2_i          (y2_i),
@@ -197,10 +192,10 @@ module ptd_sc
     .dec1_q    (dec1_q),
     .dec2_i    (dec2_i),
     .dec2_q    (dec2_q),
-    .e1_i      (e1_i),
-    .e1_q      (e1_q),
-    .e2_i      (e2_i),
-    .e2_q      (e2_q),
+    .e1_next_i (e1_next_i),
+    .e1_next_q (e1_next_q),
+    .e2_next_i (e2_next_i),
+    .e2_next_q (e2_next_q),
     .r1_8_i    (r1_8_i),
     .r1_8_q    (r1_8_q),
     .r2_8_i    (r2_8_i),
@@ -211,21 +206,21 @@ module ptd_sc
     .clk           (core_clk),
     .rst_n         (core_rst_n),
     .valid_8       (sc_sym_valid),
-    .r1_8_i        (r1_8_i),
-    .r1_8_q        (r1_8_q),
-    .r2_8_i        (r2_8_i),
-    .r2_8_q        (r2_8_q),
-    .e1_8_i        (e1_i),
-    .e1_8_q        (e1_q),
-    .e2_8_i        (e2_i),
-    .e2_8_q        (e2_q),
+    .r1_7_i        (r1_7_i),
+    .r1_7_q        (r1_7_q),
+    .r2_7_i        (r2_7_i),
+    .r2_7_q        (r2_7_q),
+    .e1_next_i     (e1_next_i),
+    .e1_next_q     (e1_next_q),
+    .e2_next_i     (e2_next_i),
+    .e2_next_q     (e2_next_q),
     .mu            (mu),
     .lms_freeze    (lms_freeze),
     .estimate_load (estimate_load),
-    .w1_next_i     (w1_next_i),
-    .w1_next_q     (w1_next_q),
-    .w2_next_i     (w2_next_i),
-    .w2_next_q     (w2_next_q),
+    .w1_step_i     (w1_step_i),
+    .w1_step_q     (w1_step_q),
+    .w2_step_i     (w2_step_i),
+    .w2_step_q     (w2_step_q),
     .w1_i          (w1_i),
     .w1_q          (w1_q),
     .w2_i          (w2_i),
@@ -252,15 +247,10 @@ module ptd_sc
     .cpr_kp     (cpr_kp),
     .cpr_ki     (cpr_ki),
     .cpr_freeze (cpr_freeze),
-    .rh1_i      (rh1_i),
-    .rh1_q      (rh1_q),
-    .rh2_i      (rh2_i),
-    .rh2_q      (rh2_q),
-    .r1_9_i     (r1_9_i),
-    .r1_9_q     (r1_9_q),
-    .r2_9_i     (r2_9_i),
-    .r2_9_q     (r2_9_q),
-    .valid_9    (valid_9),
+    .rh1_i_next (rh1_i_next),
+    .rh1_q_next (rh1_q_next),
+    .rh2_i_next (rh2_i_next),
+    .rh2_q_next (rh2_q_next),
     .c1         (c1),
     .s1         (s1),
     .c2         (c2),
@@ -273,15 +263,15 @@ module ptd_sc
   sc_ted u_ted (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
-    .valid_9    (valid_9),
-    .rh1_i      (rh1_i),
-    .rh1_q      (rh1_q),
-    .rh2_i      (rh2_i),
-    .rh2_q      (rh2_q),
-    .r1_9_i     (r1_9_i),
-    .r1_9_q     (r1_9_q),
-    .r2_9_i     (r2_9_i),
-    .r2_9_q     (r2_9_q),
+    .valid_8    (sc_sym_valid),
+    .rh1_i_next (rh1_i_next),
+    .rh1_q_next (rh1_q_next),
+    .rh2_i_next (rh2_i_next),
+    .rh2_q_next (rh2_q_next),
+    .r1_8_i     (r1_8_i),
+    .r1_8_q     (r1_8_q),
+    .r2_8_i     (r2_8_i),
+    .r2_8_q     (r2_8_q),
     .ted_kp     (ted_kp),
     .ted_ki     (ted_ki),
     .ted_freeze (ted_freeze),

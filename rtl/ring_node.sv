@@ -46,11 +46,9 @@ module ring_node
   assign acc_addr  = buffer_data[RING_ADDR_LO +: 6];
   assign acc_wdata = buffer_data[RING_DATA_LO +: 16];
 
-  // Gate ready with the reset as well, because the reset asserts between clock edges and the
-  // node must not take a packet in its first cycle of reset.
-  assign in_ready = !buffer_valid & rst_n;
-
   // move packets between the links
+  // Ready is a register that follows the free buffer. It stays low through reset and the first cycle
+  // after it, and the reset takes priority over a packet offered at the edge where it is first seen.
   assign take    = in_valid & in_ready;
   assign forward = buffer_valid & !local_hit & (!out_valid | out_ready);
 
@@ -64,10 +62,12 @@ module ring_node
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_valid <= 1'b0;
+      in_ready     <= 1'b0;
       out_valid    <= 1'b0;
       out_data     <= '0;
     end else begin
       buffer_valid <= take | (buffer_valid & !forward);
+      in_ready     <= !(take | (buffer_valid & !forward));
       if (forward) begin
         out_valid <= 1'b1;
         out_data  <= forward_data;

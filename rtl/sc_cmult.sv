@@ -7,13 +7,13 @@ module sc_cmult
   import ptd_pkg::*;
 #(
   parameter bit                       CONJ_ESTIMATE = 1'b1,
-  parameter logic signed [COEF_W-1:0] RESET_I       = '0
+  parameter logic signed [WACC_W-1:0] RESET_I       = '0
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      estimate_load,
-  input  logic signed [COEF_W-1:0]  estimate_next_i,
-  input  logic signed [COEF_W-1:0]  estimate_next_q,
+  input  logic signed [WACC_W:0]    step_i,
+  input  logic signed [WACC_W:0]    step_q,
   input  logic signed [DEROT_W-1:0] sample_i,
   input  logic signed [DEROT_W-1:0] sample_q,
   output logic signed [COEF_W+DEROT_W:0] product_i,
@@ -22,25 +22,94 @@ module sc_cmult
 
   localparam int PRODUCT_W = COEF_W + DEROT_W;
 
-  (* keep *) logic signed [COEF_W-1:0] estimate_i;
-  (* keep *) logic signed [COEF_W-1:0] estimate_q;
+  (* keep *) logic signed [WACC_W-1:0] accumulator_i;
+  (* keep *) logic signed [WACC_W-1:0] accumulator_q;
+  logic signed [COEF_W-1:0]    estimate_i;
+  logic signed [COEF_W-1:0]    estimate_q;
+  logic signed [PRODUCT_W-1:0] wi_ri_next;
+  logic signed [PRODUCT_W-1:0] wq_rq_next;
+  logic signed [PRODUCT_W-1:0] wi_rq_next;
+  logic signed [PRODUCT_W-1:0] wq_ri_next;
   logic signed [PRODUCT_W-1:0] wi_ri;
   logic signed [PRODUCT_W-1:0] wq_rq;
   logic signed [PRODUCT_W-1:0] wi_rq;
   logic signed [PRODUCT_W-1:0] wq_ri;
 
-  // load the copy with the master
+  // add a clamped step to an accumulator and saturate
+  function automatic logic signed [WACC_W-1:0] accumulate(input logic signed [WACC_W-1:0] value,
+                                                          input logic signed [WACC_W:0]   step);
+    logic signed [WACC_W+1:0] total;
+    total = (WACC_W+2)'(value) + (WACC_W+2)'(step);
+    if (total[WACC_W+1:WACC_W-1] == {3{total[WACC_W+1]}}) begin
+      return total[WACC_W-1:0];
+    end
+    return {total[WACC_W+1], {(WACC_W-1){~total[WACC_W+1]}}};
+  endfunction
+
+  // Update this copy from the step that also reaches the master, so all copies stay equal and no
+  // next-value net runs from the estimate unit to the multipliers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      estimate_i <= RESET_I;
-      estimate_q <= '0;
+      accumulator_i <= RESET_I;
+      accumulator_q <= '0;
     end else if (estimate_load) begin
-      estimate_i <= estimate_next_i;
-      estimate_q <= estimate_next_q;
+      accumulator_i <= accumulate(accumulator_i, step_i);
+      accumulator_q <= accumulate(accumulator_q, step_q);
     end
   end
 
+  assign estimate_i = accumulator_i[WACC_W-1:WACC_FRAC];
+  assign estimate_q = accumulator_q[WACC_W-1:WACC_FRAC];
+
   // form the real products (stage 5)
+  sc_multiplier #(
+    .TERMS (1),
+    .A_W   (COEF_W),
+    .B_W   (DEROT_W),
+    .SUM_W (PRODUCT_W)
+  ) u_wi_ri (
+    .a      (estimate_i),
+    .b      (sample_i),
+    .negate (1'b0),
+    .sum    (wi_ri_next)
+  );
+
+  sc_multiplier #(
+    .TERMS (1),
+    .A_W   (COEF_W),
+    .B_W   (DEROT_W),
+    .SUM_W (PRODUCT_W)
+  ) u_wq_rq (
+    .a      (estimate_q),
+    .b      (sample_q),
+    .negate (1'b0),
+    .sum    (wq_rq_next)
+  );
+
+  sc_multiplier #(
+    .TERMS (1),
+    .A_W   (COEF_W),
+    .B_W   (DEROT_W),
+    .SUM_W (PRODUCT_W)
+  ) u_wi_rq (
+    .a      (estimate_i),
+    .b      (sample_q),
+    .negate (1'b0),
+    .sum    (wi_rq_next)
+  );
+
+  sc_multiplier #(
+    .TERMS (1),
+    .A_W   (COEF_W),
+    .B_W   (DEROT_W),
+    .SUM_W (PRODUCT_W)
+  ) u_wq_ri (
+    .a      (estimate_q),
+    .b      (sample_i),
+    .negate (1'b0),
+    .sum    (wq_ri_next)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wi_ri <= '0;
@@ -48,10 +117,10 @@ module sc_cmult
       wi_rq <= '0;
       wq_ri <= '0;
     end else begin
-      wi_ri <= PRODUCT_W'(estimate_i) * PRODUCT_W'(sample_i);
-      wq_rq <= PRODUCT_W'(estimate_q) * PRODUCT_W'(sample_q);
-      wi_rq <= PRODUCT_W'(estimate_i) * PRODUCT_W'(sample_q);
-      wq_ri <= PRODUCT_W'(estimate_q) * PRODUCT_W'(sample_i);
+      wi_ri <= wi_ri_next;
+      wq_rq <= wq_rq_next;
+      wi_rq <= wi_rq_next;
+      wq_ri <= wq_ri_next;
     end
   end
 

@@ -12,10 +12,10 @@ module sc_combiner
   input  logic                      d_valid,
   input  logic                      d_sof,
   input  logic                      estimate_load,
-  input  logic signed [COEF_W-1:0]  w1_next_i,
-  input  logic signed [COEF_W-1:0]  w1_next_q,
-  input  logic signed [COEF_W-1:0]  w2_next_i,
-  input  logic signed [COEF_W-1:0]  w2_next_q,
+  input  logic signed [WACC_W:0]    w1_step_i,
+  input  logic signed [WACC_W:0]    w1_step_q,
+  input  logic signed [WACC_W:0]    w2_step_i,
+  input  logic signed [WACC_W:0]    w2_step_q,
   output logic signed [SYM_W-1:0]   y1_i,
   output logic signed [SYM_W-1:0]   y1_q,
   output logic signed [SYM_W-1:0]   y2_i,
@@ -61,13 +61,13 @@ module sc_combiner
   // multiply conj(w1) r1
   sc_cmult #(
     .CONJ_ESTIMATE (1'b1),
-    .RESET_I       (COEF_W'(1024))
+    .RESET_I       (WACC_W'(1024 << WACC_FRAC))
   ) u_cmult_a (
     .clk             (clk),
     .rst_n           (rst_n),
     .estimate_load   (estimate_load),
-    .estimate_next_i (w1_next_i),
-    .estimate_next_q (w1_next_q),
+    .step_i          (w1_step_i),
+    .step_q          (w1_step_q),
     .sample_i        (d_r1_i),
     .sample_q        (d_r1_q),
     .product_i       (a_i),
@@ -77,13 +77,13 @@ module sc_combiner
   // multiply w2 conj(r2)
   sc_cmult #(
     .CONJ_ESTIMATE (1'b0),
-    .RESET_I       (COEF_W'(0))
+    .RESET_I       (WACC_W'(0))
   ) u_cmult_b (
     .clk             (clk),
     .rst_n           (rst_n),
     .estimate_load   (estimate_load),
-    .estimate_next_i (w2_next_i),
-    .estimate_next_q (w2_next_q),
+    .step_i          (w2_step_i),
+    .step_q          (w2_step_q),
     .sample_i        (d_r2_i),
     .sample_q        (d_r2_q),
     .product_i       (b_i),
@@ -93,13 +93,13 @@ module sc_combiner
   // multiply conj(w2) r1
   sc_cmult #(
     .CONJ_ESTIMATE (1'b1),
-    .RESET_I       (COEF_W'(0))
+    .RESET_I       (WACC_W'(0))
   ) u_cmult_c (
     .clk             (clk),
     .rst_n           (rst_n),
     .estimate_load   (estimate_load),
-    .estimate_next_i (w2_next_i),
-    .estimate_next_q (w2_next_q),
+    .step_i          (w2_step_i),
+    .step_q          (w2_step_q),
     .sample_i        (d_r1_i),
     .sample_q        (d_r1_q),
     .product_i       (c_i),
@@ -109,13 +109,13 @@ module sc_combiner
   // multiply w1 conj(r2)
   sc_cmult #(
     .CONJ_ESTIMATE (1'b0),
-    .RESET_I       (COEF_W'(1024))
+    .RESET_I       (WACC_W'(1024 << WACC_FRAC))
   ) u_cmult_d (
     .clk             (clk),
     .rst_n           (rst_n),
     .estimate_load   (estimate_load),
-    .estimate_next_i (w1_next_i),
-    .estimate_next_q (w1_next_q),
+    .step_i          (w1_step_i),
+    .step_q          (w1_step_q),
     .sample_i        (d_r2_i),
     .sample_q        (d_r2_q),
     .product_i       (d_i),

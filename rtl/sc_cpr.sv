@@ -22,15 +22,10 @@ module sc_cpr
   input  logic [3:0]                  cpr_kp,
   input  logic [4:0]                  cpr_ki,
   input  logic                        cpr_freeze,
-  output logic signed [14:0]          rh1_i,
-  output logic signed [14:0]          rh1_q,
-  output logic signed [14:0]          rh2_i,
-  output logic signed [14:0]          rh2_q,
-  output logic signed [DEROT_W-1:0]   r1_9_i,
-  output logic signed [DEROT_W-1:0]   r1_9_q,
-  output logic signed [DEROT_W-1:0]   r2_9_i,
-  output logic signed [DEROT_W-1:0]   r2_9_q,
-  output logic                        valid_9,
+  output logic signed [15:0]          rh1_i_next,
+  output logic signed [15:0]          rh1_q_next,
+  output logic signed [15:0]          rh2_i_next,
+  output logic signed [15:0]          rh2_q_next,
   output logic signed [TRIG_W-1:0]    c1,
   output logic signed [TRIG_W-1:0]    s1,
   output logic signed [TRIG_W-1:0]    c2,
@@ -39,28 +34,28 @@ module sc_cpr
   output logic [15:0]                 freq_high
 );
 
-  localparam int ENCODE_W  = 15;
+  localparam int ENCODE_W  = 16;
   localparam int PRODUCT_W = DEROT_W + ENCODE_W;
-  localparam int PD_W      = PRODUCT_W + 2;
+  localparam int PD_W      = PRODUCT_W + 1;
 
-  logic signed [ENCODE_W-1:0]  w1_i_triple;
-  logic signed [ENCODE_W-1:0]  w1_q_triple;
-  logic signed [ENCODE_W-1:0]  w2_i_triple;
-  logic signed [ENCODE_W-1:0]  w2_q_triple;
-  logic signed [ENCODE_W-1:0]  rh1_i_next;
-  logic signed [ENCODE_W-1:0]  rh1_q_next;
-  logic signed [ENCODE_W-1:0]  rh2_i_next;
-  logic signed [ENCODE_W-1:0]  rh2_q_next;
-  logic signed [PRODUCT_W-1:0] a1;
-  logic signed [PRODUCT_W-1:0] b1;
-  logic signed [PRODUCT_W-1:0] a2;
-  logic signed [PRODUCT_W-1:0] b2;
+  logic signed [ENCODE_W-1:0]  rh1_i;
+  logic signed [ENCODE_W-1:0]  rh1_q;
+  logic signed [ENCODE_W-1:0]  rh2_i;
+  logic signed [ENCODE_W-1:0]  rh2_q;
+  logic signed [DEROT_W-1:0]   r1_9_i;
+  logic signed [DEROT_W-1:0]   r1_9_q;
+  logic signed [DEROT_W-1:0]   r2_9_i;
+  logic signed [DEROT_W-1:0]   r2_9_q;
+  logic                        valid_9;
+  logic signed [PRODUCT_W-1:0] pd1_next;
+  logic signed [PRODUCT_W-1:0] pd2_next;
+  logic signed [PRODUCT_W-1:0] pd1;
+  logic signed [PRODUCT_W-1:0] pd2;
   logic                        valid_10;
   logic signed [PD_W-1:0]      pd_sum;
-  logic signed [PD_W-1:0]      pd_q;
-  logic                        pd_v;
   logic signed [PHASE_W-1:0]   pd_integral;
   logic signed [PHASE_W-1:0]   pd_proportional;
+  logic                        pd_v;
   logic signed [PHASE_W:0]     freq_sum;
   logic signed [PHASE_W:0]     freq_double;
   logic                        rate_d;
@@ -176,35 +171,57 @@ module sc_cpr
     return TRIG_W'(magnitude);
   endfunction
 
-  // multiply by a level of -3, -1, 1 or 3
-  function automatic logic signed [ENCODE_W-1:0] scale(input logic signed [COEF_W-1:0]   value,
-                                                       input logic signed [ENCODE_W-1:0] triple,
-                                                       input logic signed [2:0]          level);
-    logic signed [ENCODE_W-1:0] magnitude;
-    magnitude = (level[2] ^ level[1]) ? triple : ENCODE_W'(value);
-    if (level[2]) begin
-      return -magnitude;
-    end
-    return magnitude;
-  endfunction
-
-  // triple every estimate component once for the outer levels
-  assign w1_i_triple = ENCODE_W'(w1_i) + (ENCODE_W'(w1_i) <<< 1);
-  assign w1_q_triple = ENCODE_W'(w1_q) + (ENCODE_W'(w1_q) <<< 1);
-  assign w2_i_triple = ENCODE_W'(w2_i) + (ENCODE_W'(w2_i) <<< 1);
-  assign w2_q_triple = ENCODE_W'(w2_q) + (ENCODE_W'(w2_q) <<< 1);
-
   // re-encode the decisions: w1 d1 + w2 d2 and -w1 conj(d2) + w2 conj(d1)
-  assign rh1_i_next = scale(w1_i, w1_i_triple, dec1_i) - scale(w1_q, w1_q_triple, dec1_q)
-                    + scale(w2_i, w2_i_triple, dec2_i) - scale(w2_q, w2_q_triple, dec2_q);
-  assign rh1_q_next = scale(w1_i, w1_i_triple, dec1_q) + scale(w1_q, w1_q_triple, dec1_i)
-                    + scale(w2_i, w2_i_triple, dec2_q) + scale(w2_q, w2_q_triple, dec2_i);
-  assign rh2_i_next = scale(w2_i, w2_i_triple, dec1_i) + scale(w2_q, w2_q_triple, dec1_q)
-                    - scale(w1_i, w1_i_triple, dec2_i) - scale(w1_q, w1_q_triple, dec2_q);
-  assign rh2_q_next = scale(w2_q, w2_q_triple, dec1_i) - scale(w2_i, w2_i_triple, dec1_q)
-                    + scale(w1_i, w1_i_triple, dec2_q) - scale(w1_q, w1_q_triple, dec2_i);
+  sc_multiplier #(
+    .TERMS (4),
+    .A_W   (COEF_W),
+    .B_W   (3),
+    .SUM_W (ENCODE_W)
+  ) u_rh1_i (
+    .a      ({w2_q, w2_i, w1_q, w1_i}),
+    .b      ({dec2_q, dec2_i, dec1_q, dec1_i}),
+    .negate (4'b1010),
+    .sum    (rh1_i_next)
+  );
 
-  // register for both detectors (stage 9)
+  sc_multiplier #(
+    .TERMS (4),
+    .A_W   (COEF_W),
+    .B_W   (3),
+    .SUM_W (ENCODE_W)
+  ) u_rh1_q (
+    .a      ({w2_q, w2_i, w1_q, w1_i}),
+    .b      ({dec2_i, dec2_q, dec1_i, dec1_q}),
+    .negate (4'b0000),
+    .sum    (rh1_q_next)
+  );
+
+  sc_multiplier #(
+    .TERMS (4),
+    .A_W   (COEF_W),
+    .B_W   (3),
+    .SUM_W (ENCODE_W)
+  ) u_rh2_i (
+    .a      ({w2_q, w2_i, w1_q, w1_i}),
+    .b      ({dec1_q, dec1_i, dec2_q, dec2_i}),
+    .negate (4'b0011),
+    .sum    (rh2_i_next)
+  );
+
+  sc_multiplier #(
+    .TERMS (4),
+    .A_W   (COEF_W),
+    .B_W   (3),
+    .SUM_W (ENCODE_W)
+  ) u_rh2_q (
+    .a      ({w2_q, w2_i, w1_q, w1_i}),
+    .b      ({dec1_i, dec1_q, dec2_i, dec2_q}),
+    .negate (4'b0110),
+    .sum    (rh2_q_next)
+  );
+
+  // register for the phase detector (stage 9)
+  // The timing detector keeps its own copy of these registers, which halves their fan-out.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rh1_i   <= '0;
@@ -229,41 +246,60 @@ module sc_cpr
     end
   end
 
-  // multiply against the re-encoded decisions (stage 10)
+  // form r1q rh1i - r1i rh1q and r2q rh2i - r2i rh2q (stage 10)
+  sc_multiplier #(
+    .TERMS (2),
+    .A_W   (ENCODE_W),
+    .B_W   (DEROT_W),
+    .SUM_W (PRODUCT_W)
+  ) u_pd1 (
+    .a      ({rh1_q, rh1_i}),
+    .b      ({r1_9_i, r1_9_q}),
+    .negate (2'b10),
+    .sum    (pd1_next)
+  );
+
+  sc_multiplier #(
+    .TERMS (2),
+    .A_W   (ENCODE_W),
+    .B_W   (DEROT_W),
+    .SUM_W (PRODUCT_W)
+  ) u_pd2 (
+    .a      ({rh2_q, rh2_i}),
+    .b      ({r2_9_i, r2_9_q}),
+    .negate (2'b10),
+    .sum    (pd2_next)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      a1       <= '0;
-      b1       <= '0;
-      a2       <= '0;
-      b2       <= '0;
+      pd1      <= '0;
+      pd2      <= '0;
       valid_10 <= 1'b0;
     end else begin
-      a1       <= PRODUCT_W'(r1_9_q) * PRODUCT_W'(rh1_i);
-      b1       <= PRODUCT_W'(r1_9_i) * PRODUCT_W'(rh1_q);
-      a2       <= PRODUCT_W'(r2_9_q) * PRODUCT_W'(rh2_i);
-      b2       <= PRODUCT_W'(r2_9_i) * PRODUCT_W'(rh2_q);
+      pd1      <= pd1_next;
+      pd2      <= pd2_next;
       valid_10 <= valid_9;
     end
   end
 
-  // sum the phase error (stage 11)
-  assign pd_sum = (PD_W'(a1) - PD_W'(b1)) + (PD_W'(a2) - PD_W'(b2));
+  // sum and scale the phase error (stage 11)
+  assign pd_sum = PD_W'(pd1) + PD_W'(pd2);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pd_q <= '0;
-      pd_v <= 1'b0;
+      pd_integral     <= '0;
+      pd_proportional <= '0;
+      pd_v            <= 1'b0;
     end else begin
-      pd_q <= pd_sum;
-      pd_v <= valid_10;
+      pd_integral     <= saturate_wide(pd_sum >>> cpr_ki);
+      pd_proportional <= saturate_wide(pd_sum >>> cpr_kp);
+      pd_v            <= valid_10;
     end
   end
 
-  // scale the phase error
-  assign pd_integral     = saturate_wide(pd_q >>> cpr_ki);
-  assign pd_proportional = saturate_wide(pd_q >>> cpr_kp);
-  assign freq_sum        = (PHASE_W+1)'(freq) + (PHASE_W+1)'(pd_integral);
-  assign freq_double     = (PHASE_W+1)'(freq) <<< 1;
+  assign freq_sum    = (PHASE_W+1)'(freq) + (PHASE_W+1)'(pd_integral);
+  assign freq_double = (PHASE_W+1)'(freq) <<< 1;
 
   // update the loop filter and oscillator (stage 12)
   // A rate change rescales the frequency to the new cycle length and holds the phase, whatever the error.

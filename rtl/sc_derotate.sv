@@ -25,6 +25,14 @@ module sc_derotate
 
   localparam int PRODUCT_W = SAMPLE_W + TRIG_W;
 
+  logic signed [PRODUCT_W-1:0] r1i_c1_next;
+  logic signed [PRODUCT_W-1:0] r1q_s1_next;
+  logic signed [PRODUCT_W-1:0] r1q_c1_next;
+  logic signed [PRODUCT_W-1:0] r1i_s1_next;
+  logic signed [PRODUCT_W-1:0] r2i_c2_next;
+  logic signed [PRODUCT_W-1:0] r2q_s2_next;
+  logic signed [PRODUCT_W-1:0] r2q_c2_next;
+  logic signed [PRODUCT_W-1:0] r2i_s2_next;
   logic signed [PRODUCT_W-1:0] r1i_c1;
   logic signed [PRODUCT_W-1:0] r1q_s1;
   logic signed [PRODUCT_W-1:0] r1q_c1;
@@ -41,6 +49,102 @@ module sc_derotate
   logic signed [PRODUCT_W:0]   r2_q_sum;
 
   // multiply by the phase (stage 3)
+  sc_multiplier #(
+    .TERMS (1),
+    .A_W   (TRIG_W),
+    .B_W   (SAMPLE_W),
+    .SUM_W (PRODUCT_W)
+  ) u_r1i_c1 (
+    .a      (c1),
+    .b      (p_r1_i),
+    .negate (1'b0),
+    .sum    (r1i_c1_next)
+  );
+
+  sc_multiplier #(
+    .TERMS (1),
+    .A_W   (TRIG_W),
+    .B_W   (SAMPLE_W),
+    .SUM_W (PRODUCT_W)
+  ) u_r1q_s1 (
+    .a      (s1),
+    .b      (p_r1_q),
+    .negate (1'b0),
+    .sum    (r1q_s1_next)
+  );
+
+  sc_multiplier #(
+    .TERMS (1),
+    .A_W   (TRIG_W),
+    .B_W   (SAMPLE_W),
+    .SUM_W (PRODUCT_W)
+  ) u_r1q_c1 (
+    .a      (c1),
+    .b      (p_r1_q),
+    .negate (1'b0),
+    .sum    (r1q_c1_next)
+  );
+
+  sc_multiplier #(
+    .TERMS (1),
+    .A_W   (TRIG_W),
+    .B_W   (SAMPLE_W),
+    .SUM_W (PRODUCT_W)
+  ) u_r1i_s1 (
+    .a      (s1),
+    .b      (p_r1_i),
+    .negate (1'b0),
+    .sum    (r1i_s1_next)
+  );
+
+  sc_multiplier #(
+    .TERMS (1),
+    .A_W   (TRIG_W),
+    .B_W   (SAMPLE_W),
+    .SUM_W (PRODUCT_W)
+  ) u_r2i_c2 (
+    .a      (c2),
+    .b      (p_r2_i),
+    .negate (1'b0),
+    .sum    (r2i_c2_next)
+  );
+
+  sc_multiplier #(
+    .TERMS (1),
+    .A_W   (TRIG_W),
+    .B_W   (SAMPLE_W),
+    .SUM_W (PRODUCT_W)
+  ) u_r2q_s2 (
+    .a      (s2),
+    .b      (p_r2_q),
+    .negate (1'b0),
+    .sum    (r2q_s2_next)
+  );
+
+  sc_multiplier #(
+    .TERMS (1),
+    .A_W   (TRIG_W),
+    .B_W   (SAMPLE_W),
+    .SUM_W (PRODUCT_W)
+  ) u_r2q_c2 (
+    .a      (c2),
+    .b      (p_r2_q),
+    .negate (1'b0),
+    .sum    (r2q_c2_next)
+  );
+
+  sc_multiplier #(
+    .TERMS (1),
+    .A_W   (TRIG_W),
+    .B_W   (SAMPLE_W),
+    .SUM_W (PRODUCT_W)
+  ) u_r2i_s2 (
+    .a      (s2),
+    .b      (p_r2_i),
+    .negate (1'b0),
+    .sum    (r2i_s2_next)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r1i_c1        <= '0;
@@ -54,14 +158,14 @@ module sc_derotate
       product_valid <= 1'b0;
       product_sof   <= 1'b0;
     end else begin
-      r1i_c1        <= PRODUCT_W'(p_r1_i) * PRODUCT_W'(c1);
-      r1q_s1        <= PRODUCT_W'(p_r1_q) * PRODUCT_W'(s1);
-      r1q_c1        <= PRODUCT_W'(p_r1_q) * PRODUCT_W'(c1);
-      r1i_s1        <= PRODUCT_W'(p_r1_i) * PRODUCT_W'(s1);
-      r2i_c2        <= PRODUCT_W'(p_r2_i) * PRODUCT_W'(c2);
-      r2q_s2        <= PRODUCT_W'(p_r2_q) * PRODUCT_W'(s2);
-      r2q_c2        <= PRODUCT_W'(p_r2_q) * PRODUCT_W'(c2);
-      r2i_s2        <= PRODUCT_W'(p_r2_i) * PRODUCT_W'(s2);
+      r1i_c1        <= r1i_c1_next;
+      r1q_s1        <= r1q_s1_next;
+      r1q_c1        <= r1q_c1_next;
+      r1i_s1        <= r1i_s1_next;
+      r2i_c2        <= r2i_c2_next;
+      r2q_s2        <= r2q_s2_next;
+      r2q_c2        <= r2q_c2_next;
+      r2i_s2        <= r2i_s2_next;
       product_valid <= p_valid;
       product_sof   <= p_sof;
     end

@@ -22,10 +22,10 @@ module sc_slicer
   output logic signed [2:0]         dec1_q,
   output logic signed [2:0]         dec2_i,
   output logic signed [2:0]         dec2_q,
-  output logic signed [ERR_W-1:0]   e1_i,
-  output logic signed [ERR_W-1:0]   e1_q,
-  output logic signed [ERR_W-1:0]   e2_i,
-  output logic signed [ERR_W-1:0]   e2_q,
+  output logic signed [ERR_W-1:0]   e1_next_i,
+  output logic signed [ERR_W-1:0]   e1_next_q,
+  output logic signed [ERR_W-1:0]   e2_next_i,
+  output logic signed [ERR_W-1:0]   e2_next_q,
   output logic signed [DEROT_W-1:0] r1_8_i,
   output logic signed [DEROT_W-1:0] r1_8_q,
   output logic signed [DEROT_W-1:0] r2_8_i,
@@ -62,6 +62,13 @@ module sc_slicer
   assign level2_i = level(y2_i);
   assign level2_q = level(y2_q);
 
+  // Hand the errors to the estimate update unregistered, because it selects the operands of its
+  // gradient term before stage 8 and registers only those.
+  assign e1_next_i = level_error(level1_i, y1_i);
+  assign e1_next_q = level_error(level1_q, y1_q);
+  assign e2_next_i = level_error(level2_i, y2_i);
+  assign e2_next_q = level_error(level2_q, y2_q);
+
   // register decisions and symbols (stage 8)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -72,10 +79,6 @@ module sc_slicer
       dec1_q    <= '0;
       dec2_i    <= '0;
       dec2_q    <= '0;
-      e1_i      <= '0;
-      e1_q      <= '0;
-      e2_i      <= '0;
-      e2_q      <= '0;
       r1_8_i    <= '0;
       r1_8_q    <= '0;
       r2_8_i    <= '0;
@@ -88,10 +91,6 @@ module sc_slicer
       dec1_q    <= level1_q;
       dec2_i    <= level2_i;
       dec2_q    <= level2_q;
-      e1_i      <= level_error(level1_i, y1_i);
-      e1_q      <= level_error(level1_q, y1_q);
-      e2_i      <= level_error(level2_i, y2_i);
-      e2_q      <= level_error(level2_q, y2_q);
       r1_8_i    <= r1_7_i;
       r1_8_q    <= r1_7_q;
       r2_8_i    <= r2_7_i;
