@@ -1,0 +1,154 @@
+# Top level floorplan
+
+read_db $::env(IN_ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# find the partitions and the SRAMs by master and name
+set partitions {}
+set srams {}
+set cell_area 0.0
+set sram_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master getName] eq "ptd_sc" && [regexp {u_sc(\d+)$} [$inst getName] -> index]} {
+    dict set partitions $index $inst
+  } elseif {[$master getName] eq "fakeregfile_128x64" && [regexp {u_sram(\d+)_lane(\d+)} [$inst getName] -> pair lane]} {
+    dict set srams $pair $lane $inst
+    set sram_area [expr {$sram_area + $area}]
+  } elseif {![$master isBlock]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+if {[dict size $partitions] != 4 || [dict size $srams] != 4} {
+  error "floorplan: expected 4 partitions and 4 SRAM pairs, found [dict size $partitions] and [dict size $srams]"
+}
+set partition_master [[dict get $partitions 0] getMaster]
+set partition_width [expr {[$partition_master getWidth] / double($dbu)}]
+set partition_height [expr {[$partition_master getHeight] / double($dbu)}]
+set sram_master [[dict get $srams 0 0] getMaster]
+set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
+set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
+
+# stack the partitions with their channels, and size the width for the planned utilization
+set row_pair 0.54
+set site 0.054
+set channel $::env(CHANNEL)
+set gap $::env(SRAM_GAP)
+set core_height [expr {ceil((4 * $partition_height + 3 * $channel) / $row_pair) * $row_pair}]
+set free_area [expr {($cell_area + $sram_area) / $::env(UTILIZATION)}]
+set core_width [expr {($free_area + 4 * $partition_width * $partition_height) / $core_height}]
+
+# Keep at least an SRAM pair and a column of logic beside each partition, because the pair's band
+# cannot shrink below that.
+set narrowest [expr {$partition_width + 2 * $sram_width + $gap + $::env(LOGIC_COLUMN)}]
+if {$core_width < $narrowest} {
+  puts [format "floorplan: width %.1f um for the utilization is below the narrowest %.1f um" $core_width $narrowest]
+  set core_width $narrowest
+}
+set core_width [expr {ceil($core_width / $site) * $site}]
+set margin $::env(CORE_MARGIN)
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "floorplan: top cells %.1f um2, SRAMs %.1f um2, partition %.3f x %.3f um" \
+  $cell_area $sram_area $partition_width $partition_height]
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um (height to width %.2f)" \
+  $core_width $core_height $die_width $die_height [expr {$die_height / $die_width}]]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# route signals up to M7
+set_routing_layers -signal M2-$::env(MAX_LAYER) -clock M2-$::env(MAX_LAYER)
+$block setMinRoutingLayer [[[ord::get_db_tech] findLayer M2] getRoutingLevel]
+$block setMaxRoutingLayer [[[ord::get_db_tech] findLayer $::env(MAX_LAYER)] getRoutingLevel]
+
+# stack the partitions on the west edge, u_sc0 at the north
+set core [$block getCoreArea]
+set west [$core xMin]
+set east [$core xMax]
+set north [$core yMax]
+set bands {}
+dict for {index inst} $partitions {
+  set y [expr {$north - round((($index + 1) * $partition_height + $index * $channel) * $dbu)}]
+  $inst setOrient R0
+  $inst setLocation $west $y
+  $inst setPlacementStatus FIRM
+  dict set bands $index $y
+}
+
+# Put each SRAM pair flush with the east edge in its partition's band. Pairs 1 and 3 sit at the top of
+# their bands and pairs 0 and 2 at the bottom, which leaves room for the ring node at the north-east
+# corner and for the readout and the AXI pins between pairs 1 and 2.
+set sram_dx [expr {round($sram_width * $dbu)}]
+set sram_dy [expr {round($sram_height * $dbu)}]
+set gap_dx [expr {round($gap * $dbu)}]
+dict for {pair lanes} $srams {
+  set band [dict get $bands $pair]
+  set y [expr {$pair % 2 ? $band + round($partition_height * $dbu) - $sram_dy : $band}]
+  set x(1) [expr {$east - $sram_dx}]
+  set x(0) [expr {$x(1) - $gap_dx - $sram_dx}]
+  dict for {lane inst} $lanes {
+    $inst setOrient R0
+    $inst setLocation $x($lane) $y
+    $inst setPlacementStatus FIRM
+  }
+
+  # keep the pin access between the two macros free of cells
+  create_blockage -region [list [expr {($x(0) + $sram_dx) / double($dbu)}] [expr {$y / double($dbu)}] \
+    [expr {$x(1) / double($dbu)}] [expr {($y + $sram_dy) / double($dbu)}]]
+}
+
+# Cut the rows around the macros and add taps, which also end every row. Row pieces narrower than the
+# SRAM gap go, which clears the gap itself.
+tapcell -distance $::env(TAP_DISTANCE) \
+  -tapcell_master $::env(TAP_CELL) \
+  -endcap_master $::env(TAP_CELL) \
+  -halo_width_x $::env(MACRO_HALO) \
+  -halo_width_y $::env(MACRO_HALO) \
+  -row_min_width $gap
+
+# place the receive pins beside their partitions, the clocks by the middle channel
+proc band_region {side low high} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [format "%s:%.3f-%.3f" $side [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]]
+}
+set band_dy [expr {round($partition_height * $dbu)}]
+dict for {index y} $bands {
+  set_io_pin_constraint -pin_names [get_ports "rx_sample$index* ted_error$index*"] \
+    -region [band_region left $y [expr {$y + $band_dy}]]
+}
+set middle_low [expr {[dict get $bands 2] + $band_dy}]
+set middle_high [dict get $bands 1]
+set_io_pin_constraint -pin_names [get_ports {rx_clk_f rx_clk_h rx_rst_n}] \
+  -region [band_region left [expr {$middle_low - $band_dy / 2}] [expr {$middle_high + $band_dy / 2}]]
+
+# put the host pins between SRAM pairs 1 and 2, beside the readout
+set_io_pin_constraint -pin_names [get_ports {host_clk host_rst_n m_axis_*}] \
+  -region [band_region right [expr {[dict get $bands 2] + $sram_dy}] [expr {[dict get $bands 1] + $band_dy - $sram_dy}]]
+
+# put the ring and test pins on the north edge
+set_io_pin_constraint -pin_names [get_ports {ring_* scan_* test_mode}] -region top:*
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+
+# order the pins along each edge by a rough placement
+global_placement -skip_io -density $::env(PLACE_DENSITY)
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+
+# report the utilization over the core less the partitions
+set core_um2 [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set partition_um2 [expr {4 * $partition_width * $partition_height}]
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ne "ptd_sc"} {
+    set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+puts [format "floorplan: utilization %.1f%% (cells, taps and SRAMs %.1f um2 over %.1f um2 of core less partitions)" \
+  [expr {100.0 * $placed_area / ($core_um2 - $partition_um2)}] $placed_area [expr {$core_um2 - $partition_um2}]]
+
+write_db $::env(OUT_ODB)
