@@ -1,0 +1,59 @@
+Runs
+====
+
+Each row is one flow run that decided something. Slack is setup slack at the
+SS corner in ``full`` mode with 5% OCV and the setup uncertainty, from
+estimated parasitics after detailed placement, as written by the flow's report
+stage (``build/<level>/reports/3_4_detail_place.summary.txt``). Hold, global
+route overflow and DRC count are not measured before routing, so those columns
+read "not run". Area is the standard-cell area without taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - sc-1
+     - ``ptd_sc``
+     - 7c8d3bc
+     - detailed placement
+     - -262.2
+     - -45,347.5
+     - not run
+     - not run
+     - not run
+     - 56,964
+     - 6,730.0
+   * - top-1
+     - ``ptd_top``
+     - 9fff5f2
+     - detailed placement
+     - -89.2 (``rx_clk_f``)
+     - -89.2
+     - not run
+     - not run
+     - not run
+     - 8,513
+     - 1,382.4
+   * - sc-2
+     - ``ptd_sc``
+     - 29946d1
+     - detailed placement
+     - -153.0
+     - -4,333.0
+     - not run
+     - not run
+     - not run
+     - 54,180
+     - 6,673.4
+
+Each run has a short record beside this table, titled by what the run did.
