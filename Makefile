@@ -20,7 +20,7 @@ ODB_PYTHON := openroad -python -no_splash -exit
 STAMP := $(PYTHON) flow/scripts/stamp.py
 
 .PHONY: all synth-sc place-sc synth-top place-top ci-flow check-floorplan pictures clean force
-all: place-sc place-top check-floorplan pictures
+all: place-sc place-top pictures check-floorplan
 
 # kit views at the slow corner
 CELL_LIBS := $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SEQ SIMPLE,\

@@ -1,4 +1,4 @@
-# Port buffers and electrical repair
+# Electrical repair and SLVT share
 
 read_db $::env(IN_ODB)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
