@@ -212,7 +212,8 @@ is therefore formed in the received frame. Stage 9 re-encodes the decisions
 
    \hat r_1 = w_1 d_1 + w_2 d_2, \qquad \hat r_2 = -w_1 d_2^* + w_2 d_1^*,
 
-which fits in 15 bits. The detector is pd = Im(r1 r̂1*) + Im(r2 r̂2*), formed from four 26-bit products at stage 10 and
+which needs 16 bits, since each component sums four terms of up to
+2048 x 3. The detector is pd = Im(r1 r̂1*) + Im(r2 r̂2*), formed from four 26-bit products at stage 10 and
 summed at stage 11. For each valid pair, unless ``cpr_freeze`` is set, stage 12
 updates
 

@@ -272,10 +272,9 @@ def main():
     counts = ", ".join(f"{key} {value}" for key, value in sorted(overflow.items())) or "none"
     text.append(
         "The model computes every product and sum at full precision and counts values of the re-encoded sample "
-        "``rh`` outside 15 bits and of the gradient sums outside 26 bits. "
+        "``rh`` outside 16 bits and of the gradient sums outside 26 bits. "
         f"Counts over all scenario runs: {counts}. The largest ``rh`` component seen is {peak}. "
-        "The bound of ``rh`` is 4 x 2048 x 3 = 24576, which needs 16 bits signed, so 15 bits hold only while "
-        "|w1i| + |w1q| + |w2i| + |w2q| stays below 5462.\n")
+        "The bound of ``rh`` is 4 x 2048 x 3 = 24576, which 16 bits signed hold.\n")
 
     pool.close()
     args.out.write_text("\n".join(text))
