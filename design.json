@@ -7,6 +7,8 @@
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/ring_node.sv",
+    "rtl/sc_booth_recoder.sv",
+    "rtl/sc_prefix_adder.sv",
     "rtl/sc_multiplier.sv",
     "rtl/sc_pair_align.sv",
     "rtl/sc_derotate.sv",

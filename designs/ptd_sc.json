@@ -5,6 +5,8 @@
     "rtl/cdc_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/ring_node.sv",
+    "rtl/sc_booth_recoder.sv",
+    "rtl/sc_prefix_adder.sv",
     "rtl/sc_multiplier.sv",
     "rtl/sc_pair_align.sv",
     "rtl/sc_derotate.sv",

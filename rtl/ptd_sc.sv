@@ -43,6 +43,10 @@ module ptd_sc
   logic signed [DEROT_W-1:0]  d_r1_q;
   logic signed [DEROT_W-1:0]  d_r2_i;
   logic signed [DEROT_W-1:0]  d_r2_q;
+  logic signed [DEROT_W-1:0]  d_r1_i_next;
+  logic signed [DEROT_W-1:0]  d_r1_q_next;
+  logic signed [DEROT_W-1:0]  d_r2_i_next;
+  logic signed [DEROT_W-1:0]  d_r2_q_next;
   logic                       d_valid;
   logic                       d_sof;
   logic signed [SYM_W-1:0]    y1_i;
@@ -126,24 +130,28 @@ module ptd_sc
   );
 
   sc_derotate u_derotate (
-    .clk     (core_clk),
-    .rst_n   (core_rst_n),
-    .p_r1_i  (p_r1_i),
-    .p_r1_q  (p_r1_q),
-    .p_r2_i  (p_r2_i),
-    .p_r2_q  (p_r2_q),
-    .p_valid (p_valid),
-    .p_sof   (p_sof),
-    .c1      (c1),
-    .s1      (s1),
-    .c2      (c2),
-    .s2      (s2),
-    .d_r1_i  (d_r1_i),
-    .d_r1_q  (d_r1_q),
-    .d_r2_i  (d_r2_i),
-    .d_r2_q  (d_r2_q),
-    .d_valid (d_valid),
-    .d_sof   (d_sof)
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .p_r1_i      (p_r1_i),
+    .p_r1_q      (p_r1_q),
+    .p_r2_i      (p_r2_i),
+    .p_r2_q      (p_r2_q),
+    .p_valid     (p_valid),
+    .p_sof       (p_sof),
+    .c1          (c1),
+    .s1          (s1),
+    .c2          (c2),
+    .s2          (s2),
+    .d_r1_i      (d_r1_i),
+    .d_r1_q      (d_r1_q),
+    .d_r2_i      (d_r2_i),
+    .d_r2_q      (d_r2_q),
+    .d_r1_i_next (d_r1_i_next),
+    .d_r1_q_next (d_r1_q_next),
+    .d_r2_i_next (d_r2_i_next),
+    .d_r2_q_next (d_r2_q_next),
+    .d_valid     (d_valid),
+    .d_sof       (d_sof)
   );
 
   sc_combiner u_combiner (
@@ -153,6 +161,10 @@ module ptd_sc
     .d_r1_q        (d_r1_q),
     .d_r2_i        (d_r2_i),
     .d_r2_q        (d_r2_q),
+    .d_r1_i_next   (d_r1_i_next),
+    .d_r1_q_next   (d_r1_q_next),
+    .d_r2_i_next   (d_r2_i_next),
+    .d_r2_q_next   (d_r2_q_next),
     .d_valid       (d_valid),
     .d_sof         (d_sof),
     .estimate_load (estimate_load),

@@ -14,18 +14,21 @@ module sc_cmult
   input  logic                      estimate_load,
   input  logic signed [WACC_W:0]    step_i,
   input  logic signed [WACC_W:0]    step_q,
-  input  logic signed [DEROT_W-1:0] sample_i,
-  input  logic signed [DEROT_W-1:0] sample_q,
+  input  logic signed [DEROT_W-1:0] sample_i_next,
+  input  logic signed [DEROT_W-1:0] sample_q_next,
   output logic signed [COEF_W+DEROT_W:0] product_i,
   output logic signed [COEF_W+DEROT_W:0] product_q
 );
 
   localparam int PRODUCT_W = COEF_W + DEROT_W;
+  localparam int DIGITS    = (DEROT_W + 1) / 2;
 
   (* keep *) logic signed [WACC_W-1:0] accumulator_i;
   (* keep *) logic signed [WACC_W-1:0] accumulator_q;
   logic signed [COEF_W-1:0]    estimate_i;
   logic signed [COEF_W-1:0]    estimate_q;
+  logic [1:0][DIGITS-1:0][2:0] sample_digits_next;
+  logic [1:0][DIGITS-1:0][2:0] sample_digits;
   logic signed [PRODUCT_W-1:0] wi_ri_next;
   logic signed [PRODUCT_W-1:0] wq_rq_next;
   logic signed [PRODUCT_W-1:0] wi_rq_next;
@@ -61,51 +64,74 @@ module sc_cmult
   assign estimate_i = accumulator_i[WACC_W-1:WACC_FRAC];
   assign estimate_q = accumulator_q[WACC_W-1:WACC_FRAC];
 
+  // recode the sample into this copy's own digit register (stage 4)
+  // Each multiplier copy registers the digits itself, so the stage-5 products start from a local
+  // register instead of a sample net that fans out to eight recoders.
+  sc_booth_recoder #(
+    .TERMS (2),
+    .B_W   (DEROT_W)
+  ) u_recoder (
+    .b      ({sample_q_next, sample_i_next}),
+    .digits (sample_digits_next)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sample_digits <= '0;
+    end else begin
+      sample_digits <= sample_digits_next;
+    end
+  end
+
   // form the real products (stage 5)
   sc_multiplier #(
-    .TERMS (1),
-    .A_W   (COEF_W),
-    .B_W   (DEROT_W),
-    .SUM_W (PRODUCT_W)
+    .TERMS   (1),
+    .A_W     (COEF_W),
+    .B_W     (DEROT_W),
+    .SUM_W   (PRODUCT_W),
+    .RECODED (1'b1)
   ) u_wi_ri (
     .a      (estimate_i),
-    .b      (sample_i),
+    .b      (sample_digits[0]),
     .negate (1'b0),
     .sum    (wi_ri_next)
   );
 
   sc_multiplier #(
-    .TERMS (1),
-    .A_W   (COEF_W),
-    .B_W   (DEROT_W),
-    .SUM_W (PRODUCT_W)
+    .TERMS   (1),
+    .A_W     (COEF_W),
+    .B_W     (DEROT_W),
+    .SUM_W   (PRODUCT_W),
+    .RECODED (1'b1)
   ) u_wq_rq (
     .a      (estimate_q),
-    .b      (sample_q),
+    .b      (sample_digits[1]),
     .negate (1'b0),
     .sum    (wq_rq_next)
   );
 
   sc_multiplier #(
-    .TERMS (1),
-    .A_W   (COEF_W),
-    .B_W   (DEROT_W),
-    .SUM_W (PRODUCT_W)
+    .TERMS   (1),
+    .A_W     (COEF_W),
+    .B_W     (DEROT_W),
+    .SUM_W   (PRODUCT_W),
+    .RECODED (1'b1)
   ) u_wi_rq (
     .a      (estimate_i),
-    .b      (sample_q),
+    .b      (sample_digits[1]),
     .negate (1'b0),
     .sum    (wi_rq_next)
   );
 
   sc_multiplier #(
-    .TERMS (1),
-    .A_W   (COEF_W),
-    .B_W   (DEROT_W),
-    .SUM_W (PRODUCT_W)
+    .TERMS   (1),
+    .A_W     (COEF_W),
+    .B_W     (DEROT_W),
+    .SUM_W   (PRODUCT_W),
+    .RECODED (1'b1)
   ) u_wq_ri (
     .a      (estimate_q),
-    .b      (sample_i),
+    .b      (sample_digits[0]),
     .negate (1'b0),
     .sum    (wq_ri_next)
   );

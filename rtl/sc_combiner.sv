@@ -9,6 +9,10 @@ module sc_combiner
   input  logic signed [DEROT_W-1:0] d_r1_q,
   input  logic signed [DEROT_W-1:0] d_r2_i,
   input  logic signed [DEROT_W-1:0] d_r2_q,
+  input  logic signed [DEROT_W-1:0] d_r1_i_next,
+  input  logic signed [DEROT_W-1:0] d_r1_q_next,
+  input  logic signed [DEROT_W-1:0] d_r2_i_next,
+  input  logic signed [DEROT_W-1:0] d_r2_q_next,
   input  logic                      d_valid,
   input  logic                      d_sof,
   input  logic                      estimate_load,
@@ -68,8 +72,8 @@ module sc_combiner
     .estimate_load   (estimate_load),
     .step_i          (w1_step_i),
     .step_q          (w1_step_q),
-    .sample_i        (d_r1_i),
-    .sample_q        (d_r1_q),
+    .sample_i_next   (d_r1_i_next),
+    .sample_q_next   (d_r1_q_next),
     .product_i       (a_i),
     .product_q       (a_q)
   );
@@ -84,8 +88,8 @@ module sc_combiner
     .estimate_load   (estimate_load),
     .step_i          (w2_step_i),
     .step_q          (w2_step_q),
-    .sample_i        (d_r2_i),
-    .sample_q        (d_r2_q),
+    .sample_i_next   (d_r2_i_next),
+    .sample_q_next   (d_r2_q_next),
     .product_i       (b_i),
     .product_q       (b_q)
   );
@@ -100,8 +104,8 @@ module sc_combiner
     .estimate_load   (estimate_load),
     .step_i          (w2_step_i),
     .step_q          (w2_step_q),
-    .sample_i        (d_r1_i),
-    .sample_q        (d_r1_q),
+    .sample_i_next   (d_r1_i_next),
+    .sample_q_next   (d_r1_q_next),
     .product_i       (c_i),
     .product_q       (c_q)
   );
@@ -116,8 +120,8 @@ module sc_combiner
     .estimate_load   (estimate_load),
     .step_i          (w1_step_i),
     .step_q          (w1_step_q),
-    .sample_i        (d_r2_i),
-    .sample_q        (d_r2_q),
+    .sample_i_next   (d_r2_i_next),
+    .sample_q_next   (d_r2_q_next),
     .product_i       (d_i),
     .product_q       (d_q)
   );

@@ -35,6 +35,7 @@ module sc_cpr
 );
 
   localparam int ENCODE_W  = 16;
+  localparam int DIGITS    = (DEROT_W + 1) / 2;
   localparam int PRODUCT_W = DEROT_W + ENCODE_W;
   localparam int PD_W      = PRODUCT_W + 1;
 
@@ -42,16 +43,20 @@ module sc_cpr
   logic signed [ENCODE_W-1:0]  rh1_q;
   logic signed [ENCODE_W-1:0]  rh2_i;
   logic signed [ENCODE_W-1:0]  rh2_q;
-  logic signed [DEROT_W-1:0]   r1_9_i;
-  logic signed [DEROT_W-1:0]   r1_9_q;
-  logic signed [DEROT_W-1:0]   r2_9_i;
-  logic signed [DEROT_W-1:0]   r2_9_q;
+  logic [1:0][DIGITS-1:0][2:0] r1_digits_next;
+  logic [1:0][DIGITS-1:0][2:0] r2_digits_next;
+  logic [1:0][DIGITS-1:0][2:0] r1_digits;
+  logic [1:0][DIGITS-1:0][2:0] r2_digits;
   logic                        valid_9;
-  logic signed [PRODUCT_W-1:0] pd1_next;
-  logic signed [PRODUCT_W-1:0] pd2_next;
-  logic signed [PRODUCT_W-1:0] pd1;
-  logic signed [PRODUCT_W-1:0] pd2;
+  logic [2*PD_W-1:0]           pd1_next;
+  logic [2*PD_W-1:0]           pd2_next;
+  logic [2*PD_W-1:0]           pd1;
+  logic [2*PD_W-1:0]           pd2;
   logic                        valid_10;
+  logic [PD_W-1:0]             pd_half_sum;
+  logic [PD_W-1:0]             pd_half_carry;
+  logic [PD_W-1:0]             pd_row_sum;
+  logic [PD_W-1:0]             pd_row_carry;
   logic signed [PD_W-1:0]      pd_sum;
   logic signed [PHASE_W-1:0]   pd_integral;
   logic signed [PHASE_W-1:0]   pd_proportional;
@@ -220,53 +225,72 @@ module sc_cpr
     .sum    (rh2_q_next)
   );
 
+  // recode the samples for stage 10
+  sc_booth_recoder #(
+    .TERMS (2),
+    .B_W   (DEROT_W)
+  ) u_r1_recoder (
+    .b      ({r1_8_i, r1_8_q}),
+    .digits (r1_digits_next)
+  );
+
+  sc_booth_recoder #(
+    .TERMS (2),
+    .B_W   (DEROT_W)
+  ) u_r2_recoder (
+    .b      ({r2_8_i, r2_8_q}),
+    .digits (r2_digits_next)
+  );
+
   // register for the phase detector (stage 9)
   // The timing detector keeps its own copy of these registers, which halves their fan-out.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rh1_i   <= '0;
-      rh1_q   <= '0;
-      rh2_i   <= '0;
-      rh2_q   <= '0;
-      r1_9_i  <= '0;
-      r1_9_q  <= '0;
-      r2_9_i  <= '0;
-      r2_9_q  <= '0;
-      valid_9 <= 1'b0;
+      rh1_i     <= '0;
+      rh1_q     <= '0;
+      rh2_i     <= '0;
+      rh2_q     <= '0;
+      r1_digits <= '0;
+      r2_digits <= '0;
+      valid_9   <= 1'b0;
     end else begin
-      rh1_i   <= rh1_i_next;
-      rh1_q   <= rh1_q_next;
-      rh2_i   <= rh2_i_next;
-      rh2_q   <= rh2_q_next;
-      r1_9_i  <= r1_8_i;
-      r1_9_q  <= r1_8_q;
-      r2_9_i  <= r2_8_i;
-      r2_9_q  <= r2_8_q;
-      valid_9 <= valid_8;
+      rh1_i     <= rh1_i_next;
+      rh1_q     <= rh1_q_next;
+      rh2_i     <= rh2_i_next;
+      rh2_q     <= rh2_q_next;
+      r1_digits <= r1_digits_next;
+      r2_digits <= r2_digits_next;
+      valid_9   <= valid_8;
     end
   end
 
-  // form r1q rh1i - r1i rh1q and r2q rh2i - r2i rh2q (stage 10)
+  // form r1q rh1i - r1i rh1q and r2q rh2i - r2i rh2q in carry-save form (stage 10)
+  // Both products stay as two rows each, and stage 11 adds all four, because stage 11 has the slack
+  // and stage 10 does not. The rows are as wide as the sum, so their total modulo 2^PD_W is exact.
   sc_multiplier #(
-    .TERMS (2),
-    .A_W   (ENCODE_W),
-    .B_W   (DEROT_W),
-    .SUM_W (PRODUCT_W)
+    .TERMS      (2),
+    .A_W        (ENCODE_W),
+    .B_W        (DEROT_W),
+    .SUM_W      (PD_W),
+    .RECODED    (1'b1),
+    .CARRY_SAVE (1'b1)
   ) u_pd1 (
     .a      ({rh1_q, rh1_i}),
-    .b      ({r1_9_i, r1_9_q}),
+    .b      (r1_digits),
     .negate (2'b10),
     .sum    (pd1_next)
   );
 
   sc_multiplier #(
-    .TERMS (2),
-    .A_W   (ENCODE_W),
-    .B_W   (DEROT_W),
-    .SUM_W (PRODUCT_W)
+    .TERMS      (2),
+    .A_W        (ENCODE_W),
+    .B_W        (DEROT_W),
+    .SUM_W      (PD_W),
+    .RECODED    (1'b1),
+    .CARRY_SAVE (1'b1)
   ) u_pd2 (
     .a      ({rh2_q, rh2_i}),
-    .b      ({r2_9_i, r2_9_q}),
+    .b      (r2_digits),
     .negate (2'b10),
     .sum    (pd2_next)
   );
@@ -283,9 +307,16 @@ module sc_cpr
     end
   end
 
-  // sum and scale the phase error (stage 11)
-  assign pd_sum = PD_W'(pd1) + PD_W'(pd2);
+  // compress the four rows to two and add them (stage 11)
+  assign pd_half_sum   = pd1[PD_W-1:0] ^ pd1[2*PD_W-1:PD_W] ^ pd2[PD_W-1:0];
+  assign pd_half_carry = ((pd1[PD_W-1:0] & pd1[2*PD_W-1:PD_W]) | (pd1[PD_W-1:0] & pd2[PD_W-1:0])
+                         | (pd1[2*PD_W-1:PD_W] & pd2[PD_W-1:0])) << 1;
+  assign pd_row_sum    = pd_half_sum ^ pd_half_carry ^ pd2[2*PD_W-1:PD_W];
+  assign pd_row_carry  = ((pd_half_sum & pd_half_carry) | (pd_half_sum & pd2[2*PD_W-1:PD_W])
+                         | (pd_half_carry & pd2[2*PD_W-1:PD_W])) << 1;
+  assign pd_sum        = pd_row_sum + pd_row_carry;
 
+  // scale the phase error
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pd_integral     <= '0;

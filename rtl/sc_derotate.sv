@@ -19,6 +19,10 @@ module sc_derotate
   output logic signed [DEROT_W-1:0]  d_r1_q,
   output logic signed [DEROT_W-1:0]  d_r2_i,
   output logic signed [DEROT_W-1:0]  d_r2_q,
+  output logic signed [DEROT_W-1:0]  d_r1_i_next,
+  output logic signed [DEROT_W-1:0]  d_r1_q_next,
+  output logic signed [DEROT_W-1:0]  d_r2_i_next,
+  output logic signed [DEROT_W-1:0]  d_r2_q_next,
   output logic                       d_valid,
   output logic                       d_sof
 );
@@ -178,6 +182,11 @@ module sc_derotate
   assign r2_q_sum = (PRODUCT_W+1)'(r2q_c2) - (PRODUCT_W+1)'(r2i_s2);
 
   // scale by 1/64 and register (stage 4)
+  assign d_r1_i_next = r1_i_sum[DEROT_W+5:6];
+  assign d_r1_q_next = r1_q_sum[DEROT_W+5:6];
+  assign d_r2_i_next = r2_i_sum[DEROT_W+5:6];
+  assign d_r2_q_next = r2_q_sum[DEROT_W+5:6];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       d_r1_i  <= '0;
@@ -187,10 +196,10 @@ module sc_derotate
       d_valid <= 1'b0;
       d_sof   <= 1'b0;
     end else begin
-      d_r1_i  <= r1_i_sum[DEROT_W+5:6];
-      d_r1_q  <= r1_q_sum[DEROT_W+5:6];
-      d_r2_i  <= r2_i_sum[DEROT_W+5:6];
-      d_r2_q  <= r2_q_sum[DEROT_W+5:6];
+      d_r1_i  <= d_r1_i_next;
+      d_r1_q  <= d_r1_q_next;
+      d_r2_i  <= d_r2_i_next;
+      d_r2_q  <= d_r2_q_next;
       d_valid <= product_valid;
       d_sof   <= product_sof;
     end
