@@ -31,7 +31,10 @@ module ptd_tb;
   localparam int  MAX_PERTURB   = 8;
   localparam int  MAX_TED_STEPS = 16;
   localparam int  MAX_RESETS    = 64;
+  localparam int  HISTORY_TICKS = 4096;
+  localparam int  MAX_CHANGES   = 4096;
   localparam real RING_STALL_NS = 4000.0;
+  localparam real RING_PERIOD_NS = 2.0 * RING_HALF_NS;
 
   // name the sample sources
   localparam int SOURCE_IDLE     = 0;
@@ -51,6 +54,7 @@ module ptd_tb;
   localparam int ANSWER_PASS      = 3;
   localparam int ANSWER_UNCHANGED = 4;
   localparam int ANSWER_ANY       = 5;
+  localparam int ANSWER_TED       = 6;
 
   // name the ring packet states
   localparam int PACKET_QUEUED   = 0;
@@ -62,6 +66,7 @@ module ptd_tb;
   localparam int READY_HIGH   = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_LOW    = 2;
+  localparam int READY_DROP   = 3;
 
   // map the registers
   localparam logic [5:0] TOP_ID      = 6'h00;
@@ -176,10 +181,15 @@ module ptd_tb;
   int tx_count;
   int tx_length [MAX_FRAMES];
   bit tx_zero   [MAX_FRAMES];
+  bit tx_pattern [MAX_FRAMES];
+  bit tx_weak    [MAX_FRAMES];
   int tx_start  [4][MAX_FRAMES];
   int lane_skew  [4];
   bit lane_odd   [4];
   int lane_frame [4];
+  int lane_w     [4][4];
+  int weak_first;
+  int lane_w_from [4];
 
   // list the offset pairs
   int perturb_count;
@@ -198,6 +208,17 @@ module ptd_tb;
   int watch_tick   [4];
   int watch_first  [4];
   int watch_second [4];
+
+  // keep the timing error pins by core cycle
+  logic [9:0] ted_history [4][HISTORY_TICKS];
+  real        tick_edge   [HISTORY_TICKS];
+  real        ted_change_at [MAX_CHANGES];
+  int         ted_change_count = 0;
+
+  // describe the offset pattern across a rate switch
+  int pattern_frame;
+  int pattern_loose_from;
+  int pattern_loose_until;
 
   // follow the delivered frames
   int           frame_status [MAX_FRAMES];
@@ -218,6 +239,7 @@ module ptd_tb;
   // watch the AXI stream
   int           ready_mode;
   int           ready_low_percent;
+  int           drop_phase;
   bit           axi_prev_valid;
   bit           axi_prev_ready;
   bit           axi_prev_last;
@@ -234,6 +256,7 @@ module ptd_tb;
   logic [15:0] ring_want   [MAX_RING];
   int          ring_state  [MAX_RING];
   real         ring_sent_at [MAX_RING];
+  real         ring_trip    [MAX_RING];
   real         ring_offered_at;
   int          ring_posted;
   int          ring_sent;
@@ -389,6 +412,13 @@ module ptd_tb;
     d2i = 2 * int'(bits[5:4]) - 3;
     d2q = 2 * int'(bits[7:6]) - 3;
     delta = 0;
+
+    // Offsets of 1, 2 and 3 in turn with d2i = 1 step the timing error through 4, 8 and 12 at
+    // K_P = 10 while a K_I of 31 keeps the integrator at 0, so ted_error changes at every core edge.
+    if (tx_pattern[frame]) begin
+      d2i = 1;
+      delta = 1 + pair % 3;
+    end
     for (int i = 0; i < perturb_count; i++) begin
       if (perturb_lane[i] == lane && perturb_frame[i] == frame && perturb_pair[i] == pair) begin
         d1i = perturb_level[i][0];
@@ -398,6 +428,20 @@ module ptd_tb;
         delta = perturb_delta[i];
       end
     end
+  endfunction
+
+  // The weak channel fades from 1 to 0.3 and turns to -45 degrees over the first 3000 pairs of its
+  // first frame, slowly enough for the estimate to follow, and then stays, in units of 1/256.
+  function automatic void weak_gain(input int frame, input int pair, output int gain_i, output int gain_q);
+    real share;
+    real angle;
+    share = 1.0;
+    if (frame == weak_first && pair < 3000) begin
+      share = real'(pair) / 3000.0;
+    end
+    angle = -45.0 * share * 3.14159265358979 / 180.0;
+    gain_i = int'(256.0 * (1.0 - 0.7 * share) * $cos(angle));
+    gain_q = int'(256.0 * (1.0 - 0.7 * share) * $sin(angle));
   endfunction
 
   // send r1 = s1 and r2 = -conj(s2), 32 per level
@@ -410,6 +454,10 @@ module ptd_tb;
     int delta;
     int i;
     int q;
+    int weak_i;
+    int weak_q;
+    int gain_i;
+    int gain_q;
     if (tx_zero[frame]) begin
       return 16'h0000;
     end
@@ -421,25 +469,54 @@ module ptd_tb;
       i = -32 * d2i;
       q = 32 * d2q;
     end
+
+    // pass the weak channel, rounded
+    if (tx_weak[frame]) begin
+      weak_gain(frame, pair, gain_i, gain_q);
+      weak_i = (gain_i * i - gain_q * q + 128) >>> 8;
+      weak_q = (gain_i * q + gain_q * i + 128) >>> 8;
+      i = weak_i;
+      q = weak_q;
+    end
     return {8'(q), 8'(i)};
   endfunction
 
-  // expect y1 = 8 r1 and y2 = -8 conj(r2) with the reset estimate and no rotation
+  // Combine the pair with the lane's estimate and no rotation, so the derotated samples are 4 times
+  // the received ones. The reset estimate gives y1 = 8 r1 and y2 = -8 conj(r2).
   function automatic logic [23:0] identity_symbol(input int frame, input int lane, input int pair,
                                                   input int second);
-    logic [15:0] sample;
-    int i;
-    int q;
+    logic [15:0] first_sample;
+    logic [15:0] second_sample;
+    int          w [4];
+    int          r1i;
+    int          r1q;
+    int          r2i;
+    int          r2q;
+    longint      sum_i;
+    longint      sum_q;
     if (pair >= tx_length[frame]) begin
       return 24'h000000;
     end
-    sample = pair_sample(frame, lane, pair, second);
-    i = 8 * int'($signed(sample[7:0]));
-    q = 8 * int'($signed(sample[15:8]));
-    if (second != 0) begin
-      i = -i;
+    first_sample = pair_sample(frame, lane, pair, 0);
+    second_sample = pair_sample(frame, lane, pair, 1);
+    r1i = 4 * int'($signed(first_sample[7:0]));
+    r1q = 4 * int'($signed(first_sample[15:8]));
+    r2i = 4 * int'($signed(second_sample[7:0]));
+    r2q = 4 * int'($signed(second_sample[15:8]));
+    w = '{1024, 0, 0, 0};
+    if (frame >= lane_w_from[lane]) begin
+      w = lane_w[lane];
     end
-    return {12'(q), 12'(i)};
+
+    // y1 = conj(w1) r1 + w2 conj(r2), y2 = conj(w2) r1 - w1 conj(r2)
+    if (second == 0) begin
+      sum_i = longint'(w[0]) * r1i + longint'(w[1]) * r1q + longint'(w[2]) * r2i + longint'(w[3]) * r2q;
+      sum_q = longint'(w[0]) * r1q - longint'(w[1]) * r1i + longint'(w[3]) * r2i - longint'(w[2]) * r2q;
+    end else begin
+      sum_i = longint'(w[2]) * r1i + longint'(w[3]) * r1q - longint'(w[0]) * r2i - longint'(w[1]) * r2q;
+      sum_q = longint'(w[2]) * r1q - longint'(w[3]) * r1i - longint'(w[1]) * r2i + longint'(w[0]) * r2q;
+    end
+    return {12'(sat(shift_floor(sum_q, 9), 12)), 12'(sat(shift_floor(sum_i, 9), 12))};
   endfunction
 
   function automatic int schedule_frame(input int length, input bit zero, input int first_tick);
@@ -447,6 +524,8 @@ module ptd_tb;
     id = tx_count;
     tx_length[id] = length;
     tx_zero[id] = zero;
+    tx_pattern[id] = 1'b0;
+    tx_weak[id] = 1'b0;
     frame_status[id] = FRAME_NONE;
     for (int k = 0; k < 4; k++) begin
       if (id == 0 || first_tick >= 0) begin
@@ -566,15 +645,28 @@ module ptd_tb;
     lane_odd[3] = odd3;
     for (int k = 0; k < 4; k++) begin
       lane_frame[k] = -1;
+      lane_w_from[k] = 1 << 30;
       ted_step_count[k] = 0;
       watch_state[k] = 0;
     end
     tx_count = 0;
     perturb_count = 0;
+    pattern_frame = -1;
     source_mode = SOURCE_IDENTITY;
     note($sformatf("identity streams, skew %0d %0d %0d %0d, pair phase %s %s %s %s",
                    skew0, skew1, skew2, skew3, pick(odd0, "odd", "even"), pick(odd1, "odd", "even"),
                    pick(odd2, "odd", "even"), pick(odd3, "odd", "even")));
+  endtask
+
+  // Start a lane's frames one sample later from frame id on, which flips its pair phase. The aligner
+  // drops the sample left between the two frames, so both keep their lengths.
+  task automatic flip_phase(input int lane, input int id);
+    for (int j = id; j < tx_count; j++) begin
+      tx_start[lane][j] = tx_start[lane][j] + 1;
+    end
+    lane_odd[lane] = !lane_odd[lane];
+    note($sformatf("subcarrier %0d turns to the %s pair phase at frame %0d", lane,
+                   pick(lane_odd[lane], "odd", "even"), id));
   endtask
 
   task automatic schedule_frames(input int count, input int length, input int first_tick,
@@ -704,13 +796,28 @@ module ptd_tb;
     endcase
   endtask
 
+  // give the timing error of an offset pattern pair at stage 11, 0 outside the pattern frame
+  function automatic int pattern_ted(input int lane, input int tick);
+    int pair;
+    if (pattern_frame < 0) begin
+      return 0;
+    end
+    pair = tick - 10 - int'(lane_odd[lane]) - tx_start[lane][pattern_frame] / 2;
+    if (pair < 0 || pair >= tx_length[pattern_frame]) begin
+      return 0;
+    end
+    return 4 * (1 + pair % 3);
+  endfunction
+
   // compare ted_error after the edge that captured the word of this tick
   task automatic check_ted(input int tick);
     logic [9:0] got;
     int         line;
     int         want;
+    tick_edge[tick % HISTORY_TICKS] = $realtime - RX_DRIVE_NS;
     for (int k = 0; k < 4; k++) begin
       got = ted_pin(k);
+      ted_history[k][tick % HISTORY_TICKS] = got;
       if (trace_beats && got != 10'd0) begin
         note($sformatf("tick %0d ted_error%0d %0d", tick, k, signed10(got)));
       end
@@ -725,8 +832,14 @@ module ptd_tb;
       end else if (source_mode == SOURCE_IDENTITY) begin
         if (watch_state[k] != 0) begin
           watch_ted(k, tick, signed10(got));
+        end else if (pattern_frame >= 0 && tick >= pattern_loose_from && tick < pattern_loose_until) begin
+          // The switching clock repeats or drops pairs here, so any value of the pattern may appear.
+          if (got != 10'd0 && got != 10'd4 && got != 10'd8 && got != 10'd12) begin
+            fail($sformatf("ted_error%0d after tick %0d: got %0d across the rate switch, expected 0 to 12",
+                           k, tick, signed10(got)));
+          end
         end else begin
-          want = ted_expected(k, tick);
+          want = ted_expected(k, tick) + pattern_ted(k, tick);
           if (signed10(got) != want) begin
             fail($sformatf("ted_error%0d after tick %0d: got %0d, expected %0d", k, tick, signed10(got),
                            want));
@@ -735,6 +848,12 @@ module ptd_tb;
       end
     end
   endtask
+
+  // log the times at which a timing error pin moves, which are core_clk edges
+  always @(ted_error0 or ted_error1 or ted_error2 or ted_error3) begin
+    ted_change_at[ted_change_count % MAX_CHANGES] = $realtime;
+    ted_change_count = ted_change_count + 1;
+  end
 
   initial begin : sample_driver
     wait (bench_ready);
@@ -989,6 +1108,12 @@ module ptd_tb;
       end
     end
 
+    // A drop holds tready low from the chosen beat of a group on, which decides the word that the
+    // packer has read last when it stops. After n beats were taken it waits to send beat n + 2.
+    if (ready_mode == READY_DROP && frame_open && frame_beats % 3 == drop_phase) begin
+      ready_mode = READY_LOW;
+    end
+
     // drive tready for the next edge
     case (ready_mode)
       READY_RANDOM: m_axis_tready = ($urandom_range(99) >= ready_low_percent);
@@ -1080,8 +1205,13 @@ module ptd_tb;
     name = $sformatf("ring packet %0d (hop %0d addr %02h %s)", index, packet[25:23], packet[21:16],
                      pick(packet[22], "write", "read"));
     kind = ring_kind[index];
+    ring_trip[index] = $realtime - ring_sent_at[index];
     if (kind == ANSWER_PARTITION) begin
       kind = partition_verdict(ring_sent_at[index], $realtime);
+    end
+    if (kind == ANSWER_TED) begin
+      check_ted_sample(index, answer, name);
+      return;
     end
     if (kind == ANSWER_UNCHANGED) begin
       if (answer != packet) begin
@@ -1123,6 +1253,41 @@ module ptd_tb;
         end
       end
     endcase
+  endtask
+
+  // The bank reads in the core cycle in which the synchronized request arrives, and the node lets the
+  // answer go only after the acknowledge, the dropped request and the falling acknowledge have crossed.
+  // The value must be one that the pin showed after the packet reached the node and at least five ring
+  // cycles before the node passed the answer on.
+  task automatic check_ted_sample(input int index, input logic [27:0] answer, input string name);
+    int  lane;
+    int  tick;
+    real taken_ns;
+    real latest_ns;
+    bit  found;
+    lane = int'(ring_packet[index][25:23]) - 1;
+    if (!answer[26] || answer[27] || answer[25:23] != 3'd0 || answer[22:16] != ring_packet[index][22:16]) begin
+      fail($sformatf("%s came back as %07h, expected a successful read", name, answer));
+    end
+    taken_ns = ring_sent_at[index] - RING_DRIVE_NS + 2.0 * real'(lane + 1) * RING_PERIOD_NS;
+    latest_ns = $realtime - RING_DRIVE_NS - (2.0 * real'(3 - lane) + 1.0 + 5.0) * RING_PERIOD_NS;
+    if (latest_ns < taken_ns) begin
+      fail($sformatf("%s came back after %0.1f ns, too soon for a handshake", name, ring_trip[index]));
+    end
+    found = 1'b0;
+    tick = drive_tick - 1;
+    while (tick >= 0 && tick > drive_tick - HISTORY_TICKS &&
+           tick_edge[tick % HISTORY_TICKS] >= taken_ns - 0.001) begin
+      if (tick_edge[tick % HISTORY_TICKS] <= latest_ns + 0.001 &&
+          answer[15:0] == 16'(signed10(ted_history[lane][tick % HISTORY_TICKS]))) begin
+        found = 1'b1;
+      end
+      tick = tick - 1;
+    end
+    if (!found) begin
+      fail($sformatf("%s returned %0d, which ted_error%0d did not show between %0.3f ns and %0.3f ns", name,
+                     $signed(answer[15:0]), lane, taken_ns, latest_ns));
+    end
   endtask
 
   task automatic ring_drop_outstanding();
@@ -1224,6 +1389,14 @@ module ptd_tb;
     ring_wait(index);
   endtask
 
+  // read TED into an empty ring, so the node's timing follows from the send and answer times
+  task automatic sample_ted(input int lane);
+    int index;
+    ring_wait_all();
+    index = ring_post(lane + 1, SC_TED, 1'b0, 16'h0000, ANSWER_TED, 1'b0, 16'h0000);
+    ring_wait(index);
+  endtask
+
   task automatic ring_write(input int hop, input logic [5:0] address, input logic [15:0] data);
     int index;
     index = ring_post(hop, address, 1'b1, data, ANSWER_OK, 1'b1, data);
@@ -1310,6 +1483,16 @@ module ptd_tb;
     end
     note($sformatf("partition ID %04h, MU %0d, CPR gain %03h, TED gain %03h", first_id, default_mu[0],
                    default_cpr_gain[0], default_ted_gain[0]));
+  endtask
+
+  task automatic expect_registers(input int lane, input logic [15:0] control, input logic [15:0] mu,
+                                  input logic [15:0] cpr_gain, input logic [15:0] ted_gain);
+    int index;
+    index = ring_post(lane + 1, SC_CONTROL, 1'b0, 16'h0000, ANSWER_OK, 1'b1, control);
+    index = ring_post(lane + 1, SC_MU, 1'b0, 16'h0000, ANSWER_OK, 1'b1, mu);
+    index = ring_post(lane + 1, SC_CPR_GAIN, 1'b0, 16'h0000, ANSWER_OK, 1'b1, cpr_gain);
+    index = ring_post(lane + 1, SC_TED_GAIN, 1'b0, 16'h0000, ANSWER_OK, 1'b1, ted_gain);
+    ring_wait(index);
   endtask
 
   // expect the reset estimate, no rotation and no timing error
@@ -1489,6 +1672,15 @@ module ptd_tb;
     wait_tick(vector_base);
     $display("FIGURE traffic_start_ns %0.1f", $realtime);
 
+    // read TED alone in the ring and match it to the pin
+    wait_tick(vector_base + vector_lines / 4);
+    note("TED reads of every partition against ted_error");
+    for (int round = 0; round < 3; round++) begin
+      for (int k = 0; k < 4; k++) begin
+        sample_ted(k);
+      end
+    end
+
     // read the status in mid-traffic
     wait_tick(vector_base + vector_lines / 2);
     note("status reads in mid-traffic");
@@ -1544,14 +1736,27 @@ module ptd_tb;
 
   // Idle samples ride on an open frame of zeros across a rate switch, so samples that the switching
   // clock repeats or drops are zeros as well. A bounce writes the other rate first, back to back.
-  task automatic switch_rate(input bit half, input bit bounce, output int zero_id);
-    int index;
-    int settled;
-    zero_id = schedule_frame(1 << 20, 1'b1, -1);
+  // With measure set, the frame across the switch carries the offset pattern instead of zeros, so
+  // that the timing error pins move at every core edge and show the pause of core_clk.
+  task automatic switch_rate(input bit half, input bit bounce, input bit measure, output int zero_id);
+    int  index;
+    int  settled;
+    int  end_tick;
+    real write_ns;
+    zero_id = schedule_frame(1 << 20, !measure, -1);
+    tx_pattern[zero_id] = measure;
+    wait_tick(frame_first_tick(zero_id));
+    if (measure) begin
+      pattern_frame = zero_id;
+      pattern_loose_from = 1 << 30;
+      pattern_loose_until = 1 << 30;
+    end
     wait_tick(frame_last_tick(zero_id) + 150);
     allow_gap = 1'b1;
     allow_bad = 1'b1;
     note($sformatf("switch to %s rate%s", pick(half, "half", "full"), pick(bounce, " through a bounced write", "")));
+    pattern_loose_from = drive_tick;
+    write_ns = $realtime;
     if (bounce) begin
       index = ring_post(0, TOP_RATE, 1'b1, {15'h0000, !half}, ANSWER_OK, 1'b1, {15'h0000, !half});
     end
@@ -1566,8 +1771,69 @@ module ptd_tb;
     if (settled < 3) begin
       fail($sformatf("STATUS never settled at %s rate", pick(half, "half", "full")));
     end
+    if (measure) begin
+      check_pauses(write_ns, $realtime, half, bounce);
+    end
     drive_half = half;
     tx_length[zero_id] = ((drive_tick + 200 - frame_first_tick(zero_id)) / 4 + 1) * 4;
+
+    // judge the timing error exactly again once the next frame has reached stage 11
+    end_tick = 0;
+    for (int k = 0; k < 4; k++) begin
+      if ((tx_start[k][zero_id] + 2 * tx_length[zero_id]) / 2 > end_tick) begin
+        end_tick = (tx_start[k][zero_id] + 2 * tx_length[zero_id]) / 2;
+      end
+    end
+    pattern_loose_until = end_tick + 14;
+  endtask
+
+  // Every gap between two edges that moved a timing error pin is a core_clk period, except the pause
+  // of each switch. A pause from full to half rate lasts 4.7 ns to 6.6 ns, one from half to full rate
+  // 2.8 ns to 3.8 ns, and no period is shorter than rx_clk_f.
+  task automatic check_pauses(input real from_ns, input real to_ns, input bit half, input bit bounce);
+    real last;
+    real gap;
+    real edge_ns;
+    real pauses [2];
+    int  first;
+    int  count;
+    bit  into_half;
+    last = -1.0;
+    count = 0;
+    first = (ted_change_count > MAX_CHANGES) ? ted_change_count - MAX_CHANGES : 0;
+    for (int i = first; i < ted_change_count; i++) begin
+      edge_ns = ted_change_at[i % MAX_CHANGES];
+      if (edge_ns >= from_ns && edge_ns <= to_ns) begin
+        gap = edge_ns - last;
+        if (last >= 0.0 && gap > 0.001) begin
+          if (gap < 2.0 * RX_F_HALF_NS - 0.01) begin
+            fail($sformatf("core_clk period of %0.3f ns at %0.3f ns", gap, edge_ns));
+          end
+          if (gap > 4.0 * RX_F_HALF_NS + 0.05) begin
+            if (count < 2) begin
+              pauses[count] = gap;
+            end
+            count = count + 1;
+            note($sformatf("core_clk paused for %0.3f ns before %0.3f ns", gap, edge_ns));
+          end
+        end
+        last = edge_ns;
+      end
+    end
+    if (count != (bounce ? 2 : 1)) begin
+      fail($sformatf("core_clk paused %0d times in the switch, expected %0d", count, bounce ? 2 : 1));
+    end
+    for (int j = 0; j < count; j++) begin
+      into_half = (bounce && j == 0) ? !half : half;
+      if (into_half && (pauses[j] < 4.7 - 0.01 || pauses[j] > 6.6 + 0.01)) begin
+        fail($sformatf("core_clk paused for %0.3f ns on the switch to half rate, expected 4.7 ns to 6.6 ns",
+                       pauses[j]));
+      end
+      if (!into_half && (pauses[j] < 2.8 - 0.01 || pauses[j] > 3.8 + 0.01)) begin
+        fail($sformatf("core_clk paused for %0.3f ns on the switch to full rate, expected 2.8 ns to 3.8 ns",
+                       pauses[j]));
+      end
+    end
   endtask
 
   task automatic run_ratechange();
@@ -1580,18 +1846,24 @@ module ptd_tb;
     bring_up(1'b0);
     read_defaults();
     ring_read(0, TOP_CUTS, cuts_before);
+
+    // hold the estimate and the phase, and set the timing gains for the offset pattern
+    for (int k = 0; k < 4; k++) begin
+      ring_write(k + 1, SC_CONTROL, 16'h0003);
+      ring_write(k + 1, SC_TED_GAIN, {7'h00, 5'd31, 4'd10});
+    end
     start_identity(0, 9, 30, 51, 1'b0, 1'b1, 1'b0, 1'b1);
     schedule_frames(3, 256, drive_tick + 120, first);
 
-    switch_rate(1'b1, 1'b0, zero[0]);
+    switch_rate(1'b1, 1'b0, 1'b1, zero[0]);
     schedule_frames(3, 256, -1, first);
     note($sformatf("half-rate frames from frame %0d at tick %0d", first, frame_first_tick(first)));
 
-    switch_rate(1'b0, 1'b0, zero[1]);
+    switch_rate(1'b0, 1'b0, 1'b1, zero[1]);
     schedule_frames(2, 256, -1, first);
     note($sformatf("full-rate frames from frame %0d at tick %0d", first, frame_first_tick(first)));
 
-    switch_rate(1'b0, 1'b1, zero[2]);
+    switch_rate(1'b0, 1'b1, 1'b1, zero[2]);
     schedule_frames(2, 256, -1, first);
     last_id = schedule_frame(256, 1'b0, -1);
     note($sformatf("full-rate frames from frame %0d at tick %0d", first, frame_first_tick(first)));
@@ -1618,6 +1890,31 @@ module ptd_tb;
     end
   endtask
 
+  // Send a write to every partition, the furthest first, into an empty ring. Each node passes a packet
+  // on two ring cycles after it took it, so all four reach their nodes in the same cycle, two cycles
+  // after the last one has left ring_in. The task returns just after that last transfer.
+  task automatic post_partition_train(input logic [5:0] address, input logic [15:0] data, output int first);
+    int index;
+    ring_wait_all();
+    first = ring_posted;
+    for (int hop = 4; hop >= 1; hop--) begin
+      index = ring_post(hop, address, 1'b1, data, ANSWER_ERROR, 1'b0, 16'h0000);
+    end
+    wait (ring_sent == ring_posted);
+  endtask
+
+  // A node that answers at once keeps a packet at most two ring cycles longer than one that passes.
+  task automatic expect_prompt(input int first, input real pass_ns);
+    for (int i = first; i < first + 4; i++) begin
+      if (ring_trip[i] > pass_ns + 2.0 * RING_PERIOD_NS + 0.001) begin
+        fail($sformatf("ring packet %0d to subcarrier %0d came back after %0.1f ns, a passing one after %0.1f ns",
+                       i, int'(ring_packet[i][25:23]) - 1, ring_trip[i], pass_ns));
+      end
+    end
+    note($sformatf("every partition answered at once with the error bit (%0.1f ns against %0.1f ns to pass)",
+                   ring_trip[first + 3], pass_ns));
+  endtask
+
   task automatic write_mu_all(input logic [15:0] value);
     for (int k = 0; k < 4; k++) begin
       ring_write(k + 1, SC_MU, value);
@@ -1641,12 +1938,19 @@ module ptd_tb;
     int          index;
     int          long_frame;
     int          short_frame;
+    int          train;
+    real         pass_ns;
     logic [15:0] mu;
 
     bring_up(1'b1);
     read_defaults();
     mu = (default_mu[0] == 16'd5) ? 16'd6 : 16'd5;
     write_mu_all(mu);
+
+    // time a packet that passes every node
+    index = ring_post_raw({1'b0, 1'b0, 3'd5, 1'b0, SC_MU, 16'h0000}, ANSWER_PASS);
+    ring_wait(index);
+    pass_ns = ring_trip[index];
     start_identity(0, 17, 33, 50, 1'b1, 1'b0, 1'b1, 1'b0);
     schedule_frames(24, 256, drive_tick + 120, first);
 
@@ -1671,19 +1975,28 @@ module ptd_tb;
     while ($realtime - rx_reset_assert[rx_reset_count - 1] < 400.0) begin
       @(posedge ring_clk);
     end
-    post_partition_reads(SC_MU);
+
+    // Release the reset just after a write to every partition has left ring_in, so that the four
+    // writes reach their nodes in the first of the three guard cycles after the core reset.
+    note("writes to every partition in the first guard cycle after the reset");
+    post_partition_train(SC_MU, mu ^ 16'h0003, train);
+    #(1.0);
     release_rx_reset();
     release_tick = drive_tick;
     min_allowed_frame = first_frame_after(release_tick + 3);
     resume_long = first_frame_after(release_tick + 100);
     ring_wait_all();
+    expect_prompt(train, pass_ns);
     #(120.0);
     expect_mu_all(1'b1, 16'h0000);
     expect_rate(1'b1);
 
-    // apply the minimum receive reset in mid-frame
+    // Assert the minimum receive reset in mid-frame just after a write to every partition has left
+    // ring_in, so that the four writes reach their nodes in the first cycle that sees the reset.
     write_mu_all(mu);
     wait_for_pair(130, short_frame);
+    post_partition_train(SC_MU, mu ^ 16'h0003, train);
+    #(2.0);
     note($sformatf("receive reset of %0.1f ns in frame %0d", RX_RESET_NS, short_frame));
     assert_rx_reset();
     #(RX_RESET_NS);
@@ -1693,6 +2006,7 @@ module ptd_tb;
     min_allowed_frame = first_frame_after(release_tick + 3);
     resume_short = first_frame_after(release_tick + 100);
     ring_wait_all();
+    expect_prompt(train, pass_ns);
     #(120.0);
     expect_mu_all(1'b1, 16'h0000);
     expect_rate(1'b1);
@@ -1730,7 +2044,7 @@ module ptd_tb;
     mu = (default_mu[0] == 16'd5) ? 16'd6 : 16'd5;
     write_mu_all(mu);
     start_identity(0, 23, 41, 60, 1'b0, 1'b0, 1'b1, 1'b1);
-    schedule_frames(16, 256, drive_tick + 120, first);
+    schedule_frames(20, 256, drive_tick + 120, first);
 
     wait_tick(frame_first_tick(2));
     wait_for_pair(130, reset_frame);
@@ -1751,10 +2065,29 @@ module ptd_tb;
     expect_rate(1'b0);
 
     last_id = resume + 2;
-    finish_identity_run(last_id);
+    wait_frame(last_id, 20000.0);
     expect_good(0, reset_frame - 1);
     expect_good(resume, last_id);
     note($sformatf("output resumed at frame %0d", resume));
+
+    // The writers restarted from pointer 0 with frame resume, so 100 pairs into the frame after
+    // next the furthest pointer is 228. A second host reset there returns every pointer to 0, and
+    // tready then stays low until the buffer overflows at about 130 words, far short of 228.
+    wait_tick(pair_tick(0, resume + 3, 200));
+    note($sformatf("host reset in frame %0d with the furthest pointer at about 228", resume + 3));
+    assert_host_reset();
+    ready_mode = READY_LOW;
+    #(HOST_RESET_NS);
+    host_rst_n = 1'b1;
+
+    // The writers start again with frame resume + 5 after the quiet window and overflow early in
+    // frame resume + 6. tready rises 120 cycles before frame resume + 7, which must be whole.
+    wait_tick(frame_first_tick(resume + 7) - 120);
+    ready_mode = READY_HIGH;
+    note($sformatf("m_axis_tready high again after the overflow, expect frame %0d whole", resume + 7));
+    last_id = resume + 8;
+    finish_identity_run(last_id);
+    expect_good(resume + 7, last_id);
   endtask
 
   task automatic run_reset_ring();
@@ -1774,17 +2107,20 @@ module ptd_tb;
     start_identity(0, 11, 29, 47, 1'b0, 1'b1, 1'b1, 1'b0);
     schedule_frames(16, 256, drive_tick + 120, first);
 
-    // meet the reset with packets in flight and one waiting
+    // meet the reset with a packet in flight to every partition
     wait_tick(frame_first_tick(2));
     wait_for_pair(100, reset_frame);
     for (int k = 0; k < 4; k++) begin
       index = ring_post(k + 1, SC_STATUS, 1'b0, 16'h0000, ANSWER_ANY, 1'b0, 16'h0000);
     end
-    @(posedge ring_clk);
-    #(3.0);
+    wait (ring_sent == ring_posted);
+    #(2.0);
     note($sformatf("ring reset of %0.1f ns at half rate with packets in flight", RING_RESET_NS));
     assert_ring_reset();
     #(RING_RESET_NS / 2.0);
+
+    // The first packet is taken at once and meets the five error cycles of u_sc0 after the reset.
+    index = ring_post(1, SC_MU, 1'b0, 16'h0000, ANSWER_ERROR, 1'b0, 16'h0000);
     index = ring_post(0, TOP_ID, 1'b0, 16'h0000, ANSWER_OK, 1'b1, 16'hd570);
     index = ring_post(4, SC_MU, 1'b0, 16'h0000, ANSWER_OK, 1'b1, mu);
     #(RING_RESET_NS / 2.0);
@@ -1822,7 +2158,7 @@ module ptd_tb;
     for (int i = 0; i < steps; i++) begin
       // start two steps at half rate, which the joint reset must clear
       if (i % 8 == 2 || i % 8 == 5) begin
-        switch_rate(1'b1, 1'b0, zero_id);
+        switch_rate(1'b1, 1'b0, 1'b0, zero_id);
       end
       schedule_frames(3, 256, -1, first);
 
@@ -1886,16 +2222,15 @@ module ptd_tb;
   task automatic run_tready();
     int          first;
     int          last_id;
-    int          reset_frame;
-    int          release_tick;
-    int          resume;
+    int          cut_frame [2];
+    int          resume [2];
     logic [15:0] cuts_before;
     logic [15:0] cuts_after;
 
     bring_up(1'b0);
     read_defaults();
     start_identity(0, 14, 36, 55, 1'b1, 1'b0, 1'b0, 1'b1);
-    schedule_frames(30, 256, drive_tick + 120, first);
+    schedule_frames(48, 256, drive_tick + 120, first);
 
     // drop tready at random within the rate margin
     note("random m_axis_tready, 4% low");
@@ -1910,37 +2245,48 @@ module ptd_tb;
     ready_mode = READY_RANDOM;
     wait_frame(3, 10000.0);
 
-    // The backlog drains at only the rate margin, so tready stays high before the overflow to make
-    // the cut land in the frame that is being written when tready falls.
-    note("m_axis_tready high while the backlog drains");
-    ready_mode = READY_HIGH;
-    repeat (2000) @(posedge host_clk);
-    ring_read(0, TOP_CUTS, cuts_before);
+    // Overflow the buffer twice. The packer stops first with both words of a group read and then
+    // with the even word alone, so the leading writer fills up at an even pointer and then at an odd
+    // one, where the cut needs one more word from it than it has room for.
+    for (int round = 0; round < 2; round++) begin
+      // The backlog drains at only the rate margin, so tready stays high before the overflow to
+      // make the cut land in the frame that is being written when tready falls.
+      note("m_axis_tready high while the backlog drains");
+      ready_mode = READY_HIGH;
+      repeat (2000) @(posedge host_clk);
+      ring_read(0, TOP_CUTS, cuts_before);
 
-    // hold tready low until the buffer overflows
-    wait_for_pair(20, reset_frame);
-    allow_gap = 1'b1;
-    allow_bad = 1'b1;
-    note("m_axis_tready low for 700 host cycles");
-    ready_mode = READY_LOW;
-    repeat (700) @(posedge host_clk);
-    ready_mode = READY_HIGH;
-    release_tick = drive_tick;
-    resume = first_frame_after(release_tick + 100);
-    note($sformatf("m_axis_tready high again, expect frame %0d whole", resume));
+      // hold tready low until the buffer overflows
+      wait_for_pair(20, cut_frame[round]);
+      allow_gap = 1'b1;
+      allow_bad = 1'b1;
+      drop_phase = (round == 0) ? 2 : 1;
+      ready_mode = READY_DROP;
+      wait (ready_mode == READY_LOW);
+      note($sformatf("m_axis_tready low for 700 host cycles after beat %0d of frame %0d", frame_beats,
+                     frame_id));
+      repeat (700) @(posedge host_clk);
+      ready_mode = READY_HIGH;
+      resume[round] = first_frame_after(drive_tick + 100);
+      note($sformatf("m_axis_tready high again, expect frame %0d whole", resume[round]));
+      wait_frame(resume[round] + 1, 10000.0);
+      ring_read(0, TOP_CUTS, cuts_after);
+      if (cuts_after == cuts_before) begin
+        fail("CUTS did not count the overflow");
+      end
+      note($sformatf("CUTS %0d -> %0d", cuts_before, cuts_after));
+    end
 
-    last_id = resume + 2;
+    last_id = resume[1] + 2;
     finish_identity_run(last_id);
-    expect_good(0, reset_frame - 1);
-    expect_good(resume, last_id);
-    if (bad_frames == 0) begin
-      fail("the overflow did not close a frame as cut");
+    expect_good(0, cut_frame[0] - 1);
+    expect_good(resume[0], cut_frame[1] - 1);
+    expect_good(resume[1], last_id);
+    for (int round = 0; round < 2; round++) begin
+      if (frame_status[cut_frame[round]] != FRAME_BAD) begin
+        fail($sformatf("frame %0d in which the buffer overflowed was not closed as cut", cut_frame[round]));
+      end
     end
-    ring_read(0, TOP_CUTS, cuts_after);
-    if (cuts_after == cuts_before) begin
-      fail("CUTS did not count the overflow");
-    end
-    note($sformatf("CUTS %0d -> %0d", cuts_before, cuts_after));
   endtask
 
   task automatic run_frames();
@@ -1973,6 +2319,12 @@ module ptd_tb;
     end
     last_id = schedule_frame(256, 1'b0, -1);
     note($sformatf("frames of 260 to 1000 pairs with skew 0 21 64 40 from tick %0d", restart));
+
+    // change the pair phase of three lanes between frames, both ways
+    flip_phase(1, first + 2);
+    flip_phase(0, first + 3);
+    flip_phase(3, first + 5);
+    flip_phase(1, first + 6);
     wait_frame(first, 20000.0);
     allow_gap = 1'b0;
     allow_bad = 1'b0;
@@ -2026,6 +2378,9 @@ module ptd_tb;
     int     integral;
     int     latency;
     int     d2i [4];
+    int     adapt;
+    int     index;
+    int     reads [4][4];
 
     bring_up(1'b0);
     read_defaults();
@@ -2064,6 +2419,61 @@ module ptd_tb;
                        watch_second[k], first_value, sat(shift_floor(integral, 10), 10)));
       end
     end
+
+    // Drive every estimate into saturation through a weak channel turned by -45 degrees, which pins w1
+    // at 2047 - 2048j. A host reset just before the long first frame keeps the writers idle through it,
+    // so only the frames after it reach the stream.
+    note("estimates into saturation through a weak channel");
+    allow_gap = 1'b1;
+    allow_bad = 1'b1;
+    index = schedule_frame(256, 1'b0, -1);
+    adapt = schedule_frame(5000, 1'b0, -1);
+    for (int i = 0; i < 3; i++) begin
+      index = schedule_frame(256, 1'b0, -1);
+    end
+    for (int id = adapt; id < tx_count; id++) begin
+      tx_weak[id] = 1'b1;
+    end
+    weak_first = adapt;
+    for (int k = 0; k < 4; k++) begin
+      index = ring_post(k + 1, SC_CONTROL, 1'b1, 16'h0006, ANSWER_OK, 1'b1, 16'h0006);
+    end
+    ring_wait_all();
+    if (drive_tick >= frame_first_tick(adapt) - 2) begin
+      fail("the estimates were released after the weak channel had started");
+    end
+    wait_tick(frame_first_tick(adapt) - 2);
+    assert_host_reset();
+    #(HOST_RESET_NS);
+    host_rst_n = 1'b1;
+
+    // hold the estimates and read them back for the frames that follow
+    wait_tick(pair_tick(0, adapt, 3400));
+    for (int k = 0; k < 4; k++) begin
+      index = ring_post(k + 1, SC_CONTROL, 1'b1, 16'h0007, ANSWER_OK, 1'b1, 16'h0007);
+    end
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < 4; j++) begin
+        reads[k][j] = ring_post(k + 1, SC_W1_I + 6'(j), 1'b0, 16'h0000, ANSWER_OK, 1'b0, 16'h0000);
+      end
+    end
+    ring_wait_all();
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < 4; j++) begin
+        lane_w[k][j] = int'($signed(ring_answer[reads[k][j]][15:0]));
+      end
+      lane_w_from[k] = adapt + 1;
+      note($sformatf("subcarrier %0d holds w1 = (%0d, %0d), w2 = (%0d, %0d)", k, lane_w[k][0], lane_w[k][1],
+                     lane_w[k][2], lane_w[k][3]));
+      if (lane_w[k][0] != 2047 || lane_w[k][1] != -2048) begin
+        fail($sformatf("w1 of subcarrier %0d did not reach its limits of 2047 and -2048", k));
+      end
+    end
+    if (drive_tick >= frame_first_tick(adapt + 1)) begin
+      fail("the estimates were read back after the next frame had started");
+    end
+    finish_identity_run(adapt + 2);
+    expect_good(adapt + 1, adapt + 2);
   endtask
 
   task automatic run_ring();
@@ -2206,6 +2616,13 @@ module ptd_tb;
     index = ring_post(3, SC_TED, 1'b0, 16'h0000, ANSWER_OK, 1'b1, 16'h01ff);
     ring_wait(index);
 
+    // read back the writable registers, which packets to the other nodes pass without changing
+    note("writable registers of every partition after the ring traffic");
+    expect_registers(0, 16'h0000, default_mu[0], default_cpr_gain[0], default_ted_gain[0]);
+    expect_registers(1, 16'h0007, default_mu[1], cpr_gain, ted_gain);
+    expect_registers(2, 16'h0003, default_mu[2], default_cpr_gain[2], 16'h0000);
+    expect_registers(3, 16'h0000, default_mu[3], default_cpr_gain[3], default_ted_gain[3]);
+
     // end with the next whole frame, since the stream runs on
     last_id = first_frame_after(drive_tick + 10);
     finish_identity_run(last_id);
@@ -2231,6 +2648,7 @@ module ptd_tb;
     for (int k = 0; k < 4; k++) begin
       rx_sample[k] = '0;
       lane_frame[k] = -1;
+      lane_w_from[k] = 1 << 30;
       ted_step_count[k] = 0;
       watch_state[k] = 0;
     end
@@ -2248,6 +2666,11 @@ module ptd_tb;
     vector_lines = 0;
     tx_count = 0;
     perturb_count = 0;
+    pattern_frame = -1;
+    weak_first = -1;
+    for (int i = 0; i < HISTORY_TICKS; i++) begin
+      tick_edge[i] = -1.0;
+    end
     ready_mode = READY_HIGH;
     ready_low_percent = 0;
     axi_prev_valid = 1'b0;
