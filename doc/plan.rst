@@ -380,7 +380,10 @@ count, a done bit and an error bit. It travels from ``ring_in`` through the top
 node, ``u_sc0``, ``u_sc1``, ``u_sc2`` and ``u_sc3`` to ``ring_out`` on valid and
 ready links. Each node has a one-entry buffer and a registered output, its ready
 depends only on its own buffer, and it passes one packet every two ring cycles.
-Packets therefore keep their order, and several may be in flight.
+A packet that only passes leaves a node two ring cycles after the node took it.
+An access raises its request in the ring cycle after the node took the packet,
+and an answer with the error bit given at once leaves three ring cycles after
+the node took it. Packets keep their order, and several may be in flight.
 
 A node forwards a packet with done set unchanged. A node that sees hop 0
 performs the access, sets done, returns the read data or the written data and
