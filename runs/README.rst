@@ -56,4 +56,27 @@ read "not run". Area is the standard-cell area without taps and fill.
      - 54,180
      - 6,673.4
 
+   * - sc-3
+     - ``ptd_sc``
+     - f9bcaaf
+     - detailed placement
+     - -7.4
+     - -19.2
+     - not run
+     - not run
+     - not run
+     - 48,564
+     - 6,086.6
+   * - top-2
+     - ``ptd_top``
+     - f9bcaaf
+     - detailed placement
+     - 129.0 (``core_clk``), 160.9 (``host_clk``)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 9,196
+     - 1,380.8
+
 Each run has a short record beside this table, titled by what the run did.

@@ -10,9 +10,13 @@ The block is built in ASAP7 at 1.0625 GHz and carries 8 symbols per core cycle.
 
 ![Placed top level](runs/ptd_top_placed.png)
 
-The design is **not signed off**. Both levels are placed at full size. Routing,
-clock trees, GDS and the whole sign-off run are the next work, and the open
-items stand in `signoff/pending`.
+The design is **not signed off**. Both levels are placed at full size and
+their placed setup timing is within 5% of the period. Clock trees, routing,
+GDS and the whole sign-off run are the next work, and the open items stand in
+`signoff/pending`. The partition's cell count is twice the estimate of 25,000,
+and the top's utilization is below its target, because the top logic is
+smaller than estimated while its free area is set by the partition stack and
+the SRAM strip.
 
 ## Targets and results
 
@@ -22,18 +26,20 @@ uncertainty, from estimated parasitics after detailed placement.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 8 symbols per core cycle | 8.000 | bench `+test=workload`, commit 29946d1 |
+| Throughput | 8 symbols per core cycle | 8.000 | bench `+test=workload`, commit f9bcaaf |
 | LMS loop, oldest contribution | at most 11 cycles | 10 | `model/check_model.py` and the bench |
 | Timing loop, pin to pin | at most 12 registers | 11 even, 12 odd | bench `+test=latency` |
-| `ptd_sc` placed setup slack | within 5% of 941.2 ps (-47 ps) | -153.0 ps | sc-2 |
-| `ptd_top` placed setup slack | within 5% of the period | -89.2 ps (`rx_clk_f`) | top-1 |
-| `ptd_sc` cells | about 25,000, ceiling 50,000 | 54,180 | sc-2 |
-| `ptd_top` own cells | about 14,000, ceiling 28,000 | 8,513 | top-1 |
-| SLVT share | at most 35% | 33.0% (`ptd_sc`), 25.3% (`ptd_top`) | sc-2, top-1 |
-| `ptd_sc` utilization | 58% | 58.7% | sc-2 |
-| `ptd_top` utilization | 52% | 31.4% | top-1 |
-| Outline | about 1.4:1, taller than wide | 204.0 x 290.5 um (1.42) | top-1 |
-| Channels between partitions | at most 10 um | 6 um | top-1 |
+| Mutants caught | 85% of 30, 70% of 20 in control | `ptd_sc` 27/30, 20/20; `ptd_top` 29/30, 20/20 | `signoff run --only mutants`, commit f9bcaaf |
+| Coverage | 90% of lines and branches | above 95% at both levels | `signoff run --only coverage` |
+| `ptd_sc` placed setup slack | within 5% of 941.2 ps (-47 ps) | -7.4 ps, 4 endpoints | sc-3 |
+| `ptd_top` placed setup slack | within 5% of the period | +129.0 ps (`core_clk`), +160.9 ps (`host_clk`) | top-2 |
+| `ptd_sc` cells | about 25,000, ceiling 50,000 | 48,564 | sc-3 |
+| `ptd_top` own cells | about 14,000, ceiling 28,000 | 9,196 | top-2 |
+| SLVT share | at most 35% | 33.0% (`ptd_sc`), 23.5% (`ptd_top`) | sc-3, top-2 |
+| `ptd_sc` utilization | 58% | 57.1% | sc-3 |
+| `ptd_top` utilization | 52% | 31.9%, open | top-2 |
+| Outline | about 1.4:1, taller than wide | 198.9 x 281.9 um (1.42) | top-2 |
+| Channels between partitions | at most 10 um | 6 um | top-2 |
 | Clock skew, insertion, IR drop, hold | see `doc/plan.rst` | not measured before routing | |
 
 ## Tools
