@@ -43,8 +43,8 @@ check_bg() {
   shift
   ( "$@" > "$out/$name.log" 2>&1; echo $? > "$out/$name.status" ) &
 }
-check_bg function_sc signoff run signoff/ptd_sc.toml --only lock,design,bench,mutants --out "$out/signoff_sc" -j 3
-check_bg function_top signoff run signoff/ptd_top.toml --only lock,design,bench,mutants --out "$out/signoff_top" -j 3
+check_bg function_sc signoff run signoff/ptd_sc.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_sc" -j 3
+check_bg function_top signoff run signoff/ptd_top.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_top" -j 3
 
 # place the partition through global placement and scan (the floorplan target check runs inside)
 check flow_sc make ci-flow THREADS=8

@@ -55,7 +55,7 @@ packages that the scripts call.
 
     bash scripts/ci.sh
 
-It runs the model's self-check, `signoff run --only lock,design,bench,mutants`
+It runs the model's self-check, `signoff run --only lock,design,bench,coverage,mutants`
 on both levels, the partition flow through global placement and scan
 stitching with its failure checks and the floorplan target check, the top's
 synthesis, and `signoff run --early` on both levels. CI calls it from
