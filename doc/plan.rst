@@ -608,9 +608,10 @@ Item                Plan
 die                 about 157 x 220 um
 partitions          about 130 x 50 um at 58%, stacked on the west edge
 channels            6 um between partitions, at most 10 um
-east strip          about 26 um wide, SRAM pair k in partition k's band
-SRAMs               both macros R0, the outer one flush with the east edge,
-                    5 um of pin access between them kept free of cells
+east strip          about 20 um wide, a logic column and the SRAM column,
+                    SRAM pair k facing partition k's band
+SRAMs               both macros R0, lane 0 on lane 1 in one column flush
+                    with the east edge, pins facing the logic column
 top logic           writers beside each pair, readout and packer between
                     pairs 1 and 2 beside the stream pins, rate mux in the
                     middle channel beside the receive clock pins
@@ -639,10 +640,16 @@ partition has about 49,000 cells (6,140 um²), so at 58% its die is 166.968 x
 65.340 um. The top stacks the four partitions 7 um in from its west core edge,
 which leaves a column of rows for the buffers of the west pins, and puts each
 partition's origin on the 0.192 um grid that the M4 to M7 tracks share, which
-makes the channels 6.084 um. The two SRAMs of a pair stand 10 um apart, because
-the inner SRAM's 140 west-edge pins did not route through 5 um. The top's die
-is then 210.870 x 281.880 um (1.34 to 1), and its own logic fills only about a
-quarter of the area outside the partitions.
+makes the channels 6.084 um. Side by side, the inner SRAM's 140 west-edge pins
+had to escape over the outer SRAM, and detailed routing found no path for some
+of them even with 10 um between the two (run top-3). The eight SRAMs therefore
+stand in one column flush with the east edge, lane 0 of each pair directly on
+lane 1, and the four pairs are spread evenly over the core's height, 3.64 um
+apart, so that each pair faces its partition's band and every SRAM's pins face
+the 12 um logic column beside the partitions. The stream pins cross the SRAM
+column on M6, since the SRAMs' obstructions reach M4. The top's die is then
+196.506 x 281.880 um (1.43 to 1), and its own logic with the SRAMs fills 34.5%
+of the area outside the partitions (run top-4).
 
 Pins
 ~~~~

@@ -113,5 +113,16 @@ standard-cell area without taps and fill.
      - not run
      - not run
      - not run
+   * - top-4
+     - ``ptd_top``
+     - f9bcaaf
+     - GDS and whole sign-off
+     - +12.4
+     - 0.0
+     - -115.4 ps (shift, SS)
+     - 0
+     - 0 (1 routing marker)
+     - 12,282
+     - 1,581.9
 
 Each run has a short record beside this table, titled by what the run did.

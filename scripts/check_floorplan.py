@@ -40,7 +40,7 @@ TARGETS = {
                    "ring_clk": ("scan_in[2]", "scan_out[2]"), "rx_clk_f": ("scan_in[3]", "scan_out[3]"),
                    "rx_clk_h": ("scan_in[4]", "scan_out[4]")},
         "max_channel": 10.0,
-        "sram_gap": 10.0,
+        "sram_lane_gap": 0.0,
         "height_to_width": (1.3, 1.5),
     },
 }[level]
@@ -136,7 +136,7 @@ if level == "ptd_top":
         if inst.getMaster().getName() == "fakeregfile_128x64" and match:
             srams[(int(match.group(1)), int(match.group(2)))] = inst
     check(len(srams) == 8, f"{len(srams)} SRAMs found, 8 wanted")
-    blockages = [blockage.getBBox() for blockage in block.getBlockages()]
+    # one SRAM column flush with the east edge, lane 0 of each pair on lane 1, each pair facing its band
     std_cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
     for pair in range(4):
         lanes = [srams.get((pair, lane)) for lane in (0, 1)]
@@ -145,18 +145,17 @@ if level == "ptd_top":
         boxes = [lane.getBBox() for lane in lanes]
         band = order[pair].getBBox() if pair < len(order) else None
         check(all(lane.getOrient() == "R0" for lane in lanes), f"SRAM pair {pair} R0")
-        check(boxes[1].xMax() == core.xMax(), f"SRAM pair {pair} flush with the east edge")
-        check(band is not None and all(box.yMin() >= band.yMin() and box.yMax() <= band.yMax() for box in boxes),
-              f"SRAM pair {pair} inside the band of u_sc{pair}")
-        gap = (boxes[0].xMax(), boxes[0].yMin(), boxes[1].xMin(), boxes[0].yMax())
-        check(abs(um(gap[2] - gap[0]) - TARGETS["sram_gap"]) < 0.01,
-              f"SRAM pair {pair} gap {um(gap[2] - gap[0]):.2f} um, {TARGETS['sram_gap']:.0f} wanted")
-        covered = any(box.xMin() <= gap[0] and box.xMax() >= gap[2] and box.yMin() <= gap[1] and box.yMax() >= gap[3]
-                      for box in blockages)
-        intruders = [inst.getName() for inst in std_cells
-                     if inst.getBBox().xMax() > gap[0] and inst.getBBox().xMin() < gap[2]
-                     and inst.getBBox().yMax() > gap[1] and inst.getBBox().yMin() < gap[3]]
-        check(covered and not intruders, f"SRAM pair {pair} gap kept out (blockage {covered}, {len(intruders)} cells in it)")
+        check(all(box.xMax() == core.xMax() for box in boxes), f"SRAM pair {pair} flush with the east edge")
+        gap = um(boxes[0].yMin() - boxes[1].yMax())
+        check(abs(gap - TARGETS["sram_lane_gap"]) < 0.2 and boxes[0].xMin() == boxes[1].xMin(),
+              f"SRAM pair {pair} lane 0 on lane 1, {gap:.2f} um apart, {TARGETS['sram_lane_gap']:.0f} wanted")
+        middle = (boxes[1].yMin() + boxes[0].yMax()) / 2
+        check(band is not None and band.yMin() <= middle <= band.yMax(),
+              f"SRAM pair {pair} faces the band of u_sc{pair}")
+        intruders = [inst.getName() for inst in std_cells for box in boxes
+                     if inst.getBBox().xMax() > box.xMin() and inst.getBBox().xMin() < box.xMax()
+                     and inst.getBBox().yMax() > box.yMin() and inst.getBBox().yMin() < box.yMax()]
+        check(not intruders, f"SRAM pair {pair} free of cells ({len(intruders)} cells on it)")
 
 # scan chains, once stitched
 plain = [inst.getName() for inst in block.getInsts() if tracing.PLAIN_FLOP.match(tracing.master_name(inst))]

@@ -35,14 +35,14 @@ set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 set row_pair 0.54
 set site 0.054
 set channel $::env(CHANNEL)
-set gap $::env(SRAM_GAP)
 set core_height [expr {ceil((4 * $partition_height + 3 * $channel) / $row_pair) * $row_pair}]
 set free_area [expr {($cell_area + $sram_area) / $::env(UTILIZATION)}]
 set core_width [expr {($free_area + 4 * $partition_width * $partition_height) / $core_height}]
 
-# Keep at least an SRAM pair and a column of logic beside each partition, because the pair's band
-# cannot shrink below that, and a column west of the partitions for the buffers of the west pins.
-set narrowest [expr {$::env(WEST_COLUMN) + $partition_width + 2 * $sram_width + $gap + $::env(LOGIC_COLUMN)}]
+# Keep at least the SRAM column and a column of logic beside each partition, because the SRAMs' pin
+# escape and the writers cannot shrink below that, and a column west of the partitions for the buffers
+# of the west pins.
+set narrowest [expr {$::env(WEST_COLUMN) + $partition_width + $sram_width + $::env(LOGIC_COLUMN)}]
 if {$core_width < $narrowest} {
   puts [format "floorplan: width %.1f um for the utilization is below the narrowest %.1f um" $core_width $narrowest]
   set core_width $narrowest
@@ -93,36 +93,41 @@ if {[dict get $bands 0] + round($partition_height * $dbu) > $north} {
 puts [format "floorplan: partitions at x %.3f um, channels %.3f um" [expr {$partition_x / double($dbu)}] \
   [expr {$step / double($dbu) - $partition_height}]]
 
-# Put each SRAM pair flush with the east edge in its partition's band. Pairs 1 and 3 sit at the top of
-# their bands and pairs 0 and 2 at the bottom, which leaves room for the ring node at the north-east
-# corner and for the readout and the AXI pins between pairs 1 and 2.
+# Stack the eight SRAMs in one column flush with the east edge, lane 0 of each pair on lane 1, pair 0
+# at the north, and spread the four pairs evenly over the core's height, so that each pair faces its
+# partition's band. Every SRAM's west-edge pins then face the logic column, and no pin has to escape
+# across another SRAM, which the side-by-side pairs of run top-3 asked for. Each y lies on the track grid.
 set sram_dx [expr {round($sram_width * $dbu)}]
 set sram_dy [expr {round($sram_height * $dbu)}]
-set gap_dx [expr {round($gap * $dbu)}]
+set lane_gap [expr {int(ceil($::env(SRAM_GAP) * $dbu / $grid)) * $grid}]
+set pair_dy [expr {2 * $sram_dy + $lane_gap}]
+set pair_space [expr {([$core yMax] - [$core yMin] - 4 * $pair_dy) / 3}]
+if {$pair_space < 0} {
+  puts "floorplan: the SRAM column does not fit the core"
+  exit 1
+}
+set sram_x [expr {$east - $sram_dx}]
 dict for {pair lanes} $srams {
-  set band [dict get $bands $pair]
-  set y [expr {$pair % 2 ? $band + round($partition_height * $dbu) - $sram_dy : $band}]
-  set x(1) [expr {$east - $sram_dx}]
-  set x(0) [expr {$x(1) - $gap_dx - $sram_dx}]
+  set low [expr {[$core yMin] + (3 - $pair) * ($pair_dy + $pair_space)}]
+  set low [expr {$pair == 0 ? int(floor(double([$core yMax] - $pair_dy) / $grid)) * $grid
+                         : int(ceil(double($low) / $grid)) * $grid}]
   dict for {lane inst} $lanes {
     $inst setOrient R0
-    $inst setLocation $x($lane) $y
+    $inst setLocation $sram_x [expr {$low + (1 - $lane) * ($sram_dy + $lane_gap)}]
     $inst setPlacementStatus FIRM
   }
-
-  # keep the pin access between the two macros free of cells
-  create_blockage -region [list [expr {($x(0) + $sram_dx) / double($dbu)}] [expr {$y / double($dbu)}] \
-    [expr {$x(1) / double($dbu)}] [expr {($y + $sram_dy) / double($dbu)}]]
 }
+puts [format "floorplan: SRAM column at x %.3f um, %.3f um between pairs" [expr {$sram_x / double($dbu)}] \
+  [expr {$pair_space / double($dbu)}]]
 
 # Cut the rows around the macros and add taps, which also end every row. Row pieces narrower than the
-# SRAM gap go, which clears the gap itself.
+# minimum width go.
 tapcell -distance $::env(TAP_DISTANCE) \
   -tapcell_master $::env(TAP_CELL) \
   -endcap_master $::env(TAP_CELL) \
   -halo_width_x $::env(MACRO_HALO) \
   -halo_width_y $::env(MACRO_HALO) \
-  -row_min_width $gap
+  -row_min_width $::env(ROW_MIN_WIDTH)
 
 # place the receive pins beside their partitions, the clocks by the middle channel
 proc band_region {side low high} {
@@ -139,17 +144,21 @@ set middle_high [dict get $bands 1]
 set_io_pin_constraint -pin_names [get_ports {rx_clk_f rx_clk_h rx_rst_n}] \
   -region [band_region left $middle_low $middle_high]
 
-# put the host pins between SRAM pairs 1 and 2, beside the readout
+# Put the host pins on the east edge around the middle channel, beside the readout and the packer. They
+# lie over the SRAM column, whose obstructions reach M4, so they and the other pins use M6 and cross
+# the column on M5 to M7.
+set middle [expr {($middle_low + $middle_high) / 2}]
+set host_span [expr {round($::env(HOST_PIN_SPAN) * $dbu / 2)}]
 set_io_pin_constraint -pin_names [get_ports {host_clk host_rst_n m_axis_*}] \
-  -region [band_region right [expr {[dict get $bands 2] + $sram_dy}] [expr {[dict get $bands 1] + $band_dy - $sram_dy}]]
+  -region [band_region right [expr {$middle - $host_span}] [expr {$middle + $host_span}]]
 
 # put the ring and test pins on the north edge
 set_io_pin_constraint -pin_names [get_ports {ring_* scan_* test_mode}] -region top:*
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers M6 -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
 
 # order the pins along each edge by a rough placement
 global_placement -skip_io -density $::env(PLACE_DENSITY)
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers M6 -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
 
 # report the utilization over the core less the partitions
 set core_um2 [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]

@@ -28,7 +28,7 @@ add_pdn_connect -grid partition -layers {M5 M6}
 
 # Reach the SRAMs' M4 supply rails with three M5 straps of their own over the rails. The signal pins
 # sit on M4 at the west edge, so the straps start 1.5 um inside it, and a 3 um halo keeps the core
-# straps out of the pin escape and of the gap between the two SRAMs of a pair.
+# straps out of the pin escape.
 define_pdn_grid -name sram -macro -cells fakeregfile_128x64 -voltage_domains CORE -grid_over_pg_pins \
   -halo {3.0 3.0 3.0 3.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.5 -number_of_straps 3
