@@ -67,9 +67,7 @@ to = ["u_reset.u_core_host_sync.chain_q", "u_reset.u_host_core_sync.chain_q"]
 modes = ["full", "half"]
 reason = "each side of the SRAM crossing is also reset by the other side's synchronized reset, again through two flops"
 
-# Only the grant crosses between the receive clocks in a functional mode: the
-# case analysis on the rate mux holds both enables, so their synchronizers see
-# a constant there.
+# rate mux handshake between the receive clocks
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.rate_half_req"]
@@ -79,6 +77,11 @@ reason = "rate request of the ring register bank, two flops in rx_clk_f"
 scheme = "synchroniser"
 from = ["u_clock.half_grant"]
 reason = "grant of the half-rate clock, two flops in rx_clk_h"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock.enable_full", "u_clock.sel_half"]
+reason = "each rate mux enable is seen from the other receive clock through two flops, and the half-rate enable as the rate in the core clock and the ring clock through two flops"
 
 # alignment buffer pointers
 [[crossing]]
@@ -118,10 +121,21 @@ lef = "$sc_views/ptd_sc.lef"
 gds = "build/ptd_sc/final.gds"
 lib = { slow = "$sc_views/ptd_sc_slow.lib", typical = "$sc_views/ptd_sc_typical.lib", fast = "$sc_views/ptd_sc_fast.lib" }
 
-# core_clk and host_clk trees at this level
+# Insertion budgets of the core and host clocks at the slow corner, each from its pin. The figure
+# clock_latency_ns also takes the scan clock of shift mode, which has no insertion budget.
 [[goal]]
-figure = "clock_latency_ns"
+figure = "clock_arrival_core_clk_full_SS_ns"
 max = 0.600
+
+[[goal]]
+figure = "clock_arrival_core_clk_half_SS_ns"
+max = 0.600
+
+[[goal]]
+figure = "clock_arrival_host_clk_full_SS_ns"
+max = 0.350
+
+# skew at this level's own registers, every tree and mode
 
 [[goal]]
 figure = "clock_skew_ns"

@@ -12,31 +12,7 @@ set_wire_rc -clock -layer $::env(CLOCK_LAYER)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# the partition's own mean core_clk arrival at its registers, from its routed run
-set partition_arrival ""
-set input [open $::env(PARTITION_ARRIVAL)]
-foreach line [split [read $input] "\n"] {
-  if {[lindex $line 0] eq "core_clk" && [lindex $line 1] eq "slow"} {
-    set partition_arrival [lindex $line 2]
-  }
-}
-close $input
-if {$partition_arrival eq ""} {
-  puts "balance: no slow core_clk arrival in $::env(PARTITION_ARRIVAL)"
-  exit 1
-}
-
-# mean arrival at the partition registers: the pin's arrival plus the partition's own
-proc partition_mean {} {
-  set total 0.0
-  set count 0
-  foreach pin [get_pins u_sc*/core_clk] {
-    set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk]
-    set total [expr {$total + [sta::time_sta_ui [lindex $arrival 1]]}]
-    incr count
-  }
-  return [expr {$total / $count + $::partition_arrival}]
-}
+source [file join [file dirname [info script]] clock_leaves.tcl]
 
 # the tree roots that the tree builder made for the registers and for the partitions
 set root [[[$block findInst u_clock/u_test_mux/u_merge] findITerm Y] getNet]
@@ -100,7 +76,7 @@ while {1} {
   set sc_mean [partition_mean]
   set difference [expr {$sc_mean - $top_mean}]
   puts [format "balance: top registers %.1f ps, partition registers %.1f ps (pins + %.1f), difference %.1f ps" \
-    $top_mean $sc_mean $partition_arrival $difference]
+    $top_mean $sc_mean $::partition_arrival $difference]
   if {$added > 0} {
     set step [expr {abs($last_difference - $difference)}]
   }

@@ -35,6 +35,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Buffer the receive clock pins beside the rate mux, because each pin would otherwise drive two mux
+# gates straight from the port.
+foreach port $::env(CLOCK_PORT_BUFFERS) {
+  set gate [$block findInst u_clock/u_rate_mux/u_gate0]
+  lassign [$gate getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $::env(CLOCK_PORT_BUFFER) -net $port -buffer_name ${port}_buffer \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
 # Build trees only below the test muxes. The receive clock pins feed only the mux gates, whose clock
 # must not be delayed to match the core clock sinks, because the gating checks bound the enable flops.
 set tree_nets {}
@@ -48,6 +58,10 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets \
   -clk_nets $tree_names
+
+# Buffer long leaf wires, because a leaf in the thin logic column can span the core's height and
+# miss the clock slew limit at the typical corner (run top-4).
+repair_clock_nets -max_wire_length $::env(CLOCK_MAX_WIRE)
 
 # the root of each clock tree, back through the tree's buffers
 proc tree_root {net} {

@@ -15,6 +15,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 if {[info exists ::env(FREE_INPUTS)]} {
   unset_case_analysis [get_ports $::env(FREE_INPUTS)]
 }
+
+# Free the inputs that every mode holds, such as test_mode, for this electrical repair only. No later
+# stage times them, but their nets still have a slew limit.
+if {[info exists ::env(HELD_INPUTS)] && $::env(HELD_INPUTS) ne ""} {
+  unset_case_analysis [get_ports $::env(HELD_INPUTS)]
+}
 estimate_parasitics -placement
 
 # buffer the scan inputs that stitching has just joined, then repair slew, capacitance and fanout
