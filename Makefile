@@ -427,7 +427,6 @@ signoff: views-sc views-top pictures
 	for config in signoff/ptd_sc.toml signoff/ptd_top.toml; do \
 	  echo "signoff: $$config"; signoff run $$config -j 4 || failed="$$failed $$config"; \
 	done; \
-	signoff run signoff/ptd_top-carrier.toml --only lock,design,bench || failed="$$failed carrier"; \
 	for check in $(OWN_CHECKS); do \
 	  echo "signoff: $$check"; $$check || failed="$$failed [$$check]"; \
 	done; \

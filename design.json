@@ -52,6 +52,7 @@
       "+test=workload",
       "+test=half",
       "+test=ratechange",
+      "+test=ratecarrier",
       "+test=reset_core",
       "+test=reset_host",
       "+test=reset_ring",
@@ -59,8 +60,7 @@
       "+test=tready",
       "+test=frames",
       "+test=disturb",
-      "+test=ring",
-      "+test=latency"
+      "+test=latency_ring"
     ]
   },
   "spec": "doc/plan.rst",

@@ -50,7 +50,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # port groups
-set core_inputs [get_ports {rx_sample* core_rst_n rate_half scan_in_core}]
+set core_inputs [get_ports {rx_sample* core_rst_n rate_half rate_pause* scan_in_core}]
 set core_outputs [get_ports {ted_error* sc_sym* scan_out_core}]
 set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_data* ring_out_ready scan_in_ring}]
 set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_data* scan_out_ring}]
@@ -97,10 +97,10 @@ if {$mode eq "shift"} {
   set_output_delay {*}$core_outside -max [expr {0.5 * $core_period}] [get_ports sc_sym*]
   set_output_delay {*}$core_outside -min 0.0 [get_ports sc_sym*]
 
-  # The rate select changes only while core_clk is stopped, but it is timed as an ordinary core_clk
-  # input all the same, so that it needs no exception here or at the top.
-  set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports {core_rst_n rate_half}]
-  set_input_delay {*}$core_outside -min 0.0 [get_ports {core_rst_n rate_half}]
+  # The rate select and the pause count leave core_clk flops at the top, so they are timed as ordinary
+  # core_clk inputs and need no exception here or at the top.
+  set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports {core_rst_n rate_half rate_pause*}]
+  set_input_delay {*}$core_outside -min 0.0 [get_ports {core_rst_n rate_half rate_pause*}]
 
   # north and south ring links
   set_input_delay {*}$ring_outside -max [expr {0.5 * $ring_period}] [get_ports {ring_rst_n ring_in_valid ring_in_data* ring_out_ready}]

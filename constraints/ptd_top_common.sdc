@@ -208,6 +208,15 @@ set_max_delay -ignore_clock_latency $rx_h_period -from [get_clocks rx_clk_h] -to
 # The synchronizer stands in for a hold check between the unrelated clocks.
 set_false_path -hold -from [get_clocks rx_clk_h] -to [get_clocks ring_clk]
 
+if {$mode eq "half"} {
+  # The pause count of the rate mux reaches the core clock through two-flop synchronizers and has
+  # settled long before the partitions read it, so one rx_clk_f period bounds it.
+  set_max_delay -ignore_clock_latency $rx_f_period -from [get_clocks rx_clk_f] -to [get_clocks $core_clock]
+
+  # The synchronizers stand in for a hold check, because rx_clk_f is not the master of this clock here.
+  set_false_path -hold -from [get_clocks rx_clk_f] -to [get_clocks $core_clock]
+}
+
 if {$mode ne "half"} {
   # The half-rate enable changes only while the core clock is stopped and is taken into the core
   # domain by a two-flop synchronizer, so one period of the faster clock bounds it.

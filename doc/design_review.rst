@@ -26,7 +26,7 @@ open means that the design does not fix the fault yet.
    "DR-12", "``SDFHx1`` is 0.073 um² larger than ``DFFHQNx1``, so with 3,000 flops a 6,500 um² partition reaches 61% before taps and buffers.", "medium", "The outline is fixed from the scan-swapped, repaired trial placement.", "floorplan target script in CI"
    "DR-13", "350 ps of insertion and a select fanned out to 256 muxes were reported as 701 ps against 553 ps. Budgets count from the mean clock arrival, so the select path (about 320 ps) fits, and the finding is taken for margin.", "medium", "Fixed in the design. The stream outputs come straight from flops, with a one-beat skid register that ``m_axis_tready`` loads.", "``+test=tready``, sign-off timing of the stream ports"
    "DR-14", "Writers armed at a fixed time after a cut can fall between the skewed frame starts of one frame, so that two writers join frame f and two join frame f+1.", "high", "Fixed in the design. The writers are armed only after 65 cycles without a frame start, which falls only between frames.", "``+test=workload``, ``+test=frames``"
-   "DR-15", "After a switch to half rate the carrier loop keeps its frequency term, a phase step per pair, so it tracks half the offset and loses lock.", "high", "Open. When ``rate_half`` changes, the frequency term is doubled or halved and the phase holds for that cycle, but with a 50 MHz offset the loops still land a quarter or half turn away: the NCO stands still through the pause while the carrier turns 70 to 100 degrees, and the first two half-rate edges and the doubling cycle lose another 68 degrees. Setting phase and quadrant at the next pilot boundary, or advancing the NCO by the measured pause, is not built.", "``+test=ratecarrier`` (fails), ``+test=ratechange``, ``model/check_model.py``"
+   "DR-15", "After a switch to half rate the carrier loop keeps its frequency term, a phase step per pair, so it tracks half the offset and loses lock.", "high", "Fixed in the design. The rate mux counts the pause of ``core_clk`` in ``rx_clk_f`` cycles, and each partition advances its NCO by the pause and by the edges it stepped at the old rate when it rescales the frequency term. The count is exact when the synchronizer of the half-rate enable resolves at the first edge, and otherwise one ``rx_clk_f`` period (17 degrees at 50 MHz) off, which the loops do not absorb with the default gains.", "``+test=ratecarrier``, ``+test=ratechange``, ``model/check_model.py``"
    "DR-16", "A restart after an overflow or a rate change that loads the write pointers breaks their Gray code, as in DR-5.", "high", "Fixed in the design. Pointers only step by one, and after a cut the writers behind write cut words until all pointers are equal and even.", "``+test=ratechange``, ``+test=tready``"
    "DR-17", "Case analysis on the rate mux enables removes the paths through the enable flops, so no timing check shows that an enable settles while its clock is low.", "medium", "Fixed in the constraints. The enables are left free and each functional mode stops the other receive clock at its gate output, so the clock gating setup and hold checks on both gates are timed in every functional mode at both corners.", "clock gating checks in sign-off timing, rate-switch netlist simulation"
    "DR-18", "The top-level IR check, with the partitions as abstracts, draws no current for them, so the top's 2.0% share is checked on a lightly loaded grid.", "medium", "Fixed in the design. The top's sign-off configuration declares ``ptd_sc`` a hardened block, so its IR check loads each partition with the power of the partition's own workload run.", "sign-off IR drop of ``ptd_top``"

@@ -229,9 +229,10 @@ index is bits [23:16] of the phase, and the values are the rounded
 
 The frequency term is a phase step per pair. At half rate a pair lasts twice as
 long, so in the cycle in which the partition's ``rate_half`` input changes, the
-frequency is doubled (to half rate, saturated) or halved (to full rate) and the
-phase holds. This happens whatever the valid and freeze bits are, and that
-cycle's phase error is not used.
+frequency is doubled (to half rate, saturated) or halved (to full rate), and the
+phase is advanced by the steps that the NCO missed over the switch (see Rate
+change). This happens whatever the valid and freeze bits are, and that cycle's
+phase error is not used.
 
 Timing recovery
 ~~~~~~~~~~~~~~~
@@ -486,21 +487,54 @@ edge of ``rx_clk_f``. That pause is half an ``rx_clk_h`` period and two to three
 ``rx_clk_f`` periods (2.8 ns to 3.8 ns). No phase of ``core_clk`` is shorter
 than the shorter input phase.
 
-The mux enable reaches ``core_clk`` through a two-flop synchronizer, so the new
-rate is seen after the second ``core_clk`` edge at the new rate. At the third
-edge every partition doubles or halves its frequency term, and the top cuts if
+The mux enable reaches ``core_clk`` through a two-flop synchronizer, so the top
+sees the new rate after the second ``core_clk`` edge at the new rate and cuts if
 its writers are starting or running. The open frame is closed on the stream with
 the bad-frame beat, and output resumes at the next common frame start. The demux
-must send frames at the new rate from the switch on.
+must send frames at the new rate from the switch on. The partitions get the rate
+three cycles later than the top, after the fifth edge at the new rate, and act
+on it at the sixth.
 
 Every symbol of the first frame written after the switch must be decided as it
 was sent, with a carrier offset of up to 50 MHz (17 degrees a pair at full rate,
-34 at half rate). The carrier loop must therefore have its phase and quadrant
-right again before that frame's first payload symbol, although the carrier turns
-on through the pause while the NCO stands still. The current design does not
-meet this rule. Doubling the frequency term alone leaves the loop up to 150
-degrees behind, and it settles a quarter or half turn away. The rule is tested
-by ``+test=ratecarrier``, which fails and is listed as open.
+34 at half rate). The pilots carry no known symbols and the loops are
+decision-directed, so the carrier phase must stay continuous through the switch.
+The carrier turns on through the pause while the NCO stands still, and the NCO
+steps by the old frequency term until the partition sees the new rate. With F
+the frequency term at full rate (the phase step of one ``rx_clk_f`` period) and
+p the pause in ``rx_clk_f`` periods, the five edges after the pause step by the
+old term, the sixth does not step, and the carrier turns by pF over the pause and
+by the new term at each edge. The NCO therefore falls behind by
+
+.. math::
+
+   pF + 5 \cdot 2F - 5F = (p + 5) F \quad \text{into half rate}, \qquad
+   pF + 5F - 5 \cdot 2F = (p - 5) F \quad \text{out of half rate},
+
+and the partition adds that advance at the sixth edge, together with the new
+frequency term. It forms the product a cycle earlier from the term then held, as
+two carry-save rows, so that stage 12 adds them like its own step. The advance
+assumes that the NCO stepped at all five edges, which holds once the aligner has
+acquired, because a pair is then valid in every cycle except the one before an
+odd frame start. The pairs taken between the pause and the advance are turned by
+up to about 170 degrees and fall in the cut frame.
+
+The rate mux counts the pause (``rate_pause``) on the ``rx_clk_f`` side. Into
+half rate the count runs from the grant until the half-rate enable is seen
+through its synchronizer. Out of half rate, ``rx_clk_f`` sees the stop of
+``rx_clk_h`` only through that synchronizer, so the count is set to four, the
+pause when the synchronizer resolves at the first edge. The count crosses into
+``core_clk`` through two-flop synchronizers and has settled a cycle before the
+partitions read it. It is exact, to within the skew between the receive clocks,
+when the synchronizer of the half-rate enable takes each change at the first
+``rx_clk_f`` edge after it, as it does with ``rx_clk_h`` divided from
+``rx_clk_f`` and in the testbench. A synchronizer that resolves one edge later
+leaves an error of one ``rx_clk_f`` period, 17 degrees at 50 MHz. Note that the
+loops do not absorb that error with the default gains. With the count forced one
+cycle off at every switch, ``+test=ratecarrier`` fails, because a subcarrier
+settles a quarter turn away or in a false lock. The rule is tested by
+``+test=ratecarrier``, and the reference model checks the advance for pauses of
+five to seven cycles into half rate and three and four out of it.
 
 Resets
 ------
@@ -656,9 +690,9 @@ Pins
 
 The partition's pins follow the data flow. Samples come in and the timing error
 goes out on its west edge (43 pins on 50 um), and symbols go out on its east
-edge (50 pins). Clocks, resets, ``rate_half``, ``ring_in*`` and scan are on its
-north edge (40 pins on 130 um) and ``ring_out*`` on its south edge (30 pins), so
-the ring hops across each channel. The top has the sample and timing error buses
+edge (50 pins). Clocks, resets, ``rate_half``, ``rate_pause``, ``ring_in*`` and
+scan are on its north edge (44 pins on 130 um) and ``ring_out*`` on its south
+edge (30 pins), so the ring hops across each channel. The top has the sample and timing error buses
 with the receive clocks and reset on its west edge (175 pins on 220 um), the
 stream with ``host_clk`` and ``host_rst_n`` on its east edge (263 pins), and the
 ring, scan and test pins on its north edge (75 pins on 157 um).

@@ -7,8 +7,8 @@ import numpy as np
 
 from channel import Channel
 from gen_vectors import LEAD_LINES, SCENARIOS, SIZE_LIMIT, TAIL_LINES, VECTORS, header
-from link import Stream, run_subcarrier, score
-from ptd_model import Partition, pack_symbol_word, read_package
+from link import Stream, decide, run_rate_switches, run_subcarrier, score
+from ptd_model import RATE_LAG, Partition, pack_symbol_word, read_package
 from top_frames import axi_frames, read_hex
 
 failures = []
@@ -88,6 +88,31 @@ def check_lock():
         check(quality["symbol_errors_after_lock"] == 0, f"{label}: {quality['symbol_errors_after_lock']} symbol errors after lock")
 
 
+def check_rate_switch():
+    print("carrier phase across rate switches")
+    switches = [(5000, 1, 5), (5700, 0, 3), (6400, 1, 6), (7100, 0, 4), (7800, 1, 7), (8500, 0, 4)]
+    lines = 9200
+    result = run_rate_switches(switches, lines)
+    error = result["error"]
+    symbols = np.array(result["symbols"])
+    wrong = ((decide(symbols[:, 1]) != result["s1"][:len(symbols)].real)
+             | (decide(symbols[:, 2]) != result["s1"][:len(symbols)].imag)
+             | (decide(symbols[:, 3]) != result["s2"][:len(symbols)].real)
+             | (decide(symbols[:, 4]) != result["s2"][:len(symbols)].imag))
+    bounds = [edge for edge, _, _ in switches] + [lines]
+    for (edge, into_half, pause), end in zip(switches, bounds[1:]):
+        jump = 360 * ((error[edge + RATE_LAG + 1] - error[edge] + 0.5) % 1.0 - 0.5)
+        settled = (symbols[:, 0] >= edge + 300) & (symbols[:, 0] < end)
+        label = f"{'into' if into_half else 'out of'} half rate, pause {pause} cycles"
+        check(abs(jump) < 2.0, f"{label}: phase error moves {jump:.1f} degrees over the switch")
+        check(not wrong[settled].any(), f"{label}: {int(wrong[settled].sum())} wrong pairs from 300 cycles on")
+
+    # a pause counted one cycle long leaves one full-rate step of 17 degrees
+    result = run_rate_switches(switches[:1], 5700, estimate_error=1)
+    jump = 360 * ((result["error"][5000 + RATE_LAG + 1] - result["error"][5000] + 0.5) % 1.0 - 0.5)
+    check(abs(jump - 16.9) < 2.0, f"pause counted one cycle long: phase error moves {jump:.1f} degrees")
+
+
 def check_frames():
     print("AXI frame builder")
     streams = []
@@ -147,6 +172,7 @@ def main():
     check_identity()
     check_latency(args.lms_age_limit)
     check_lock()
+    check_rate_switch()
     check_frames()
     if not args.skip_vectors:
         check_vectors()

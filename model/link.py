@@ -1,9 +1,11 @@
 # Closed-loop run of one subcarrier
 
+import math
+
 import numpy as np
 
 from channel import FrontEnd, Transmitter, quantize
-from ptd_model import Partition, pack_sample_word
+from ptd_model import RATE_LAG, Partition, pack_sample_word
 
 # Line n is sampled at acc[n] / 2**INTERP_SHIFT symbol late, and acc[n+1] = acc[n] + ted[n - INTERP_LATENCY].
 INTERP_SHIFT = 15
@@ -83,6 +85,62 @@ def run_subcarrier(channel, stream, seed, partition=None, rate_half=0, schedule=
         "front": front,
         "partition": partition,
     }
+
+
+# Identity samples under a carrier offset in absolute time, across rate switches with a pause of core_clk.
+# Each switch is (edge, into_half, pause): the pause of pause rx_clk_f periods follows that edge, and
+# the partition sees rate_half change RATE_LAG edges after it. The estimate of each pause can be put off.
+RX_PERIOD_NS = 0.9412
+
+
+def run_rate_switches(switches, lines, offset_ghz=0.05, ramp_ns=4000.0, ramp_from_ns=300.0, gain=0.9,
+                      seed=1, estimate_error=0, lead_lines=80):
+    partition = Partition()
+    stream = Stream([lines - lead_lines - 4], 0, lead_lines, lines)
+    transmitter = Transmitter(stream.pairs, seed)
+    x, _ = transmitter.polarizations()
+
+    # turn the carrier, swept up over the ramp
+    def turns(at_ns):
+        elapsed = at_ns - ramp_from_ns
+        if elapsed <= 0:
+            return 0.0
+        if elapsed < ramp_ns:
+            return offset_ghz * elapsed * elapsed / (2 * ramp_ns)
+        return offset_ghz * (elapsed - ramp_ns / 2)
+
+    # place every edge and the rate at the mux
+    pauses = {edge: (into_half, pause) for edge, into_half, pause in switches}
+    times = np.zeros(lines)
+    half = np.zeros(lines, dtype=int)
+    estimate = np.zeros(lines, dtype=int)
+    for line in range(1, lines):
+        half[line], estimate[line] = half[line - 1], estimate[line - 1]
+        step = 2 if half[line] else 1
+        if line - 1 in pauses:
+            half[line] = pauses[line - 1][0]
+            estimate[line] = pauses[line - 1][1] + estimate_error
+            step = pauses[line - 1][1]
+        times[line] = times[line - 1] + step * RX_PERIOD_NS
+
+    # clock the partition and follow its phase against the carrier
+    error = np.zeros(lines)
+    symbols = []
+    for line in range(lines):
+        codes = [(0, 0), (0, 0)]
+        for slot, j in stream.line_samples(line):
+            at_ns = times[line] + slot * (2 if half[line] else 1) * RX_PERIOD_NS / 2
+            value = gain * x[j] * np.exp(2j * math.pi * turns(at_ns))
+            codes_i, codes_q = quantize(np.array([value]))
+            codes[slot] = (int(codes_i[0]), int(codes_q[0]))
+        word = pack_sample_word(codes[0][0], codes[0][1], codes[1][0], codes[1][1], int(stream.markers[line]))
+        lagged = line - RATE_LAG
+        _, valid, _, sym = partition.step(word, int(half[lagged]) if lagged >= 0 else 0, int(estimate[line]))
+        if valid:
+            symbols.append((line,) + tuple(sym))
+        error[line] = (partition.phase / 2 ** 24 - turns(times[line]) + 0.5) % 1.0 - 0.5
+
+    return {"times": times, "error": error, "symbols": symbols, "s1": transmitter.s1, "s2": transmitter.s2}
 
 
 def decide(values):

@@ -9,6 +9,9 @@ PACKAGE = ROOT / "rtl" / "ptd_pkg.sv"
 
 MASK24 = (1 << 24) - 1
 
+# core_clk edges from the end of a pause to the one after which rate_half has changed
+RATE_LAG = 5
+
 
 def read_package(path=PACKAGE):
     values = {}
@@ -187,6 +190,7 @@ class Partition:
         self.freq = 0
         self.phase = 0
         self.rate_d = 0
+        self.advance = 0
         self.trig = (256, 0, 256, 0)
 
         # clear instrumentation
@@ -208,7 +212,7 @@ class Partition:
     def _count_overflow(self, name):
         self.overflow[name] = self.overflow.get(name, 0) + 1
 
-    def step(self, word, rate_half=0):
+    def step(self, word, rate_half=0, rate_pause=0):
         self.edge += 1
         edge = self.edge
         interval = self.lms_interval
@@ -379,10 +383,17 @@ class Partition:
         n_freq, n_phase = self.freq, self.phase
         if rate_half != self.rate_d:
             n_freq = sat(self.freq * 2, 24) if rate_half else self.freq >> 1
+            n_phase = (self.phase + self.advance) & MASK24
         elif self.pd_v and not self.cpr_freeze:
             n_freq = sat(self.freq + sat(self.pd_q >> self.cpr_ki, 24), 24)
             n_phase = (self.phase + self.freq + sat(self.pd_q >> self.cpr_kp, 24)) & MASK24
         n_rate_d = rate_half
+
+        # count the steps missed over a switch away from the current rate
+        if rate_half:
+            n_advance = ((self.freq >> 1) * (rate_pause - RATE_LAG)) & MASK24
+        else:
+            n_advance = (self.freq * (rate_pause + RATE_LAG)) & MASK24
 
         # look up sine and cosine
         index1 = self.phase >> 16
@@ -390,7 +401,7 @@ class Partition:
         n_trig = (COS[index1], SIN[index1], COS[index2], SIN[index2])
 
         # Load every register at the edge. Later stages go first so that each still reads its old input.
-        self.freq, self.phase, self.rate_d, self.trig = n_freq, n_phase, n_rate_d, n_trig
+        self.freq, self.phase, self.rate_d, self.advance, self.trig = n_freq, n_phase, n_rate_d, n_advance, n_trig
         self.g1, self.g2, self.w1acc, self.w2acc, self.g_oldest = n_g1, n_g2, n_w1acc, n_w2acc, n_g_oldest
         self.pd_q, self.pd_v = n_pd_q, n_pd_v
         self.ted_int, self.ted_error = n_ted_int, n_ted_error

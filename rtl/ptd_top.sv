@@ -56,6 +56,7 @@ module ptd_top
   logic host_clk_tree;
   logic ring_clk_tree;
   logic sel_half;
+  logic [3:0] rate_pause_rx;
   logic rate_half_req;
   logic rx_f_rst_n;
   logic rx_h_rst_n;
@@ -74,6 +75,8 @@ module ptd_top
   logic [3:0]              sc_sym_valid;
   logic [3:0]              sc_sym_sof;
   logic                    rate_half;
+  logic [2:0]              rate_delay_q;
+  logic [3:0]              rate_pause;
 
   // ring links, link 0 leaves the top node
   logic [4:0]              ring_valid;
@@ -149,7 +152,8 @@ module ptd_top
     .rx_h_clk_tree (rx_h_clk_tree),
     .host_clk_tree (host_clk_tree),
     .ring_clk_tree (ring_clk_tree),
-    .sel_half      (sel_half)
+    .sel_half      (sel_half),
+    .rate_pause    (rate_pause_rx)
   );
 
   top_reset u_reset (
@@ -189,6 +193,23 @@ module ptd_top
   end
 
   assign rate_change = rate_half ^ rate_seen_q;
+
+  // The pause count changes only around a rate switch, and the partitions read it once it has settled.
+  cdc_sync #(
+    .WIDTH (4)
+  ) u_pause_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (rate_pause_rx),
+    .q     (rate_pause)
+  );
+
+  // Pass the rate to the partitions three cycles after the writers. Into half rate the pause count is
+  // final only after the first half-rate edge, and this way it has settled a cycle before the partitions
+  // see the rate change. The delay needs no reset, because the core reset outlasts it.
+  always_ff @(posedge core_clk) begin
+    rate_delay_q <= {rate_delay_q[1:0], rate_half};
+  end
 
   // register ring, top node first
   ring_node u_ring (
@@ -243,7 +264,8 @@ module ptd_top
     .core_rst_n     (core_rst_n),
     .ring_clk       (ring_clk_tree),
     .ring_rst_n     (ring_rst_n_sync),
-    .rate_half      (rate_half),
+    .rate_half      (rate_delay_q[2]),
+    .rate_pause     (rate_pause),
     .rx_sample      (rx_sample0),
     .ted_error      (ted_error0),
     .sc_sym         (sc_sym[0]),
@@ -267,7 +289,8 @@ module ptd_top
     .core_rst_n     (core_rst_n),
     .ring_clk       (ring_clk_tree),
     .ring_rst_n     (ring_rst_n_sync),
-    .rate_half      (rate_half),
+    .rate_half      (rate_delay_q[2]),
+    .rate_pause     (rate_pause),
     .rx_sample      (rx_sample1),
     .ted_error      (ted_error1),
     .sc_sym         (sc_sym[1]),
@@ -291,7 +314,8 @@ module ptd_top
     .core_rst_n     (core_rst_n),
     .ring_clk       (ring_clk_tree),
     .ring_rst_n     (ring_rst_n_sync),
-    .rate_half      (rate_half),
+    .rate_half      (rate_delay_q[2]),
+    .rate_pause     (rate_pause),
     .rx_sample      (rx_sample2),
     .ted_error      (ted_error2),
     .sc_sym         (sc_sym[2]),
@@ -315,7 +339,8 @@ module ptd_top
     .core_rst_n     (core_rst_n),
     .ring_clk       (ring_clk_tree),
     .ring_rst_n     (ring_rst_n_sync),
-    .rate_half      (rate_half),
+    .rate_half      (rate_delay_q[2]),
+    .rate_pause     (rate_pause),
     .rx_sample      (rx_sample3),
     .ted_error      (ted_error3),
     .sc_sym         (sc_sym[3]),

@@ -20,7 +20,8 @@ module top_clock (
   output logic rx_h_clk_tree,
   output logic host_clk_tree,
   output logic ring_clk_tree,
-  output logic sel_half
+  output logic sel_half,
+  output logic [3:0] rate_pause
 );
 
   // The rx_clk_f side owns the switch. It stops its own clock, then grants rx_clk_h, and withdraws the
@@ -93,6 +94,19 @@ module top_clock (
   end
 
   assign sel_half = enable_half;
+
+  // Count the pause of core_clk in rx_clk_f cycles for the carrier loops. Into half rate the count runs
+  // from the grant until the half-rate enable is seen, which is the pause to within one cycle. Out of
+  // half rate the stop of rx_clk_h is seen only through its synchronizer, so the pause is taken as four
+  // cycles, its length when that synchronizer resolves at the first edge. The count is set while
+  // rx_clk_f drives core_clk and needs no reset.
+  always_ff @(posedge rx_f_clk_tree) begin
+    if (enable_full) begin
+      rate_pause <= 4'd4;
+    end else if (!half_enabled_sync) begin
+      rate_pause <= half_grant ? rate_pause + 1'b1 : 4'd0;
+    end
+  end
 
   // select the rate
   clock_mux u_rate_mux (

@@ -45,7 +45,6 @@ check_bg() {
 }
 check_bg function_sc signoff run signoff/ptd_sc.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_sc" -j 3
 check_bg function_top signoff run signoff/ptd_top.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_top" -j 3
-check_bg carrier_top signoff run signoff/ptd_top-carrier.toml --only lock,design,bench --out "$out/signoff_carrier" -j 1
 
 # place the partition through global placement and scan (the floorplan target check runs inside)
 check flow_sc make ci-flow THREADS=8
@@ -57,7 +56,7 @@ check early_top signoff run signoff/ptd_top.toml --early build/ptd_top/synth.v -
 
 # collect the background checks
 wait
-for name in function_sc function_top carrier_top; do
+for name in function_sc function_top; do
   status=$(cat "$out/$name.status" 2>/dev/null || echo 1)
   note "$name" "$status"
 done

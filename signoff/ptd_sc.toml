@@ -63,7 +63,7 @@ modes = ["full", "half"]
 output_pct = [0.0, 50.0]
 
 [[timing.port]]
-name = ["core_rst_n", "rate_half"]
+name = ["core_rst_n", "rate_half", "rate_pause*"]
 modes = ["full", "half"]
 input_pct = [0.0, 40.0]
 

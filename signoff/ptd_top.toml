@@ -83,6 +83,11 @@ scheme = "synchroniser"
 from = ["u_clock.enable_full", "u_clock.sel_half"]
 reason = "each rate mux enable is seen from the other receive clock through two flops, and the half-rate enable as the rate in the core clock and the ring clock through two flops"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock.rate_pause"]
+reason = "pause count of the rate mux, two flops per bit in the core clock. It changes only during a rate switch, at the latest one rx_clk_f cycle after the first core edge at the new rate, and the partitions read it only at the fifth edge after the pause, once the synchronizers hold the final count, so a mix of old and new bits is never used"
+
 # alignment buffer pointers
 [[crossing]]
 scheme = "synchroniser"

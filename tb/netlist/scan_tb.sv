@@ -76,6 +76,7 @@ module scan_tb;
     .ring_clk      (scan_clk),
     .ring_rst_n    (1'b1),
     .rate_half     (1'b0),
+    .rate_pause    (4'd4),
     .rx_sample     ('0),
     .ted_error     (),
     .sc_sym        (),

@@ -13,9 +13,10 @@ The block is built in ASAP7 at 1.0625 GHz and carries 8 symbols per core cycle.
 The design is **not signed off**. The partition `ptd_sc` is routed to GDS and
 gives SIGNOFF PASS on its own (run sc-5). The top `ptd_top` is routed on the
 partition's views but its detailed routing does not complete yet at the SRAM
-pins (run top-3), and its open items stand in `signoff/pending`. The
-carrier-offset rate-switch test fails on the current design (see
-`tb/README.rst`, Known failure), so the RTL is not frozen yet. The partition's
+pins (run top-3), and its open items stand in `signoff/pending`. The carrier
+loops now keep their phase through a rate switch, which added the `rate_pause`
+port to the partition after run sc-5, so the partition must be hardened again
+before the top is built on it. The partition's
 cell count is twice the estimate of 25,000, and the top's utilization is below
 its target, because the top logic is smaller than estimated while its free area
 is set by the partition stack and the SRAM strip.
@@ -31,7 +32,7 @@ extracted parasitics.
 | Throughput | 8 symbols per core cycle | 8.000 | bench `+test=workload`, sc-5 |
 | LMS loop, oldest contribution | at most 11 cycles | 10 | `model/check_model.py` and the bench |
 | Timing loop, pin to pin | at most 12 registers | 11 even, 12 odd | bench `+test=latency` |
-| Rate switch with a carrier offset | no corrupt symbol | every half-rate symbol wrong, open | bench `+test=ratecarrier` |
+| Rate switch with a carrier offset | no corrupt symbol | no wrong symbol (RTL simulation) | bench `+test=ratecarrier` |
 | Rate-switch netlist simulation | every `core_clk` phase at least 470 ps | 469.5 ps low phase at full rate (placed top, SS), open | `scripts/rate_switch.py` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 90%, 100% | sc-5 |
 | Coverage | 90% of lines and branches | 100% lines, 96.8% branches | sc-5 |
@@ -63,11 +64,9 @@ packages that the scripts call.
     bash scripts/ci.sh
 
 It runs the model's self-check, `signoff run --only lock,design,bench,coverage,mutants`
-on both levels, the failing carrier-offset run under
-`signoff/ptd_top-carrier.toml` (open, listed in `signoff/pending`), the
-partition flow through global placement and scan stitching with its failure
-checks and the floorplan target check, the top's synthesis on the placed
-partition's views, and `signoff run --early` on both levels. CI calls it from
+on both levels, the partition flow through global placement and scan stitching
+with its failure checks and the floorplan target check, the top's synthesis on
+the placed partition's views, and `signoff run --early` on both levels. CI calls it from
 `.ci/run`.
 
 ## Building
