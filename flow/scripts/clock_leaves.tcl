@@ -54,7 +54,9 @@ proc delay_early_leaves {master step} {
     set registers {}
     set total 0.0
     foreach load [$output getITerms] {
-      if {[$load isOutputSignal] || ![[[$load getInst] getMaster] isSequential]} {
+      # the partitions' timing views make them sequential too, but their pins keep their arrival
+      set master [[$load getInst] getMaster]
+      if {[$load isOutputSignal] || [$master isBlock] || ![$master isSequential]} {
         continue
       }
       set arrival [core_arrival [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]]
