@@ -69,11 +69,12 @@ foreach net [$block getNets] {
 puts "eco: $dropped nets to route again"
 detailed_route -output_drc $::env(REPORT_DIR)/[file rootname [file tail $::env(OUT_ODB)]]_drc.rpt -droute_end_iter 64 -verbose 1
 
+# Write the database before extraction, because extract_parasitics drops the router's patches.
+write_db $::env(OUT_ODB)
+
 # report on the new wires
 extract_and_read
 puts "eco: after"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators
-
-write_db $::env(OUT_ODB)
