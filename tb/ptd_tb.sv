@@ -199,6 +199,11 @@ module ptd_tb;
   int perturb_delta [MAX_PERTURB];
   int perturb_level [MAX_PERTURB][4];
 
+  // carry one hand-made pair per subcarrier
+  int          raw_frame;
+  int          raw_pair;
+  logic [15:0] raw_sample [4][2];
+
   // expect the timing errors
   int ted_step_count [4];
   int ted_step_tick  [4][MAX_TED_STEPS];
@@ -276,6 +281,7 @@ module ptd_tb;
   real         ring_sent_at [MAX_RING];
   real         ring_trip    [MAX_RING];
   real         ring_offered_at;
+  int          ted_sample_decisive;
   int          ring_posted;
   int          ring_sent;
   int          ring_answered;
@@ -476,6 +482,9 @@ module ptd_tb;
     int weak_q;
     int gain_i;
     int gain_q;
+    if (frame == raw_frame && pair == raw_pair) begin
+      return raw_sample[lane][second];
+    end
     if (tx_zero[frame]) begin
       return 16'h0000;
     end
@@ -503,28 +512,29 @@ module ptd_tb;
   // the received ones. The reset estimate gives y1 = 8 r1 and y2 = -8 conj(r2).
   function automatic logic [23:0] identity_symbol(input int frame, input int lane, input int pair,
                                                   input int second);
-    logic [15:0] first_sample;
-    logic [15:0] second_sample;
-    int          w [4];
-    int          r1i;
-    int          r1q;
-    int          r2i;
-    int          r2q;
-    longint      sum_i;
-    longint      sum_q;
+    int w [4];
     if (pair >= tx_length[frame]) begin
       return 24'h000000;
     end
-    first_sample = pair_sample(frame, lane, pair, 0);
-    second_sample = pair_sample(frame, lane, pair, 1);
-    r1i = 4 * int'($signed(first_sample[7:0]));
-    r1q = 4 * int'($signed(first_sample[15:8]));
-    r2i = 4 * int'($signed(second_sample[7:0]));
-    r2q = 4 * int'($signed(second_sample[15:8]));
     w = '{1024, 0, 0, 0};
     if (frame >= lane_w_from[lane]) begin
       w = lane_w[lane];
     end
+    return combine_pair(w, pair_sample(frame, lane, pair, 0), pair_sample(frame, lane, pair, 1), second);
+  endfunction
+
+  function automatic logic [23:0] combine_pair(input int w [4], input logic [15:0] first_sample,
+                                               input logic [15:0] second_sample, input int second);
+    int     r1i;
+    int     r1q;
+    int     r2i;
+    int     r2q;
+    longint sum_i;
+    longint sum_q;
+    r1i = 4 * int'($signed(first_sample[7:0]));
+    r1q = 4 * int'($signed(first_sample[15:8]));
+    r2i = 4 * int'($signed(second_sample[7:0]));
+    r2q = 4 * int'($signed(second_sample[15:8]));
 
     // y1 = conj(w1) r1 + w2 conj(r2), y2 = conj(w2) r1 - w1 conj(r2)
     if (second == 0) begin
@@ -536,6 +546,59 @@ module ptd_tb;
     end
     return {12'(sat(shift_floor(sum_q, 9), 12)), 12'(sat(shift_floor(sum_i, 9), 12))};
   endfunction
+
+  // Give the phase error sum of stage 11 for a pair with no rotation, (r1q rh1i - r1i rh1q) +
+  // (r2q rh2i - r2i rh2q), with rh1 = w1 d1 + w2 d2 and rh2 = -w1 conj(d2) + w2 conj(d1).
+  function automatic longint phase_error(input int w [4], input logic [15:0] first_sample,
+                                         input logic [15:0] second_sample);
+    logic [23:0] y1;
+    logic [23:0] y2;
+    longint      d [4];
+    longint      r [4];
+    longint      rh1i;
+    longint      rh1q;
+    longint      rh2i;
+    longint      rh2q;
+    y1 = combine_pair(w, first_sample, second_sample, 0);
+    y2 = combine_pair(w, first_sample, second_sample, 1);
+    d[0] = slice_level(y1[11:0]);
+    d[1] = slice_level(y1[23:12]);
+    d[2] = slice_level(y2[11:0]);
+    d[3] = slice_level(y2[23:12]);
+    r[0] = 4 * longint'($signed(first_sample[7:0]));
+    r[1] = 4 * longint'($signed(first_sample[15:8]));
+    r[2] = 4 * longint'($signed(second_sample[7:0]));
+    r[3] = 4 * longint'($signed(second_sample[15:8]));
+    rh1i = w[0] * d[0] - w[1] * d[1] + w[2] * d[2] - w[3] * d[3];
+    rh1q = w[0] * d[1] + w[1] * d[0] + w[2] * d[3] + w[3] * d[2];
+    rh2i = -(w[0] * d[2] + w[1] * d[3]) + w[2] * d[0] + w[3] * d[1];
+    rh2q = -(w[1] * d[2] - w[0] * d[3]) + w[3] * d[0] - w[2] * d[1];
+    return r[1] * rh1i - r[0] * rh1q + r[3] * rh2i - r[2] * rh2q;
+  endfunction
+
+  // Search the pair with the largest phase error for the lane's estimate, one sample at a time,
+  // from a second sample of -128 - 96j.
+  task automatic steepest_pair(input int lane, output longint best);
+    logic [15:0] candidate;
+    longint      value;
+    raw_sample[lane][0] = 16'h0000;
+    raw_sample[lane][1] = 16'ha080;
+    best = phase_error(lane_w[lane], raw_sample[lane][0], raw_sample[lane][1]);
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int code = 0; code < 65536; code++) begin
+        candidate = 16'(code);
+        if (slot == 0) begin
+          value = phase_error(lane_w[lane], candidate, raw_sample[lane][1]);
+        end else begin
+          value = phase_error(lane_w[lane], raw_sample[lane][0], candidate);
+        end
+        if (value > best) begin
+          best = value;
+          raw_sample[lane][slot] = candidate;
+        end
+      end
+    end
+  endtask
 
   function automatic int schedule_frame(input int length, input bit zero, input int first_tick);
     int id;
@@ -712,6 +775,7 @@ module ptd_tb;
     end
     tx_count = 0;
     perturb_count = 0;
+    raw_frame = -1;
     pattern_frame = -1;
     source_mode = SOURCE_IDENTITY;
     note($sformatf("identity streams, skew %0d %0d %0d %0d, pair phase %s %s %s %s",
@@ -1504,12 +1568,16 @@ module ptd_tb;
 
   // The bank reads in the core cycle in which the synchronized request arrives, and the node lets the
   // answer go only after the acknowledge, the dropped request and the falling acknowledge have crossed.
-  // The value must be one that the pin showed after the packet reached the node and at least five ring
-  // cycles before the node passed the answer on.
+  // The node raises its request one ring cycle after it took the packet, and two core edges later
+  // the request has passed the synchronizer, so the value must be the one the pin showed after the
+  // second core edge that follows the request. An edge within 5 ps of the ring edge may count as
+  // either side of it.
   task automatic check_ted_sample(input int index, input logic [27:0] answer, input string name);
     int  lane;
     int  tick;
+    int  first_tick;
     real taken_ns;
+    real request_ns;
     real latest_ns;
     bit  found;
     lane = int'(ring_packet[index][25:23]) - 1;
@@ -1517,23 +1585,39 @@ module ptd_tb;
       fail($sformatf("%s came back as %07h, expected a successful read", name, answer));
     end
     taken_ns = ring_sent_at[index] - RING_DRIVE_NS + 2.0 * real'(lane + 1) * RING_PERIOD_NS;
+    request_ns = taken_ns + RING_PERIOD_NS;
     latest_ns = $realtime - RING_DRIVE_NS - (2.0 * real'(3 - lane) + 1.0 + 5.0) * RING_PERIOD_NS;
     if (latest_ns < taken_ns) begin
       fail($sformatf("%s came back after %0.1f ns, too soon for a handshake", name, ring_trip[index]));
     end
-    found = 1'b0;
+
+    // find the first core edge after the request
+    first_tick = -1;
     tick = drive_tick - 1;
-    while (tick >= 0 && tick > drive_tick - HISTORY_TICKS &&
-           tick_edge[tick % HISTORY_TICKS] >= taken_ns - 0.001) begin
-      if (tick_edge[tick % HISTORY_TICKS] <= latest_ns + 0.001 &&
-          answer[15:0] == 16'(signed10(ted_history[lane][tick % HISTORY_TICKS]))) begin
-        found = 1'b1;
-      end
+    while (tick >= 0 && tick > drive_tick - HISTORY_TICKS + 2 &&
+           tick_edge[tick % HISTORY_TICKS] > request_ns - 0.005) begin
+      first_tick = tick;
       tick = tick - 1;
     end
+    if (first_tick < 0 || first_tick + 2 >= drive_tick) begin
+      fail($sformatf("%s: no core edge recorded after the request at %0.3f ns", name, request_ns));
+    end
+
+    // take the second edge, or the third where the first lies at the ring edge
+    found = answer[15:0] == 16'(signed10(ted_history[lane][(first_tick + 1) % HISTORY_TICKS]));
+    if (tick_edge[first_tick % HISTORY_TICKS] < request_ns + 0.005 &&
+        answer[15:0] == 16'(signed10(ted_history[lane][(first_tick + 2) % HISTORY_TICKS]))) begin
+      found = 1'b1;
+    end
     if (!found) begin
-      fail($sformatf("%s returned %0d, which ted_error%0d did not show between %0.3f ns and %0.3f ns", name,
-                     $signed(answer[15:0]), lane, taken_ns, latest_ns));
+      fail($sformatf("%s returned %0d, ted_error%0d showed %0d after the second core edge at %0.3f ns",
+                     name, $signed(answer[15:0]), lane,
+                     signed10(ted_history[lane][(first_tick + 1) % HISTORY_TICKS]),
+                     tick_edge[(first_tick + 1) % HISTORY_TICKS]));
+    end
+    if (ted_history[lane][first_tick % HISTORY_TICKS] !=
+        ted_history[lane][(first_tick + 1) % HISTORY_TICKS]) begin
+      ted_sample_decisive = ted_sample_decisive + 1;
     end
   endtask
 
@@ -1707,6 +1791,7 @@ module ptd_tb;
     // forget the sent frames and offsets
     tx_count = 0;
     perturb_count = 0;
+    raw_frame = -1;
     weak_first = -1;
     pattern_frame = -1;
     pattern_loose_from = 0;
@@ -1773,6 +1858,7 @@ module ptd_tb;
     ring_in_reset = 1'b0;
     ring_reset_seen = 1'b1;
     ring_offered_at = 0.0;
+    ted_sample_decisive = 0;
     rx_reset_count = 0;
   endtask
 
@@ -2019,6 +2105,8 @@ module ptd_tb;
         sample_ted(k);
       end
     end
+    note($sformatf("%0d of 12 TED reads fell where the pin moved between the first and second core edge",
+                   ted_sample_decisive));
 
     // read the status in mid-traffic
     wait_tick(vector_base + vector_lines / 2);
@@ -2784,6 +2872,7 @@ module ptd_tb;
     int     adapt;
     int     index;
     int     reads [4][4];
+    int     steep;
 
     bring_up(1'b0);
     read_defaults();
@@ -2877,6 +2966,48 @@ module ptd_tb;
     end
     finish_identity_run(adapt + 2);
     expect_good(adapt + 1, adapt + 2);
+
+    // Saturate the proportional phase step. With the estimate at its limits, one hand-made pair
+    // among zero samples gives a phase error above 2^23, which K_P = 0 passes unscaled. The NCO must
+    // then step by 2^23 - 1 and the zero pairs around it by nothing, so PHASE goes from 0 to 7FFF.
+    note("proportional phase step into saturation, K_P 0");
+    steep = schedule_frame(2000, 1'b1, -1);
+    index = schedule_frame(256, 1'b1, -1);
+    if (drive_tick + 20 >= frame_first_tick(steep)) begin
+      fail("the zero frame was planned after its start had passed");
+    end
+    raw_frame = steep;
+    raw_pair = 1600;
+    for (int k = 0; k < 4; k++) begin
+      steepest_pair(k, pd_sum);
+      note($sformatf("subcarrier %0d pair %04h %04h, phase error %0d", k, raw_sample[k][0], raw_sample[k][1],
+                     pd_sum));
+      if (pd_sum < 64'sd8388608) begin
+        fail($sformatf("no pair reaches a phase error of 2^23 on subcarrier %0d", k));
+      end
+      index = ring_post(k + 1, SC_CPR_GAIN, 1'b1, 16'h01f0, ANSWER_OK, 1'b1, 16'h01f0);
+    end
+
+    // release the phase loops once the weak frame has left them
+    wait_tick(frame_last_tick(steep) + 40);
+    for (int k = 0; k < 4; k++) begin
+      index = ring_post(k + 1, SC_CONTROL, 1'b1, 16'h0005, ANSWER_OK, 1'b1, 16'h0005);
+    end
+    for (int k = 0; k < 4; k++) begin
+      index = ring_post(k + 1, SC_PHASE, 1'b0, 16'h0000, ANSWER_OK, 1'b1, 16'h0000);
+      index = ring_post(k + 1, SC_FREQ, 1'b0, 16'h0000, ANSWER_OK, 1'b1, 16'h0000);
+    end
+    ring_wait_all();
+    if (drive_tick + 20 >= pair_tick(0, steep, raw_pair)) begin
+      fail("the phase loops were released after the hand-made pair had been sent");
+    end
+    wait_tick(frame_last_tick(steep) + raw_pair + 40);
+    for (int k = 0; k < 4; k++) begin
+      index = ring_post(k + 1, SC_PHASE, 1'b0, 16'h0000, ANSWER_OK, 1'b1, 16'h7fff);
+      index = ring_post(k + 1, SC_FREQ, 1'b0, 16'h0000, ANSWER_OK, 1'b1, 16'h0000);
+    end
+    finish_identity_run(steep);
+    expect_good(steep, steep);
   endtask
 
   task automatic run_ring();
