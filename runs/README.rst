@@ -124,5 +124,16 @@ standard-cell area without taps and fill.
      - 0 (1 routing marker)
      - 12,282
      - 1,581.9
+   * - top-5
+     - ``ptd_top``
+     - f9bcaaf
+     - GDS and whole sign-off
+     - -63.3
+     - -112.1
+     - -50.0 ps (shift, FF)
+     - 0
+     - over 9,000 routing markers (patches dropped)
+     - 12,887
+     - 1,624.2
 
 Each run has a short record beside this table, titled by what the run did.
