@@ -102,6 +102,17 @@ standard-cell area without taps and fill.
      - 0
      - 49,195
      - 6,139.7
+   * - sc-6
+     - ``ptd_sc``
+     - 59908fb
+     - GDS and whole sign-off, SIGNOFF PASS
+     - +9.4
+     - 0.0
+     - +7.8 ps
+     - 0
+     - 0
+     - 49,848
+     - 6,231.0
    * - top-3
      - ``ptd_top``
      - f9bcaaf

@@ -35,7 +35,9 @@ set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 set row_pair 0.54
 set site 0.054
 set channel $::env(CHANNEL)
-set core_height [expr {ceil((4 * $partition_height + 3 * $channel) / $row_pair) * $row_pair}]
+# Allow for the partitions' snapping to the track grid, which can add up to a grid step below the
+# stack and one to each channel.
+set core_height [expr {ceil((4 * $partition_height + 3 * $channel + 4 * $::env(TRACK_GRID)) / $row_pair) * $row_pair}]
 set free_area [expr {($cell_area + $sram_area) / $::env(UTILIZATION)}]
 set core_width [expr {($free_area + 4 * $partition_width * $partition_height) / $core_height}]
 
