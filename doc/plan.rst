@@ -669,21 +669,34 @@ timing repair in a trial placement, not from the synthesized area, because
 every ``SDFH`` scan flop adds 0.073 um² over the plain flop. With 3,000 flops a
 partition would reach 61% before taps, clock and repair buffers.
 
-The trial placements changed these sizes, and the outline is not frozen yet. The
-partition has about 49,000 cells (6,140 um²), so at 58% its die is 166.968 x
-65.340 um. The top stacks the four partitions 7 um in from its west core edge,
-which leaves a column of rows for the buffers of the west pins, and puts each
+The outline is fixed at RTL freeze (commit 59908fb) from runs sc-6 and top-6.
+After the scan swap the partition's cells cover 6,278.0 um². At 58% and an
+aspect of 2.6 to 1 this gives a core of 167.076 x 64.800 um and, with a 0.54 um
+margin, a die of 168.156 x 65.880 um (11,078 um²). After the tree, repair and
+routing the cells fill 57.9% of that core (run sc-6), so the outline stands.
+
+The top stacks the four partitions 7 um in from its west core edge, which
+leaves a column of rows for the buffers of the west pins, and puts each
 partition's origin on the 0.192 um grid that the M4 to M7 tracks share, which
-makes the channels 6.084 um. Side by side, the inner SRAM's 140 west-edge pins
+makes the channels 6.120 um. Side by side, the inner SRAM's 140 west-edge pins
 had to escape over the outer SRAM, and detailed routing found no path for some
 of them even with 10 um between the two (run top-3). The eight SRAMs therefore
 stand in one column flush with the east edge, lane 0 of each pair directly on
-lane 1, and the four pairs are spread evenly over the core's height, 3.64 um
-apart, so that each pair faces its partition's band and every SRAM's pins face
-the 12 um logic column beside the partitions. The stream pins cross the SRAM
-column on M6, since the SRAMs' obstructions reach M4. The top's die is then
-196.506 x 281.880 um (1.43 to 1), and its own logic with the SRAMs fills 34.5%
-of the area outside the partitions (run top-4).
+lane 1, and the four pairs are spread evenly over the core's height, so that
+each pair faces its partition's band and every SRAM's pins face the 12 um logic
+column beside the partitions. The stream pins cross the SRAM column on M6, since
+the SRAMs' obstructions reach M4. The height is the stack, 282.420 um of core,
+and the width is the west column, a partition, the logic column and the SRAM
+column, 195.534 um of core. With a 1.08 um margin the die is 197.694 x 284.580
+um (56,259 um², 1.44 to 1).
+
+At that size the top's cells, taps and SRAMs fill 33.8% of the core less the
+partitions (run top-6), against the 52% target. The width cannot shrink to
+reach it: 52% would need 3,800 um² less free area, 13.5 um of width, which is
+more than the whole 12 um logic column that the SRAMs' pins and the writers
+need. The top's own logic came out at a third of its 14,000-cell estimate,
+which the plan's sizing assumed. The shortfall is listed in
+``signoff/pending``.
 
 Pins
 ~~~~

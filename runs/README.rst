@@ -146,5 +146,16 @@ standard-cell area without taps and fill.
      - over 9,000 routing markers (patches dropped)
      - 12,887
      - 1,624.2
+   * - top-6
+     - ``ptd_top``
+     - 59908fb
+     - GDS and whole sign-off
+     - -6.1
+     - -14.6
+     - -40.6 ps (shift, SS)
+     - 0
+     - 0
+     - 14,392
+     - 1,745.1
 
 Each run has a short record beside this table, titled by what the run did.
