@@ -274,7 +274,7 @@ TOP_ENV := PLATFORM_DIR=$(PLATFORM_DIR) "LIB_FILES=$(CELL_LIBS) $(SRAM_LIB) $(SC
 # floorplan and placement settings
 TOP_FLOORPLAN := UTILIZATION=0.52 CHANNEL=6 TRACK_GRID=0.192 WEST_COLUMN=7 SRAM_GAP=0 LOGIC_COLUMN=12 HOST_PIN_SPAN=80 ROW_MIN_WIDTH=5 CORE_MARGIN=1.08 MACRO_HALO=1.0 MAX_LAYER=M7 \
   TAP_DISTANCE=25 TAP_CELL=TAPCELL_ASAP7_75t_L PLACE_DENSITY=0.62
-TOP_PLACE := PLACE_DENSITY=0.62 SLVT_SHARE=0.33 SWAP_SLACK=100 FREE_INPUTS=scan_en HELD_INPUTS=test_mode "CLOCK_MUX_CHANNEL=u_sc1 u_sc2" CLOCK_MUX_OFFSET=4
+TOP_PLACE := PLACE_DENSITY=0.62 SLVT_SHARE=0.33 SWAP_SLACK=100 FREE_INPUTS=scan_en "HELD_INPUTS=test_mode scan_clk" "CLOCK_MUX_CHANNEL=u_sc1 u_sc2" CLOCK_MUX_OFFSET=4
 TOP_SCAN := NETLIST=$(TOP)/synth.v CHAIN_FILE=$(TOP)/scan_chains.txt SCAN_STRIPE=6 \
   "SCAN_CHAINS=core_clk:scan_in[0]:scan_out[0] host_clk:scan_in[1]:scan_out[1] ring_clk:scan_in[2]:scan_out[2] rx_clk_f:scan_in[3]:scan_out[3] rx_clk_h:scan_in[4]:scan_out[4]" \
   SCAN_DOMAINS=rx_clk_f+rx_clk_h=core_clk PARTITION_CHAINS=$(SC)/scan_chains.txt
@@ -329,9 +329,16 @@ $(TOP)/reports/3_4_detail_place.pass: $(TOP)/stamps/3_4_detail_place $(TOP)/stam
 
 
 # clock trees, routing and finish
+
+# The receive clock pin buffer is the one whose falling delay exceeds its rising delay by about what the
+# rate mux's two NAND gates take back (0.6 ps at SS), so that both phases at the mux output stay at
+# least 470 ps at full rate: BUFx4 left a 467.8 ps low phase (run top-6), BUFx2 in SLVT 0.65 ps of
+# difference against the gates' 0.61 ps (report_dcalc on run top-6).
+CLOCK_PORT_BUFFER := BUFx2_ASAP7_75t_SL
 TOP_ROUTE_ENV := $(TOP_ENV) "FAST_LIB_FILES=$(FAST_CELL_LIBS) $(SRAM_LIB) $(SC_FAST_LIB)" MAX_LAYER=M7 \
   REPORT_DIR=$(TOP)/reports CLOCK_TREE_BUILT=1 FREE_INPUTS=scan_en "PLACE_DISPLACEMENT=-max_displacement {2000 400}"
-TOP_CTS := CLOCK_LAYER=M5 CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_L SRAM_CLOCK_BUFFER=BUFx4_ASAP7_75t_L "CLOCK_PORT_BUFFERS=rx_clk_f rx_clk_h" CLOCK_PORT_BUFFER=BUFx4_ASAP7_75t_L CLOCK_MAX_WIRE=50 \
+TOP_CTS := CLOCK_LAYER=M5 CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_L SRAM_CLOCK_BUFFER=BUFx4_ASAP7_75t_L SRAM_CANDIDATES=6 SRAM_BUFFER_PS=30 SRAM_WIRE_PS_PER_UM=0.6 \
+  TRUNK_BUFFER=BUFx12f_ASAP7_75t_L "CLOCK_PORT_BUFFERS=rx_clk_f rx_clk_h" CLOCK_PORT_BUFFER=$(CLOCK_PORT_BUFFER) CLOCK_MAX_WIRE=50 \
   "CTS_BUFFERS=BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=40 \
   SETUP_MARGIN=10 HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=40
 TOP_BALANCE := DELAY_BUFFER=BUFx4_ASAP7_75t_L BALANCE_STEP=24 BALANCE_TOLERANCE=15 MAX_DELAY_BUFFERS=20 \
@@ -377,26 +384,30 @@ $(TOP)/stamps/5_2_detail_route: $(TOP)/stamps/5_1_global_route force
 $(TOP)/5_2_detail_route.odb: $(TOP)/stamps/5_2_detail_route | $(TOP)/5_1_global_route.odb
 	$(call stage,$(TOP_ROUTE_ENV),$(OPENROAD) flow/scripts/detail_route.tcl)
 
-# Repair the last hold misses of shift mode, then slew and hold of the functional mode, on extracted
-# wires, and route the changed nets again after each.
-TOP_ECO := SLEW_MARGIN=10 HOLD_MARGIN=20 HOLD_BUFFER_PERCENT=10
+# Repair setup, slew and hold of the functional mode on extracted wires, after delaying the top's early
+# register leaves, and then the last hold misses of shift mode, whose port budgets count from the mean
+# arrivals that the leaf delays move (run top-6). Each stage routes the changed nets again.
+TOP_ECO := SLEW_MARGIN=10 SETUP_MARGIN=15 HOLD_MARGIN=20 HOLD_BUFFER_PERCENT=10
+# Shift mode's hold margin is smaller, because its hold buffers on the west sample ports cost those
+# ports their functional setup (-13.2 ps in run top-7), and its slew repair mends the nets that its
+# routing lengthens (ring_out_data[18], 422 ps in run top-7).
+TOP_ECO_SHIFT := HOLD_MARGIN=10 REPAIR_SETUP=0 REPAIR_SLEW=1
+TOP_LEAVES := PARTITION_ARRIVAL=$(SC)/reports/clock_arrival.txt DELAY_BUFFER=BUFx4_ASAP7_75t_L LEAF_STEP=20 TRUNK_STEP=22
 
-$(TOP)/stamps/5_3_eco_shift: $(TOP)/stamps/5_2_detail_route force
-	@$(STAMP) $@ $< flow/scripts/eco.tcl flow/scripts/load_corners.tcl $(TOP_SDC_FILES) $(TOP_ECO) THREADS=$(LEVEL_THREADS)
-$(TOP)/5_3_eco_shift.odb: $(TOP)/stamps/5_3_eco_shift | $(TOP)/5_2_detail_route.odb
-	$(call stage,$(TOP_ROUTE_ENV) $(TOP_ECO) ECO_SDC=$(SDC_DIR)/ptd_top_shift.sdc REPAIR_SLEW=0,$(OPENROAD) flow/scripts/eco.tcl)
-
-TOP_LEAVES := PARTITION_ARRIVAL=$(SC)/reports/clock_arrival.txt DELAY_BUFFER=BUFx4_ASAP7_75t_L LEAF_STEP=20
-
-$(TOP)/stamps/5_4_eco: $(TOP)/stamps/5_3_eco_shift $(SC)/reports/clock_arrival.txt force
+$(TOP)/stamps/5_3_eco: $(TOP)/stamps/5_2_detail_route $(SC)/reports/clock_arrival.txt force
 	@$(STAMP) $@ $(filter-out force,$^) flow/scripts/eco.tcl flow/scripts/clock_leaves.tcl flow/scripts/load_corners.tcl \
 	  $(TOP_SDC_FILES) $(TOP_ECO) $(TOP_LEAVES) THREADS=$(LEVEL_THREADS)
-$(TOP)/5_4_eco.odb: $(TOP)/stamps/5_4_eco | $(TOP)/5_3_eco_shift.odb
-	$(call stage,$(TOP_ROUTE_ENV) $(TOP_ECO) $(TOP_LEAVES) ECO_SDC=$(TOP_SDC) REPAIR_SLEW=1,$(OPENROAD) flow/scripts/eco.tcl)
+$(TOP)/5_3_eco.odb: $(TOP)/stamps/5_3_eco | $(TOP)/5_2_detail_route.odb
+	$(call stage,$(TOP_ROUTE_ENV) $(TOP_ECO) $(TOP_LEAVES) ECO_SDC=$(TOP_SDC) REPAIR_SETUP=1 REPAIR_SLEW=1,$(OPENROAD) flow/scripts/eco.tcl)
 
-$(TOP)/stamps/6_1_finish: $(TOP)/stamps/5_4_eco force
+$(TOP)/stamps/5_4_eco_shift: $(TOP)/stamps/5_3_eco force
+	@$(STAMP) $@ $< flow/scripts/eco.tcl flow/scripts/load_corners.tcl $(TOP_SDC_FILES) $(TOP_ECO) $(TOP_ECO_SHIFT) THREADS=$(LEVEL_THREADS)
+$(TOP)/5_4_eco_shift.odb: $(TOP)/stamps/5_4_eco_shift | $(TOP)/5_3_eco.odb
+	$(call stage,$(TOP_ROUTE_ENV) $(TOP_ECO) ECO_SDC=$(SDC_DIR)/ptd_top_shift.sdc $(TOP_ECO_SHIFT),$(OPENROAD) flow/scripts/eco.tcl)
+
+$(TOP)/stamps/6_1_finish: $(TOP)/stamps/5_4_eco_shift force
 	@$(STAMP) $@ $< flow/scripts/finish.tcl "FILL_CELLS=$(FILL_CELLS)"
-$(TOP)/final.odb: $(TOP)/stamps/6_1_finish | $(TOP)/5_4_eco.odb
+$(TOP)/final.odb: $(TOP)/stamps/6_1_finish | $(TOP)/5_4_eco_shift.odb
 	$(call stage,$(TOP_ROUTE_ENV) "FILL_CELLS=$(FILL_CELLS)" OUT_DEF=$(TOP)/final.def OUT_NETLIST=$(TOP)/final.v \
 	  OUT_SPEF=$(TOP)/final.spef,$(OPENROAD) flow/scripts/finish.tcl)
 

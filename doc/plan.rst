@@ -766,12 +766,25 @@ stand at the west end of the channel between ``u_sc1`` and ``u_sc2``, beside
 the receive clock pins, and are fixed there before the trees are built. Trees
 are built only below the test muxes, so the receive clocks reach the mux gates
 directly and the enable flops are never delayed to match the core clock
-sinks. The SRAM clock pins are taken off their nets while the trees are built
-and then get a buffer each beside the SRAM, fed from the net that feeds the
-nearest leaf buffer of the register tree, so that they are clocked with the
-registers. Finally the top's register tree or the partition tree is delayed at
-its root, one buffer at a time, until the mean arrival at the top's registers
-equals the partition pins' arrival plus the partition's own mean.
+sinks. Each receive clock pin has one ``BUFx2_ASAP7_75t_SL`` beside the mux,
+chosen because its falling delay exceeds its rising delay by about what the
+mux's two NAND gates take back, so that both phases at the mux output stay at
+least 470 ps.
+
+The partitions' core clock pins are also taken off the tree builder, and their
+trunk is drawn: a root buffer in the channel between ``u_sc1`` and ``u_sc2``,
+one buffer in each of the two other channels, and one leaf buffer for each pin
+in a channel one partition height away (the pins stand on the partitions'
+north edges, and no row lies above ``u_sc0``). Every pin is thus three buffers
+and the same wire lengths from the test mux; the tree builder's own trunk had
+reached the pins 77 ps apart (run top-6). The SRAM clock pins are taken off
+their nets while the trees are built and then get a buffer each beside the
+SRAM, fed from the tree net that clocks the pin nearest the mean arrival of its
+clock's registers. Then the top's register tree or the partition trunk is
+delayed at its root, one buffer at a time, until the mean arrival at the top's
+registers equals the partition pins' arrival plus the partition's own mean.
+The first repair stage on the routed top measures the same on the extracted
+wires and delays the trunk again if the top's registers come later.
 
 Power and cells
 ~~~~~~~~~~~~~~~

@@ -151,6 +151,33 @@ if {[info exists ::load_only] && $::load_only} {
 # read the mode's constraints against the built tree
 read_constraints $sdc
 
+# The top's constraints do not carry the partitions' own exceptions between ring_clk and core_clk
+# (the partition's constraints, functional modes: the ring node's handshake is bounded by one core_clk
+# period and has no hold check), so they are set again on the partition's core_clk registers. The
+# other direction, core_clk to ring_clk, the top bounds in the same way for the whole design.
+if {$level eq "ptd_top" && $mode ne "shift"} {
+  set core_period [get_property [get_clocks core_clk] period]
+  set core_data {}
+  foreach pin [all_registers -clock core_clk -data_pins] {
+    if {[regexp {^u_sc\d/} [get_full_name $pin]]} {
+      lappend core_data $pin
+    }
+  }
+  # the enables of the partitions' clock gates, whose gating checks the same exceptions cover
+  foreach pin [get_pins -hierarchical -quiet */u_icg/ENA] {
+    if {[regexp {^u_sc\d/} [get_full_name $pin]]} {
+      lappend core_data $pin
+    }
+  }
+  if {![llength $core_data]} {
+    fail "$session: no core_clk register data pins inside the partitions"
+  }
+  set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to $core_data
+  set_false_path -hold -from [get_clocks ring_clk] -to $core_data
+  puts [format "flat_timing: the partitions' ring_clk to core_clk exceptions set on %d register and clock gate inputs, %.1f ps" \
+    [llength $core_data] $core_period]
+}
+
 # collect the partition boundary pins
 set boundary {}
 if {$level eq "ptd_top"} {

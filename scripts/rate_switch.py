@@ -284,6 +284,8 @@ def prepare_sdf(source, target, views, delay_instance, delay_ps):
     dropped = 0
     zeroed = {root: 0 for root in ideal}
     slowed = 0
+    models = {cell_field(cell, "INSTANCE") for cell in cells if cell_field(cell, "CELLTYPE") in ("ptd_sc", SRAM)}
+    bus_wires = []
     for cell in cells:
         celltype = cell_field(cell, "CELLTYPE")
         instance = cell_field(cell, "INSTANCE")
@@ -303,6 +305,12 @@ def prepare_sdf(source, target, views, delay_instance, delay_ps):
                 if len(fields) > 2 and fields[0] == "(INTERCONNECT" and fields[1] in ideal_drivers:
                     line = zero_line(line)
                     zeroed[fields[1].replace("\\", "")[:-2]] += 1
+                # Icarus cannot put a wire delay on one bit of a model's vector port (it stopped the
+                # annotation at an SRAM's raddr_in[5] in run top-6), so those wires go, and are counted.
+                if len(fields) > 2 and fields[0] == "(INTERCONNECT" and any(
+                        "/" in pin and pin.rsplit("/", 1)[0] in models and pin.endswith("]") for pin in fields[1:3]):
+                    bus_wires.append(max(float(value) for value in re.findall(r"[0-9]+\.[0-9]+", line)))
+                    continue
                 lines.append(line)
             cell = "\n".join(lines)
         kept.append(cell)
@@ -318,7 +326,7 @@ def prepare_sdf(source, target, views, delay_instance, delay_ps):
     if "(COND" in text or "(TIMINGCHECK" in text:
         stop("conditional paths or timing checks are left in the SDF")
     target.write_text(text)
-    return dropped, zeroed, ideal
+    return dropped, zeroed, ideal, bus_wires
 
 
 # Replace the conditional paths of a cell by one path for each pair of pins, the slowest of them where
@@ -431,10 +439,13 @@ def main():
         delay_instance = views["enable"]["u_gate0" if args.delay_enable == "full" else "u_gate1"][0]
     raw_sdf = (out / "ptd_top_raw.sdf").read_text()
     output_ps = partition_output_ps(raw_sdf, core_tree_ps)
-    dropped, zeroed, ideal = prepare_sdf(out / "ptd_top_raw.sdf", out / "ptd_top.sdf", views, delay_instance,
-                                         args.delay_ps)
+    dropped, zeroed, ideal, bus_wires = prepare_sdf(out / "ptd_top_raw.sdf", out / "ptd_top.sdf", views,
+                                                    delay_instance, args.delay_ps)
     say(f"SDF: {dropped} partition and SRAM cells left to their models, partition outputs {output_ps:.1f} ps "
         f"after its internal edge")
+    if bus_wires:
+        say(f"SDF: {len(bus_wires)} wire delays into or out of single bits of the models' vector ports left out, "
+            f"the longest {max(bus_wires):.1f} ps, because Icarus cannot annotate them")
     for root, net in ideal.items():
         say(f"SDF: {net} has {views['roots'][root][1]} sinks and no tree yet, so the {zeroed[root]} delays of its "
             f"driver {root} and its wires are set to 0 ps")

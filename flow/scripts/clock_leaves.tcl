@@ -96,3 +96,35 @@ proc delay_early_leaves {master step} {
   }
   return $added
 }
+
+# Delay the partitions' trunk at its root buffer while the partitions' registers reach the clock
+# earlier than the top's, by as many buffers as the difference holds. The trunk runs over the
+# partitions on the upper layers, where its routed wires were 70 ps faster than the placement estimate
+# on the clock layer (run top-7). Returns the number of buffers added.
+proc delay_partition_trunk {master step} {
+  set block [ord::get_db_block]
+  set top_mean [mean_clock_arrival core_clk slow]
+  set difference [expr {$top_mean - [partition_mean]}]
+  set buffers [expr {int(round($difference / $step))}]
+  puts [format "balance: top registers %.1f ps, partition registers %.1f ps, %d trunk delay buffers" \
+    $top_mean [partition_mean] [expr {max(0, $buffers)}]]
+  set root [$block findInst clktrunk_root]
+  if {$root eq "NULL"} {
+    puts "balance: no partition trunk root clktrunk_root"
+    exit 1
+  }
+  set input [$root findITerm A]
+  lassign [$root getLocation] x y
+  for {set i 0} {$i < $buffers} {incr i} {
+    set inst [odb::dbInst_create $block $master clkdelay_trunk_$i]
+    set net [odb::dbNet_create $block clkdelay_trunk_net_$i]
+    $net setSigType CLOCK
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect [$input getNet]
+    [$inst findITerm Y] connect $net
+    $input disconnect
+    $input connect $net
+  }
+  return [expr {max(0, $buffers)}]
+}

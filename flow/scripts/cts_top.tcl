@@ -27,6 +27,24 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Take the partitions' core clock pins off the tree builder as well. Their trunk is built below with
+# the same buffers and wire lengths to every pin, because the tree builder's trunk reached them 77 ps
+# apart (run top-6).
+set partition_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ptd_sc"} {
+    continue
+  }
+  set iterm [$inst findITerm core_clk]
+  lappend partition_pins [list [$inst getBBox] $iterm]
+  set partition_root [$iterm getNet]
+  $iterm disconnect
+}
+if {[llength $partition_pins] != 4} {
+  puts "cts: [llength $partition_pins] partitions, where the trunk is drawn for four"
+  exit 1
+}
+
 # Fix the mux gates where placement put them, because the tree builder otherwise moves the driver of
 # each tree toward its sinks, which leaves a long unbuffered wire between the gates.
 foreach inst [$block getInsts] {
@@ -62,6 +80,68 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
 # Buffer long leaf wires, because a leaf in the thin logic column can span the core's height and
 # miss the clock slew limit at the typical corner (run top-4).
 repair_clock_nets -max_wire_length $::env(CLOCK_MAX_WIRE)
+
+# The partitions' trunk: the partitions stand one above the other with their clock pins on their north
+# edges, and buffers stand only in the channels between them. Each pin gets a leaf buffer in a channel
+# one partition height away, reached over the partition below it or beside it, and each pair of leaves
+# a buffer halfway between them, fed from a root buffer in the middle channel. Every pin is thus three
+# buffers and the same lengths of wire from the root net.
+set partition_pins [lsort -decreasing -command {apply {{a b} {
+  expr {[[lindex $a 0] yMin] - [[lindex $b 0] yMin]}
+}}} $partition_pins]
+set pin_x {}
+set height 0
+foreach entry $partition_pins {
+  lassign $entry box iterm
+  lassign [$iterm getAvgXY] found x y
+  if {abs($y - [$box yMax]) > 1000} {
+    puts "cts: [[$iterm getInst] getName]/core_clk is not on the partition's north edge"
+    exit 1
+  }
+  lappend pin_x $x
+  set height [$box getDY]
+}
+if {[lsort -unique $pin_x] ne [lindex $pin_x 0]} {
+  puts "cts: the partitions' clock pins are not in one column"
+  exit 1
+}
+set x [lindex $pin_x 0]
+set near_x [expr {$x - $height}]
+set mid_x [expr {$x - $height / 2}]
+if {$near_x < [[lindex $partition_pins 0 0] xMin]} {
+  puts "cts: no room for the near leaves west of the clock pins"
+  exit 1
+}
+proc channel_y {upper lower} {
+  return [expr {([[lindex $upper 0] yMin] + [[lindex $lower 0] yMax]) / 2}]
+}
+set upper_channel [channel_y [lindex $partition_pins 0] [lindex $partition_pins 1]]
+set middle_channel [channel_y [lindex $partition_pins 1] [lindex $partition_pins 2]]
+set lower_channel [channel_y [lindex $partition_pins 2] [lindex $partition_pins 3]]
+set trunk_master [[ord::get_db] findMaster $::env(TRUNK_BUFFER)]
+proc trunk_buffer {name x y input} {
+  global block trunk_master
+  set inst [odb::dbInst_create $block $trunk_master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  return $net
+}
+set root_net [trunk_buffer clktrunk_root $mid_x $middle_channel $partition_root]
+set upper_net [trunk_buffer clktrunk_upper $mid_x $upper_channel $root_net]
+set lower_net [trunk_buffer clktrunk_lower $mid_x $lower_channel $root_net]
+foreach index {0 1 2 3} leaf_x [list $x $near_x $x $near_x] leaf_y [list $upper_channel $upper_channel $lower_channel $lower_channel] \
+  feed [list $upper_net $upper_net $lower_net $lower_net] {
+  set iterm [lindex $partition_pins $index 1]
+  set name clktrunk_[[$iterm getInst] getName]
+  set leaf_net [trunk_buffer $name $leaf_x $leaf_y $feed]
+  $iterm connect $leaf_net
+  puts [format "cts: %s/core_clk fed by %s at (%.1f, %.1f)" [[$iterm getInst] getName] $name \
+    [expr {$leaf_x / 1000.0}] [expr {$leaf_y / 1000.0}]]
+}
 
 # the root of each clock tree, back through the tree's buffers
 proc tree_root {net} {
@@ -135,10 +215,103 @@ foreach entry $sram_pins {
     [$best getName] [expr {$best_distance / 1000.0}]]
 }
 
+# Move each SRAM buffer's input to the nearby tree net that clocks the pin closest to the mean arrival
+# at the registers of its clock. Fed beside the nearest leaf, pins whose leaf stood far away came up to
+# 70 ps after the host registers (run top-6).
+set_propagated_clock [all_clocks]
+proc pin_arrival {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  foreach clock {core_clk host_clk} {
+    if {[dict exists $arrivals $clock]} {
+      return [list $clock [sta::time_sta_ui [lindex [dict get $arrivals $clock] 1]]]
+    }
+  }
+  return {}
+}
+foreach entry $sram_pins {
+  lassign $entry iterm root_name
+  set root [$block findNet $root_name]
+  set name "clkbuf_[string map {/ _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]"
+  set input [[$block findInst $name] findITerm A]
+  lassign [[$input getInst] getLocation] x y
+  set candidates {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || $net eq $root || [string match clktrunk* [$net getName]]} {
+      continue
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || [tree_root $net] ne $root} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    lappend candidates [list [expr {abs($dx - $x) + abs($dy - $y)}] $net]
+  }
+  # Rank the nets by the arrival at their driver's output plus a first guess of the SRAM buffer's delay
+  # and of its input wire's, and try the best few on the estimated wires.
+  set means [dict create core_clk [mean_clock_arrival core_clk] host_clk [mean_clock_arrival host_clk]]
+  set target [dict get $means [lindex [pin_arrival $iterm] 0]]
+  set ranked {}
+  foreach candidate $candidates {
+    lassign $candidate distance net
+    set driver_arrival ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver_arrival [lindex [pin_arrival $other] 1]
+      }
+    }
+    if {$driver_arrival eq ""} {
+      continue
+    }
+    set guess [expr {$driver_arrival + $::env(SRAM_BUFFER_PS) + $::env(SRAM_WIRE_PS_PER_UM) * $distance / 1000.0}]
+    lappend ranked [list [expr {abs($guess - $target)}] $distance $net]
+  }
+  set best ""
+  set best_error 1e12
+  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$::env(SRAM_CANDIDATES) - 1}]] {
+    set candidate [lrange $candidate 1 end]
+    set net [lindex $candidate 1]
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    # the mean brings the arrivals up to date before the pin's is read
+    set means [dict create core_clk [mean_clock_arrival core_clk] host_clk [mean_clock_arrival host_clk]]
+    lassign [pin_arrival $iterm] clock arrival
+    if {$clock eq ""} {
+      continue
+    }
+    set mean [dict get $means $clock]
+    set error [expr {abs($arrival - $mean)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+      set best_line [format "cts: %s/%s fed from %s %.1f um away, %.1f ps against the %s registers' %.1f ps" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] [expr {[lindex $candidate 0] / 1000.0}] \
+        $arrival $clock $mean]
+    }
+  }
+  if {$best eq ""} {
+    puts "cts: no tree net of $root_name clocks [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    exit 1
+  }
+  $input disconnect
+  $input connect $best
+  puts $best_line
+}
+
 detailed_placement
 global_connect
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+mean_clock_arrival core_clk
+foreach entry $partition_pins {
+  set iterm [lindex $entry 1]
+  puts [format "cts: %s/core_clk at %.1f ps" [[$iterm getInst] getName] [lindex [pin_arrival $iterm] 1]]
+}
 report_clock_skew -digits 1
 report_clock_latency -digits 1
 report_worst_slack -max -digits 1

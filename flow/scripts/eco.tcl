@@ -1,9 +1,21 @@
 # Repair on the routed database
 
-# Each mode gets a stage of its own, because the constraints cannot be read twice in one session.
-set ::env(FLOW_SDC) $::env(ECO_SDC)
-source [file join [file dirname [info script]] load_corners.tcl]
-set_propagated_clock [all_clocks]
+# Database and libraries at both corners, as flow/scripts/load_corners.tcl reads them, but with the
+# constraints read only once the extracted wires are loaded, as sign-off reads them. The port budgets
+# count from the register whose clock arrival is nearest the mean, and chosen without wires that
+# register was another than sign-off's: m_axis_tready read 6.8 ps better here than in sign-off
+# (run top-6), the west samples 25 ps worse (run top-7).
+read_db $::env(IN_ODB)
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+define_corners slow fast
+foreach library $::env(LIB_FILES) {
+  read_liberty -corner slow $library
+}
+foreach library $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $library
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-$::env(MAX_LAYER) -clock M4-$::env(MAX_LAYER)
 set block [ord::get_db_block]
 
@@ -17,6 +29,16 @@ proc extract_and_read {} {
 }
 define_process_corner -ext_model_index 0 X
 extract_and_read
+
+# Each mode gets a stage of its own, because the constraints cannot be read twice in one session.
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+# Free the scan enable, which the constraints hold by case analysis, so that hold repair reaches the
+# shift paths.
+if {[info exists ::env(FREE_INPUTS)]} {
+  unset_case_analysis [get_ports $::env(FREE_INPUTS)]
+}
 puts "eco: before"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -28,18 +50,26 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] 1
 }
 
-# Delay the top's early register leaves on the extracted wires, where the routed tree differs most
-# from its estimate, then repair hold, and slew where the stage asks for it.
+# Delay the partitions' trunk and then the top's early register leaves on the extracted wires, where
+# the routed tree differs most from its estimate, then repair slew and setup where the stage asks for
+# them, and hold last.
 global_route -start_incremental
 if {[info exists ::env(PARTITION_ARRIVAL)]} {
   source [file join [file dirname [info script]] clock_leaves.tcl]
+  set trunk_buffers [delay_partition_trunk [[ord::get_db] findMaster $::env(DELAY_BUFFER)] $::env(TRUNK_STEP)]
+  puts "eco: $trunk_buffers trunk delay buffers"
   set leaf_buffers [delay_early_leaves [[ord::get_db] findMaster $::env(DELAY_BUFFER)] $::env(LEAF_STEP)]
   puts "eco: $leaf_buffers leaf delay buffers"
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 if {$::env(REPAIR_SLEW)} {
   repair_design -slew_margin $::env(SLEW_MARGIN)
 }
+# Setup before hold, with a margin, because the flow's timing on its own extraction read 6.8 ps better than
+# sign-off's at m_axis_tready (run top-6).
+if {$::env(REPAIR_SETUP)} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+}
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
 # Legalize only the new cells, so that the rest keep their places.
 set locked {}
