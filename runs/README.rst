@@ -157,5 +157,27 @@ standard-cell area without taps and fill.
      - 0
      - 14,392
      - 1,745.1
+   * - top-7
+     - ``ptd_top``
+     - 59908fb
+     - GDS; sign-off not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - not counted
+     - not counted
+   * - top-8
+     - ``ptd_top``
+     - 59908fb
+     - GDS and whole sign-off
+     - -3.6
+     - -6.3
+     - +5.0 ps
+     - 0
+     - 0
+     - 13,904
+     - 1,702.0
 
 Each run has a short record beside this table, titled by what the run did.
