@@ -46,7 +46,7 @@
     "top": "ptd_tb",
     "files": ["tb/ptd_tb.sv"],
     "inc": [],
-    "data": ["tb/vectors"],
+    "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": [
       "+test=workload",

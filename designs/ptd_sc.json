@@ -45,7 +45,7 @@
       "tb/ptd_tb.sv"
     ],
     "inc": [],
-    "data": ["tb/vectors"],
+    "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": [
       "+test=workload",

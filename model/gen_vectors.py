@@ -11,7 +11,7 @@ from link import INTERP_LATENCY, INTERP_SHIFT, Stream, run_subcarrier, score
 from ptd_model import Partition, pack_symbol_word
 
 ROOT = Path(__file__).resolve().parent.parent
-VECTORS = ROOT / "tb" / "vectors"
+VECTORS = ROOT / "tests" / "cases"
 SIZE_LIMIT = 8 * 1024 * 1024
 
 # idle lead-in and closing tail, in lines

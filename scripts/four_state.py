@@ -28,7 +28,7 @@ def main():
     parser.add_argument("--host-reset", type=float, default=HOST_RESET, help="host_rst_n length in ns")
     parser.add_argument("--ring-reset", type=float, default=RING_RESET, help="ring_rst_n length in ns")
     parser.add_argument("--cycles", type=int, default=400, help="core cycles checked after the release")
-    parser.add_argument("--scenario", default="workload", help="sample vectors from tb/vectors/")
+    parser.add_argument("--scenario", default="workload", help="sample vectors from tests/cases/")
     arguments = parser.parse_args()
     tag = "four_state"
     folder = Path(arguments.out or netsim.ROOT / "build" / "netsim" / arguments.level)
@@ -42,7 +42,7 @@ def main():
         bench = netsim.ROOT / "tb" / "netlist" / "four_state_tb.sv"
         netsim.require_file(bench, "testbench")
         partitions = 4 if arguments.level == "ptd_top" else 1
-        streams = [netsim.ROOT / "tb" / "vectors" / arguments.scenario / f"sc{index}_in.hex" for index in range(partitions)]
+        streams = [netsim.ROOT / "tests" / "cases" / arguments.scenario / f"sc{index}_in.hex" for index in range(partitions)]
         for stream in streams:
             netsim.require_file(stream, "sample vectors")
         say(f"{arguments.level}: {netlist}" + (f" with {partition}" if partition else ""))

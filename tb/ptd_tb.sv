@@ -1979,18 +1979,18 @@ module ptd_tb;
     int    start;
     bit    marks [3];
 
-    note($sformatf("loading tb/vectors/%s", scenario));
+    note($sformatf("loading tests/cases/%s", scenario));
     for (int i = 0; i < 4 * MAX_LINES; i++) begin
       in_memory[i] = 36'h800000000;
       ted_memory[i] = 16'h8000;
       sym_memory[i] = 52'h8000000000000;
     end
     for (int k = 0; k < 4; k++) begin
-      path = $sformatf("tb/vectors/%s/sc%0d_in.hex", scenario, k);
+      path = $sformatf("tests/cases/%s/sc%0d_in.hex", scenario, k);
       $readmemh(path, in_memory, k * MAX_LINES);
-      path = $sformatf("tb/vectors/%s/sc%0d_ted.hex", scenario, k);
+      path = $sformatf("tests/cases/%s/sc%0d_ted.hex", scenario, k);
       $readmemh(path, ted_memory, k * MAX_LINES);
-      path = $sformatf("tb/vectors/%s/sc%0d_sym.hex", scenario, k);
+      path = $sformatf("tests/cases/%s/sc%0d_sym.hex", scenario, k);
       $readmemh(path, sym_memory, k * MAX_LINES);
     end
 
@@ -2005,10 +2005,10 @@ module ptd_tb;
         ted_lines = ted_lines + 1;
       end
       if (lines[k] == 0 || lines[k] >= MAX_LINES) begin
-        fail($sformatf("tb/vectors/%s/sc%0d_in.hex is missing, empty or too long", scenario, k));
+        fail($sformatf("tests/cases/%s/sc%0d_in.hex is missing, empty or too long", scenario, k));
       end
       if (ted_lines != lines[k] || lines[k] != lines[0]) begin
-        fail($sformatf("tb/vectors/%s: subcarrier %0d has %0d input and %0d ted lines, subcarrier 0 %0d",
+        fail($sformatf("tests/cases/%s: subcarrier %0d has %0d input and %0d ted lines, subcarrier 0 %0d",
                        scenario, k, lines[k], ted_lines, lines[0]));
       end
     end
@@ -2031,20 +2031,20 @@ module ptd_tb;
         end
       end
       if (count < 3) begin
-        fail($sformatf("tb/vectors/%s/sc%0d_sym.hex holds fewer than three frames", scenario, k));
+        fail($sformatf("tests/cases/%s/sc%0d_sym.hex holds fewer than three frames", scenario, k));
       end
       vector_frame_length[k][count-1] = sym_lines - vector_frame_start[k][count-1];
       if (k == 0) begin
         vector_frames = count;
       end else if (count != vector_frames) begin
-        fail($sformatf("tb/vectors/%s: subcarrier %0d has %0d frames, subcarrier 0 %0d", scenario, k,
+        fail($sformatf("tests/cases/%s: subcarrier %0d has %0d frames, subcarrier 0 %0d", scenario, k,
                        count, vector_frames));
       end
     end
     for (int f = 0; f < vector_frames - 1; f++) begin
       for (int k = 0; k < 4; k++) begin
         if (vector_frame_length[k][f] != vector_frame_length[0][f] || vector_frame_length[k][f] % 4 != 0) begin
-          fail($sformatf("tb/vectors/%s: frame %0d has %0d pairs on subcarrier %0d", scenario, f,
+          fail($sformatf("tests/cases/%s: frame %0d has %0d pairs on subcarrier %0d", scenario, f,
                          vector_frame_length[k][f], k));
         end
       end

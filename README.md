@@ -100,7 +100,7 @@ the placed partition's views, and `signoff run --early` on both levels. CI calls
 | `make ci-flow` | `ptd_sc` through global placement and scan, as CI runs it |
 | `make check-floorplan` | the floorplan and scan targets of both placed levels |
 | `make pictures` | the layout pictures in `runs/` |
-| `python3 model/gen_vectors.py` | the bench vectors in `tb/vectors` |
+| `python3 model/gen_vectors.py` | the bench vectors in `tests/cases` |
 
 Every result under `build/` is rebuilt from committed files. Set `THREADS`
 (or `SC_THREADS` and `TOP_THREADS`) to pin the thread count (default 8), so
@@ -119,8 +119,9 @@ The project's own checks of the routed netlists run outside CI:
 | Folder | What it holds |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | the self-checking top-level testbench, its vectors and simulation models |
+| `tb/` | the self-checking top-level testbench and simulation models |
 | `model/` | the bit-accurate reference model |
+| `tests/cases/` | the bench vectors that the model writes, one folder a scenario (`tests/fixtures/` would hold files taken from elsewhere; there are none) |
 | `constraints/` | SDC for each level and mode (`full`, `half`, `shift`) |
 | `flow/`, `Makefile` | ORFS synthesis settings and the project's own OpenROAD stages |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
