@@ -330,18 +330,26 @@ $(TOP)/reports/3_4_detail_place.pass: $(TOP)/stamps/3_4_detail_place $(TOP)/stam
 
 # clock trees, routing and finish
 
-# The receive clock pin buffer is the one whose falling delay exceeds its rising delay by about what the
-# rate mux's two NAND gates take back (0.6 ps at SS), so that both phases at the mux output stay at
-# least 470 ps at full rate: BUFx4 left a 467.8 ps low phase (run top-6), BUFx2 in SLVT 0.65 ps of
-# difference against the gates' 0.61 ps (report_dcalc on run top-6).
+# The receive clock pin buffers start as BUFx2 in SLVT. The functional repair stage then gives the
+# rx_clk_f buffer the candidate whose edges reach the rate mux output nearest half a period apart on
+# the routed top's extracted wires (flow/scripts/pin_buffer.tcl), because at full rate both phases
+# there must stay at least 470 ps of 470.6: chosen on the wires of run top-6, BUFx2 in SLVT left a
+# 469.9 ps high phase in run top-8.
 CLOCK_PORT_BUFFER := BUFx2_ASAP7_75t_SL
+PIN_BUFFER_CANDIDATES := $(foreach vt,L R SL,$(foreach size,2 3 4f 6f 12f 16f,BUFx$(size)_ASAP7_75t_$(vt)))
 TOP_ROUTE_ENV := $(TOP_ENV) "FAST_LIB_FILES=$(FAST_CELL_LIBS) $(SRAM_LIB) $(SC_FAST_LIB)" MAX_LAYER=M7 \
   REPORT_DIR=$(TOP)/reports CLOCK_TREE_BUILT=1 FREE_INPUTS=scan_en "PLACE_DISPLACEMENT=-max_displacement {2000 400}"
+# Leaves of at most 10 registers: the top's registers stand in a 12 um wide column, where 20 to a leaf
+# spanned up to 50 um and the long-wire buffers after the tree made some of them 50 ps late (run
+# top-8). With 10, the placement estimate's host_clk register arrivals spread 18 ps from the 5th to
+# the 95th percentile instead of 38, and core_clk's 40 instead of 48 (run top-9).
 TOP_CTS := CLOCK_LAYER=M5 CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_L SRAM_CLOCK_BUFFER=BUFx4_ASAP7_75t_L SRAM_CANDIDATES=6 SRAM_BUFFER_PS=30 SRAM_WIRE_PS_PER_UM=0.6 \
   TRUNK_BUFFER=BUFx12f_ASAP7_75t_L "CLOCK_PORT_BUFFERS=rx_clk_f rx_clk_h" CLOCK_PORT_BUFFER=$(CLOCK_PORT_BUFFER) CLOCK_MAX_WIRE=50 \
-  "CTS_BUFFERS=BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=40 \
+  "CTS_BUFFERS=BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" CTS_CLUSTER_SIZE=10 CTS_CLUSTER_DIAMETER=40 \
   SETUP_MARGIN=10 HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=40
-TOP_BALANCE := DELAY_BUFFER=BUFx4_ASAP7_75t_L BALANCE_STEP=24 BALANCE_TOLERANCE=15 MAX_DELAY_BUFFERS=20 \
+# The balance tolerance is 20 ps, because with the smaller leaves one delay buffer at the register
+# tree's root took 32.5 ps and left 15.6 ps (run top-9); the repair stage's leaf delays take up the rest.
+TOP_BALANCE := DELAY_BUFFER=BUFx4_ASAP7_75t_L BALANCE_STEP=24 BALANCE_TOLERANCE=20 MAX_DELAY_BUFFERS=20 \
   PARTITION_ARRIVAL=$(SC)/reports/clock_arrival.txt
 TOP_SCAN_BALANCE := DELAY_BUFFER=BUFx4_ASAP7_75t_L BALANCE_STEP=24 BALANCE_TOLERANCE=15 MAX_DELAY_BUFFERS=80 \
   SHIFT_SDC=$(SDC_DIR)/ptd_top_shift.sdc PARTITION_ARRIVAL=$(SC)/reports/clock_arrival.txt
@@ -387,21 +395,32 @@ $(TOP)/5_2_detail_route.odb: $(TOP)/stamps/5_2_detail_route | $(TOP)/5_1_global_
 # Repair setup, slew and hold of the functional mode on extracted wires, after delaying the top's early
 # register leaves, and then the last hold misses of shift mode, whose port budgets count from the mean
 # arrivals that the leaf delays move (run top-6). Each stage routes the changed nets again.
-TOP_ECO := SLEW_MARGIN=10 SETUP_MARGIN=15 HOLD_MARGIN=20 HOLD_BUFFER_PERCENT=10
+# The setup margin covers what the shift-mode stage's rerouting and hold buffers take from functional
+# paths (19.2 ps at m_axis_tready in run top-8).
+TOP_ECO := SLEW_MARGIN=10 SETUP_MARGIN=30 HOLD_MARGIN=20 HOLD_BUFFER_PERCENT=10
 # Shift mode's hold margin is smaller, because its hold buffers on the west sample ports cost those
 # ports their functional setup (-13.2 ps in run top-7), and its slew repair mends the nets that its
 # routing lengthens (ring_out_data[18], 422 ps in run top-7).
-TOP_ECO_SHIFT := HOLD_MARGIN=10 REPAIR_SETUP=0 REPAIR_SLEW=1
+# Its slew margin is 25%, because the full reroute after it took u_ring/_163_ from under 288 ps
+# to 332.8 ps (run top-9). It also matches each partition's ring_clk pin to its core_clk pin for the
+# scan clock on the extracted wires (flow/scripts/scan_pins.tcl): in run top-9 they stood 11 to 75 ps
+# apart at SS, and shift-mode hold inside the partitions missed by 79 ps in flat timing.
+SCAN_PIN_CANDIDATES := $(foreach vt,L R SL,$(foreach size,2 3 4 4f 5 6f,BUFx$(size)_ASAP7_75t_$(vt)))
+TOP_ECO_SHIFT := HOLD_MARGIN=10 REPAIR_SETUP=0 REPAIR_SLEW=1 SLEW_MARGIN=25 DELAY_BUFFER=BUFx4_ASAP7_75t_L SCAN_PIN_STEPS=12 \
+  "SCAN_PIN_CANDIDATES=$(SCAN_PIN_CANDIDATES)"
 TOP_LEAVES := PARTITION_ARRIVAL=$(SC)/reports/clock_arrival.txt DELAY_BUFFER=BUFx4_ASAP7_75t_L LEAF_STEP=20 TRUNK_STEP=22
 
 $(TOP)/stamps/5_3_eco: $(TOP)/stamps/5_2_detail_route $(SC)/reports/clock_arrival.txt force
 	@$(STAMP) $@ $(filter-out force,$^) flow/scripts/eco.tcl flow/scripts/clock_leaves.tcl flow/scripts/load_corners.tcl \
-	  $(TOP_SDC_FILES) $(TOP_ECO) $(TOP_LEAVES) THREADS=$(LEVEL_THREADS)
+	  flow/scripts/pin_buffer.tcl $(TOP_SDC_FILES) $(TOP_ECO) $(TOP_LEAVES) "PIN_BUFFER_CANDIDATES=$(PIN_BUFFER_CANDIDATES)" \
+	  THREADS=$(LEVEL_THREADS)
 $(TOP)/5_3_eco.odb: $(TOP)/stamps/5_3_eco | $(TOP)/5_2_detail_route.odb
-	$(call stage,$(TOP_ROUTE_ENV) $(TOP_ECO) $(TOP_LEAVES) ECO_SDC=$(TOP_SDC) REPAIR_SETUP=1 REPAIR_SLEW=1,$(OPENROAD) flow/scripts/eco.tcl)
+	$(call stage,$(TOP_ROUTE_ENV) $(TOP_ECO) $(TOP_LEAVES) ECO_SDC=$(TOP_SDC) REPAIR_SETUP=1 REPAIR_SLEW=1 \
+	  "PIN_BUFFER_CANDIDATES=$(PIN_BUFFER_CANDIDATES)",$(OPENROAD) flow/scripts/eco.tcl)
 
 $(TOP)/stamps/5_4_eco_shift: $(TOP)/stamps/5_3_eco force
-	@$(STAMP) $@ $< flow/scripts/eco.tcl flow/scripts/load_corners.tcl $(TOP_SDC_FILES) $(TOP_ECO) $(TOP_ECO_SHIFT) THREADS=$(LEVEL_THREADS)
+	@$(STAMP) $@ $< flow/scripts/eco.tcl flow/scripts/load_corners.tcl flow/scripts/scan_pins.tcl $(TOP_SDC_FILES) $(TOP_ECO) \
+	  $(TOP_ECO_SHIFT) THREADS=$(LEVEL_THREADS)
 $(TOP)/5_4_eco_shift.odb: $(TOP)/stamps/5_4_eco_shift | $(TOP)/5_3_eco.odb
 	$(call stage,$(TOP_ROUTE_ENV) $(TOP_ECO) ECO_SDC=$(SDC_DIR)/ptd_top_shift.sdc $(TOP_ECO_SHIFT),$(OPENROAD) flow/scripts/eco.tcl)
 

@@ -766,10 +766,14 @@ stand at the west end of the channel between ``u_sc1`` and ``u_sc2``, beside
 the receive clock pins, and are fixed there before the trees are built. Trees
 are built only below the test muxes, so the receive clocks reach the mux gates
 directly and the enable flops are never delayed to match the core clock
-sinks. Each receive clock pin has one ``BUFx2_ASAP7_75t_SL`` beside the mux,
-chosen because its falling delay exceeds its rising delay by about what the
-mux's two NAND gates take back, so that both phases at the mux output stay at
-least 470 ps.
+sinks. Each receive clock pin has one buffer beside the mux. At full rate both
+phases at the mux output must stay at least 470 ps of the 470.6 ps half
+period, so the path's falling and rising delays from the ``rx_clk_f`` pin may
+differ by 0.6 ps at most. The ``rx_clk_f`` buffer is therefore chosen in the
+first repair stage on the routed top, on its own extracted wires: of
+``BUFx2`` to ``BUFx16f`` in the three Vt flavours, the one whose two edges
+reach the mux output nearest half a period apart at the slow corner. A buffer
+chosen on an earlier run's wires had left a 469.9 ps high phase (run top-8).
 
 The partitions' core clock pins are also taken off the tree builder, and their
 trunk is drawn: a root buffer in the channel between ``u_sc1`` and ``u_sc2``,
@@ -785,6 +789,30 @@ delayed at its root, one buffer at a time, until the mean arrival at the top's
 registers equals the partition pins' arrival plus the partition's own mean.
 The first repair stage on the routed top measures the same on the extracted
 wires and delays the trunk again if the top's registers come later.
+
+In shift mode ``scan_clk`` enters every test mux, and the scan balance stage
+delays the scan input of each mux whose tree comes early, one buffer at a
+time; these buffers carry only the scan clock. A tree that reaches the
+partitions is judged by the partitions' pins alone, so that each partition
+gets ``scan_clk`` on its core and ring clock pins together, as it was signed
+off; where the ring tree's pins come later, the core tree's scan input is
+delayed instead. Judged with the top's registers as well, the ring tree's 120
+top registers had set its mean, and the partitions' ring pins got ``scan_clk``
+370 ps after their core pins (run top-8, flat timing). On the routed top the
+placement estimate no longer holds: the ring tree gains long-wire buffers and
+the core trunk runs on the upper layers, and the ring pins stood 11 to 75 ps
+after the core pins (run top-9). The shift-mode repair stage therefore matches
+the pins again on the extracted wires: it takes buffers out of the ring mux's
+scan chain until the latest partition's ring pin meets its core pin, delays
+each other partition's ring pin by buffers of its own beside the pin net's
+driver, and gives the last buffer of each the master that leaves the least
+difference. Functional ``ring_clk`` passes the pin buffers too; inside a
+partition ``ring_clk`` and ``core_clk`` are unrelated in the functional modes.
+
+The tree builder clusters the top's registers at most 10 to a leaf, because
+they stand in a 12 um wide column, where 20 to a leaf spanned up to 50 um and
+the long-wire buffers that followed made some registers 50 ps late (run
+top-8).
 
 Power and cells
 ~~~~~~~~~~~~~~~

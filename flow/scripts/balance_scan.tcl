@@ -46,12 +46,19 @@ proc tree_mux {net} {
   return ""
 }
 
-# mean scan clock arrival of each test mux's registers, partition registers included
+# Mean scan clock arrival of each test mux's registers. A partition's pins count with the partition's
+# own core_clk arrival added, so that they compare with the top's registers. A tree that reaches the
+# partitions is judged by their pins alone, because each partition was signed off with scan_clk on its
+# core and ring clock pins together: judged with the top's registers too, the ring tree's mean was its
+# 120 top registers', and the partitions' ring pins got scan_clk 370 ps after their core pins (run
+# top-8, flat timing). Both kinds of pin count with the core_clk arrival, so that the trees balance
+# when the pins meet.
 proc tree_means {} {
   global own
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set sums {}
+  set partition_sums {}
   set sinks [sta::all_registers -clock_pins]
   foreach pin [get_pins {u_sc*/core_clk u_sc*/ring_clk}] {
     lappend sinks $pin
@@ -69,15 +76,21 @@ proc tree_means {} {
     set time [sta::time_sta_ui [lindex [dict get $arrivals scan_clk] 1]]
     set master [[$iterm getInst] getMaster]
     if {[$master getName] eq "ptd_sc"} {
-      set time [expr {$time + [dict get $own [[$iterm getMTerm] getName]]}]
+      set time [expr {$time + [dict get $own core_clk]}]
+      dict lappend partition_sums $mux $time
     }
     dict lappend sums $mux $time
+  }
+  set ::partition_muxes [dict keys $partition_sums]
+  dict for {mux times} $partition_sums {
+    dict set sums $mux $times
   }
   return [dict map {mux times} $sums {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
 }
 
 # Delay the scan clock at the input of every other test mux, one buffer at a time, until its tree
-# reaches its registers with the core clock's tree. Only shift mode passes these buffers.
+# reaches its registers with the core clock's tree; where a tree that reaches the partitions comes
+# later than the core tree, delay the core tree instead. Only shift mode passes these buffers.
 set master [[ord::get_db] findMaster $::env(DELAY_BUFFER)]
 set added 0
 set step $::env(BALANCE_STEP)
@@ -93,6 +106,10 @@ while {1} {
     if {$difference > $worst_difference} {
       set worst $mux
       set worst_difference $difference
+    }
+    if {$mux in $::partition_muxes && -$difference > $worst_difference} {
+      set worst u_test_mux
+      set worst_difference [expr {-$difference}]
     }
   }
   if {$worst eq "" || $worst_difference <= $step / 2 || $added >= $::env(MAX_DELAY_BUFFERS)} {

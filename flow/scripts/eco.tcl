@@ -54,6 +54,21 @@ foreach inst [$block getInsts] {
 # the routed tree differs most from its estimate, then repair slew and setup where the stage asks for
 # them, and hold last.
 global_route -start_incremental
+# The receive clock pin buffer: the one on these wires whose two edges reach the rate mux output
+# nearest half a period apart. It is legalized with the new cells.
+if {[info exists ::env(PIN_BUFFER_CANDIDATES)]} {
+  source [file join [file dirname [info script]] pin_buffer.tcl]
+  set pin_buffer [choose_pin_buffer $::env(PIN_BUFFER_CANDIDATES)]
+  dict unset placed [$pin_buffer getName]
+}
+# Shift mode: the scan clock reaches each partition's core and ring clock pins together.
+if {[info exists ::env(SCAN_PIN_CANDIDATES)]} {
+  source [file join [file dirname [info script]] scan_pins.tcl]
+  foreach name [match_scan_pins [[ord::get_db] findMaster $::env(DELAY_BUFFER)] $::env(SCAN_PIN_CANDIDATES) \
+    $::env(SCAN_PIN_STEPS)] {
+    dict unset placed $name
+  }
+}
 if {[info exists ::env(PARTITION_ARRIVAL)]} {
   source [file join [file dirname [info script]] clock_leaves.tcl]
   set trunk_buffers [delay_partition_trunk [[ord::get_db] findMaster $::env(DELAY_BUFFER)] $::env(TRUNK_STEP)]
@@ -79,11 +94,28 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# The legalizer can leave two new cells overlapping, which only the placement check then finds
+# (DPL-0033 after 1,512 hold buffers, run top-9): legalize once more from there, and at last with
+# every cell free.
 detailed_placement {*}$::env(PLACE_DISPLACEMENT)
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-check_placement -verbose
+if {[catch {check_placement -verbose} message]} {
+  puts "eco: the placement check failed ($message), legalizing the new cells once more"
+  foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement {*}$::env(PLACE_DISPLACEMENT)
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {[catch {check_placement -verbose} message]} {
+    puts "eco: the placement check failed again ($message), legalizing with every cell free"
+    detailed_placement {*}$::env(PLACE_DISPLACEMENT)
+    check_placement -verbose
+  }
+}
 global_connect
 global_route -end_incremental
 
@@ -108,3 +140,6 @@ puts "eco: after"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators
+if {[info exists ::env(PIN_BUFFER_CANDIDATES)]} {
+  puts [format "eco: rate mux output fall less rise %.2f ps on the new wires" [rate_mux_duty_error]]
+}

@@ -1,0 +1,226 @@
+# Scan clock at the partitions' clock pins on the extracted wires
+#
+# Each partition was signed off with scan_clk on its core_clk and ring_clk pins at the same time. At
+# the top the two pins hang on different trees: the core pins on the drawn trunk below the core test
+# mux, the ring pins on the tree builder's ring tree below the ring test mux. The scan balance stage
+# matches them on placement estimates, but on the routed top the ring pins came 147 ps after the core
+# pins (run top-9, flat timing: shift-mode hold inside the partitions missed by 79 ps), because the
+# ring tree gained long-wire buffers and the trunk runs on the upper layers. This stage matches them on
+# the extracted wires, with the scan-only delay chains in front of the two test muxes' scan inputs.
+
+# scan_clk arrival in ps at a pin at the slow corner, midway between early and late
+proc scan_arrival {pin} {
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals scan_clk slow]} {
+    puts "scan_pins: scan_clk does not reach [get_full_name $pin] at the slow corner"
+    exit 1
+  }
+  return [sta::time_sta_ui [dict get $arrivals scan_clk slow]]
+}
+
+# ring pin less core pin arrival in ps of each partition
+proc scan_pin_differences {{report 0}} {
+  sta::delays_invalid
+  sta::arrivals_invalid
+  sta::worst_slack_cmd max
+  set differences {}
+  foreach core [get_pins u_sc*/core_clk] {
+    set partition [get_full_name [$core instance]]
+    set core_time [scan_arrival $core]
+    set ring_time [scan_arrival [get_pins $partition/ring_clk]]
+    dict set differences $partition [expr {$ring_time - $core_time}]
+    if {$report} {
+      puts [format "scan_pins: %s core_clk %.1f ps, ring_clk %.1f ps, ring less core %.1f ps" $partition \
+        $core_time $ring_time [expr {$ring_time - $core_time}]]
+    }
+  }
+  if {[dict size $differences] == 0} {
+    puts "scan_pins: no partition clock pins"
+    exit 1
+  }
+  return $differences
+}
+
+# the latest partition's ring pin less core pin arrival
+proc scan_pin_error {{report 0}} {
+  return [tcl::mathfunc::max {*}[dict values [scan_pin_differences $report]]]
+}
+
+# one partition's ring pin less core pin arrival
+proc partition_scan_error {partition} {
+  return [dict get [scan_pin_differences] $partition]
+}
+
+# the delay buffers in front of a test mux's scan input, the one nearest the mux first
+proc scan_chain {mux} {
+  set block [ord::get_db_block]
+  set chain {}
+  set net [[[$block findInst u_clock/$mux/u_gate1] findITerm A] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match scandelay_* [$driver getName]]} {
+      return $chain
+    }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# take the chain buffer nearest the mux out
+proc remove_scan_buffer {mux} {
+  set buffer [lindex [scan_chain $mux] 0]
+  set block [ord::get_db_block]
+  set pin [[$block findInst u_clock/$mux/u_gate1] findITerm A]
+  set feed [[$buffer findITerm A] getNet]
+  set output [$pin getNet]
+  $pin disconnect
+  $pin connect $feed
+  puts "scan_pins: $mux loses [$buffer getName]"
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+# put one more buffer in front of the mux's scan input
+proc add_scan_buffer {mux master index} {
+  set block [ord::get_db_block]
+  set pin [[$block findInst u_clock/$mux/u_gate1] findITerm A]
+  set inst [odb::dbInst_create $block $master scandelay_${mux}_match_$index]
+  set net [odb::dbNet_create $block scandelay_${mux}_match_net_$index]
+  $net setSigType CLOCK
+  lassign [[$pin getInst] getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect [$pin getNet]
+  [$inst findITerm Y] connect $net
+  $pin disconnect
+  $pin connect $net
+  puts "scan_pins: $mux gains [$inst getName]"
+  return $inst
+}
+
+# put one delay buffer in front of a partition's ring_clk pin, beside the pin net's driver
+proc add_ring_pin_buffer {partition master index} {
+  set block [ord::get_db_block]
+  set pin [[$block findInst $partition] findITerm ring_clk]
+  set net [$pin getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set inst [odb::dbInst_create $block $master scandelay_${partition}_ring_$index]
+  set output [odb::dbNet_create $block scandelay_${partition}_ring_net_$index]
+  $output setSigType CLOCK
+  lassign [$driver getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  $pin disconnect
+  $pin connect $output
+  puts "scan_pins: $partition/ring_clk gains [$inst getName]"
+  return $inst
+}
+
+# take the buffer nearest a partition's ring_clk pin out again
+proc remove_ring_pin_buffer {partition buffer} {
+  set pin [[[ord::get_db_block] findInst $partition] findITerm ring_clk]
+  set output [$pin getNet]
+  set feed [[$buffer findITerm A] getNet]
+  $pin disconnect
+  $pin connect $feed
+  puts "scan_pins: $partition/ring_clk loses [$buffer getName]"
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+# give a buffer the candidate master that leaves the error that a command returns nearest zero
+proc fine_step {buffer candidates command} {
+  set best [[$buffer getMaster] getName]
+  set best_error [{*}$command]
+  foreach name $candidates {
+    $buffer swapMaster [[ord::get_db] findMaster $name]
+    set error [{*}$command]
+    if {abs($error) < abs($best_error)} {
+      set best $name
+      set best_error $error
+    }
+  }
+  $buffer swapMaster [[ord::get_db] findMaster $best]
+  puts [format "scan_pins: %s gets %s, %.1f ps" [$buffer getName] $best $best_error]
+}
+
+# First bring the latest partition's ring pin to its core pin: take buffers out of the ring mux's
+# scan chain, or add them to the core mux's, one at a time while that brings the difference nearer
+# zero, and give the chain buffer nearest a mux the master that leaves the least. Then delay each
+# other partition's ring pin by its own buffers, the last of which gets the master that leaves the
+# least. The ring tree's functional ring_clk passes these pin buffers too; inside a partition
+# ring_clk and core_clk are unrelated in functional modes. Returns the names of the buffers that were
+# added or given another master, for legalizing.
+proc match_scan_pins {master candidates limit} {
+  set added {}
+  set error [scan_pin_error 1]
+  puts [format "scan_pins: latest ring pin less its core pin %.1f ps before" $error]
+  for {set step 0} {$step < $limit} {incr step} {
+    if {$error > 0} {
+      set late u_ring_test_mux
+      set early u_test_mux
+    } else {
+      set late u_test_mux
+      set early u_ring_test_mux
+    }
+    if {[llength [scan_chain $late]] > 0} {
+      set undo [list add $late]
+      remove_scan_buffer $late
+    } else {
+      lappend added [add_scan_buffer $early $master [llength $added]]
+      set undo [list remove $early]
+    }
+    set new_error [scan_pin_error]
+    puts [format "scan_pins: latest ring pin less its core pin %.1f ps" $new_error]
+    if {abs($new_error) >= abs($error)} {
+      # the step overshot: take it back
+      lassign $undo action mux
+      if {$action eq "add"} {
+        lappend added [add_scan_buffer $mux $master [llength $added]]
+      } else {
+        set added [lrange $added 0 end-1]
+        remove_scan_buffer $mux
+      }
+      break
+    }
+    set error $new_error
+  }
+  set chain [concat [scan_chain u_ring_test_mux] [scan_chain u_test_mux]]
+  if {[llength $chain] > 0} {
+    fine_step [lindex $chain 0] $candidates scan_pin_error
+    lappend added [lindex $chain 0]
+  }
+
+  # each other partition's ring pin
+  dict for {partition difference} [scan_pin_differences] {
+    set pin_buffers {}
+    while {[llength $pin_buffers] < $limit} {
+      set buffer [add_ring_pin_buffer $partition $master [llength $pin_buffers]]
+      set new_difference [partition_scan_error $partition]
+      if {abs($new_difference) >= abs($difference)} {
+        remove_ring_pin_buffer $partition $buffer
+        break
+      }
+      lappend pin_buffers $buffer
+      set difference $new_difference
+    }
+    if {[llength $pin_buffers] > 0} {
+      fine_step [lindex $pin_buffers end] $candidates [list partition_scan_error $partition]
+      set added [concat $added $pin_buffers]
+    }
+  }
+  scan_pin_differences 1
+  return [lsort -unique [lmap inst $added {$inst getName}]]
+}
