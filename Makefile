@@ -424,9 +424,18 @@ $(TOP)/stamps/5_4_eco_shift: $(TOP)/stamps/5_3_eco force
 $(TOP)/5_4_eco_shift.odb: $(TOP)/stamps/5_4_eco_shift | $(TOP)/5_3_eco.odb
 	$(call stage,$(TOP_ROUTE_ENV) $(TOP_ECO) ECO_SDC=$(SDC_DIR)/ptd_top_shift.sdc $(TOP_ECO_SHIFT),$(OPENROAD) flow/scripts/eco.tcl)
 
-$(TOP)/stamps/6_1_finish: $(TOP)/stamps/5_4_eco_shift force
+# Functional hold once more, because the shift stage's ring pin buffers delay functional ring_clk at
+# the partitions too: ring_out_ready to u_sc3 missed hold by 6.8 ps at FF (run top-9).
+TOP_ECO_HOLD := HOLD_MARGIN=10 REPAIR_SETUP=0 REPAIR_SLEW=1 SLEW_MARGIN=25
+$(TOP)/stamps/5_5_eco_hold: $(TOP)/stamps/5_4_eco_shift force
+	@$(STAMP) $@ $< flow/scripts/eco.tcl flow/scripts/load_corners.tcl $(TOP_SDC_FILES) $(TOP_ECO) $(TOP_ECO_HOLD) \
+	  THREADS=$(LEVEL_THREADS)
+$(TOP)/5_5_eco_hold.odb: $(TOP)/stamps/5_5_eco_hold | $(TOP)/5_4_eco_shift.odb
+	$(call stage,$(TOP_ROUTE_ENV) $(TOP_ECO) ECO_SDC=$(TOP_SDC) $(TOP_ECO_HOLD),$(OPENROAD) flow/scripts/eco.tcl)
+
+$(TOP)/stamps/6_1_finish: $(TOP)/stamps/5_5_eco_hold force
 	@$(STAMP) $@ $< flow/scripts/finish.tcl "FILL_CELLS=$(FILL_CELLS)"
-$(TOP)/final.odb: $(TOP)/stamps/6_1_finish | $(TOP)/5_4_eco_shift.odb
+$(TOP)/final.odb: $(TOP)/stamps/6_1_finish | $(TOP)/5_5_eco_hold.odb
 	$(call stage,$(TOP_ROUTE_ENV) "FILL_CELLS=$(FILL_CELLS)" OUT_DEF=$(TOP)/final.def OUT_NETLIST=$(TOP)/final.v \
 	  OUT_SPEF=$(TOP)/final.spef,$(OPENROAD) flow/scripts/finish.tcl)
 

@@ -179,5 +179,16 @@ standard-cell area without taps and fill.
      - 0
      - 13,904
      - 1,702.0
+   * - top-9
+     - ``ptd_top``
+     - 8b5d2f9
+     - GDS and whole sign-off
+     - +15.7
+     - 0
+     - -6.8 ps
+     - 0
+     - 0
+     - 13,234
+     - 1,665.9
 
 Each run has a short record beside this table, titled by what the run did.

@@ -51,6 +51,12 @@ proc partition_scan_error {partition} {
   return [dict get [scan_pin_differences] $partition]
 }
 
+# the latest ring pin less its core pin among some partitions
+proc partitions_scan_error {partitions} {
+  set differences [scan_pin_differences]
+  return [tcl::mathfunc::max {*}[lmap partition $partitions {dict get $differences $partition}]]
+}
+
 # the delay buffers in front of a test mux's scan input, the one nearest the mux first
 proc scan_chain {mux} {
   set block [ord::get_db_block]
@@ -204,6 +210,7 @@ proc match_scan_pins {master candidates limit} {
   }
 
   # each other partition's ring pin
+  set pin_chains {}
   dict for {partition difference} [scan_pin_differences] {
     set pin_buffers {}
     while {[llength $pin_buffers] < $limit} {
@@ -219,7 +226,19 @@ proc match_scan_pins {master candidates limit} {
     if {[llength $pin_buffers] > 0} {
       fine_step [lindex $pin_buffers end] $candidates [list partition_scan_error $partition]
       set added [concat $added $pin_buffers]
+      dict set pin_chains $partition [lindex $pin_buffers end]
     }
+  }
+  # The pin buffers load the ring tree and move the latest partition's pin again (by 6.2 ps in run
+  # top-9): a second round of the fine steps.
+  set unbuffered [lmap partition [dict keys [scan_pin_differences]] {
+    expr {[dict exists $pin_chains $partition] ? [continue] : $partition}
+  }]
+  if {[llength $chain] > 0 && [llength $unbuffered] > 0} {
+    fine_step [lindex $chain 0] $candidates [list partitions_scan_error $unbuffered]
+  }
+  dict for {partition buffer} $pin_chains {
+    fine_step $buffer $candidates [list partition_scan_error $partition]
   }
   scan_pin_differences 1
   return [lsort -unique [lmap inst $added {$inst getName}]]
