@@ -190,5 +190,16 @@ standard-cell area without taps and fill.
      - 0
      - 13,234
      - 1,665.9
+   * - top-10
+     - ``ptd_top``
+     - 71fc394
+     - GDS and whole sign-off
+     - +18.1
+     - 0
+     - +10.2 ps
+     - 0
+     - 0
+     - 13,243
+     - 1,667.2
 
 Each run has a short record beside this table, titled by what the run did.
