@@ -65,8 +65,6 @@ Excerpts are in ``runs/top-10_own_checks.txt``; the routed picture in ``runs/ptd
   skew 95.7 ps, 148.7 ps derated with the shared path credited, against
   100 ps; ``host_clk`` 208.6 to 270.7 ps, skew 62.1 ps, 95.1 ps derated,
   against 80 ps.
-- The scan flush, the four-state reset and utilization were started on this
-  layout but had not finished when this record was written; top-9's results
-  (flush and four-state pass, utilization 37.0% against 52%) are the latest
-  complete ones.
-
+- Scan flush of all five chains and the four-state reset: PASS.
+- Utilization 37.0% against 52%: FAIL, as before; channels 6.12 um; SLVT
+  17.9% of the top's cells.

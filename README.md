@@ -58,7 +58,7 @@ extracted parasitics.
 | `ptd_top` sign-off | SIGNOFF PASS | OPEN: every check passes, the skew goal (355.1 ps against 80 ps) is open | top-10 |
 | `ptd_top` IR drop (plan share) | at most 2.0% | 1.35%, partitions at 18.69 mW each | top-8 (the ir check passes in top-9 and top-10) |
 | `ptd_top` own cells | about 14,000, ceiling 28,000 | 13,234 placed with taps and buffers | top-9 |
-| `ptd_top` own checks | as for `ptd_sc` | rate switch passes; flat timing and per-sink insertion fail, open | `runs/top-10_own_checks.txt` |
+| `ptd_top` own checks | as for `ptd_sc` | scan flush, four-state and rate switch pass; flat timing and per-sink insertion fail, open | `runs/top-10_own_checks.txt` |
 | `core_clk` insertion and skew, all sinks | 600 ps, 100 ps derated | 458.8 ps; 95.7 ps, 148.7 ps derated, open | top-10 |
 | `host_clk` insertion and skew | 350 ps, 80 ps derated | 270.7 ps; 62.1 ps, 95.1 ps derated, open | top-10 |
 | SLVT share | at most 35% | 33.0% (`ptd_sc`), 16.1% (`ptd_top`) | sc-6, top-8 |
