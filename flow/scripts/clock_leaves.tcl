@@ -1,47 +1,57 @@
-# Core clock arrival at the partitions and at the top's register leaves
+# Clock arrival at the partitions and at the top's register leaves
 
-# the partition's own mean core_clk arrival at its registers, from its routed run
-set ::partition_arrival ""
+# the partition's own mean arrival of each clock at its registers, from its routed run
+set ::partition_arrivals {}
 set input [open $::env(PARTITION_ARRIVAL)]
 foreach line [split [read $input] "\n"] {
-  if {[lindex $line 0] eq "core_clk" && [lindex $line 1] eq "slow"} {
-    set ::partition_arrival [lindex $line 2]
+  if {[lindex $line 1] eq "slow"} {
+    dict set ::partition_arrivals [lindex $line 0] [lindex $line 2]
   }
 }
 close $input
-if {$::partition_arrival eq ""} {
-  puts "balance: no slow core_clk arrival in $::env(PARTITION_ARRIVAL)"
-  exit 1
+foreach clock {core_clk ring_clk} {
+  if {![dict exists $::partition_arrivals $clock]} {
+    puts "balance: no slow $clock arrival in $::env(PARTITION_ARRIVAL)"
+    exit 1
+  }
 }
+set ::partition_arrival [dict get $::partition_arrivals core_clk]
 
-# core_clk arrival at a pin in ps, or nothing where core_clk does not reach it
-proc core_arrival {pin} {
+# arrival of a clock at a pin in ps, or nothing where that clock does not reach it
+proc clock_arrival_ps {pin clock} {
   set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  if {![dict exists $arrivals core_clk]} {
+  if {![dict exists $arrivals $clock]} {
     return ""
   }
-  return [sta::time_sta_ui [lindex [dict get $arrivals core_clk] 1]]
+  return [sta::time_sta_ui [lindex [dict get $arrivals $clock] 1]]
+}
+proc core_arrival {pin} {
+  return [clock_arrival_ps $pin core_clk]
 }
 
-# mean arrival at the partition registers: the pin's arrival plus the partition's own
-proc partition_mean {} {
+# mean arrival of a clock at the partition registers: the pins' arrival plus the partition's own
+proc partition_mean {{clock core_clk}} {
   set total 0.0
   set count 0
-  foreach pin [get_pins u_sc*/core_clk] {
-    set total [expr {$total + [core_arrival $pin]}]
+  foreach pin [get_pins u_sc*/$clock] {
+    set total [expr {$total + [clock_arrival_ps $pin $clock]}]
     incr count
   }
-  return [expr {$total / $count + $::partition_arrival}]
+  return [expr {$total / $count + [dict get $::partition_arrivals $clock]}]
 }
 
 # Put the top registers of each clock buffer that reach them early against the partitions' registers
 # behind a chain of delay buffers, as many as the difference asks for. Other loads of the buffer, such
 # as deeper buffers and the partitions' pins, keep their arrival. Returns the number of buffers added.
-proc delay_early_leaves {master step} {
+# The ring clock's top registers are judged the same way against the partitions' ring_clk registers:
+# its tree was balanced only at the partitions' pins, so that in shift mode, where the scan clock runs
+# through every tree, its 120 top registers came about 180 ps before every other register of the top
+# (run top-10, clock skew 355.1 ps).
+proc delay_early_leaves {master step {clock core_clk} {prefix clkdelay_leaf}} {
   set block [ord::get_db_block]
   # bring the arrivals up to date before reading them pin by pin
-  mean_clock_arrival core_clk slow
-  set target [partition_mean]
+  mean_clock_arrival $clock slow
+  set target [partition_mean $clock]
   set added 0
   foreach driver [$block getInsts] {
     if {![string match BUF* [[$driver getMaster] getName]] || [[$driver findITerm Y] getNet] eq "NULL"} {
@@ -59,7 +69,7 @@ proc delay_early_leaves {master step} {
       if {[$load isOutputSignal] || [$master isBlock] || ![$master isSequential]} {
         continue
       }
-      set arrival [core_arrival [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]]
+      set arrival [clock_arrival_ps [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"] $clock]
       if {$arrival ne ""} {
         set total [expr {$total + $arrival}]
         lappend registers $load
@@ -80,11 +90,11 @@ proc delay_early_leaves {master step} {
     set net $output
     lassign [$driver getLocation] x y
     for {set i 0} {$i < $buffers} {incr i} {
-      set inst [odb::dbInst_create $block $master clkdelay_leaf_$added]
+      set inst [odb::dbInst_create $block $master ${prefix}_$added]
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
       [$inst findITerm A] connect $net
-      set net [odb::dbNet_create $block clkdelay_leaf_net_$added]
+      set net [odb::dbNet_create $block ${prefix}_net_$added]
       $net setSigType CLOCK
       [$inst findITerm Y] connect $net
       incr added

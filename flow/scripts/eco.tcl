@@ -73,8 +73,11 @@ if {[info exists ::env(PARTITION_ARRIVAL)]} {
   source [file join [file dirname [info script]] clock_leaves.tcl]
   set trunk_buffers [delay_partition_trunk [[ord::get_db] findMaster $::env(DELAY_BUFFER)] $::env(TRUNK_STEP)]
   puts "eco: $trunk_buffers trunk delay buffers"
-  set leaf_buffers [delay_early_leaves [[ord::get_db] findMaster $::env(DELAY_BUFFER)] $::env(LEAF_STEP)]
-  puts "eco: $leaf_buffers leaf delay buffers"
+  foreach clock $::env(LEAF_CLOCKS) {
+    set prefix [expr {$clock eq "core_clk" ? "clkdelay_leaf" : "clkdelay_[lindex [split $clock _] 0]"}]
+    set leaf_buffers [delay_early_leaves [[ord::get_db] findMaster $::env(DELAY_BUFFER)] $::env(LEAF_STEP) $clock $prefix]
+    puts "eco: $leaf_buffers $clock leaf delay buffers"
+  }
 }
 if {$::env(REPAIR_SLEW)} {
   repair_design -slew_margin $::env(SLEW_MARGIN)
