@@ -27,7 +27,7 @@ ODB_PYTHON := openroad -python -no_splash -exit
 STAMP := $(PYTHON) flow/scripts/stamp.py
 
 .PHONY: all synth-sc place-sc route-sc views-sc synth-top place-top route-top views-top signoff ci-flow check-floorplan pictures clean force
-all: views-sc views-top pictures check-floorplan
+all: route-sc views-sc route-top views-top pictures check-floorplan
 
 # kit views at the slow corner
 CELL_LIBS := $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
@@ -465,7 +465,7 @@ OWN_CHECKS := \
   "bash scripts/flat_timing.sh --clocks --level ptd_top" \
   "$(ODB_PYTHON) scripts/utilization.py" \
   "$(PYTHON) scripts/rate_switch.py"
-signoff: views-sc views-top pictures
+signoff: route-sc views-sc route-top views-top pictures
 	@failed=""; \
 	for config in signoff/ptd_sc.toml signoff/ptd_top.toml; do \
 	  echo "signoff: $$config"; signoff run $$config -j 4 || failed="$$failed $$config"; \
