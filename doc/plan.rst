@@ -809,6 +809,19 @@ driver, and gives the last buffer of each the master that leaves the least
 difference. Functional ``ring_clk`` passes the pin buffers too; inside a
 partition ``ring_clk`` and ``core_clk`` are unrelated in the functional modes.
 
+Balanced at the pins alone, the ring tree's 120 top registers came with the
+partitions' ring pins, that is about 180 ps before every other register of the
+top, which come with the partitions' registers; in shift mode, where one clock
+runs through every tree, that set the top's clock skew at 355.1 ps (run
+top-10). The first repair stage on the routed top therefore delays the ring
+tree's top register leaves as it delays the core tree's: each leaf buffer's
+registers are put behind a chain of delay buffers until their mean
+``ring_clk`` arrival meets the partitions' pins plus the partition's own mean
+``ring_clk`` arrival. The partitions' pins stay on the leaf buffer. Every path
+between ``ring_clk`` and another clock is a bounded crossing that ignores
+clock latency, so the delay moves no functional budget but those of the ring
+ports, which count from the ring registers' mean arrival.
+
 The tree builder clusters the top's registers at most 10 to a leaf, because
 they stand in a 12 um wide column, where 20 to a leaf spanned up to 50 um and
 the long-wire buffers that followed made some registers 50 ps late (run

@@ -241,5 +241,190 @@ proc match_scan_pins {master candidates limit} {
     fine_step $buffer $candidates [list partition_scan_error $partition]
   }
   scan_pin_differences 1
-  return [lsort -unique [lmap inst $added {$inst getName}]]
+  set names [lmap inst $added {$inst getName}]
+  # then the top's registers of every tree together
+  if {[info exists ::env(SHIFT_TREE_STEP)]} {
+    lappend names {*}[balance_shift_trees $master $candidates $::env(SHIFT_TREE_STEP) $limit]
+  }
+  return [lsort -unique $names]
+}
+
+# The top's own registers of each tree in shift mode
+#
+# In shift mode one clock runs through every tree, so the top's registers of all trees make one clock
+# and their skew is one figure. The scan balance stage matches the trees' means on placement
+# estimates; on the routed top of run top-11 the host tree's registers came 86 ps after the core
+# tree's, and the ring tree's registers follow the ring mux's scan chain, which the pin matching above
+# shortens. This part brings each tree's mean to the core tree's on the extracted wires: the host and
+# receive clock trees by their scan-only chains in front of their test muxes, the ring tree by delay
+# buffers at its register leaves, because its mux's chain is set by the partitions' pins.
+
+# the test mux whose tree clocks a pin, back through the tree's buffers and inverters
+proc clock_tree_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set source ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set source [$other getInst]
+      }
+    }
+    if {$source eq ""} {
+      return ""
+    }
+    if {[string match u_clock/u_*_mux/u_merge [$source getName]]} {
+      return [lindex [split [$source getName] /] 1]
+    }
+    if {![regexp {^(BUF|INV)} [[$source getMaster] getName]]} {
+      return ""
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return ""
+}
+
+# the clock pins of the top's own registers, by tree; macros and partitions are left out
+proc shift_tree_registers {} {
+  set trees {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set tree [clock_tree_of $iterm]
+    if {$tree ne ""} {
+      dict lappend trees $tree $pin
+    }
+  }
+  return $trees
+}
+
+# mean scan_clk arrival in ps of some clock pins, on fresh timing
+proc shift_mean {pins} {
+  sta::delays_invalid
+  sta::arrivals_invalid
+  sta::worst_slack_cmd max
+  set times [lmap pin $pins {scan_arrival $pin}]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# a tree's mean less the reference
+proc tree_offset {pins reference} {
+  return [expr {[shift_mean $pins] - $reference}]
+}
+
+# each tree's mean, earliest and latest register, and the spread over all of them
+proc report_shift_trees {trees} {
+  set low ""
+  set high ""
+  dict for {tree pins} $trees {
+    set times [lsort -real [lmap pin $pins {scan_arrival $pin}]]
+    puts [format "scan_trees: %-16s %4d registers, %.1f to %.1f ps, mean %.1f ps" $tree [llength $times] \
+      [lindex $times 0] [lindex $times end] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+    set low [expr {$low eq "" ? [lindex $times 0] : min($low, [lindex $times 0])}]
+    set high [expr {$high eq "" ? [lindex $times end] : max($high, [lindex $times end])}]
+  }
+  puts [format "scan_trees: the top's registers %.1f to %.1f ps, %.1f ps apart" $low $high [expr {$high - $low}]]
+}
+
+# Returns the names of the buffers that were added or given another master, for legalizing.
+proc balance_shift_trees {master candidates step limit} {
+  set trees [shift_tree_registers]
+  foreach tree {u_test_mux u_ring_test_mux} {
+    if {![dict exists $trees $tree]} {
+      puts "scan_trees: no registers below $tree"
+      exit 1
+    }
+  }
+  shift_mean [dict get $trees u_test_mux]
+  report_shift_trees $trees
+  set reference [shift_mean [dict get $trees u_test_mux]]
+  set changed {}
+
+  # the other trees' scan-only chains, one buffer at a time while that brings the mean nearer
+  dict for {tree pins} $trees {
+    if {$tree in {u_test_mux u_ring_test_mux}} {
+      continue
+    }
+    set offset [tree_offset $pins $reference]
+    for {set count 0} {$count < $limit && abs($offset) > $step / 2} {incr count} {
+      if {$offset > 0} {
+        if {[llength [scan_chain $tree]] == 0} {
+          break
+        }
+        remove_scan_buffer $tree
+        set undo add
+      } else {
+        lappend changed [add_scan_buffer $tree $master tree$count]
+        set undo remove
+      }
+      set new_offset [tree_offset $pins $reference]
+      if {abs($new_offset) >= abs($offset)} {
+        if {$undo eq "add"} {
+          lappend changed [add_scan_buffer $tree $master undo$count]
+        } else {
+          set changed [lrange $changed 0 end-1]
+          remove_scan_buffer $tree
+        }
+        break
+      }
+      set offset $new_offset
+    }
+    set chain [scan_chain $tree]
+    if {[llength $chain] > 0} {
+      fine_step [lindex $chain 0] $candidates [list tree_offset $pins $reference]
+      lappend changed [lindex $chain 0]
+    }
+    puts [format "scan_trees: %s mean %.1f ps from the core tree's" $tree [tree_offset $pins $reference]]
+  }
+
+  # the ring tree's registers, leaf by leaf, behind chains of delay buffers beside the leaf's driver
+  set leaves {}
+  foreach pin [dict get $trees u_ring_test_mux] {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend leaves [$iterm getNet] [list $iterm $pin]
+  }
+  shift_mean [dict get $trees u_test_mux]
+  set block [ord::get_db_block]
+  set added 0
+  dict for {net loads} $leaves {
+    set times [lmap load $loads {scan_arrival [lindex $load 1]}]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set buffers [expr {int(round(($reference - $mean) / $step))}]
+    if {$buffers < 0} {
+      puts [format "scan_trees: %s clocks %d ring registers at %.1f ps, %.1f ps after the core tree" \
+        [$net getName] [llength $loads] $mean [expr {$mean - $reference}]]
+    }
+    if {$buffers < 1} {
+      continue
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    lassign [$driver getLocation] x y
+    set feed $net
+    for {set i 0} {$i < $buffers} {incr i} {
+      set inst [odb::dbInst_create $block $master clkdelay_ringshift_$added]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $feed
+      set feed [odb::dbNet_create $block clkdelay_ringshift_net_$added]
+      $feed setSigType CLOCK
+      [$inst findITerm Y] connect $feed
+      lappend changed $inst
+      incr added
+    }
+    foreach load $loads {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $feed
+    }
+    puts [format "scan_trees: %s clocks %d ring registers at %.1f ps against %.1f, %d buffers" [$net getName] \
+      [llength $loads] $mean $reference $buffers]
+  }
+  shift_mean [dict get $trees u_test_mux]
+  report_shift_trees $trees
+  return [lsort -unique [lmap inst $changed {$inst getName}]]
 }
