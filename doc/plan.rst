@@ -810,17 +810,32 @@ difference. Functional ``ring_clk`` passes the pin buffers too; inside a
 partition ``ring_clk`` and ``core_clk`` are unrelated in the functional modes.
 
 Balanced at the pins alone, the ring tree's 120 top registers came with the
-partitions' ring pins, that is about 180 ps before every other register of the
-top, which come with the partitions' registers; in shift mode, where one clock
-runs through every tree, that set the top's clock skew at 355.1 ps (run
+partitions' ring pins, about 180 ps before every other register of the top,
+which come with the partitions' registers. In shift mode one clock runs
+through every tree, and that set the top's clock skew at 355.1 ps (run
 top-10). The first repair stage on the routed top therefore delays the ring
-tree's top register leaves as it delays the core tree's: each leaf buffer's
+tree's register leaves as it delays the core tree's. Each leaf buffer's
 registers are put behind a chain of delay buffers until their mean
 ``ring_clk`` arrival meets the partitions' pins plus the partition's own mean
-``ring_clk`` arrival. The partitions' pins stay on the leaf buffer. Every path
-between ``ring_clk`` and another clock is a bounded crossing that ignores
-clock latency, so the delay moves no functional budget but those of the ring
-ports, which count from the ring registers' mean arrival.
+``ring_clk`` arrival, and the partitions' pins stay on the leaf buffer. Every
+path between ``ring_clk`` and another clock is a bounded crossing that ignores
+clock latency, so the delay moves only the budgets of the ring ports, which
+count from the ring registers' mean arrival.
+
+The shift-mode repair stage then matches the pins. That shortens the ring
+mux's scan chain and moves the ring registers with it, so the stage afterwards
+brings every tree's top registers to the core tree's mean ``scan_clk`` arrival
+on the extracted wires. The host and receive clock trees are moved by their
+scan-only chains, one buffer at a time while that brings the mean nearer, and
+the buffer nearest the mux gets the master that leaves the least difference.
+The ring registers get more delay buffers at their leaves. On the wires of run
+top-11, the top's registers spanned 208.1 ps in shift mode before this step
+(host tree 86 ps late, ring registers 68 ps early) and 89.8 ps after it. The
+rest is the ``rx_clk_f`` tree's own spread. Its enable and synchronizer flops
+beside the rate mux came at 560 to 582 ps before the step, and the two flops
+of the ``rx_clk_f`` reset synchronizer, which stand 40 um east behind long-
+wire buffers, at 610 and 650 ps. The enable flops are not delayed, because the
+rate mux's gating checks bound them.
 
 The tree builder clusters the top's registers at most 10 to a leaf, because
 they stand in a 12 um wide column, where 20 to a leaf spanned up to 50 um and

@@ -327,6 +327,62 @@ proc report_shift_trees {trees} {
   puts [format "scan_trees: the top's registers %.1f to %.1f ps, %.1f ps apart" $low $high [expr {$high - $low}]]
 }
 
+# the instance that drives a net, or nothing
+proc net_source {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Hang each register that comes more than two steps after its tree's mean on the net one buffer
+# nearer the root, and keep the move where it takes the tree's latest arrival a half step earlier.
+# The rx_clk_f reset synchronizer's second flop hung on a long-wire buffer behind its first flop,
+# 39 ps after it (run top-11). A buffer left without loads is removed.
+proc pull_late_registers {trees step} {
+  dict for {tree pins} $trees {
+    set mean [shift_mean $pins]
+    set times [lmap pin $pins {scan_arrival $pin}]
+    set latest [tcl::mathfunc::max {*}$times]
+    foreach pin $pins time $times {
+      if {$time - $mean <= 2 * $step} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      set driver [net_source $net]
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        continue
+      }
+      set upper [[$driver findITerm A] getNet]
+      set upper_driver [net_source $upper]
+      if {$upper_driver eq "" || ![string match BUF* [[$upper_driver getMaster] getName]]} {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $upper
+      shift_mean $pins
+      set new_latest [tcl::mathfunc::max {*}[lmap other $pins {scan_arrival $other}]]
+      if {$new_latest >= $latest - $step / 2} {
+        $iterm disconnect
+        $iterm connect $net
+        continue
+      }
+      puts [format "scan_trees: %s moves from %s to %s, %s latest %.1f ps instead of %.1f" [get_full_name $pin] \
+        [$net getName] [$upper getName] $tree $new_latest $latest]
+      set latest $new_latest
+      if {[llength [$net getITerms]] == 1} {
+        puts "scan_trees: [$driver getName] has no load left and is removed"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  shift_mean [dict get $trees u_test_mux]
+}
+
 # Returns the names of the buffers that were added or given another master, for legalizing.
 proc balance_shift_trees {master candidates step limit} {
   set trees [shift_tree_registers]
@@ -338,6 +394,7 @@ proc balance_shift_trees {master candidates step limit} {
   }
   shift_mean [dict get $trees u_test_mux]
   report_shift_trees $trees
+  pull_late_registers $trees $step
   set reference [shift_mean [dict get $trees u_test_mux]]
   set changed {}
 
