@@ -825,17 +825,19 @@ count from the ring registers' mean arrival.
 The shift-mode repair stage then matches the pins. That shortens the ring
 mux's scan chain and moves the ring registers with it, so the stage afterwards
 brings every tree's top registers to the core tree's mean ``scan_clk`` arrival
-on the extracted wires. The host and receive clock trees are moved by their
-scan-only chains, one buffer at a time while that brings the mean nearer, and
-the buffer nearest the mux gets the master that leaves the least difference.
-The ring registers get more delay buffers at their leaves. On the wires of run
-top-11, the top's registers spanned 208.1 ps in shift mode before this step
-(host tree 86 ps late, ring registers 68 ps early) and 89.8 ps after it. The
-rest is the ``rx_clk_f`` tree's own spread. Its enable and synchronizer flops
-beside the rate mux came at 560 to 582 ps before the step, and the two flops
-of the ``rx_clk_f`` reset synchronizer, which stand 40 um east behind long-
-wire buffers, at 610 and 650 ps. The enable flops are not delayed, because the
-rate mux's gating checks bound them.
+on the extracted wires. First, a register that comes more than two steps after
+its tree's mean is hung on the net one buffer nearer the root where that makes
+the tree's latest arrival earlier. The second flop of the ``rx_clk_f`` reset
+synchronizer, which stands 40 um east of the rate mux, hung on a long-wire
+buffer behind the first flop and came 39 ps after it. Then the host and
+receive clock trees are moved by their scan-only chains, one buffer at a time
+while that brings the mean nearer, and the buffer nearest the mux gets the
+master that leaves the least difference. The ring registers get more delay
+buffers at their leaves. The rate mux's enable flops are never delayed,
+because its gating checks bound them. On the wires of run top-11 before this
+step, the top's registers spanned 208.1 ps in shift mode (host tree 86 ps
+late, ring registers 68 ps early), and 58.0 ps after it, before the new cells
+were legalized and routed.
 
 The tree builder clusters the top's registers at most 10 to a leaf, because
 they stand in a 12 um wide column, where 20 to a leaf spanned up to 50 um and
