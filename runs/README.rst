@@ -201,5 +201,16 @@ standard-cell area without taps and fill.
      - 0
      - 13,243
      - 1,667.2
+   * - top-11
+     - ``ptd_top``
+     - 7d4cee4
+     - GDS and whole sign-off
+     - +35.7
+     - 0
+     - -3.9 ps
+     - 0
+     - 0
+     - 13,433
+     - 1,710.5
 
 Each run has a short record beside this table, titled by what the run did.

@@ -11,17 +11,20 @@ The block is built in ASAP7 at 1.0625 GHz and carries 8 symbols per core cycle.
 ![Routed top level](runs/ptd_top_routed.png)
 
 The design is **not signed off**. The partition `ptd_sc` is routed to GDS and
-gives SIGNOFF PASS on its own (run sc-6). The top `ptd_top` is routed to GDS on
-the partition's routed views, and its whole sign-off (run top-10) passes every
-check, setup at +18.1 ps and hold at +10.2 ps included, and ends SIGNOFF OPEN
-on one goal: the clock skew of the top's own registers over every tree and
-mode, 355.1 ps against 80 ps, which shift mode's ring tree sets. It stands with
-its figure in `signoff/pending`. The project's own checks of the routed top
-fail on three items, each listed there too: flat timing (shift-mode hold on
-paths from input ports, whose reference register differs between the flat and
-the hierarchical run), per-sink insertion (skew 148.7 ps derated for
-`core_clk`, 95.1 ps for `host_clk`) and the top's utilization, which is below its target. The partition's cell count is twice the estimate of
-25,000, and the top's own logic is a third of its estimate.
+gives SIGNOFF PASS on its own (run sc-6, rebuilt unchanged from a clean
+checkout for run top-11). The top `ptd_top` is routed to GDS on the
+partition's routed views. Its whole sign-off (run top-11) ends SIGNOFF FAIL on
+two items, both listed with their figures in `signoff/pending`: shift-mode
+hold at FF misses by 3.9 ps on 4 endpoints, and the clock skew of the top's
+own registers over every tree and mode is 80.7 ps against the 80 ps goal
+(355.1 ps in run top-10). Every other check passes, setup at +35.7 ps
+included. The project's own checks of the routed top fail on three items,
+each listed in `signoff/pending` too: flat timing (shift-mode hold on paths
+from input ports, whose reference register differs between the flat and the
+hierarchical run), per-sink insertion (skew 147.0 ps derated for `core_clk`,
+95.5 ps for `host_clk`) and the top's utilization, which is below its target.
+The partition's cell count is twice the estimate of 25,000, and the top's own
+logic is a third of its estimate.
 
 ## RTL freeze and outline
 
@@ -33,7 +36,7 @@ Floorplan section of `doc/plan.rst`:
 | Level | Die width (um) | Die height (um) | Die area (um2) | Utilization, target |
 |---|---|---|---|---|
 | `ptd_sc` | 168.156 | 65.880 | 11,078 | 57.9%, 58% (run sc-6) |
-| `ptd_top` | 197.694 | 284.580 | 56,259 | 37.0% routed, 52% (run top-9), open |
+| `ptd_top` | 197.694 | 284.580 | 56,259 | 37.4% routed, 52% (run top-11), open |
 
 ## Targets and results
 
@@ -47,7 +50,7 @@ extracted parasitics.
 | LMS loop, oldest contribution | at most 11 cycles | 10 | `model/check_model.py` and the bench |
 | Timing loop, pin to pin | at most 12 registers | 11 even, 12 odd | bench `+test=latency_ring` |
 | Rate switch with a carrier offset | no corrupt symbol | no wrong symbol (RTL simulation; a one-cycle miscount of the pause is not absorbed, see `tb/README.rst`) | bench `+test=ratecarrier` |
-| Rate-switch netlist simulation | every `core_clk` phase at least 470 ps | pass: 470.6 ps high and low at the rate mux output (routed top, SS) | `scripts/rate_switch.py`, top-10 |
+| Rate-switch netlist simulation | every `core_clk` phase at least 470 ps | pass: 470.5 ps high and 470.7 ps low at the rate mux output (routed top, SS) | `scripts/rate_switch.py`, top-11 |
 | Coverage and mutants | 90% of lines and branches | pass at both levels; one survivor a level, shown equivalent in `tb/README.rst` | sc-6, top-10 |
 | `ptd_sc` sign-off | SIGNOFF PASS | PASS | sc-6 |
 | `ptd_sc` setup and hold slack | not negative | +9.4 ps, +7.8 ps | sc-6 |
@@ -55,12 +58,12 @@ extracted parasitics.
 | `ptd_sc` IR drop (plan share) | at most 1.0% | 0.122% | sc-6 |
 | `ptd_sc` own checks | scan flush, four-state reset, flat timing, per-sink insertion | all pass; 2571 `core_clk` sinks, 177.8 to 194.5 ps, skew 16.7 ps (45.2 ps derated) | `runs/sc-6_own_checks.txt` |
 | `ptd_sc` cells | about 25,000, ceiling 50,000 | 49,848 placed | sc-6 |
-| `ptd_top` sign-off | SIGNOFF PASS | OPEN: every check passes, the skew goal (355.1 ps against 80 ps) is open | top-10 |
-| `ptd_top` IR drop (plan share) | at most 2.0% | 1.35%, partitions at 18.69 mW each | top-8 (the ir check passes in top-9 and top-10) |
-| `ptd_top` own cells | about 14,000, ceiling 28,000 | 13,234 placed with taps and buffers | top-9 |
-| `ptd_top` own checks | as for `ptd_sc` | scan flush, four-state and rate switch pass; flat timing and per-sink insertion fail, open | `runs/top-10_own_checks.txt` |
-| `core_clk` insertion and skew, all sinks | 600 ps, 100 ps derated | 458.8 ps; 95.7 ps, 148.7 ps derated, open | top-10 |
-| `host_clk` insertion and skew | 350 ps, 80 ps derated | 270.7 ps; 62.1 ps, 95.1 ps derated, open | top-10 |
+| `ptd_top` sign-off | SIGNOFF PASS | FAIL: shift-mode hold -3.9 ps at FF and the skew goal (80.7 ps against 80 ps) are open, every other check passes | top-11 |
+| `ptd_top` IR drop (plan share) | at most 2.0% | 1.35%, partitions at 18.69 mW each | top-11 |
+| `ptd_top` own cells | about 14,000, ceiling 28,000 | 13,433 placed with taps and buffers | top-11 |
+| `ptd_top` own checks | as for `ptd_sc` | scan flush, four-state and rate switch pass; flat timing and per-sink insertion fail, open | `runs/top-11_own_checks.txt` |
+| `core_clk` insertion and skew, all sinks | 600 ps, 100 ps derated | 457.7 ps (466.7 at half rate); 94.4 ps, 147.0 ps derated, open | top-11 |
+| `host_clk` insertion and skew | 350 ps, 80 ps derated | 271.0 ps; 62.1 ps, 95.5 ps derated, open | top-11 |
 | SLVT share | at most 35% | 33.0% (`ptd_sc`), 16.1% (`ptd_top`) | sc-6, top-8 |
 | Utilization | 58%, 52% | 57.9% (`ptd_sc`), 37.3% (`ptd_top`), open | sc-6, top-8 |
 | Outline | about 1.4:1, taller than wide | 197.694 x 284.580 um (1.44) | top-8 |
