@@ -837,7 +837,8 @@ buffers at their leaves. The rate mux's enable flops are never delayed,
 because its gating checks bound them. On the wires of run top-11 before this
 step, the top's registers spanned 208.1 ps in shift mode (host tree 86 ps
 late, ring registers 68 ps early), and 58.0 ps after it, before the new cells
-were legalized and routed.
+were legalized and routed. Sign-off read a clock skew of 80.7 ps on the routed
+top of that run.
 
 The tree builder clusters the top's registers at most 10 to a leaf, because
 they stand in a 12 um wide column, where 20 to a leaf spanned up to 50 um and
