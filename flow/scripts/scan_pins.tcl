@@ -8,9 +8,17 @@
 # ring tree gained long-wire buffers and the trunk runs on the upper layers. This stage matches them on
 # the extracted wires, with the scan-only delay chains in front of the two test muxes' scan inputs.
 
-# scan_clk arrival in ps at a pin at the slow corner, midway between early and late
+# scan_clk arrival in ps at a pin at the slow corner, midway between early and late, of the edge that
+# the pin acts on: the fall at a falling-edge register. On run top-11's wires the scan clock's fall came
+# 41 to 51 ps after its rise at the two falling-edge registers of the receive clock trees, behind the
+# scan-only chains, and sign-off's clock skew counts that edge.
 proc scan_arrival {pin} {
-  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  set vertex [lindex [$pin vertices] 0]
+  set edge [::clock_arrival::active_edge $vertex]
+  if {$edge eq ""} {
+    set edge rise
+  }
+  set arrivals [::clock_arrival::at_vertex $vertex $edge]
   if {![dict exists $arrivals scan_clk slow]} {
     puts "scan_pins: scan_clk does not reach [get_full_name $pin] at the slow corner"
     exit 1
@@ -337,47 +345,59 @@ proc net_source {net} {
   return ""
 }
 
-# Hang each register that comes more than two steps after its tree's mean on the net one buffer
-# nearer the root, and keep the move where it takes the tree's latest arrival a half step earlier.
-# The rx_clk_f reset synchronizer's second flop hung on a long-wire buffer behind its first flop,
-# 39 ps after it (run top-11). A buffer left without loads is removed.
+# Hang each register that comes more than a step after its tree's mean on the net one buffer nearer
+# the root, and keep the move where it brings that register a half step earlier without making the
+# tree's latest register later; repeat while moves are kept, at most three times. The rx_clk_f reset
+# synchronizer's second flop hung on a long-wire buffer behind its first flop, 39 ps after it (run
+# top-11). Judging each move by the tree's latest register alone kept two registers on one late buffer
+# where they were: u_pause_sync's last two flops stayed 47 ps after the core tree's mean, and the
+# falling-edge register sel_half 44 ps after its tree's, and these set sign-off's clock skew of run
+# top-11. A buffer left without loads is removed.
 proc pull_late_registers {trees step} {
-  dict for {tree pins} $trees {
-    set mean [shift_mean $pins]
-    set times [lmap pin $pins {scan_arrival $pin}]
-    set latest [tcl::mathfunc::max {*}$times]
-    foreach pin $pins time $times {
-      if {$time - $mean <= 2 * $step} {
-        continue
-      }
-      set iterm [sta::sta_to_db_pin $pin]
-      set net [$iterm getNet]
-      set driver [net_source $net]
-      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-        continue
-      }
-      set upper [[$driver findITerm A] getNet]
-      set upper_driver [net_source $upper]
-      if {$upper_driver eq "" || ![string match BUF* [[$upper_driver getMaster] getName]]} {
-        continue
-      }
-      $iterm disconnect
-      $iterm connect $upper
-      shift_mean $pins
-      set new_latest [tcl::mathfunc::max {*}[lmap other $pins {scan_arrival $other}]]
-      if {$new_latest >= $latest - $step / 2} {
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set moved 0
+    dict for {tree pins} $trees {
+      set mean [shift_mean $pins]
+      set times [lmap pin $pins {scan_arrival $pin}]
+      set latest [tcl::mathfunc::max {*}$times]
+      foreach pin $pins time $times {
+        if {$time - $mean <= $step} {
+          continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        set driver [net_source $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+          continue
+        }
+        set upper [[$driver findITerm A] getNet]
+        set upper_driver [net_source $upper]
+        if {$upper_driver eq "" || ![regexp {^(BUF|NAND)} [[$upper_driver getMaster] getName]]} {
+          continue
+        }
         $iterm disconnect
-        $iterm connect $net
-        continue
+        $iterm connect $upper
+        shift_mean $pins
+        set new_time [scan_arrival $pin]
+        set new_latest [tcl::mathfunc::max {*}[lmap other $pins {scan_arrival $other}]]
+        if {$new_time > $time - $step / 2 || $new_latest > $latest} {
+          $iterm disconnect
+          $iterm connect $net
+          continue
+        }
+        puts [format "scan_trees: %s moves from %s to %s, %.1f ps instead of %.1f, %s latest %.1f ps" \
+          [get_full_name $pin] [$net getName] [$upper getName] $new_time $time $tree $new_latest]
+        set latest $new_latest
+        incr moved
+        if {[llength [$net getITerms]] == 1} {
+          puts "scan_trees: [$driver getName] has no load left and is removed"
+          odb::dbInst_destroy $driver
+          odb::dbNet_destroy $net
+        }
       }
-      puts [format "scan_trees: %s moves from %s to %s, %s latest %.1f ps instead of %.1f" [get_full_name $pin] \
-        [$net getName] [$upper getName] $tree $new_latest $latest]
-      set latest $new_latest
-      if {[llength [$net getITerms]] == 1} {
-        puts "scan_trees: [$driver getName] has no load left and is removed"
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $net
-      }
+    }
+    if {$moved == 0} {
+      break
     }
   }
   shift_mean [dict get $trees u_test_mux]
