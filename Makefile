@@ -396,26 +396,33 @@ $(TOP)/5_2_detail_route.odb: $(TOP)/stamps/5_2_detail_route | $(TOP)/5_1_global_
 # register leaves, and then the last hold misses of shift mode, whose port budgets count from the mean
 # arrivals that the leaf delays move (run top-6). Each stage routes the changed nets again.
 # The setup margin covers what the shift-mode stage's rerouting and hold buffers take from functional
-# paths (19.2 ps at m_axis_tready in run top-8).
-TOP_ECO := SLEW_MARGIN=10 SETUP_MARGIN=30 HOLD_MARGIN=20 HOLD_BUFFER_PERCENT=10
-# Shift mode's hold margin is smaller, because its hold buffers on the west sample ports cost those
-# ports their functional setup (-13.2 ps in run top-7), and its slew repair mends the nets that its
-# routing lengthens (ring_out_data[18], 422 ps in run top-7).
+# paths (19.2 ps at m_axis_tready in run top-8). Hold repair may add buffers up to a fifth of the
+# cells, because with the SRAM clock pins delayed the functional stage found 1,642 endpoints under
+# its margin, and a tenth (1,621 buffers) stopped it (RSZ-0060).
+TOP_ECO := SLEW_MARGIN=10 SETUP_MARGIN=30 HOLD_MARGIN=20 HOLD_BUFFER_PERCENT=20
+# Shift mode's hold margin is the functional stage's, not more, because its hold buffers on the west
+# sample ports cost those ports their functional setup (-13.2 ps in run top-7), and not less, because
+# the stage's own rerouting took 13.9 ps from the host-to-core synchronizer paths (10 ps margin, -3.9
+# ps at sign-off in run top-11). Its slew repair mends the nets that its routing lengthens
+# (ring_out_data[18], 422 ps in run top-7).
 # Its slew margin is 25%, because the full reroute after it took u_ring/_163_ from under 288 ps
 # to 332.8 ps (run top-9). It also matches each partition's ring_clk pin to its core_clk pin for the
 # scan clock on the extracted wires (flow/scripts/scan_pins.tcl): in run top-9 they stood 11 to 75 ps
 # apart at SS, and shift-mode hold inside the partitions missed by 79 ps in flat timing.
 SCAN_PIN_CANDIDATES := $(foreach vt,L R SL,$(foreach size,2 3 4 4f 5 6f,BUFx$(size)_ASAP7_75t_$(vt)))
-TOP_ECO_SHIFT := HOLD_MARGIN=10 REPAIR_SETUP=0 REPAIR_SLEW=1 SLEW_MARGIN=25 DELAY_BUFFER=BUFx4_ASAP7_75t_L SCAN_PIN_STEPS=12 SHIFT_TREE_STEP=20 \
+TOP_ECO_SHIFT := HOLD_MARGIN=20 REPAIR_SETUP=0 REPAIR_SLEW=1 SLEW_MARGIN=25 DELAY_BUFFER=BUFx4_ASAP7_75t_L SCAN_PIN_STEPS=12 SHIFT_TREE_STEP=20 \
   "SCAN_PIN_CANDIDATES=$(SCAN_PIN_CANDIDATES)"
 # The top's ring_clk registers are delayed to the partitions' ring_clk registers as well, because in
 # shift mode they otherwise came with the partitions' ring pins, 180 ps before the top's other
-# registers (run top-10, clock skew 355.1 ps).
+# registers (run top-10, clock skew 355.1 ps). The SRAMs' clock pins are delayed the same way, and
+# host_clk's early leaves against the top's host_clk registers, because the first SRAM pair's clock
+# pins came 31 ps (write) and 26 ps (read) before the registers of their trees (run top-11).
 TOP_LEAVES := PARTITION_ARRIVAL=$(SC)/reports/clock_arrival.txt DELAY_BUFFER=BUFx4_ASAP7_75t_L LEAF_STEP=20 TRUNK_STEP=22 \
-  "LEAF_CLOCKS=core_clk ring_clk"
+  "LEAF_CLOCKS=core_clk ring_clk host_clk"
 
 $(TOP)/stamps/5_3_eco: $(TOP)/stamps/5_2_detail_route $(SC)/reports/clock_arrival.txt force
-	@$(STAMP) $@ $(filter-out force,$^) flow/scripts/eco.tcl flow/scripts/clock_leaves.tcl flow/scripts/load_corners.tcl \
+	@$(STAMP) $@ $(filter-out force,$^) flow/scripts/eco.tcl flow/scripts/clock_leaves.tcl flow/scripts/leaf_delays.tcl \
+	  flow/scripts/load_corners.tcl \
 	  flow/scripts/pin_buffer.tcl $(TOP_SDC_FILES) $(TOP_ECO) $(TOP_LEAVES) "PIN_BUFFER_CANDIDATES=$(PIN_BUFFER_CANDIDATES)" \
 	  THREADS=$(LEVEL_THREADS)
 $(TOP)/5_3_eco.odb: $(TOP)/stamps/5_3_eco | $(TOP)/5_2_detail_route.odb

@@ -71,6 +71,7 @@ if {[info exists ::env(SCAN_PIN_CANDIDATES)]} {
 }
 if {[info exists ::env(PARTITION_ARRIVAL)]} {
   source [file join [file dirname [info script]] clock_leaves.tcl]
+  source [file join [file dirname [info script]] leaf_delays.tcl]
   set trunk_buffers [delay_partition_trunk [[ord::get_db] findMaster $::env(DELAY_BUFFER)] $::env(TRUNK_STEP)]
   puts "eco: $trunk_buffers trunk delay buffers"
   foreach clock $::env(LEAF_CLOCKS) {
