@@ -825,20 +825,37 @@ count from the ring registers' mean arrival.
 The shift-mode repair stage then matches the pins. That shortens the ring
 mux's scan chain and moves the ring registers with it, so the stage afterwards
 brings every tree's top registers to the core tree's mean ``scan_clk`` arrival
-on the extracted wires. First, a register that comes more than two steps after
-its tree's mean is hung on the net one buffer nearer the root where that makes
-the tree's latest arrival earlier. The second flop of the ``rx_clk_f`` reset
-synchronizer, which stands 40 um east of the rate mux, hung on a long-wire
-buffer behind the first flop and came 39 ps after it. Then the host and
-receive clock trees are moved by their scan-only chains, one buffer at a time
-while that brings the mean nearer, and the buffer nearest the mux gets the
-master that leaves the least difference. The ring registers get more delay
-buffers at their leaves. The rate mux's enable flops are never delayed,
-because its gating checks bound them. On the wires of run top-11 before this
-step, the top's registers spanned 208.1 ps in shift mode (host tree 86 ps
-late, ring registers 68 ps early), and 58.0 ps after it, before the new cells
-were legalized and routed. Sign-off read a clock skew of 80.7 ps on the routed
-top of that run.
+on the extracted wires. Each register is timed at the edge it acts on: at the
+two falling-edge enable flops of the receive clock trees, the scan clock's
+fall came 41 to 51 ps after its rise on run top-11's wires, and sign-off's
+skew counts that edge. First, a register that comes more than a step after its
+tree's mean is hung on the net one buffer nearer the root, and the move is kept
+where it brings that register half a step earlier without making its tree's
+latest register later; this repeats while moves are kept, at most three times.
+On run top-11 the two ``rx_clk_f`` reset synchronizer flops, which stand 40 um
+east of the rate mux behind long-wire buffers, the last two ``u_pause_sync``
+flops, 18 um from their leaf behind a long-wire buffer, the falling-edge flop
+``sel_half``, the falling-edge flop ``enable_full`` and one ``m_axis_tdata``
+flop set sign-off's clock skew of 80.7 ps: they came at 596.7 to 632.9 ps at
+SS, and the other registers at 552.1 to 591.2 ps. Judging a move by the tree's latest
+register alone had kept two flops on one late buffer where they were. Then the
+host and receive clock trees are moved by their scan-only chains, one buffer
+at a time while that brings the mean nearer, and the buffer nearest the mux
+gets the master that leaves the least difference. The ring registers get more
+delay buffers at their leaves. The rate mux's enable flops are never delayed,
+because its gating checks bound them; they may be pulled earlier. On the wires
+of run top-12 before this step, the top's registers spanned 205.8 ps in shift
+mode, and 44.2 ps after it, before the new cells were legalized and routed. Sign-off read a clock
+skew of 55.0 ps (shift mode, FF; 42.9 ps at SS) on the routed top of that run.
+
+The first repair stage also delays the SRAMs' clock pins, each on a buffer of
+its own, against the partitions' registers for ``core_clk``, and the early
+``host_clk`` leaves against the mean of the top's ``host_clk`` registers. On
+run top-11's wires the first SRAM pair's write clock came 31 ps before the
+partitions' registers and its read clock 26 ps before the top's ``host_clk``
+registers, which took the per-sink skew of both clocks over their limits. The
+SRAMs' write inputs then need more hold buffers: the stage found 1,642
+endpoints under its hold margin in run top-12 and added 1,741 buffers.
 
 The tree builder clusters the top's registers at most 10 to a leaf, because
 they stand in a 12 um wide column, where 20 to a leaf spanned up to 50 um and

@@ -212,5 +212,16 @@ standard-cell area without taps and fill.
      - 0
      - 13,433
      - 1,710.5
+   * - top-12
+     - ``ptd_top``
+     - 4c3e85d
+     - GDS and whole sign-off
+     - +12.9
+     - 0
+     - +4.0 ps
+     - 0
+     - 0
+     - 13,849
+     - 1,740.8
 
 Each run has a short record beside this table, titled by what the run did.

@@ -10,19 +10,16 @@ The block is built in ASAP7 at 1.0625 GHz and carries 8 symbols per core cycle.
 
 ![Routed top level](runs/ptd_top_routed.png)
 
-The design is **not signed off**. The partition `ptd_sc` is routed to GDS and
-gives SIGNOFF PASS on its own (run sc-6, rebuilt unchanged from a clean
-checkout for run top-11). The top `ptd_top` is routed to GDS on the
-partition's routed views. Its whole sign-off (run top-11) ends SIGNOFF FAIL on
-two items, both listed with their figures in `signoff/pending`: shift-mode
-hold at FF misses by 3.9 ps on 4 endpoints, and the clock skew of the top's
-own registers over every tree and mode is 80.7 ps against the 80 ps goal
-(355.1 ps in run top-10). Every other check passes, setup at +35.7 ps
-included. The project's own checks of the routed top fail on three items,
-each listed in `signoff/pending` too: flat timing (shift-mode hold on paths
-from input ports, whose reference register differs between the flat and the
-hierarchical run), per-sink insertion (skew 147.0 ps derated for `core_clk`,
-95.5 ps for `host_clk`) and the top's utilization, which is below its target.
+Both levels give SIGNOFF PASS. The partition `ptd_sc` is routed to GDS and
+signed off on its own (run sc-6, rebuilt unchanged from a clean checkout for
+run top-11). The top `ptd_top` is routed to GDS on the partition's routed views
+and its whole sign-off passes (run top-12): setup +12.9 ps, hold +4.0 ps, clock
+skew of the top's own registers 55.0 ps against the 80 ps goal. The project's
+own checks of the routed top still fail on three items, each listed with its
+figure in `signoff/pending`: flat timing (shift-mode hold at FF misses by
+3.0 ps on paths from input ports, whose reference register differs between the
+flat and the hierarchical run), per-sink `core_clk` insertion (skew 110.5 ps
+derated against 100 ps) and the top's utilization, which is below its target.
 The partition's cell count is twice the estimate of 25,000, and the top's own
 logic is a third of its estimate.
 
@@ -36,7 +33,7 @@ Floorplan section of `doc/plan.rst`:
 | Level | Die width (um) | Die height (um) | Die area (um2) | Utilization, target |
 |---|---|---|---|---|
 | `ptd_sc` | 168.156 | 65.880 | 11,078 | 57.9%, 58% (run sc-6) |
-| `ptd_top` | 197.694 | 284.580 | 56,259 | 37.4% routed, 52% (run top-11), open |
+| `ptd_top` | 197.694 | 284.580 | 56,259 | 37.7% routed, 52% (run top-12), open |
 
 ## Targets and results
 
@@ -50,7 +47,7 @@ extracted parasitics.
 | LMS loop, oldest contribution | at most 11 cycles | 10 | `model/check_model.py` and the bench |
 | Timing loop, pin to pin | at most 12 registers | 11 even, 12 odd | bench `+test=latency_ring` |
 | Rate switch with a carrier offset | no corrupt symbol | no wrong symbol (RTL simulation; a one-cycle miscount of the pause is not absorbed, see `tb/README.rst`) | bench `+test=ratecarrier` |
-| Rate-switch netlist simulation | every `core_clk` phase at least 470 ps | pass: 470.5 ps high and 470.7 ps low at the rate mux output (routed top, SS) | `scripts/rate_switch.py`, top-11 |
+| Rate-switch netlist simulation | every `core_clk` phase at least 470 ps | pass: 470.7 ps high and 470.5 ps low at the rate mux output (routed top, SS) | `scripts/rate_switch.py`, top-12 |
 | Coverage and mutants | 90% of lines and branches | pass at both levels; one survivor a level, shown equivalent in `tb/README.rst` | sc-6, top-10 |
 | `ptd_sc` sign-off | SIGNOFF PASS | PASS | sc-6 |
 | `ptd_sc` setup and hold slack | not negative | +9.4 ps, +7.8 ps | sc-6 |
@@ -58,14 +55,16 @@ extracted parasitics.
 | `ptd_sc` IR drop (plan share) | at most 1.0% | 0.122% | sc-6 |
 | `ptd_sc` own checks | scan flush, four-state reset, flat timing, per-sink insertion | all pass; 2571 `core_clk` sinks, 177.8 to 194.5 ps, skew 16.7 ps (45.2 ps derated) | `runs/sc-6_own_checks.txt` |
 | `ptd_sc` cells | about 25,000, ceiling 50,000 | 49,848 placed | sc-6 |
-| `ptd_top` sign-off | SIGNOFF PASS | FAIL: shift-mode hold -3.9 ps at FF and the skew goal (80.7 ps against 80 ps) are open, every other check passes | top-11 |
-| `ptd_top` IR drop (plan share) | at most 2.0% | 1.35%, partitions at 18.69 mW each | top-11 |
-| `ptd_top` own cells | about 14,000, ceiling 28,000 | 13,433 placed with taps and buffers | top-11 |
-| `ptd_top` own checks | as for `ptd_sc` | scan flush, four-state and rate switch pass; flat timing and per-sink insertion fail, open | `runs/top-11_own_checks.txt` |
-| `core_clk` insertion and skew, all sinks | 600 ps, 100 ps derated | 457.7 ps (466.7 at half rate); 94.4 ps, 147.0 ps derated, open | top-11 |
-| `host_clk` insertion and skew | 350 ps, 80 ps derated | 271.0 ps; 62.1 ps, 95.5 ps derated, open | top-11 |
-| SLVT share | at most 35% | 33.0% (`ptd_sc`), 16.1% (`ptd_top`) | sc-6, top-8 |
-| Utilization | 58%, 52% | 57.9% (`ptd_sc`), 37.3% (`ptd_top`), open | sc-6, top-8 |
+| `ptd_top` sign-off | SIGNOFF PASS | PASS | top-12 |
+| `ptd_top` setup and hold slack | not negative | +12.9 ps, +4.0 ps | top-12 |
+| `ptd_top` clock skew (goal) | at most 80 ps | 55.0 ps | top-12 |
+| `ptd_top` IR drop (plan share) | at most 2.0% | 1.35%, partitions at 18.69 mW each | top-12 |
+| `ptd_top` own cells | about 14,000, ceiling 28,000 | 13,849 placed with taps and buffers | top-12 |
+| `ptd_top` own checks | as for `ptd_sc` | scan flush, four-state and rate switch pass; flat timing and per-sink `core_clk` insertion fail, open | `runs/top-12_own_checks.txt` |
+| `core_clk` insertion and skew, all sinks | 600 ps, 100 ps derated | 420.6 ps (428.7 at half rate); 36.7 ps, 110.5 ps derated, open | top-12 |
+| `host_clk` insertion and skew | 350 ps, 80 ps derated | 261.8 ps; 35.5 ps, 73.3 ps derated | top-12 |
+| SLVT share | at most 35% | 33.0% (`ptd_sc`), 17.2% (`ptd_top`) | sc-6, top-12 |
+| Utilization | 58%, 52% | 57.9% (`ptd_sc`), 37.7% (`ptd_top`), open | sc-6, top-12 |
 | Outline | about 1.4:1, taller than wide | 197.694 x 284.580 um (1.44) | top-8 |
 | Channels between partitions | at most 10 um | 6.120 um | top-8 |
 
