@@ -99,14 +99,64 @@ Excerpts are in ``runs/top-12_own_checks.txt``. The routed picture in
 - Utilization 37.7% against 52%: FAIL, as before; channels 6.12 um; SLVT
   17.2% of the top's cells.
 
+Reading the core_clk skew after the run
+---------------------------------------
+
+Sessions run on this run's databases after its sign-off, to find where the
+110.5 ps comes from (none of them changed a database):
+
+- Flat ``sta`` of the final netlists and parasitics, full mode, SS, with
+  and then without the derate, reporting the clock paths of the earliest
+  sink (``u_sc2/u_lms/single_multiplier.product_c[19]``) and the latest
+  (``u_align2/lane1_second_q[17]``).
+- ``openroad`` sessions that measure the mean arrival the way the
+  functional repair stage does (extracted wires, both corners loaded,
+  the partition pins plus the partition's figure), on the databases of
+  stages 5_2 to 5_5, and on the final database with one corner and with
+  both.
+- ``openroad`` sessions on the partition's final database (run sc-6) that
+  measure its mean ``core_clk`` arrival at SS with three drivers on its clock
+  ports.
+
+What they show:
+
+- The derated skew is not derate and spread alone. Without any derate, the
+  earliest sink's early arrival is 348.5 ps and its late arrival 384.1 ps:
+  the same leaf's early and late paths differ by 35.6 ps at one corner. The
+  cells' Liberty input capacitances are given as ranges (``BUFx12f``'s input,
+  1.72 to 2.26 fF), which is the likely cause. With the derate the gap is
+  73.3 ps at the top's registers and 73.6 ps at the partitions'; the
+  partitions' registers alone span 91.1 ps derated (331.1 to 422.2 ps), the
+  top's 93.2 ps (348.4 to 441.6 ps). The earlier note that the derate
+  alone takes about 75 ps was wrong: the derate takes about 40 ps and the
+  early and late delays of the cells about 35 ps.
+- The top's registers come 19.2 ps after the partitions' (derated
+  midpoints 393.3 and 374.1 ps), while the functional repair stage read them
+  4.1 ps apart on every database from 5_3 to 5_5. The stage adds the
+  partition's own mean arrival, 179.1 ps at SS, to the arrival at its pins,
+  but in the flat top the partitions' registers come 164.8 ps after their
+  pins. The partition's figure is measured under its own constraints, which
+  drive its clock ports with a ``BUFx4`` cell: with no driver it reads
+  155.7 ps, and with the top trunk's ``BUFx12f`` 162.7 ps. So the top was
+  balanced about 15 ps late against the partitions.
+- Loading both corners in one session moves every slow-corner arrival on the
+  top by 11 ps (partition pins 198.4 against 209.3 ps), equally at the top's
+  registers and at the partition pins, so it does not move the balance.
+- The leaf delays of the functional repair stage count 20 ps a buffer; the
+  ``BUFx4`` that drives a leaf of ten registers takes 27 ps (28.5 ps derated
+  at ``clkdelay_leaf_33``), so that ``clkbuf_leaf_46_core_clk``, 31 ps early,
+  got two buffers and came 37 ps after the partitions' mean.
+
 Next fixes
 ----------
 
-- ``core_clk`` per-sink skew: the 5% derate alone takes about 75 ps at this
-  insertion, which leaves about 25 ps of nominal skew under the 100 ps limit.
-  The latest sinks are top registers of the ``u_align2`` and ``u_align3``
-  leaves at 420 ps and the earliest partition registers at 384 ps: delay the
-  partitions' trunk by about 10 ps and pull the late top leaves.
+- ``core_clk`` per-sink skew: balance the top against the partition's arrival
+  measured one corner a session with its clock ports driven by the trunk's
+  ``BUFx12f`` (162.7 ps instead of 179.1 ps); this reruns the top from its
+  balance stage. Count a leaf delay buffer as the 27 ps it takes. With the
+  two groups' midpoints together, the derated skew would be about 93 ps, set
+  by the top's own registers (93.2 ps), so the top's late leaves (416 to
+  421 ps, 100 sinks) need pulling as well.
 - Setup at the ``rx_sample`` ports (+12.9 ps): give the shift stage's hold
   buffers on the west ports the functional setup they cost, or repair
   functional setup once more after it.
