@@ -424,9 +424,12 @@ TOP_ECO := SLEW_MARGIN=10 SETUP_MARGIN=30 HOLD_MARGIN=20 HOLD_BUFFER_PERCENT=20
 # Its slew margin is 25%, because the full reroute after it took u_ring/_163_ from under 288 ps
 # to 332.8 ps (run top-9). It also matches each partition's ring_clk pin to its core_clk pin for the
 # scan clock on the extracted wires (flow/scripts/scan_pins.tcl): in run top-9 they stood 11 to 75 ps
-# apart at SS, and shift-mode hold inside the partitions missed by 79 ps in flat timing.
+# apart at SS, and shift-mode hold inside the partitions missed by 79 ps in flat timing. Its shift
+# tree balance hangs a late register nearer the root only onto a net that clocks fewer registers than a
+# leaf holds (CTS_CLUSTER_SIZE of the top), and pulls whole late leaves first: one by one, 63 registers
+# went onto one net in run top-13, whose routed wire then made them late and missed shift hold.
 SCAN_PIN_CANDIDATES := $(foreach vt,L R SL,$(foreach size,2 3 4 4f 5 6f,BUFx$(size)_ASAP7_75t_$(vt)))
-TOP_ECO_SHIFT := HOLD_MARGIN=20 REPAIR_SETUP=0 REPAIR_SLEW=1 SLEW_MARGIN=25 DELAY_BUFFER=BUFx4_ASAP7_75t_L SCAN_PIN_STEPS=12 SHIFT_TREE_STEP=20 \
+TOP_ECO_SHIFT := HOLD_MARGIN=20 REPAIR_SETUP=0 REPAIR_SLEW=1 SLEW_MARGIN=25 DELAY_BUFFER=BUFx4_ASAP7_75t_L SCAN_PIN_STEPS=12 SHIFT_TREE_STEP=20 SHIFT_LEAF_SIZE=10 \
   "SCAN_PIN_CANDIDATES=$(SCAN_PIN_CANDIDATES)"
 # The top's ring_clk registers are delayed to the partitions' ring_clk registers as well, because in
 # shift mode they otherwise came with the partitions' ring pins, 180 ps before the top's other
@@ -454,8 +457,10 @@ $(TOP)/5_4_eco_shift.odb: $(TOP)/stamps/5_4_eco_shift | $(TOP)/5_3_eco.odb
 	$(call stage,$(TOP_ROUTE_ENV) $(TOP_ECO) ECO_SDC=$(SDC_DIR)/ptd_top_shift.sdc $(TOP_ECO_SHIFT),$(OPENROAD) flow/scripts/eco.tcl)
 
 # Functional hold once more, because the shift stage's ring pin buffers delay functional ring_clk at
-# the partitions too: ring_out_ready to u_sc3 missed hold by 6.8 ps at FF (run top-9).
-TOP_ECO_HOLD := HOLD_MARGIN=10 REPAIR_SETUP=0 REPAIR_SLEW=1 SLEW_MARGIN=25
+# the partitions too: ring_out_ready to u_sc3 missed hold by 6.8 ps at FF (run top-9). Functional setup
+# is repaired here too, ahead of hold, because the shift stage's hold buffers and reroute took it from
+# +43.6 ps to -1.3 ps in run top-13's first shift stage.
+TOP_ECO_HOLD := HOLD_MARGIN=10 REPAIR_SETUP=1 REPAIR_SLEW=1 SLEW_MARGIN=25
 $(TOP)/stamps/5_5_eco_hold: $(TOP)/stamps/5_4_eco_shift force
 	@$(STAMP) $@ $< flow/scripts/eco.tcl flow/scripts/load_corners.tcl $(TOP_SDC_FILES) $(TOP_ECO) $(TOP_ECO_HOLD) \
 	  THREADS=$(LEVEL_THREADS)
