@@ -345,86 +345,6 @@ proc net_source {net} {
   return ""
 }
 
-# the number of register clock pins on a net
-proc register_loads {net} {
-  set count 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && ![$master isBlock] && [$master isSequential]} {
-      incr count
-    }
-  }
-  return $count
-}
-
-# Hang the buffer of each leaf whose registers come on average more than a step after their tree's
-# mean on the net one buffer nearer the root, and keep the move where it brings the leaf's mean a half
-# step earlier without making the tree's latest register later; repeat while moves are kept, at most
-# three times. The leaf keeps its buffer and its registers, so its parent net gains one load. On run
-# top-12's wires the top's latest core_clk registers were whole leaves of u_align2 and u_align3, 416
-# to 421 ps at SS against 396.5 ps for the top's earliest, and in run top-13 six u_align0 leaves came
-# about 20 ps after the core tree's mean in shift mode. A buffer left without loads is removed.
-proc pull_late_leaves {trees step} {
-  for {set pass 0} {$pass < 3} {incr pass} {
-    set moved 0
-    dict for {tree pins} $trees {
-      set mean [shift_mean $pins]
-      set times [lmap pin $pins {scan_arrival $pin}]
-      set latest [tcl::mathfunc::max {*}$times]
-      set leaves {}
-      foreach pin $pins time $times {
-        dict lappend leaves [[sta::sta_to_db_pin $pin] getNet] [list $pin $time]
-      }
-      dict for {net members} $leaves {
-        set leaf_pins [lmap member $members {lindex $member 0}]
-        set leaf_mean [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
-        if {$leaf_mean - $mean <= $step} {
-          continue
-        }
-        # only a leaf: a net whose every load is one of the tree's registers
-        set driver [net_source $net]
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]
-            || [llength [$net getITerms]] != [llength $members] + 1} {
-          continue
-        }
-        set input [$driver findITerm A]
-        set parent [$input getNet]
-        set parent_driver [net_source $parent]
-        if {$parent_driver eq "" || ![string match BUF* [[$parent_driver getMaster] getName]]} {
-          continue
-        }
-        set grand [[$parent_driver findITerm A] getNet]
-        set grand_driver [net_source $grand]
-        if {$grand_driver eq "" || ![regexp {^(BUF|NAND)} [[$grand_driver getMaster] getName]]} {
-          continue
-        }
-        $input disconnect
-        $input connect $grand
-        shift_mean $pins
-        set new_mean [expr {[tcl::mathop::+ {*}[lmap pin $leaf_pins {scan_arrival $pin}]] / [llength $leaf_pins]}]
-        set new_latest [tcl::mathfunc::max {*}[lmap other $pins {scan_arrival $other}]]
-        if {$new_mean > $leaf_mean - $step / 2 || $new_latest > $latest} {
-          $input disconnect
-          $input connect $parent
-          continue
-        }
-        puts [format "scan_trees: leaf %s (%d registers) moves from %s to %s, %.1f ps instead of %.1f, %s latest %.1f ps" \
-          [$driver getName] [llength $leaf_pins] [$parent getName] [$grand getName] $new_mean $leaf_mean $tree $new_latest]
-        set latest $new_latest
-        incr moved
-        if {[llength [$parent getITerms]] == 1} {
-          puts "scan_trees: [$parent_driver getName] has no load left and is removed"
-          odb::dbInst_destroy $parent_driver
-          odb::dbNet_destroy $parent
-        }
-      }
-    }
-    if {$moved == 0} {
-      break
-    }
-  }
-}
-
 # Hang each register that comes more than a step after its tree's mean on the net one buffer nearer
 # the root, and keep the move where it brings that register a half step earlier without making the
 # tree's latest register later; repeat while moves are kept, at most three times. The rx_clk_f reset
@@ -433,11 +353,6 @@ proc pull_late_leaves {trees step} {
 # where they were: u_pause_sync's last two flops stayed 47 ps after the core tree's mean, and the
 # falling-edge register sel_half 44 ps after its tree's, and these set sign-off's clock skew of run
 # top-11. A buffer left without loads is removed.
-# A move is refused where the net would then clock more registers than a leaf of the tree holds
-# (SHIFT_LEAF_SIZE): in run top-13 this procedure hung 63 u_align0 registers, six whole leaves, one
-# by one on one long-wire buffer's net, which each move read as 40 ps earlier on the old wires; routed,
-# that net took 68 ps at FF, and shift-mode hold from u_sc0 into u_align0 missed by 20.7 ps. Whole late
-# leaves are pulled first, by pull_late_leaves.
 proc pull_late_registers {trees step} {
   for {set pass 0} {$pass < 3} {incr pass} {
     set moved 0
@@ -458,9 +373,6 @@ proc pull_late_registers {trees step} {
         set upper [[$driver findITerm A] getNet]
         set upper_driver [net_source $upper]
         if {$upper_driver eq "" || ![regexp {^(BUF|NAND)} [[$upper_driver getMaster] getName]]} {
-          continue
-        }
-        if {[register_loads $upper] >= $::env(SHIFT_LEAF_SIZE)} {
           continue
         }
         $iterm disconnect
@@ -502,7 +414,6 @@ proc balance_shift_trees {master candidates step limit} {
   }
   shift_mean [dict get $trees u_test_mux]
   report_shift_trees $trees
-  pull_late_leaves $trees $step
   pull_late_registers $trees $step
   set reference [shift_mean [dict get $trees u_test_mux]]
   set changed {}
