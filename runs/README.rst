@@ -223,5 +223,16 @@ standard-cell area without taps and fill.
      - 0
      - 13,849
      - 1,740.8
+   * - top-13
+     - ``ptd_top``
+     - 78764e8
+     - GDS and whole sign-off (fails clock-pin slew; flow reverted)
+     - +29.8
+     - 0
+     - +5.4 ps
+     - 0
+     - 0
+     - 14,055
+     - 1,746.3
 
 Each run has a short record beside this table, titled by what the run did.
