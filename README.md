@@ -21,7 +21,10 @@ figure in `signoff/pending`: flat timing (shift-mode hold at FF misses by
 flat and the hierarchical run), per-sink `core_clk` insertion (skew 110.5 ps
 derated against 100 ps) and the top's utilization, which is below its target.
 The partition's cell count is twice the estimate of 25,000, and the top's own
-logic is a third of its estimate.
+logic is a third of its estimate. Run top-13 balanced the top to the
+partition's clock arrival under the trunk's driver; its shift repair stage then
+widened the top's `core_clk` spread and its sign-off failed on clock-pin slew,
+so its flow was reverted and the flow builds run top-12 (`runs/top-13.rst`).
 
 ## RTL freeze and outline
 
