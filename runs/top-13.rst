@@ -117,15 +117,21 @@ Diagnosis
   same in both modes, so every leaf and register that the shift stage hangs
   nearer the root also comes earlier in functional mode, and the moves were
   judged on the old extraction, where a pin that a net gains has no wire.
-  On the routed top the earliest top registers are those hung onto
-  long-wire buffers' nets (``u_align2/running`` 377.2 ps behind
-  ``wire2391``, a ``BUFx3``), and the latest are control registers left on
-  ``clkbuf_leaf_0_core_clk`` behind ``wire2392`` (``u_reset/u_core_sync``,
-  ``skew_q``, ``rate_delay_q``, 428.6 to 435.3 ps; the leaf buffer alone
-  56.9 ps on the late clock path).
-- The slew miss is the same cause: ``wire2391`` (``BUFx3_ASAP7_75t_SL``) was
-  sized for a long wire and now drives ten registers (``rate_delay_q[0]``,
-  ``quiet_q``, ``cut_toggle_q``, ``_602_``), 62.0 ps at TT against 60 ps.
+  On the routed top the earliest top registers are those of a small leaf
+  hung one level up (``u_align2/running`` 377.2 ps, three registers on
+  ``net2390`` behind ``wire2391``, a ``BUFx3``), and the latest are the top's
+  control registers (``u_reset/u_core_sync``, ``u_rate_sync``, ``skew_q``,
+  ``rate_delay_q[1]``, 428.6 to 435.3 ps). Of these, ``skew_q[0]``'s path was
+  read: its leaf buffer ``clkbuf_leaf_0_core_clk`` takes 56.9 ps on the late
+  clock path and hangs on ``net2391`` behind the long-wire buffer
+  ``wire2392``.
+- The slew miss is the same cause: ``net2391``, driven by ``wire2392``
+  (``BUFx6f_ASAP7_75t_SL``, placed for a long wire), took ten registers
+  from the register pulls (``rate_delay_q[0]``, ``quiet_q``,
+  ``cut_toggle_q``, ``_602_`` among them) beside its leaf buffers, 16 pins
+  over 58 um; 62.0 ps at TT against 60 ps at ``rate_delay_q[0]``. The same
+  load is the likely reason for the late leaves behind it (not measured
+  apart).
 - The shift stage also pulled two leaves of the ``rx_clk_f`` reset
   synchronizer and the falling-edge register ``enable_full``; ``rx_clk_f``'s
   12 registers now spread 76.2 ps in full mode at SS, where run top-12's
