@@ -28,9 +28,10 @@ The last change came within the run. The first shift stage, with the flow of
 956ac6a, hung 63 ``u_align0`` registers one by one onto one long-wire
 buffer's net (``wire2395``), each move read as 40 ps earlier on the old
 wires; routed, that net took 68.5 ps at FF, and shift-mode hold from
-``u_sc0`` into ``u_align0`` missed by 20.7 ps (the stage's own timing: -26.7
-ps), functional setup by 1.3 ps. That stage and the functional hold stage
-started on it were stopped, and both stages were run again with 78764e8.
+``u_sc0`` into ``u_align0`` missed by 20.7 ps (a session with the fast corner
+alone; the stage's own timing read -26.7 ps), and functional setup by
+1.3 ps (the next stage's first reading). The functional hold stage started on
+it was stopped, and both stages were run again with 78764e8.
 
 Stage figures
 -------------
