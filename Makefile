@@ -222,6 +222,22 @@ $(SC)/final.odb: $(SC)/stamps/6_1_finish | $(SC)/5_2_detail_route.odb
 
 $(SC)/reports/clock_arrival.txt: $(SC)/final.odb
 
+# the cell of the top's partition clock trunk
+TRUNK_BUFFER := BUFx12f_ASAP7_75t_L
+
+# The partition's mean clock arrival at its registers as the top balances to it, one corner a session,
+# with its clock ports driven by the top trunk's last buffer (flow/scripts/partition_arrival.tcl).
+$(SC)/reports/arrival_%.txt: $(SC)/final.odb flow/scripts/partition_arrival.tcl $(SC_SDC_FILES)
+	@echo "flow: $* clock arrival of ptd_sc"
+	@env PLATFORM_DIR=$(PLATFORM_DIR) "LIB_FILES=$(if $(filter fast,$*),$(FAST_CELL_LIBS),$(CELL_LIBS))" FLOW_SDC=$(SC_SDC) \
+	  CLOCK_PORT_DRIVERS=0 PIN_DRIVER=$(TRUNK_BUFFER) "CLOCK_PORTS=core_clk ring_clk" IN_ODB=$< SPEF=$(SC)/final.spef \
+	  CORNER=$* OUT=$@.tmp $(OPENROAD) flow/scripts/partition_arrival.tcl > $(SC)/logs/arrival_$*.log 2>&1 \
+	  || { tail -30 $(SC)/logs/arrival_$*.log; exit 1; }
+	@mv $@.tmp $@
+$(SC)/reports/partition_arrival.txt: $(SC)/reports/arrival_slow.txt $(SC)/reports/arrival_fast.txt
+	@cat $^ > $@.tmp
+	@mv $@.tmp $@
+
 # GDS: the DEF merged with the kit's cell layouts
 $(SC)/final.gds: $(SC)/final.odb
 	$(call stream,ptd_sc,)
@@ -344,15 +360,15 @@ TOP_ROUTE_ENV := $(TOP_ENV) "FAST_LIB_FILES=$(FAST_CELL_LIBS) $(SRAM_LIB) $(SC_F
 # top-8). With 10, the placement estimate's host_clk register arrivals spread 18 ps from the 5th to
 # the 95th percentile instead of 38, and core_clk's 40 instead of 48 (run top-9).
 TOP_CTS := CLOCK_LAYER=M5 CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_L SRAM_CLOCK_BUFFER=BUFx4_ASAP7_75t_L SRAM_CANDIDATES=6 SRAM_BUFFER_PS=30 SRAM_WIRE_PS_PER_UM=0.6 \
-  TRUNK_BUFFER=BUFx12f_ASAP7_75t_L "CLOCK_PORT_BUFFERS=rx_clk_f rx_clk_h" CLOCK_PORT_BUFFER=$(CLOCK_PORT_BUFFER) CLOCK_MAX_WIRE=50 \
+  TRUNK_BUFFER=$(TRUNK_BUFFER) "CLOCK_PORT_BUFFERS=rx_clk_f rx_clk_h" CLOCK_PORT_BUFFER=$(CLOCK_PORT_BUFFER) CLOCK_MAX_WIRE=50 \
   "CTS_BUFFERS=BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" CTS_CLUSTER_SIZE=10 CTS_CLUSTER_DIAMETER=40 \
   SETUP_MARGIN=10 HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=40
 # The balance tolerance is 20 ps, because with the smaller leaves one delay buffer at the register
 # tree's root took 32.5 ps and left 15.6 ps (run top-9); the repair stage's leaf delays take up the rest.
 TOP_BALANCE := DELAY_BUFFER=BUFx4_ASAP7_75t_L BALANCE_STEP=24 BALANCE_TOLERANCE=20 MAX_DELAY_BUFFERS=20 \
-  PARTITION_ARRIVAL=$(SC)/reports/clock_arrival.txt
+  PARTITION_ARRIVAL=$(SC)/reports/partition_arrival.txt
 TOP_SCAN_BALANCE := DELAY_BUFFER=BUFx4_ASAP7_75t_L BALANCE_STEP=24 BALANCE_TOLERANCE=15 MAX_DELAY_BUFFERS=80 \
-  SHIFT_SDC=$(SDC_DIR)/ptd_top_shift.sdc PARTITION_ARRIVAL=$(SC)/reports/clock_arrival.txt
+  SHIFT_SDC=$(SDC_DIR)/ptd_top_shift.sdc PARTITION_ARRIVAL=$(SC)/reports/partition_arrival.txt
 TOP_GRT := LAYER_ADJUSTMENT=0.25 SETUP_MARGIN=5 HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=40
 
 route-top: $(TOP)/final.gds
@@ -362,7 +378,7 @@ $(TOP)/stamps/4_1_cts: $(TOP)/stamps/3_4_detail_place force
 $(TOP)/4_1_cts.odb: $(TOP)/stamps/4_1_cts | $(TOP)/3_4_detail_place.odb
 	$(call stage,$(TOP_ROUTE_ENV) $(TOP_CTS),$(OPENROAD) flow/scripts/cts_top.tcl)
 
-$(TOP)/stamps/4_2_balance: $(TOP)/stamps/4_1_cts $(SC)/reports/clock_arrival.txt force
+$(TOP)/stamps/4_2_balance: $(TOP)/stamps/4_1_cts $(SC)/reports/partition_arrival.txt force
 	@$(STAMP) $@ $(filter-out force,$^) flow/scripts/balance_top.tcl flow/scripts/clock_leaves.tcl $(TOP_BALANCE) THREADS=$(LEVEL_THREADS)
 $(TOP)/4_2_balance.odb: $(TOP)/stamps/4_2_balance | $(TOP)/4_1_cts.odb
 	$(call stage,$(TOP_ROUTE_ENV) $(TOP_CTS) $(TOP_BALANCE),$(OPENROAD) flow/scripts/balance_top.tcl)
@@ -417,10 +433,10 @@ TOP_ECO_SHIFT := HOLD_MARGIN=20 REPAIR_SETUP=0 REPAIR_SLEW=1 SLEW_MARGIN=25 DELA
 # registers (run top-10, clock skew 355.1 ps). The SRAMs' clock pins are delayed the same way, and
 # host_clk's early leaves against the top's host_clk registers, because the first SRAM pair's clock
 # pins came 31 ps (write) and 26 ps (read) before the registers of their trees (run top-11).
-TOP_LEAVES := PARTITION_ARRIVAL=$(SC)/reports/clock_arrival.txt DELAY_BUFFER=BUFx4_ASAP7_75t_L LEAF_STEP=20 TRUNK_STEP=22 \
+TOP_LEAVES := PARTITION_ARRIVAL=$(SC)/reports/partition_arrival.txt DELAY_BUFFER=BUFx4_ASAP7_75t_L LEAF_STEP=20 TRUNK_STEP=22 \
   "LEAF_CLOCKS=core_clk ring_clk host_clk"
 
-$(TOP)/stamps/5_3_eco: $(TOP)/stamps/5_2_detail_route $(SC)/reports/clock_arrival.txt force
+$(TOP)/stamps/5_3_eco: $(TOP)/stamps/5_2_detail_route $(SC)/reports/partition_arrival.txt force
 	@$(STAMP) $@ $(filter-out force,$^) flow/scripts/eco.tcl flow/scripts/clock_leaves.tcl flow/scripts/leaf_delays.tcl \
 	  flow/scripts/load_corners.tcl \
 	  flow/scripts/pin_buffer.tcl $(TOP_SDC_FILES) $(TOP_ECO) $(TOP_LEAVES) "PIN_BUFFER_CANDIDATES=$(PIN_BUFFER_CANDIDATES)" \
