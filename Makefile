@@ -424,9 +424,11 @@ TOP_ECO := SLEW_MARGIN=10 SETUP_MARGIN=30 HOLD_MARGIN=20 HOLD_BUFFER_PERCENT=20
 # Its slew margin is 25%, because the full reroute after it took u_ring/_163_ from under 288 ps
 # to 332.8 ps (run top-9). It also matches each partition's ring_clk pin to its core_clk pin for the
 # scan clock on the extracted wires (flow/scripts/scan_pins.tcl): in run top-9 they stood 11 to 75 ps
-# apart at SS, and shift-mode hold inside the partitions missed by 79 ps in flat timing.
+# apart at SS, and shift-mode hold inside the partitions missed by 79 ps in flat timing. A late register
+# is hung nearer the root only onto a net that clocks fewer registers than a leaf holds (the top's
+# CTS_CLUSTER_SIZE): 63 went onto one net in run top-13, whose routed wire then missed shift hold.
 SCAN_PIN_CANDIDATES := $(foreach vt,L R SL,$(foreach size,2 3 4 4f 5 6f,BUFx$(size)_ASAP7_75t_$(vt)))
-TOP_ECO_SHIFT := HOLD_MARGIN=20 REPAIR_SETUP=0 REPAIR_SLEW=1 SLEW_MARGIN=25 DELAY_BUFFER=BUFx4_ASAP7_75t_L SCAN_PIN_STEPS=12 SHIFT_TREE_STEP=20 \
+TOP_ECO_SHIFT := HOLD_MARGIN=20 REPAIR_SETUP=0 REPAIR_SLEW=1 SLEW_MARGIN=25 DELAY_BUFFER=BUFx4_ASAP7_75t_L SCAN_PIN_STEPS=12 SHIFT_TREE_STEP=20 SHIFT_LEAF_SIZE=10 \
   "SCAN_PIN_CANDIDATES=$(SCAN_PIN_CANDIDATES)"
 # The top's ring_clk registers are delayed to the partitions' ring_clk registers as well, because in
 # shift mode they otherwise came with the partitions' ring pins, 180 ps before the top's other
