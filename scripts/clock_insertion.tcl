@@ -11,14 +11,18 @@ source [file join [file dirname [info script]] flat_timing.tcl]
 read_constraints $sdc
 
 # list the clocks and their limits
-# The top's skew limits cover the whole tree with its OCV, so they hold the derated skew. The partition's
-# 30 ps is its share before OCV, which the top's budget keeps apart, so it holds the skew without derate.
+# The top's skew limits cover the tree below each clock's source with its OCV (the plan's Budgets
+# section keeps 44 ps for 5% OCV on the 440 ps below the mux), so they hold the derated skew less the
+# early and late difference at the source, which every sink shares: the rate mux output for core_clk
+# and the port for host_clk. The skew derated without that credit is reported beside it. The
+# partition's 30 ps is its share before OCV, which the top's budget keeps apart, so it holds the skew
+# without derate.
 if {$level eq "ptd_top"} {
   set receive_clock [dict get {full rx_clk_f half rx_clk_h} $mode]
   set core_source [lindex [[sta::find_clock core_clk] sources] 0]
   set clocks [list \
-    [list core_clk $core_source [sta::get_port_pin [get_ports $receive_clock]] $receive_clock 600 100 derated] \
-    [list host_clk [sta::get_port_pin [get_ports host_clk]] [sta::get_port_pin [get_ports host_clk]] host_clk 350 80 derated]]
+    [list core_clk $core_source [sta::get_port_pin [get_ports $receive_clock]] $receive_clock 600 100 credited] \
+    [list host_clk [sta::get_port_pin [get_ports host_clk]] [sta::get_port_pin [get_ports host_clk]] host_clk 350 80 credited]]
 } else {
   set clocks [list \
     [list core_clk [sta::get_port_pin [get_ports core_clk]] [sta::get_port_pin [get_ports core_clk]] core_clk 240 30 nominal]]
@@ -226,7 +230,7 @@ foreach entry $clocks {
   set skew [expr {$largest - $smallest}]
   set derated_skew [expr {[lindex $late [lsearch -exact $nominal $largest]] - [lindex $early [lsearch -exact $nominal $smallest]]}]
   set credited_skew [expr {$derated_skew - [dict get $measured $clock derated shared]}]
-  set judged_skew [expr {$judged eq "derated" ? $derated_skew : $skew}]
+  set judged_skew [dict get [dict create credited $credited_skew nominal $skew] $judged]
 
   # The insertion budget is a sum of nominal delays, so the latest sink without derate is held to it.
   set verdict [expr {$largest <= $insertion_limit && $judged_skew <= $skew_limit ? "pass" : "FAIL"}]
