@@ -436,10 +436,8 @@ TOP_ECO_SHIFT := HOLD_MARGIN=20 REPAIR_SETUP=0 REPAIR_SLEW=1 SLEW_MARGIN=25 DELA
 # host_clk's early leaves against the top's host_clk registers, because the first SRAM pair's clock
 # pins came 31 ps (write) and 26 ps (read) before the registers of their trees (run top-11).
 # A leaf delay buffer counts 27 ps, what a BUFx4 driving a leaf of ten registers took on run top-12's
-# wires (clkdelay_leaf_33); at 20 ps a leaf 31 ps early got two and came 37 ps late. The trunk is
-# delayed to the arrival below which nine tenths of the top's core_clk registers fall, not to their
-# mean, so that the late top leaves set the target (flow/scripts/leaf_delays.tcl).
-TOP_LEAVES := PARTITION_ARRIVAL=$(SC)/reports/partition_arrival.txt DELAY_BUFFER=BUFx4_ASAP7_75t_L LEAF_STEP=27 TRUNK_STEP=22 TRUNK_REFERENCE_SHARE=0.9 \
+# wires (clkdelay_leaf_33); at 20 ps a leaf 31 ps early got two and came 37 ps late.
+TOP_LEAVES := PARTITION_ARRIVAL=$(SC)/reports/partition_arrival.txt DELAY_BUFFER=BUFx4_ASAP7_75t_L LEAF_STEP=27 TRUNK_STEP=22 \
   "LEAF_CLOCKS=core_clk ring_clk host_clk"
 
 $(TOP)/stamps/5_3_eco: $(TOP)/stamps/5_2_detail_route $(SC)/reports/partition_arrival.txt force

@@ -80,39 +80,17 @@ proc delay_early_leaves {master step {clock core_clk} {prefix clkdelay_leaf}} {
   return $added
 }
 
-# The arrival below which a share of the top's registers of a clock fall, in ps.
-proc top_register_quantile {clock share} {
-  set times {}
-  foreach pin [sta::all_registers -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      continue
-    }
-    set arrival [clock_arrival_ps $pin $clock]
-    if {$arrival ne ""} {
-      lappend times $arrival
-    }
-  }
-  set times [lsort -real $times]
-  return [lindex $times [expr {int(floor($share * ([llength $times] - 1)))}]]
-}
-
 # Delay the partitions' trunk at its root buffer while the partitions' registers reach the clock
-# earlier than the reference, by as many buffers as the difference holds. The reference is the arrival
-# below which TRUNK_REFERENCE_SHARE of the top's registers fall: the top's early leaves are then delayed
-# to the partitions' new arrival, so that the late top leaves, which no buffer makes earlier, set
-# it. Balanced to the top's mean, the latest top leaves came 18.5 ps after the partitions' latest
-# registers (run top-12: 100 of the 579 top sinks at 416 to 421 ps, the partitions' 384 to 402 ps).
-# The trunk runs over the partitions on the upper layers, where its routed wires were 70 ps faster
-# than the placement estimate on the clock layer (run top-7). Returns the number of buffers added.
+# earlier than the top's, by as many buffers as the difference holds. The trunk runs over the
+# partitions on the upper layers, where its routed wires were 70 ps faster than the placement estimate
+# on the clock layer (run top-7). Returns the number of buffers added.
 proc delay_partition_trunk {master step} {
   set block [ord::get_db_block]
   set top_mean [mean_clock_arrival core_clk slow]
-  set reference [expr {max($top_mean, [top_register_quantile core_clk $::env(TRUNK_REFERENCE_SHARE)])}]
-  set difference [expr {$reference - [partition_mean]}]
+  set difference [expr {$top_mean - [partition_mean]}]
   set buffers [expr {int(round($difference / $step))}]
-  puts [format "balance: top registers %.1f ps (reference %.1f ps), partition registers %.1f ps, %d trunk delay buffers" \
-    $top_mean $reference [partition_mean] [expr {max(0, $buffers)}]]
+  puts [format "balance: top registers %.1f ps, partition registers %.1f ps, %d trunk delay buffers" \
+    $top_mean [partition_mean] [expr {max(0, $buffers)}]]
   set root [$block findInst clktrunk_root]
   if {$root eq "NULL"} {
     puts "balance: no partition trunk root clktrunk_root"
