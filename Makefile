@@ -456,8 +456,10 @@ $(TOP)/5_4_eco_shift.odb: $(TOP)/stamps/5_4_eco_shift | $(TOP)/5_3_eco.odb
 	$(call stage,$(TOP_ROUTE_ENV) $(TOP_ECO) ECO_SDC=$(SDC_DIR)/ptd_top_shift.sdc $(TOP_ECO_SHIFT),$(OPENROAD) flow/scripts/eco.tcl)
 
 # Functional hold once more, because the shift stage's ring pin buffers delay functional ring_clk at
-# the partitions too: ring_out_ready to u_sc3 missed hold by 6.8 ps at FF (run top-9).
-TOP_ECO_HOLD := HOLD_MARGIN=10 REPAIR_SETUP=0 REPAIR_SLEW=1 SLEW_MARGIN=25
+# the partitions too: ring_out_ready to u_sc3 missed hold by 6.8 ps at FF (run top-9). Setup is
+# repaired first, because the shift stage's hold buffers on the rx_sample port paths cost functional
+# setup: -5.7 ps into u_sc1 after the shift stage of run top-13, which resizing 323 cells mended.
+TOP_ECO_HOLD := HOLD_MARGIN=10 REPAIR_SETUP=1 REPAIR_SLEW=1 SLEW_MARGIN=25
 $(TOP)/stamps/5_5_eco_hold: $(TOP)/stamps/5_4_eco_shift force
 	@$(STAMP) $@ $< flow/scripts/eco.tcl flow/scripts/load_corners.tcl $(TOP_SDC_FILES) $(TOP_ECO) $(TOP_ECO_HOLD) \
 	  THREADS=$(LEVEL_THREADS)
