@@ -234,5 +234,16 @@ standard-cell area without taps and fill.
      - 0
      - 14,055
      - 1,746.3
+   * - top-14
+     - ``ptd_top``
+     - 93e6a40
+     - GDS; no sign-off (the flow's own timing read a setup miss; change taken back)
+     - -76.1 (flow's own timing)
+     - -7,634.6 (flow's own timing)
+     - +12.9 ps (flow's own timing)
+     - 0
+     - not run
+     - 14,468
+     - 1,780.3
 
 Each run has a short record beside this table, titled by what the run did.
