@@ -222,22 +222,6 @@ $(SC)/final.odb: $(SC)/stamps/6_1_finish | $(SC)/5_2_detail_route.odb
 
 $(SC)/reports/clock_arrival.txt: $(SC)/final.odb
 
-# the cell of the top's partition clock trunk
-TRUNK_BUFFER := BUFx12f_ASAP7_75t_L
-
-# The partition's mean clock arrival at its registers as the top balances to it, one corner a session,
-# with its clock ports driven by the top trunk's last buffer (flow/scripts/partition_arrival.tcl).
-$(SC)/reports/arrival_%.txt: $(SC)/final.odb flow/scripts/partition_arrival.tcl $(SC_SDC_FILES)
-	@echo "flow: $* clock arrival of ptd_sc"
-	@env PLATFORM_DIR=$(PLATFORM_DIR) "LIB_FILES=$(if $(filter fast,$*),$(FAST_CELL_LIBS),$(CELL_LIBS))" FLOW_SDC=$(SC_SDC) \
-	  CLOCK_PORT_DRIVERS=0 PIN_DRIVER=$(TRUNK_BUFFER) "CLOCK_PORTS=core_clk ring_clk" IN_ODB=$< SPEF=$(SC)/final.spef \
-	  CORNER=$* OUT=$@.tmp $(OPENROAD) flow/scripts/partition_arrival.tcl > $(SC)/logs/arrival_$*.log 2>&1 \
-	  || { tail -30 $(SC)/logs/arrival_$*.log; exit 1; }
-	@mv $@.tmp $@
-$(SC)/reports/partition_arrival.txt: $(SC)/reports/arrival_slow.txt $(SC)/reports/arrival_fast.txt
-	@cat $^ > $@.tmp
-	@mv $@.tmp $@
-
 # GDS: the DEF merged with the kit's cell layouts
 $(SC)/final.gds: $(SC)/final.odb
 	$(call stream,ptd_sc,)
@@ -360,15 +344,15 @@ TOP_ROUTE_ENV := $(TOP_ENV) "FAST_LIB_FILES=$(FAST_CELL_LIBS) $(SRAM_LIB) $(SC_F
 # top-8). With 10, the placement estimate's host_clk register arrivals spread 18 ps from the 5th to
 # the 95th percentile instead of 38, and core_clk's 40 instead of 48 (run top-9).
 TOP_CTS := CLOCK_LAYER=M5 CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_L SRAM_CLOCK_BUFFER=BUFx4_ASAP7_75t_L SRAM_CANDIDATES=6 SRAM_BUFFER_PS=30 SRAM_WIRE_PS_PER_UM=0.6 \
-  TRUNK_BUFFER=$(TRUNK_BUFFER) "CLOCK_PORT_BUFFERS=rx_clk_f rx_clk_h" CLOCK_PORT_BUFFER=$(CLOCK_PORT_BUFFER) CLOCK_MAX_WIRE=50 \
+  TRUNK_BUFFER=BUFx12f_ASAP7_75t_L "CLOCK_PORT_BUFFERS=rx_clk_f rx_clk_h" CLOCK_PORT_BUFFER=$(CLOCK_PORT_BUFFER) CLOCK_MAX_WIRE=50 \
   "CTS_BUFFERS=BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" CTS_CLUSTER_SIZE=10 CTS_CLUSTER_DIAMETER=40 \
   SETUP_MARGIN=10 HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=40
 # The balance tolerance is 20 ps, because with the smaller leaves one delay buffer at the register
 # tree's root took 32.5 ps and left 15.6 ps (run top-9); the repair stage's leaf delays take up the rest.
 TOP_BALANCE := DELAY_BUFFER=BUFx4_ASAP7_75t_L BALANCE_STEP=24 BALANCE_TOLERANCE=20 MAX_DELAY_BUFFERS=20 \
-  PARTITION_ARRIVAL=$(SC)/reports/partition_arrival.txt
+  PARTITION_ARRIVAL=$(SC)/reports/clock_arrival.txt
 TOP_SCAN_BALANCE := DELAY_BUFFER=BUFx4_ASAP7_75t_L BALANCE_STEP=24 BALANCE_TOLERANCE=15 MAX_DELAY_BUFFERS=80 \
-  SHIFT_SDC=$(SDC_DIR)/ptd_top_shift.sdc PARTITION_ARRIVAL=$(SC)/reports/partition_arrival.txt
+  SHIFT_SDC=$(SDC_DIR)/ptd_top_shift.sdc PARTITION_ARRIVAL=$(SC)/reports/clock_arrival.txt
 TOP_GRT := LAYER_ADJUSTMENT=0.25 SETUP_MARGIN=5 HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=40
 
 route-top: $(TOP)/final.gds
@@ -378,7 +362,7 @@ $(TOP)/stamps/4_1_cts: $(TOP)/stamps/3_4_detail_place force
 $(TOP)/4_1_cts.odb: $(TOP)/stamps/4_1_cts | $(TOP)/3_4_detail_place.odb
 	$(call stage,$(TOP_ROUTE_ENV) $(TOP_CTS),$(OPENROAD) flow/scripts/cts_top.tcl)
 
-$(TOP)/stamps/4_2_balance: $(TOP)/stamps/4_1_cts $(SC)/reports/partition_arrival.txt force
+$(TOP)/stamps/4_2_balance: $(TOP)/stamps/4_1_cts $(SC)/reports/clock_arrival.txt force
 	@$(STAMP) $@ $(filter-out force,$^) flow/scripts/balance_top.tcl flow/scripts/clock_leaves.tcl $(TOP_BALANCE) THREADS=$(LEVEL_THREADS)
 $(TOP)/4_2_balance.odb: $(TOP)/stamps/4_2_balance | $(TOP)/4_1_cts.odb
 	$(call stage,$(TOP_ROUTE_ENV) $(TOP_CTS) $(TOP_BALANCE),$(OPENROAD) flow/scripts/balance_top.tcl)
@@ -424,23 +408,19 @@ TOP_ECO := SLEW_MARGIN=10 SETUP_MARGIN=30 HOLD_MARGIN=20 HOLD_BUFFER_PERCENT=20
 # Its slew margin is 25%, because the full reroute after it took u_ring/_163_ from under 288 ps
 # to 332.8 ps (run top-9). It also matches each partition's ring_clk pin to its core_clk pin for the
 # scan clock on the extracted wires (flow/scripts/scan_pins.tcl): in run top-9 they stood 11 to 75 ps
-# apart at SS, and shift-mode hold inside the partitions missed by 79 ps in flat timing. A late register
-# is hung nearer the root only onto a net that clocks fewer registers than a leaf holds (the top's
-# CTS_CLUSTER_SIZE): 63 went onto one net in run top-13, whose routed wire then missed shift hold.
+# apart at SS, and shift-mode hold inside the partitions missed by 79 ps in flat timing.
 SCAN_PIN_CANDIDATES := $(foreach vt,L R SL,$(foreach size,2 3 4 4f 5 6f,BUFx$(size)_ASAP7_75t_$(vt)))
-TOP_ECO_SHIFT := HOLD_MARGIN=20 REPAIR_SETUP=0 REPAIR_SLEW=1 SLEW_MARGIN=25 DELAY_BUFFER=BUFx4_ASAP7_75t_L SCAN_PIN_STEPS=12 SHIFT_TREE_STEP=20 SHIFT_LEAF_SIZE=10 \
+TOP_ECO_SHIFT := HOLD_MARGIN=20 REPAIR_SETUP=0 REPAIR_SLEW=1 SLEW_MARGIN=25 DELAY_BUFFER=BUFx4_ASAP7_75t_L SCAN_PIN_STEPS=12 SHIFT_TREE_STEP=20 \
   "SCAN_PIN_CANDIDATES=$(SCAN_PIN_CANDIDATES)"
 # The top's ring_clk registers are delayed to the partitions' ring_clk registers as well, because in
 # shift mode they otherwise came with the partitions' ring pins, 180 ps before the top's other
 # registers (run top-10, clock skew 355.1 ps). The SRAMs' clock pins are delayed the same way, and
 # host_clk's early leaves against the top's host_clk registers, because the first SRAM pair's clock
 # pins came 31 ps (write) and 26 ps (read) before the registers of their trees (run top-11).
-# A leaf delay buffer counts 27 ps, what a BUFx4 driving a leaf of ten registers took on run top-12's
-# wires (clkdelay_leaf_33); at 20 ps a leaf 31 ps early got two and came 37 ps late.
-TOP_LEAVES := PARTITION_ARRIVAL=$(SC)/reports/partition_arrival.txt DELAY_BUFFER=BUFx4_ASAP7_75t_L LEAF_STEP=27 TRUNK_STEP=22 \
+TOP_LEAVES := PARTITION_ARRIVAL=$(SC)/reports/clock_arrival.txt DELAY_BUFFER=BUFx4_ASAP7_75t_L LEAF_STEP=20 TRUNK_STEP=22 \
   "LEAF_CLOCKS=core_clk ring_clk host_clk"
 
-$(TOP)/stamps/5_3_eco: $(TOP)/stamps/5_2_detail_route $(SC)/reports/partition_arrival.txt force
+$(TOP)/stamps/5_3_eco: $(TOP)/stamps/5_2_detail_route $(SC)/reports/clock_arrival.txt force
 	@$(STAMP) $@ $(filter-out force,$^) flow/scripts/eco.tcl flow/scripts/clock_leaves.tcl flow/scripts/leaf_delays.tcl \
 	  flow/scripts/load_corners.tcl \
 	  flow/scripts/pin_buffer.tcl $(TOP_SDC_FILES) $(TOP_ECO) $(TOP_LEAVES) "PIN_BUFFER_CANDIDATES=$(PIN_BUFFER_CANDIDATES)" \
@@ -456,10 +436,8 @@ $(TOP)/5_4_eco_shift.odb: $(TOP)/stamps/5_4_eco_shift | $(TOP)/5_3_eco.odb
 	$(call stage,$(TOP_ROUTE_ENV) $(TOP_ECO) ECO_SDC=$(SDC_DIR)/ptd_top_shift.sdc $(TOP_ECO_SHIFT),$(OPENROAD) flow/scripts/eco.tcl)
 
 # Functional hold once more, because the shift stage's ring pin buffers delay functional ring_clk at
-# the partitions too: ring_out_ready to u_sc3 missed hold by 6.8 ps at FF (run top-9). Setup is
-# repaired first, because the shift stage's hold buffers on the rx_sample port paths cost functional
-# setup: -5.7 ps into u_sc1 after the shift stage of run top-13, which resizing 323 cells mended.
-TOP_ECO_HOLD := HOLD_MARGIN=10 REPAIR_SETUP=1 REPAIR_SLEW=1 SLEW_MARGIN=25
+# the partitions too: ring_out_ready to u_sc3 missed hold by 6.8 ps at FF (run top-9).
+TOP_ECO_HOLD := HOLD_MARGIN=10 REPAIR_SETUP=0 REPAIR_SLEW=1 SLEW_MARGIN=25
 $(TOP)/stamps/5_5_eco_hold: $(TOP)/stamps/5_4_eco_shift force
 	@$(STAMP) $@ $< flow/scripts/eco.tcl flow/scripts/load_corners.tcl $(TOP_SDC_FILES) $(TOP_ECO) $(TOP_ECO_HOLD) \
 	  THREADS=$(LEVEL_THREADS)

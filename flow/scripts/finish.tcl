@@ -34,8 +34,7 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# write the mean clock arrival at the registers under this level's own constraints; the top balances
-# to the partition's figures from flow/scripts/partition_arrival.tcl instead
+# write the mean clock arrival at the registers, to which the top balances its trunk
 set output [open $::env(REPORT_DIR)/clock_arrival.txt w]
 foreach clock [all_clocks] {
   foreach corner {slow fast} {

@@ -345,18 +345,6 @@ proc net_source {net} {
   return ""
 }
 
-# the number of register clock pins on a net
-proc register_loads {net} {
-  set count 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && ![$master isBlock] && [$master isSequential]} {
-      incr count
-    }
-  }
-  return $count
-}
-
 # Hang each register that comes more than a step after its tree's mean on the net one buffer nearer
 # the root, and keep the move where it brings that register a half step earlier without making the
 # tree's latest register later; repeat while moves are kept, at most three times. The rx_clk_f reset
@@ -364,10 +352,7 @@ proc register_loads {net} {
 # top-11). Judging each move by the tree's latest register alone kept two registers on one late buffer
 # where they were: u_pause_sync's last two flops stayed 47 ps after the core tree's mean, and the
 # falling-edge register sel_half 44 ps after its tree's, and these set sign-off's clock skew of run
-# top-11. A buffer left without loads is removed. A move is refused where the net would then clock
-# more registers than a leaf holds (SHIFT_LEAF_SIZE): in run top-13 this procedure hung 63 u_align0
-# registers one by one on one long-wire buffer's net, each move read as 40 ps earlier on the old
-# wires; routed, that net took 68.5 ps at FF and shift-mode hold missed by 20.7 ps.
+# top-11. A buffer left without loads is removed.
 proc pull_late_registers {trees step} {
   for {set pass 0} {$pass < 3} {incr pass} {
     set moved 0
@@ -388,9 +373,6 @@ proc pull_late_registers {trees step} {
         set upper [[$driver findITerm A] getNet]
         set upper_driver [net_source $upper]
         if {$upper_driver eq "" || ![regexp {^(BUF|NAND)} [[$upper_driver getMaster] getName]]} {
-          continue
-        }
-        if {[register_loads $upper] >= $::env(SHIFT_LEAF_SIZE)} {
           continue
         }
         $iterm disconnect
