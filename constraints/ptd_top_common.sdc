@@ -88,8 +88,22 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4.0 [all_outputs]
 
-# port timing references
-set core_outside [at_mean_arrival $core_clock]
+# Port timing references: the register nearest each clock's mean arrival at this level's own
+# registers, where the partitions are macros. The project's flat timing (scripts/flat_timing.sh) reads
+# these constraints on a netlist that holds the partitions' registers too, which would move the mean,
+# so it names the register that this level's own timing takes in the array port_reference; the flow
+# and sign-off leave it unset.
+proc port_reference {clock} {
+  if {[info exists ::port_reference($clock)]} {
+    set pin [sta::find_pin $::port_reference($clock)]
+    if {$pin eq "NULL"} {
+      error "port_reference: no pin $::port_reference($clock) for $clock"
+    }
+    return [list -clock $clock -reference_pin $pin]
+  }
+  return [at_mean_arrival $clock]
+}
+set core_outside [port_reference $core_clock]
 if {$mode eq "shift"} {
   # Every register shifts on scan_clk, so every port is timed against it, with the tester's budget.
   set host_outside $core_outside
@@ -101,10 +115,10 @@ if {$mode eq "shift"} {
   set rx_f_port_period $scan_period
   set rx_h_port_period $scan_period
 } else {
-  set host_outside [at_mean_arrival host_clk]
-  set ring_outside [at_mean_arrival ring_clk]
-  set rx_f_outside [at_mean_arrival rx_clk_f]
-  set rx_h_outside [at_mean_arrival rx_clk_h]
+  set host_outside [port_reference host_clk]
+  set ring_outside [port_reference ring_clk]
+  set rx_f_outside [port_reference rx_clk_f]
+  set rx_h_outside [port_reference rx_clk_h]
   set host_port_period $host_period
   set ring_port_period $ring_period
   set rx_f_port_period $rx_f_period

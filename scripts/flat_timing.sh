@@ -42,7 +42,7 @@ else
   out=build/timing/clocks_$level
 fi
 mkdir -p "$out/logs"
-rm -f "$out"/*.tsv
+rm -f "$out"/*.tsv "$out"/reference_*.txt
 if [ "$parasitics" -eq 0 ]; then
   echo "$script: run without parasitics, so its figures are NOT sign-off figures"
 fi
@@ -103,6 +103,30 @@ if [ "$level" = ptd_top ]; then
   top_spef=$spef
 fi
 
+# The top's port budgets count from its own reference registers, which a session on the top's layout
+# with the partitions by their Liberty finds as the top's own timing does (scripts/port_reference.tcl).
+references() {
+  local mode=$1 corner=$2 libs=$3 file=$4 odb spef=
+  if [ "$top_stage" = final ]; then
+    odb=build/ptd_top/final.odb
+    spef=build/ptd_top/final.spef
+  else
+    odb=build/ptd_top/$top_stage.odb
+  fi
+  rm -f "$file"
+  echo "$script: reference registers of ptd_top $mode $corner from $odb"
+  env IN_ODB=$odb SPEF=$spef "LIB_FILES=$libs $sram_lib build/ptd_sc/ptd_sc_$corner.lib" \
+    SDC=constraints/ptd_top_$mode.sdc MODE=$mode CORNER=$corner OUT=$file \
+    timeout 20m openroad -no_init -no_splash -threads 4 -exit scripts/port_reference.tcl \
+    > "$out/logs/reference_${mode}_$corner.log" 2>&1
+  local status=$?
+  grep "^port_reference:" "$out/logs/reference_${mode}_$corner.log"
+  if [ $status -ne 0 ] || [ ! -s "$file" ]; then
+    echo "$script: FAIL, no reference registers for $mode $corner (status $status, log $out/logs/reference_${mode}_$corner.log)"
+    return 1
+  fi
+}
+
 # Run one sta session per mode and corner, because several corners in one session mix clock latencies.
 failed=0
 tables=()
@@ -111,10 +135,19 @@ for mode in $modes; do
     libs=$slow_libs
     [ "$corner" = fast ] && libs=$fast_libs
     log=$out/logs/${mode}_$corner.log
+    reference_file=
+    if [ "$script" = flat_timing ] && [ "$level" = ptd_top ]; then
+      reference_file=$out/reference_${mode}_$corner.txt
+      if ! references "$mode" "$corner" "$libs" "$reference_file"; then
+        tables+=("$out/${mode}_$corner.tsv")
+        failed=1
+        continue
+      fi
+    fi
     echo "$script: start $level $mode $corner (log $log)"
     env LEVEL=$level MODE=$mode CORNER=$corner PARASITICS=$parasitics "LIB_FILES=$libs" SRAM_LIB=$sram_lib \
       SC_NETLIST=$sc_netlist SC_SPEF=$sc_spef TOP_NETLIST=$top_netlist TOP_SPEF=$top_spef \
-      SDC=constraints/${level}_$mode.sdc OUT_DIR=$out \
+      SDC=constraints/${level}_$mode.sdc OUT_DIR=$out REFERENCE_FILE=$reference_file \
       timeout 30m sta -no_init -no_splash -threads 4 -exit scripts/$script.tcl 2>&1 | tee "$log" |
       grep --line-buffered "^flat_timing:\|^clock_insertion:\|^Error"
     status=${PIPESTATUS[0]}

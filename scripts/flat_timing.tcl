@@ -148,8 +148,41 @@ if {[info exists ::load_only] && $::load_only} {
   return
 }
 
+# The top's port budgets count from the register that the top's own timing takes as reference
+# (scripts/port_reference.tcl), because the partitions' registers in this netlist would move the mean.
+if {$level eq "ptd_top"} {
+  set references [setting REFERENCE_FILE]
+  if {![file readable $references]} {
+    fail "$session: $references is missing"
+  }
+  set file [open $references]
+  foreach line [split [read $file] "\n"] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {[llength $line] != 2} {
+      fail "$session: $references: cannot read '$line'"
+    }
+    lassign $line clock pin
+    if {[sta::find_pin $pin] eq "NULL"} {
+      fail "$session: reference register pin $pin of $clock is not in the flat netlist"
+    }
+    set ::port_reference($clock) $pin
+    puts "flat_timing: port budgets of $clock count from $pin, the top's own reference"
+  }
+  close $file
+  if {![array exists ::port_reference]} {
+    fail "$session: $references names no reference register"
+  }
+}
+
 # read the mode's constraints against the built tree
 read_constraints $sdc
+
+# A clock that the top's constraints measured here took its reference from the flat mean instead.
+if {$level eq "ptd_top" && [array exists ::clock_arrival::chosen] && [array size ::clock_arrival::chosen]} {
+  fail "$session: port budgets counted from the flat netlist's mean for [array names ::clock_arrival::chosen]"
+}
 
 # The top's constraints do not carry the partitions' own exceptions between ring_clk and core_clk
 # (the partition's constraints, functional modes: the ring node's handshake is bounded by one core_clk
