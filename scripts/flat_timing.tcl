@@ -184,12 +184,34 @@ if {$level eq "ptd_top" && [array exists ::clock_arrival::chosen] && [array size
   fail "$session: port budgets counted from the flat netlist's mean for [array names ::clock_arrival::chosen]"
 }
 
+# The constraints propagate the clocks where they measure a mean arrival, which the named references
+# skip, so every clock is propagated here, as sign-off times them.
+set propagated 0
+foreach clock [all_clocks] {
+  if {![$clock is_virtual] && ![$clock is_propagated]} {
+    set_propagated_clock $clock
+    incr propagated
+  }
+}
+foreach clock [all_clocks] {
+  if {![$clock is_virtual] && ![$clock is_propagated]} {
+    fail "$session: clock [sta::get_name $clock] is not propagated"
+  }
+}
+puts "flat_timing: $propagated clocks propagated after the constraints"
+
+# A generated clock has its period once timing has been updated.
+sta::worst_slack_cmd max
+
 # The top's constraints do not carry the partitions' own exceptions between ring_clk and core_clk
 # (the partition's constraints, functional modes: the ring node's handshake is bounded by one core_clk
 # period and has no hold check), so they are set again on the partition's core_clk registers. The
 # other direction, core_clk to ring_clk, the top bounds in the same way for the whole design.
 if {$level eq "ptd_top" && $mode ne "shift"} {
   set core_period [get_property [get_clocks core_clk] period]
+  if {!($core_period > 0)} {
+    fail "$session: core_clk has no period ($core_period)"
+  }
   set core_data {}
   foreach pin [all_registers -clock core_clk -data_pins] {
     if {[regexp {^u_sc\d/} [get_full_name $pin]]} {

@@ -11,20 +11,26 @@ The block is built in ASAP7 at 1.0625 GHz and carries 8 symbols per core cycle.
 ![Routed top level](runs/ptd_top_routed.png)
 
 Both levels give SIGNOFF PASS. The partition `ptd_sc` is routed to GDS and
-signed off on its own (run sc-6, rebuilt unchanged from a clean checkout for
-run top-11). The top `ptd_top` is routed to GDS on the partition's routed views
-and its whole sign-off passes (run top-12): setup +12.9 ps, hold +4.0 ps, clock
-skew of the top's own registers 55.0 ps against the 80 ps goal. The project's
-own checks of the routed top still fail on three items, each listed with its
-figure in `signoff/pending`: flat timing (shift-mode hold at FF misses by
-3.0 ps on paths from input ports, whose reference register differs between the
-flat and the hierarchical run), per-sink `core_clk` insertion (skew 110.5 ps
-derated against 100 ps) and the top's utilization, which is below its target.
-The partition's cell count is twice the estimate of 25,000, and the top's own
-logic is a third of its estimate. Run top-13 balanced the top to the
-partition's clock arrival under the trunk's driver; its shift repair stage then
-widened the top's `core_clk` spread and its sign-off failed on clock-pin slew,
-so its flow was reverted and the flow builds run top-12 (`runs/top-13.rst`).
+signed off on its own (run sc-6, rebuilt unchanged from a clean build folder on
+new machines for runs top-11 and top-15). The top `ptd_top` is routed to GDS on
+the partition's routed views and its whole sign-off passes (run top-12, rebuilt
+unchanged as run top-15): setup +12.9 ps, hold +4.0 ps, clock skew of the top's
+own registers 55.0 ps against the 80 ps goal. The project's own checks of the
+routed top still fail on two items, each listed with its figure in
+`signoff/pending`: flat timing (shift-mode hold at FF misses by 9.5 ps on paths
+from the `rx_sample` ports into the partitions, which sign-off passes by 4.0 ps
+because it times the partition by its fast Liberty view) and the top's
+utilization, which is below its target. The per-sink `core_clk` skew passes:
+94.3 ps against 100 ps, where the limit holds the derated skew less the early
+and late difference at the rate mux output, which every sink shares, because
+the plan's Budgets section keeps 44 ps for 5% OCV on the 440 ps below the mux;
+derated without that credit it is 110.5 ps. Until commit fa6844b the check held
+the uncredited figure, and this item stood open after run top-12. The partition's cell count is twice
+the estimate of 25,000, and the top's own logic is a third of its estimate.
+Runs top-13 and top-16 balanced the top to the partition's clock arrival under
+the trunk's driver; both failed sign-off on clock-pin slew after the shift
+repair stage hung late registers onto long-wire nets, so the flow builds run
+top-12 (`runs/top-13.rst`, `runs/top-16.rst`).
 
 ## RTL freeze and outline
 
@@ -58,16 +64,16 @@ extracted parasitics.
 | `ptd_sc` IR drop (plan share) | at most 1.0% | 0.122% | sc-6 |
 | `ptd_sc` own checks | scan flush, four-state reset, flat timing, per-sink insertion | all pass; 2571 `core_clk` sinks, 177.8 to 194.5 ps, skew 16.7 ps (45.2 ps derated) | `runs/sc-6_own_checks.txt` |
 | `ptd_sc` cells | about 25,000, ceiling 50,000 | 49,848 placed | sc-6 |
-| `ptd_top` sign-off | SIGNOFF PASS | PASS | top-12 |
-| `ptd_top` setup and hold slack | not negative | +12.9 ps, +4.0 ps | top-12 |
+| `ptd_top` sign-off | SIGNOFF PASS | PASS | top-12, top-15 |
+| `ptd_top` setup and hold slack | not negative | +12.9 ps, +4.0 ps | top-12, top-15 |
 | `ptd_top` clock skew (goal) | at most 80 ps | 55.0 ps | top-12 |
 | `ptd_top` IR drop (plan share) | at most 2.0% | 1.35%, partitions at 18.69 mW each | top-12 |
 | `ptd_top` own cells | about 14,000, ceiling 28,000 | 13,849 placed with taps and buffers | top-12 |
-| `ptd_top` own checks | as for `ptd_sc` | scan flush, four-state and rate switch pass; flat timing and per-sink `core_clk` insertion fail, open | `runs/top-12_own_checks.txt` |
-| `core_clk` insertion and skew, all sinks | 600 ps, 100 ps derated | 420.6 ps (428.7 at half rate); 36.7 ps, 110.5 ps derated, open | top-12 |
-| `host_clk` insertion and skew | 350 ps, 80 ps derated | 261.8 ps; 35.5 ps, 73.3 ps derated | top-12 |
+| `ptd_top` own checks | as for `ptd_sc` | scan flush, four-state, rate switch and per-sink insertion pass; flat timing fails (shift-mode hold at FF, -9.5 ps), open | `runs/top-15_own_checks.txt` |
+| `core_clk` insertion and skew, all sinks | 600 ps; 100 ps derated, less the early and late difference at the rate mux output | 420.6 ps (428.7 at half rate); 36.7 ps, 94.3 ps (110.5 ps derated without the credit) | top-15 |
+| `host_clk` insertion and skew | 350 ps, 80 ps derated | 261.8 ps; 35.5 ps, 73.3 ps derated | top-15 |
 | SLVT share | at most 35% | 33.0% (`ptd_sc`), 17.2% (`ptd_top`) | sc-6, top-12 |
-| Utilization | 58%, 52% | 57.9% (`ptd_sc`), 37.7% (`ptd_top`), open | sc-6, top-12 |
+| Utilization | 58%, 52% | 57.9% (`ptd_sc`), 37.7% (`ptd_top`), open | sc-6, top-15 |
 | Outline | about 1.4:1, taller than wide | 197.694 x 284.580 um (1.44) | top-8 |
 | Channels between partitions | at most 10 um | 6.120 um | top-8 |
 
@@ -116,6 +122,9 @@ The project's own checks of the routed netlists run outside CI:
 | `python3 scripts/scan_shift.py --level ptd_sc` (or `ptd_top`) | a pattern flushed through every scan chain |
 | `python3 scripts/four_state.py --level ptd_sc` (or `ptd_top`) | no control output unknown after reset, in Icarus |
 | `python3 scripts/rate_switch.py` | the rate switch on the top's netlist with SDF delays at SS |
+| `bash scripts/flat_timing.sh --level ptd_sc` (or `ptd_top`) | every mode at SS and FF on the flat netlist with each level's extracted parasitics, and the worst paths across a partition boundary; at the top, port budgets count from the top's own reference registers (`scripts/port_reference.tcl`) |
+| `bash scripts/flat_timing.sh --clocks --level ptd_sc` (or `ptd_top`) | per-sink `core_clk` (and at the top `host_clk`) insertion and skew in the full and half modes at SS |
+| `openroad -python -no_splash -exit scripts/utilization.py` | utilization as the plan defines it, channel widths and the SLVT share of each level |
 
 ## Contents
 
