@@ -751,7 +751,10 @@ branch and 5% early derate on the capture branch, two sinks that share nothing
 below the mux differ by 10% of 440 ps, 44 ps, even when balanced. That leaves
 56 ps, of which the partition tree gets 30 ps and the top trunk and the top's
 own sinks 20 ps, balanced to the partitions' measured latency. The project's
-skew script reports the spread with and without the derate.
+skew script reports the spread with and without the derate, and holds the
+derated spread less the early and late difference at the rate mux output, which
+every sink shares, to the 100 ps, since the 44 ps cover the tree below the mux
+alone.
 
 The trees are built as follows. In the partition, the core clock pin sits in
 the middle of the north edge and the tree builder clusters the registers at

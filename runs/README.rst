@@ -245,5 +245,27 @@ standard-cell area without taps and fill.
      - not run
      - 14,468
      - 1,780.3
+   * - top-15
+     - ``ptd_top``
+     - 5bec520
+     - both levels rebuilt on a new machine; GDS and whole sign-off, SIGNOFF PASS (every figure as in top-12)
+     - +12.9
+     - 0
+     - +4.0 ps
+     - 0
+     - 0
+     - 13,849
+     - 1,740.8
+   * - top-16
+     - ``ptd_top``
+     - 3f3e975
+     - GDS and whole sign-off (fails clock-pin slew; flow not taken)
+     - +28.0
+     - 0
+     - +10.1 ps
+     - 0
+     - 0
+     - 13,763
+     - 1,727.7
 
 Each run has a short record beside this table, titled by what the run did.
