@@ -99,9 +99,13 @@ takes the partition's fast Liberty view: the pin's clock at 266.4 ps and a
 hold time of 63.3 ps give +4.0 ps. In the flat netlist the data takes 42.4 ps
 more inside the partition, the register's clock comes 112.7 ps after the
 pin, and its own hold time is 6.2 ps: the view's 63.3 ps stands for 76.5 ps
-there, and the path misses by 9.5 ps. How the 13.2 ps divide between the
-derate on the partition's clock path and the slew at its clock pin (39.0 ps
-in the top) was not measured. The top's repair stages time the partitions by
+there, and the path misses by 9.5 ps. A scratch flat session after the run
+set every derate to 1.0 and read +28.8 ps on the same path. Without derates
+the partition's part would be 107.3 ps of clock less 44.6 ps of data plus
+6.2 ps, 68.9 ps, so the derate inside the partition accounts for about 7.6 ps
+of the 13.2 ps, and the view stands about 5.6 ps short even of the figure
+without derate; the pin slew (39.0 ps in the top) is a likely part of that,
+which was not measured. The top's repair stages time the partitions by
 the same views, so they do not see these paths.
 
 Next fixes
