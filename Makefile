@@ -168,7 +168,8 @@ $(SC)/stamps/trial: $(SC)/stamps/3_4_detail_place force
 $(SC)/trial/ptd_sc.lef: $(SC)/stamps/trial | $(SC)/3_4_detail_place.odb
 	@echo "flow: trial abstract of ptd_sc"
 	@mkdir -p $(@D)
-	@env $(SC_ENV) CLOCK_PORT_DRIVERS=0 IN_ODB=$(firstword $|) SPEF= CORNER=slow LEF=$@.tmp LIB=$(@D)/ptd_sc.lib \
+	@env $(SC_ENV) CLOCK_PORT_DRIVERS=0 "CLOCK_PIN_TRANSITION=$(VIEW_CLOCK_TRANSITION_ptd_sc)" IN_ODB=$(firstword $|) SPEF= \
+	  CORNER=slow LEF=$@.tmp LIB=$(@D)/ptd_sc.lib \
 	  $(OPENROAD) flow/scripts/abstract.tcl > $(SC)/logs/trial_abstract.log 2>&1 \
 	  || { tail -30 $(SC)/logs/trial_abstract.log; exit 1; }
 	@mv $@.tmp $@
@@ -228,6 +229,11 @@ $(SC)/final.gds: $(SC)/final.odb
 
 # Abstract and timing views of a routed level, one corner a session, because with several corners
 # loaded the fast view takes the slow clock-to-output and hides hold misses at the level above.
+# The partition's clock ports are timed at the transition that the top delivers at its clock pins
+# (flow/scripts/abstract.tcl): in run top-15 the partitions' core_clk pins saw 35.3 to 39.0 ps at FF
+# and 39.5 to 41.6 ps at SS, their ring_clk pins 5.8 to 24.3 ps. The top's views leave their clock
+# ports ideal, since the chip's clock drivers are not known here.
+VIEW_CLOCK_TRANSITION_ptd_sc := core_clk 40 ring_clk 15
 # $(call views,LEVEL,DIR,SDC,EXTRA_SLOW_LIBS,EXTRA_TYPICAL_LIBS,EXTRA_FAST_LIBS)
 define views
 $(2)/$(1)_slow.lib: CORNER_LIBS = $(CELL_LIBS) $(4)
@@ -236,6 +242,7 @@ $(2)/$(1)_fast.lib: CORNER_LIBS = $(FAST_CELL_LIBS) $(6)
 $(2)/$(1)_%.lib: $(2)/final.odb flow/scripts/abstract.tcl $(3)
 	@echo "flow: $$* timing view of $(1)"
 	@env PLATFORM_DIR=$(PLATFORM_DIR) "LIB_FILES=$$(CORNER_LIBS)" FLOW_SDC=$(3) CLOCK_PORT_DRIVERS=0 \
+	  "CLOCK_PIN_TRANSITION=$(VIEW_CLOCK_TRANSITION_$(1))" \
 	  IN_ODB=$$< SPEF=$(2)/final.spef CORNER=$$* LEF= LIB=$$@.tmp \
 	  $$(OPENROAD) flow/scripts/abstract.tcl > $(2)/logs/view_$$*.log 2>&1 || { tail -30 $(2)/logs/view_$$*.log; exit 1; }
 	@mv $$@.tmp $$@
@@ -352,7 +359,7 @@ TOP_CTS := CLOCK_LAYER=M5 CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_L SRAM_CLOCK_BUFFER=
 TOP_BALANCE := DELAY_BUFFER=BUFx4_ASAP7_75t_L BALANCE_STEP=24 BALANCE_TOLERANCE=20 MAX_DELAY_BUFFERS=20 \
   PARTITION_ARRIVAL=$(SC)/reports/clock_arrival.txt
 TOP_SCAN_BALANCE := DELAY_BUFFER=BUFx4_ASAP7_75t_L BALANCE_STEP=24 BALANCE_TOLERANCE=15 MAX_DELAY_BUFFERS=80 \
-  SHIFT_SDC=$(SDC_DIR)/ptd_top_shift.sdc PARTITION_ARRIVAL=$(SC)/reports/clock_arrival.txt
+  SHIFT_SDC=$(SDC_DIR)/ptd_top_shift.sdc PARTITION_ARRIVAL=$(SC)/reports/clock_arrival.txt SCAN_CLOCK_PORT=scan_clk
 TOP_GRT := LAYER_ADJUSTMENT=0.25 SETUP_MARGIN=5 HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=40
 
 route-top: $(TOP)/final.gds
