@@ -764,6 +764,25 @@ arrival, because in shift mode ``scan_clk`` enters on both ports and the two
 trees form one clock. The partition's mean core clock arrival at its
 registers is written with its views and read by the top.
 
+The partition's timing views carry the on-chip variation inside the partition
+on their setup and hold values. ``write_timing_model`` times the partition
+without the constraints' derates (its views came out the same with and
+without them), and the top cannot derate a check value, so in run top-15 the
+fast view put a hold time of 63.3 ps at ``rx_sample[22]`` where the flat
+netlist needs 76.5 ps. The view stage therefore times every setup and hold
+value again, first without derates, which must give the value written, and
+then with them, and writes the derated value. It also times the clock ports at
+the transition that the top delivers at the partitions' clock pins, 40 ps on
+``core_clk`` and 15 ps on ``ring_clk``, because the values are scalars taken at
+one clock slew and an ideal edge made the clock path inside faster: in run
+top-15 the top gave the ``core_clk`` pins 35.3 to 39.0 ps at FF and 39.5 to
+41.6 ps at SS, and the ``ring_clk`` pins 5.8 to 24.3 ps. On the partition of
+run sc-6 the fast view's hold time at ``rx_sample[22]`` becomes 75.8 ps (run
+top-17). A larger clock slew makes a hold value larger and a setup value
+smaller, so the slow view's setup values hold only while the top's clock pin
+slew stays near 40 ps; the project's flat timing, which reads no view, checks
+both.
+
 At the top, the rate mux, the core clock's test mux and their enable flops
 stand at the west end of the channel between ``u_sc1`` and ``u_sc2``, beside
 the receive clock pins, and are fixed there before the trees are built. Trees
@@ -795,7 +814,17 @@ wires and delays the trunk again if the top's registers come later.
 
 In shift mode ``scan_clk`` enters every test mux, and the scan balance stage
 delays the scan input of each mux whose tree comes early, one buffer at a
-time; these buffers carry only the scan clock. A tree that reaches the
+time; these buffers carry only the scan clock. The stage then marks every net
+from the ``scan_clk`` pin through its buffers to the test muxes as a clock net,
+so that the router gives them the clock layers (M4 to M7), as the stage's
+estimate assumed. The functional constraints, which the later stages load,
+define no clock there, and in run top-15 the router had laid 100 um of the
+core mux's scan input on M2 (``u_clock/net2356``, 4.8 kOhm, about 47 ps of
+wire delay). Wire delay does not shrink at FF as the delay buffers on the other
+muxes' scan inputs do, so in shift mode at FF the ``host_clk`` registers came
+37 ps before the top's ``core_clk`` registers (20 ps at SS), and the mean
+arrival from which the shift-mode port budgets count came early against the
+partitions' registers. A tree that reaches the
 partitions is judged by the partitions' pins alone, so that each partition
 gets ``scan_clk`` on its core and ring clock pins together, as it was signed
 off; where the ring tree's pins come later, the core tree's scan input is

@@ -141,6 +141,52 @@ if {$worst_difference > $::env(BALANCE_TOLERANCE)} {
   exit 1
 }
 
+# Mark the scan clock's nets from its port through the buffers to the test muxes as clock nets. The
+# functional constraints that the later stages load leave them signal nets, and the router then gave
+# them signal layers: u_clock/net2356 took 100 um of M2, 47 ps of wire delay that the fast corner does
+# not shorten as it shortens the delay buffers above, and in shift mode at FF the host_clk registers
+# came 37 ps before the top's core_clk registers (run top-15). This stage estimated these nets as
+# clock wires, and the router gives clock nets that drive no register the clock layers.
+proc mark_clock_nets {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    puts "balance: no net on the port $port"
+    exit 1
+  }
+  set marked 0
+  set nets [list [$bterm getNet]]
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    if {[$net getSigType] ne "CLOCK"} {
+      $net setSigType CLOCK
+      incr marked
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  puts "balance: [dict size $seen] nets from $port to the test muxes, $marked of them marked as clock nets"
+}
+mark_clock_nets $::env(SCAN_CLOCK_PORT)
+
 detailed_placement
 global_connect
 write_db $::env(OUT_ODB)
