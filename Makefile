@@ -418,6 +418,7 @@ TOP_ECO := SLEW_MARGIN=10 SETUP_MARGIN=30 HOLD_MARGIN=20 HOLD_BUFFER_PERCENT=20
 # apart at SS, and shift-mode hold inside the partitions missed by 79 ps in flat timing.
 SCAN_PIN_CANDIDATES := $(foreach vt,L R SL,$(foreach size,2 3 4 4f 5 6f,BUFx$(size)_ASAP7_75t_$(vt)))
 TOP_ECO_SHIFT := HOLD_MARGIN=20 REPAIR_SETUP=0 REPAIR_SLEW=1 SLEW_MARGIN=25 DELAY_BUFFER=BUFx4_ASAP7_75t_L SCAN_PIN_STEPS=12 SHIFT_TREE_STEP=20 \
+  MOVE_MAX_SINKS=10 MOVE_MAX_DISTANCE=20 \
   "SCAN_PIN_CANDIDATES=$(SCAN_PIN_CANDIDATES)"
 # The top's ring_clk registers are delayed to the partitions' ring_clk registers as well, because in
 # shift mode they otherwise came with the partitions' ring pins, 180 ps before the top's other

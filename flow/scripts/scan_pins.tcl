@@ -353,7 +353,13 @@ proc net_source {net} {
 # where they were: u_pause_sync's last two flops stayed 47 ps after the core tree's mean, and the
 # falling-edge register sel_half 44 ps after its tree's, and these set sign-off's clock skew of run
 # top-11. A buffer left without loads is removed.
+# A move is judged on wires extracted before it, which lack the new connection, so the target net
+# must stay within a leaf cluster of the tree builder: at most MOVE_MAX_SINKS sinks, and the register
+# at most MOVE_MAX_DISTANCE um from the net's driver. Without that, run top-17 hung 54 registers on
+# one long-wire buffer about 44 um away, and run top-16 hung nine on one net and failed the clock pin
+# slew limit.
 proc pull_late_registers {trees step} {
+  set block [ord::get_db_block]
   for {set pass 0} {$pass < 3} {incr pass} {
     set moved 0
     dict for {tree pins} $trees {
@@ -373,6 +379,17 @@ proc pull_late_registers {trees step} {
         set upper [[$driver findITerm A] getNet]
         set upper_driver [net_source $upper]
         if {$upper_driver eq "" || ![regexp {^(BUF|NAND)} [[$upper_driver getMaster] getName]]} {
+          continue
+        }
+
+        # stay within a leaf cluster of the tree builder
+        if {[llength [$upper getITerms]] > $::env(MOVE_MAX_SINKS)} {
+          continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        lassign [$upper_driver getLocation] driver_x driver_y
+        set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double([$block getDbUnitsPerMicron])}]
+        if {$distance > $::env(MOVE_MAX_DISTANCE)} {
           continue
         }
         $iterm disconnect
