@@ -85,8 +85,18 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4.0 [all_outputs]
+
+# Leave the clock ports undriven while the timing views are written (clock_port_drivers 0), because
+# write_timing_model counts a clock port's driver into every arc of the view.
+if {![info exists ::clock_port_drivers]} {
+  set ::clock_port_drivers [expr {[info exists ::env(CLOCK_PORT_DRIVERS)] ? $::env(CLOCK_PORT_DRIVERS) : 1}]
+}
+if {$::clock_port_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+} else {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+}
 
 # Port timing references: the register nearest each clock's mean arrival at this level's own
 # registers, where the partitions are macros. The project's flat timing (scripts/flat_timing.sh) reads

@@ -30,8 +30,8 @@ Port                         Dir Width Clock      Edge  Budget
 ``m_axis_tlast``             out 1     host_clk   east  output 50%
 ``m_axis_tuser``             out 2     host_clk   east  output 50%
 ``ring_clk``                 in  1     clock      north 8 ns period
-``ring_rst_n``               in  1     async      north 8 ns to the
-                                                        synchronizer
+``ring_rst_n``               in  1     async      north 941.2 ps to the
+                                                        synchronizers
 ``ring_in_valid``            in  1     ring_clk   north input 40%
 ``ring_in_data``             in  28    ring_clk   north input 40%
 ``ring_in_ready``            out 1     ring_clk   north output 40%
