@@ -88,7 +88,54 @@ if {$::env(REPAIR_SLEW)} {
 if {$::env(REPAIR_SETUP)} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+# The nets from some input ports through their buffers into the partitions
+proc port_nets {patterns} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    set match 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        set match 1
+      }
+    }
+    if {!$match || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set queue [list [$bterm getNet]]
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      lappend nets [$net getName]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} {
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Shift mode repairs the west sample ports' paths to a smaller margin of their own, because every ps
+# of hold delay there costs them about 1.7 ps of functional setup at SS: with the stage's margin of
+# 20 ps they took 7 hold buffers and missed full-mode setup by 89 ps (run top-17).
+if {[info exists ::env(PORT_HOLD_PORTS)]} {
+  set held [get_nets [port_nets $::env(PORT_HOLD_PORTS)]]
+  puts "eco: [llength $held] nets of $::env(PORT_HOLD_PORTS) held out of hold repair at a margin of $::env(HOLD_MARGIN) ps"
+  set_dont_touch $held
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  unset_dont_touch $held
+  repair_timing -hold -hold_margin $::env(PORT_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+} else {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+}
 
 # Legalize only the new cells, so that the rest keep their places.
 set locked {}

@@ -8,10 +8,11 @@
 # ring tree gained long-wire buffers and the trunk runs on the upper layers. This stage matches them on
 # the extracted wires, with the scan-only delay chains in front of the two test muxes' scan inputs.
 
-# scan_clk arrival in ps at a pin at the slow corner, midway between early and late, of the edge that
+# scan_clk arrival in ps at a pin at the scan corner, midway between early and late, of the edge that
 # the pin acts on: the fall at a falling-edge register. On run top-11's wires the scan clock's fall came
 # 41 to 51 ps after its rise at the two falling-edge registers of the receive clock trees, behind the
 # scan-only chains, and sign-off's clock skew counts that edge.
+set ::scan_corner slow
 proc scan_arrival {pin} {
   set vertex [lindex [$pin vertices] 0]
   set edge [::clock_arrival::active_edge $vertex]
@@ -19,11 +20,11 @@ proc scan_arrival {pin} {
     set edge rise
   }
   set arrivals [::clock_arrival::at_vertex $vertex $edge]
-  if {![dict exists $arrivals scan_clk slow]} {
-    puts "scan_pins: scan_clk does not reach [get_full_name $pin] at the slow corner"
+  if {![dict exists $arrivals scan_clk $::scan_corner]} {
+    puts "scan_pins: scan_clk does not reach [get_full_name $pin] at the $::scan_corner corner"
     exit 1
   }
-  return [sta::time_sta_ui [dict get $arrivals scan_clk slow]]
+  return [sta::time_sta_ui [dict get $arrivals scan_clk $::scan_corner]]
 }
 
 # ring pin less core pin arrival in ps of each partition
@@ -420,8 +421,14 @@ proc pull_late_registers {trees step} {
   shift_mean [dict get $trees u_test_mux]
 }
 
+# The trees are balanced at SHIFT_TREE_CORNER. Shift mode has 8 ns for setup, so only hold binds,
+# and it binds at FF: the core tree's scan clock runs through the long trunk wires, whose delay FF
+# does not shorten as it shortens the buffers of the other trees' scan chains. Balanced at SS, the
+# host_clk registers came 33 to 37 ps before the top's core_clk registers at FF (runs top-15 and
+# top-17), which moved the mean arrival that the shift-mode port budgets count from 20 ps early.
 # Returns the names of the buffers that were added or given another master, for legalizing.
 proc balance_shift_trees {master candidates step limit} {
+  set ::scan_corner $::env(SHIFT_TREE_CORNER)
   set trees [shift_tree_registers]
   foreach tree {u_test_mux u_ring_test_mux} {
     if {![dict exists $trees $tree]} {
@@ -519,6 +526,10 @@ proc balance_shift_trees {master candidates step limit} {
       [llength $loads] $mean $reference $buffers]
   }
   shift_mean [dict get $trees u_test_mux]
+  report_shift_trees $trees
+  set ::scan_corner slow
+  shift_mean [dict get $trees u_test_mux]
+  puts "scan_trees: at the slow corner"
   report_shift_trees $trees
   return [lsort -unique [lmap inst $changed {$inst getName}]]
 }
