@@ -123,9 +123,9 @@ proc port_nets {patterns} {
   return $nets
 }
 
-# Shift mode repairs the west sample ports' paths to a smaller margin of their own, because every ps
-# of hold delay there costs them about 1.7 ps of functional setup at SS: with the stage's margin of
-# 20 ps they took 7 hold buffers and missed full-mode setup by 89 ps (run top-17).
+# Shift mode repairs some input ports' paths to a smaller margin of their own, because hold delay
+# there costs them their functional setup, which this stage does not see: with the stage's margin of
+# 20 ps the rx_sample paths took 7 hold buffers and missed full-mode setup by 89 ps (run top-17).
 if {[info exists ::env(PORT_HOLD_PORTS)]} {
   set held [get_nets [port_nets $::env(PORT_HOLD_PORTS)]]
   puts "eco: [llength $held] nets of $::env(PORT_HOLD_PORTS) held out of hold repair at a margin of $::env(HOLD_MARGIN) ps"

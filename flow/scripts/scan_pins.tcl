@@ -20,11 +20,16 @@ proc scan_arrival {pin} {
     set edge rise
   }
   set arrivals [::clock_arrival::at_vertex $vertex $edge]
-  if {![dict exists $arrivals scan_clk $::scan_corner]} {
-    puts "scan_pins: scan_clk does not reach [get_full_name $pin] at the $::scan_corner corner"
-    exit 1
+  set corners [expr {$::scan_corner eq "both" ? {slow fast} : [list $::scan_corner]}]
+  set sum 0.0
+  foreach corner $corners {
+    if {![dict exists $arrivals scan_clk $corner]} {
+      puts "scan_pins: scan_clk does not reach [get_full_name $pin] at the $corner corner"
+      exit 1
+    }
+    set sum [expr {$sum + [dict get $arrivals scan_clk $corner]}]
   }
-  return [sta::time_sta_ui [dict get $arrivals scan_clk $::scan_corner]]
+  return [sta::time_sta_ui [expr {$sum / [llength $corners]}]]
 }
 
 # ring pin less core pin arrival in ps of each partition
@@ -421,11 +426,13 @@ proc pull_late_registers {trees step} {
   shift_mean [dict get $trees u_test_mux]
 }
 
-# The trees are balanced at SHIFT_TREE_CORNER. Shift mode has 8 ns for setup, so only hold binds,
-# and it binds at FF: the core tree's scan clock runs through the long trunk wires, whose delay FF
-# does not shorten as it shortens the buffers of the other trees' scan chains. Balanced at SS, the
-# host_clk registers came 33 to 37 ps before the top's core_clk registers at FF (runs top-15 and
-# top-17), which moved the mean arrival that the shift-mode port budgets count from 20 ps early.
+# The trees are balanced at SHIFT_TREE_CORNER, slow, fast or both (the mean of the two arrivals).
+# The core tree's scan clock runs through long wires, whose delay FF does not shorten as it shortens
+# the buffers of the other trees' scan chains, so the trees meet at one corner only. Balanced at SS,
+# the host_clk registers came 33 to 37 ps before the top's core_clk registers at FF (runs top-15 and
+# top-17), which moved the mean arrival that the shift-mode port budgets count from early, and the
+# rx_sample ports needed hold buffers that their functional setup cannot afford. Balanced at FF, they
+# came 47 ps after them at SS (run top-19), and m_axis_tready did.
 # Returns the names of the buffers that were added or given another master, for legalizing.
 proc balance_shift_trees {master candidates step limit} {
   set ::scan_corner $::env(SHIFT_TREE_CORNER)
