@@ -880,6 +880,21 @@ of run top-12 before this step, the top's registers spanned 205.8 ps in shift
 mode, and 44.2 ps after it, before the new cells were legalized and routed. Sign-off read a clock
 skew of 55.0 ps (shift mode, FF; 42.9 ps at SS) on the routed top of that run.
 
+The trees meet at one corner only. The core tree's scan path runs through
+about 300 um of wire from the ``scan_clk`` pin and through the trunk, while
+the other trees' scan paths are chains of delay buffers, and FF shortens
+buffers more than wire. Met at SS, the ``host_clk`` registers came 33 to
+37 ps before the core tree at FF (runs top-15 and top-17); met at FF, 47 ps
+after it at SS (run top-19). The 1,027 ``host_clk`` registers set the mean
+arrival from which every shift-mode port budget counts, so either choice makes
+some input ports (``rx_sample`` at FF, ``m_axis_tready`` at SS) need hold
+delay that their full-rate setup cannot afford. The stage therefore balances
+on the mean of the SS and FF arrivals, moves a register only within a leaf
+cluster of the tree builder (at most 10 sinks, within 20 um of the driver),
+and repairs hold on those two ports' paths only to a margin of 5 ps. This
+does not yet close the top (run top-20). Trees that meet at both corners need
+the same share of wire in every test mux's scan input.
+
 The first repair stage also delays the SRAMs' clock pins, each on a buffer of
 its own, against the partitions' registers for ``core_clk``, and the early
 ``host_clk`` leaves against the mean of the top's ``host_clk`` registers. On

@@ -267,5 +267,49 @@ standard-cell area without taps and fill.
      - 0
      - 13,763
      - 1,727.7
+   * - top-17
+     - ``ptd_top``
+     - 74c915f
+     - GDS and views; no sign-off (the flow's own timing read a setup miss)
+     - -93.7 (flow's own timing)
+     - not read
+     - +6.4 ps (flow's own timing)
+     - 0
+     - not run
+     - not read
+     - not read
+   * - top-18
+     - ``ptd_top``
+     - 75cac74
+     - stopped in the first repair stage on the routed top; its stages up to routing went to top-19
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - not read
+   * - top-19
+     - ``ptd_top``
+     - d94215e
+     - GDS and whole sign-off (fails setup at m_axis_tready and the clock skew goal; no partition sign-off in its folder)
+     - -32.9
+     - -477.4
+     - +3.5 ps
+     - 0
+     - 0
+     - 14,528
+     - 1,795.1
+   * - top-20
+     - ``ptd_top``
+     - 15db095
+     - GDS and whole sign-off (fails setup at the rx_sample ports and the clock skew goal)
+     - -20.3
+     - -1,024
+     - +11.6 ps
+     - 0
+     - 0
+     - 14,713
+     - 1,807.4
 
 Each run has a short record beside this table, titled by what the run did.

@@ -10,27 +10,28 @@ The block is built in ASAP7 at 1.0625 GHz and carries 8 symbols per core cycle.
 
 ![Routed top level](runs/ptd_top_routed.png)
 
-Both levels give SIGNOFF PASS. The partition `ptd_sc` is routed to GDS and
-signed off on its own (run sc-6, rebuilt unchanged from a clean build folder on
-new machines for runs top-11 and top-15). The top `ptd_top` is routed to GDS on
-the partition's routed views and its whole sign-off passes (run top-12, rebuilt
-unchanged as run top-15): setup +12.9 ps, hold +4.0 ps, clock skew of the top's
-own registers 55.0 ps against the 80 ps goal. The project's own checks of the
-routed top still fail on two items, each listed with its figure in
-`signoff/pending`: flat timing (shift-mode hold at FF misses by 9.5 ps on paths
-from the `rx_sample` ports into the partitions, which sign-off passes by 4.0 ps
-because it times the partition by its fast Liberty view) and the top's
-utilization, which is below its target. The per-sink `core_clk` skew passes:
-94.3 ps against 100 ps, where the limit holds the derated skew less the early
-and late difference at the rate mux output, which every sink shares, because
-the plan's Budgets section keeps 44 ps for 5% OCV on the 440 ps below the mux;
-derated without that credit it is 110.5 ps. Until commit fa6844b the check held
-the uncredited figure, and this item stood open after run top-12. The partition's cell count is twice
-the estimate of 25,000, and the top's own logic is a third of its estimate.
-Runs top-13 and top-16 balanced the top to the partition's clock arrival under
-the trunk's driver; both failed sign-off on clock-pin slew after the shift
-repair stage hung late registers onto long-wire nets, so the flow builds run
-top-12 (`runs/top-13.rst`, `runs/top-16.rst`).
+The partition `ptd_sc` is routed to GDS and signed off on its own: SIGNOFF
+PASS (run sc-6, rebuilt unchanged on new machines for runs top-11 and
+top-15). The top `ptd_top` is routed to GDS on the partition's routed views,
+and its whole sign-off now fails on two items (run top-20), each listed with
+its figure in `signoff/pending`: full-rate setup at the `rx_sample` ports
+(-20.3 ps) and the clock skew goal (87.5 ps against 80 ps, in shift mode at
+SS). Every other item passes, DRC and LVS included, with hold at +11.6 ps.
+
+The top had passed in runs top-12 and top-15 only because the partition's
+timing views lacked the on-chip variation inside the partition on their setup
+and hold values: `write_timing_model` ignores the constraints' derates. The
+project's flat timing had shown the difference as a shift-mode hold miss of
+9.5 ps at the `rx_sample` ports. The views now carry the derates, and sign-off
+and flat timing agree at those ports. Closing the top needs the shift-mode
+clock trees to meet at both corners, which they do not yet (`runs/top-20.rst`).
+The top's utilization is below its target, also listed as open. The per-sink
+`core_clk` skew passes on run top-15: 94.3 ps against 100 ps, where the limit
+holds the derated skew less the early and late difference at the rate mux
+output, which every sink shares, because the plan's Budgets section keeps
+44 ps for 5% OCV on the 440 ps below the mux. The partition's cell count is
+twice the estimate of 25,000, and the top's own logic is a third of its
+estimate. Chip integration notes are in `doc/integration.rst`.
 
 ## RTL freeze and outline
 
@@ -64,16 +65,16 @@ extracted parasitics.
 | `ptd_sc` IR drop (plan share) | at most 1.0% | 0.122% | sc-6 |
 | `ptd_sc` own checks | scan flush, four-state reset, flat timing, per-sink insertion | all pass; 2571 `core_clk` sinks, 177.8 to 194.5 ps, skew 16.7 ps (45.2 ps derated) | `runs/sc-6_own_checks.txt` |
 | `ptd_sc` cells | about 25,000, ceiling 50,000 | 49,848 placed | sc-6 |
-| `ptd_top` sign-off | SIGNOFF PASS | PASS | top-12, top-15 |
-| `ptd_top` setup and hold slack | not negative | +12.9 ps, +4.0 ps | top-12, top-15 |
-| `ptd_top` clock skew (goal) | at most 80 ps | 55.0 ps | top-12 |
-| `ptd_top` IR drop (plan share) | at most 2.0% | 1.35%, partitions at 18.69 mW each | top-12 |
-| `ptd_top` own cells | about 14,000, ceiling 28,000 | 13,849 placed with taps and buffers | top-12 |
+| `ptd_top` sign-off | SIGNOFF PASS | FAIL on setup and the clock skew goal, open | top-20 |
+| `ptd_top` setup and hold slack | not negative | -20.3 ps (open), +11.6 ps | top-20 |
+| `ptd_top` clock skew (goal) | at most 80 ps | 87.5 ps, open | top-20 |
+| `ptd_top` IR drop (plan share) | at most 2.0% | 1.35%, partitions at 18.69 mW each | top-12 (passes in top-20) |
+| `ptd_top` own cells | about 14,000, ceiling 28,000 | 14,713 placed with taps and buffers | top-20 |
 | `ptd_top` own checks | as for `ptd_sc` | scan flush, four-state, rate switch and per-sink insertion pass; flat timing fails (shift-mode hold at FF, -9.5 ps), open | `runs/top-15_own_checks.txt` |
 | `core_clk` insertion and skew, all sinks | 600 ps; 100 ps derated, less the early and late difference at the rate mux output | 420.6 ps (428.7 at half rate); 36.7 ps, 94.3 ps (110.5 ps derated without the credit) | top-15 |
 | `host_clk` insertion and skew | 350 ps, 80 ps derated | 261.8 ps; 35.5 ps, 73.3 ps derated | top-15 |
-| SLVT share | at most 35% | 33.0% (`ptd_sc`), 17.2% (`ptd_top`) | sc-6, top-12 |
-| Utilization | 58%, 52% | 57.9% (`ptd_sc`), 37.7% (`ptd_top`), open | sc-6, top-15 |
+| SLVT share | at most 35% | 33.0% (`ptd_sc`), 15.9% (`ptd_top`) | sc-6, top-20 |
+| Utilization | 58%, 52% | 57.9% (`ptd_sc`), 38.3% (`ptd_top`), open | sc-6, top-20 |
 | Outline | about 1.4:1, taller than wide | 197.694 x 284.580 um (1.44) | top-8 |
 | Channels between partitions | at most 10 um | 6.120 um | top-8 |
 
