@@ -59,6 +59,14 @@ and 5.7 ps at FF, from ``u_regs/acc_ack`` (``ring_clk``) to
 paths, because the partition's views are written from the full-rate
 constraints, in which this crossing has no hold check.
 
+The other own checks on this layout (``runs/top-20_own_checks.txt``): the
+scan flush, the four-state check and the rate switch pass (470.7 ps and
+470.5 ps at full rate). The per-sink ``core_clk`` skew fails, 113.6 ps
+derated with the shared path credited against 100 ps (94.3 ps in run top-15):
+48 ``u_align0`` lane 0 registers come at 465 to 470 ps, about 25 ps after the
+top's other registers, behind the long-wire buffer ``wire2418``. The
+utilization is 38.3%.
+
 Diagnosis
 ---------
 

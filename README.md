@@ -26,10 +26,11 @@ project's flat timing had shown the difference as a shift-mode hold miss of
 and flat timing agree at those ports. Closing the top needs the shift-mode
 clock trees to meet at both corners, which they do not yet (`runs/top-20.rst`).
 The top's utilization is below its target, also listed as open. The per-sink
-`core_clk` skew passes on run top-15: 94.3 ps against 100 ps, where the limit
-holds the derated skew less the early and late difference at the rate mux
-output, which every sink shares, because the plan's Budgets section keeps
-44 ps for 5% OCV on the 440 ps below the mux. The partition's cell count is
+`core_clk` skew fails on run top-20 (113.6 ps against 100 ps, 48 late
+`u_align0` registers), where run top-15 passed with 94.3 ps; the limit holds
+the derated skew less the early and late difference at the rate mux output,
+which every sink shares, because the plan's Budgets section keeps 44 ps for
+5% OCV on the 440 ps below the mux. The partition's cell count is
 twice the estimate of 25,000, and the top's own logic is a third of its
 estimate. Chip integration notes are in `doc/integration.rst`.
 
@@ -43,7 +44,7 @@ Floorplan section of `doc/plan.rst`:
 | Level | Die width (um) | Die height (um) | Die area (um2) | Utilization, target |
 |---|---|---|---|---|
 | `ptd_sc` | 168.156 | 65.880 | 11,078 | 57.9%, 58% (run sc-6) |
-| `ptd_top` | 197.694 | 284.580 | 56,259 | 37.7% routed, 52% (run top-12), open |
+| `ptd_top` | 197.694 | 284.580 | 56,259 | 38.3% routed, 52% (run top-20), open |
 
 ## Targets and results
 
@@ -57,7 +58,7 @@ extracted parasitics.
 | LMS loop, oldest contribution | at most 11 cycles | 10 | `model/check_model.py` and the bench |
 | Timing loop, pin to pin | at most 12 registers | 11 even, 12 odd | bench `+test=latency_ring` |
 | Rate switch with a carrier offset | no corrupt symbol | no wrong symbol (RTL simulation; a one-cycle miscount of the pause is not absorbed, see `tb/README.rst`) | bench `+test=ratecarrier` |
-| Rate-switch netlist simulation | every `core_clk` phase at least 470 ps | pass: 470.7 ps high and 470.5 ps low at the rate mux output (routed top, SS) | `scripts/rate_switch.py`, top-12 |
+| Rate-switch netlist simulation | every `core_clk` phase at least 470 ps | pass: 470.7 ps high and 470.5 ps low at the rate mux output (routed top, SS) | `scripts/rate_switch.py`, top-20 |
 | Coverage and mutants | 90% of lines and branches | pass at both levels; one survivor a level, shown equivalent in `tb/README.rst` | sc-6, top-10 |
 | `ptd_sc` sign-off | SIGNOFF PASS | PASS | sc-6 |
 | `ptd_sc` setup and hold slack | not negative | +9.4 ps, +7.8 ps | sc-6 |
@@ -70,9 +71,9 @@ extracted parasitics.
 | `ptd_top` clock skew (goal) | at most 80 ps | 87.5 ps, open | top-20 |
 | `ptd_top` IR drop (plan share) | at most 2.0% | 1.35%, partitions at 18.69 mW each | top-12 (passes in top-20) |
 | `ptd_top` own cells | about 14,000, ceiling 28,000 | 14,713 placed with taps and buffers | top-20 |
-| `ptd_top` own checks | as for `ptd_sc` | scan flush, four-state, rate switch and per-sink insertion pass; flat timing fails (shift-mode hold at FF, -9.5 ps), open | `runs/top-15_own_checks.txt` |
-| `core_clk` insertion and skew, all sinks | 600 ps; 100 ps derated, less the early and late difference at the rate mux output | 420.6 ps (428.7 at half rate); 36.7 ps, 94.3 ps (110.5 ps derated without the credit) | top-15 |
-| `host_clk` insertion and skew | 350 ps, 80 ps derated | 261.8 ps; 35.5 ps, 73.3 ps derated | top-15 |
+| `ptd_top` own checks | as for `ptd_sc` | scan flush, four-state and rate switch pass; flat timing fails (full-rate setup -19.3 ps, shift-mode hold inside the partitions -10.5 ps) and per-sink `core_clk` skew fails, open | `runs/top-20_own_checks.txt` |
+| `core_clk` insertion and skew, all sinks | 600 ps; 100 ps derated, less the early and late difference at the rate mux output | 469.9 ps (473.7 at half rate); 56.4 ps, 113.6 ps (130.4 ps derated without the credit), open | top-20 |
+| `host_clk` insertion and skew | 350 ps, 80 ps derated | 266.5 ps; 39.3 ps, 78.6 ps derated | top-20 |
 | SLVT share | at most 35% | 33.0% (`ptd_sc`), 15.9% (`ptd_top`) | sc-6, top-20 |
 | Utilization | 58%, 52% | 57.9% (`ptd_sc`), 38.3% (`ptd_top`), open | sc-6, top-20 |
 | Outline | about 1.4:1, taller than wide | 197.694 x 284.580 um (1.44) | top-8 |
