@@ -358,6 +358,8 @@ TOP_CTS := CLOCK_LAYER=M5 CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_L SRAM_CLOCK_BUFFER=
 # tree's root took 32.5 ps and left 15.6 ps (run top-9); the repair stage's leaf delays take up the rest.
 TOP_BALANCE := DELAY_BUFFER=BUFx4_ASAP7_75t_L BALANCE_STEP=24 BALANCE_TOLERANCE=20 MAX_DELAY_BUFFERS=20 \
   PARTITION_ARRIVAL=$(SC)/reports/clock_arrival.txt
+# The scan balance stage chooses each other test mux's tap on the core mux's scan path and its chain at
+# SS and FF together (flow/scripts/balance_scan.tcl); the tolerance holds the mean of the two offsets.
 TOP_SCAN_BALANCE := DELAY_BUFFER=BUFx4_ASAP7_75t_L BALANCE_STEP=24 BALANCE_TOLERANCE=15 MAX_DELAY_BUFFERS=80 \
   SHIFT_SDC=$(SDC_DIR)/ptd_top_shift.sdc PARTITION_ARRIVAL=$(SC)/reports/clock_arrival.txt SCAN_CLOCK_PORT=scan_clk
 TOP_GRT := LAYER_ADJUSTMENT=0.25 SETUP_MARGIN=5 HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=40
@@ -416,14 +418,16 @@ TOP_ECO := SLEW_MARGIN=10 SETUP_MARGIN=30 HOLD_MARGIN=20 HOLD_BUFFER_PERCENT=20
 # to 332.8 ps (run top-9). It also matches each partition's ring_clk pin to its core_clk pin for the
 # scan clock on the extracted wires (flow/scripts/scan_pins.tcl): in run top-9 they stood 11 to 75 ps
 # apart at SS, and shift-mode hold inside the partitions missed by 79 ps in flat timing.
-# The shift trees are balanced on the mean of their SS and FF arrivals (flow/scripts/scan_pins.tcl),
-# where a BUFx4 delay buffer takes about 17 ps. The west sample ports' and m_axis_tready's paths get
-# hold buffers only to a margin of 5 ps in this stage, because each ps of hold delay costs them more
-# of their functional setup: rx_sample stood at +27.5 ps before this stage in run top-17 and at
-# -89.3 ps after it, m_axis_tready at -32.9 ps after it in run top-19.
+# The shift trees and the partitions' pins are matched at SS and FF together (flow/scripts/scan_pins.tcl):
+# the chains' lengths first, then the masters of the FINE_BUFFERS buffers nearest each mux, so that the
+# larger of the two offsets is least. A BUFx4 delay buffer takes about 17 ps on the mean of the corners.
+# The west sample ports' and m_axis_tready's paths get hold buffers only to a margin of 5 ps in this
+# stage, because each ps of hold delay costs them more of their functional setup: rx_sample stood at
+# +27.5 ps before this stage in run top-17 and at -89.3 ps after it, m_axis_tready at -32.9 ps after it
+# in run top-19.
 SCAN_PIN_CANDIDATES := $(foreach vt,L R SL,$(foreach size,2 3 4 4f 5 6f,BUFx$(size)_ASAP7_75t_$(vt)))
 TOP_ECO_SHIFT := HOLD_MARGIN=20 REPAIR_SETUP=0 REPAIR_SLEW=1 SLEW_MARGIN=25 DELAY_BUFFER=BUFx4_ASAP7_75t_L SCAN_PIN_STEPS=12 SHIFT_TREE_STEP=17 \
-  MOVE_MAX_SINKS=10 MOVE_MAX_DISTANCE=20 SHIFT_TREE_CORNER=both "PORT_HOLD_PORTS=rx_sample* m_axis_tready" PORT_HOLD_MARGIN=5 \
+  MOVE_MAX_SINKS=10 MOVE_MAX_DISTANCE=20 SHIFT_TREE_CORNER=each FINE_BUFFERS=3 "PORT_HOLD_PORTS=rx_sample* m_axis_tready" PORT_HOLD_MARGIN=5 \
   "SCAN_PIN_CANDIDATES=$(SCAN_PIN_CANDIDATES)"
 # The top's ring_clk registers are delayed to the partitions' ring_clk registers as well, because in
 # shift mode they otherwise came with the partitions' ring pins, 180 ps before the top's other

@@ -812,19 +812,27 @@ registers equals the partition pins' arrival plus the partition's own mean.
 The first repair stage on the routed top measures the same on the extracted
 wires and delays the trunk again if the top's registers come later.
 
-In shift mode ``scan_clk`` enters every test mux, and the scan balance stage
-delays the scan input of each mux whose tree comes early, one buffer at a
-time; these buffers carry only the scan clock. The stage then marks every net
+In shift mode ``scan_clk`` enters every test mux. The core mux stands at the
+west end of its channel and the ``scan_clk`` pin on the north edge, so the
+core mux's scan input runs about 300 um through long-wire buffers, while the
+other muxes stand beside their own clock pins. Wire delay does not shrink at
+FF as buffer delay does: in run top-20 (flat timing in shift mode) the wires
+of the core scan path took 59 ps at SS and 57 ps at FF, its four buffers
+178 ps and 92 ps. A tree whose scan input is a chain of delay buffers from the
+start of that path therefore meets the core tree at one corner only. The scan
+balance stage loads both corners and gives each other mux's scan input the
+tap on the core mux's scan path, from the pin's input buffer to the mux, and
+the number of delay buffers, that make the larger of its tree's two offsets
+from the core tree, at SS and at FF, least; these buffers carry only the scan
+clock. A later tap gives
+a tree more of the core path's long wire, and a mux far from that tap a long
+wire of its own. The stage then marks every net
 from the ``scan_clk`` pin through its buffers to the test muxes as a clock net,
 so that the router gives them the clock layers (M4 to M7), as the stage's
 estimate assumed. The functional constraints, which the later stages load,
 define no clock there, and in run top-15 the router had laid 100 um of the
 core mux's scan input on M2 (``u_clock/net2356``, 4.8 kOhm, about 47 ps of
-wire delay). Wire delay does not shrink at FF as the delay buffers on the other
-muxes' scan inputs do, so in shift mode at FF the ``host_clk`` registers came
-37 ps before the top's ``core_clk`` registers (20 ps at SS), and the mean
-arrival from which the shift-mode port budgets count came early against the
-partitions' registers. A tree that reaches the
+wire delay). A tree that reaches the
 partitions is judged by the partitions' pins alone, so that each partition
 gets ``scan_clk`` on its core and ring clock pins together, as it was signed
 off; where the ring tree's pins come later, the core tree's scan input is

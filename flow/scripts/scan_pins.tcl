@@ -32,11 +32,41 @@ proc scan_arrival {pin} {
   return [sta::time_sta_ui [expr {$sum / [llength $corners]}]]
 }
 
-# ring pin less core pin arrival in ps of each partition
-proc scan_pin_differences {{report 0}} {
+# Time the design again after a change, unless the caller has just done so (::keep_timing).
+proc refresh_timing {} {
+  if {[info exists ::keep_timing] && $::keep_timing} {
+    return
+  }
   sta::delays_invalid
   sta::arrivals_invalid
   sta::worst_slack_cmd max
+}
+
+# An error that a command returns in ps, at the scan corner, or with SHIFT_TREE_CORNER = each at both
+# corners: then the one larger in size, with its sign. The trees must meet at both corners, because
+# shift-mode hold at the rx_sample ports binds at FF and at m_axis_tready at SS (runs top-19, top-20).
+proc corner_error {args} {
+  if {$::env(SHIFT_TREE_CORNER) ne "each"} {
+    return [{*}$args]
+  }
+  set saved $::scan_corner
+  set worst ""
+  foreach corner {slow fast} {
+    set ::scan_corner $corner
+    set error [{*}$args]
+    set ::keep_timing 1
+    if {$worst eq "" || abs($error) > abs($worst)} {
+      set worst $error
+    }
+  }
+  set ::keep_timing 0
+  set ::scan_corner $saved
+  return $worst
+}
+
+# ring pin less core pin arrival in ps of each partition
+proc scan_pin_differences {{report 0}} {
+  refresh_timing
   set differences {}
   foreach core [get_pins u_sc*/core_clk] {
     set partition [get_full_name [$core instance]]
@@ -185,7 +215,8 @@ proc fine_step {buffer candidates command} {
 # added or given another master, for legalizing.
 proc match_scan_pins {master candidates limit} {
   set added {}
-  set error [scan_pin_error 1]
+  scan_pin_error 1
+  set error [corner_error scan_pin_error]
   puts [format "scan_pins: latest ring pin less its core pin %.1f ps before" $error]
   for {set step 0} {$step < $limit} {incr step} {
     if {$error > 0} {
@@ -202,7 +233,7 @@ proc match_scan_pins {master candidates limit} {
       lappend added [add_scan_buffer $early $master [llength $added]]
       set undo [list remove $early]
     }
-    set new_error [scan_pin_error]
+    set new_error [corner_error scan_pin_error]
     puts [format "scan_pins: latest ring pin less its core pin %.1f ps" $new_error]
     if {abs($new_error) >= abs($error)} {
       # the step overshot: take it back
@@ -219,17 +250,18 @@ proc match_scan_pins {master candidates limit} {
   }
   set chain [concat [scan_chain u_ring_test_mux] [scan_chain u_test_mux]]
   if {[llength $chain] > 0} {
-    fine_step [lindex $chain 0] $candidates scan_pin_error
+    fine_step [lindex $chain 0] $candidates {corner_error scan_pin_error}
     lappend added [lindex $chain 0]
   }
 
   # each other partition's ring pin
   set pin_chains {}
-  dict for {partition difference} [scan_pin_differences] {
+  foreach partition [dict keys [scan_pin_differences]] {
+    set difference [corner_error partition_scan_error $partition]
     set pin_buffers {}
     while {[llength $pin_buffers] < $limit} {
       set buffer [add_ring_pin_buffer $partition $master [llength $pin_buffers]]
-      set new_difference [partition_scan_error $partition]
+      set new_difference [corner_error partition_scan_error $partition]
       if {abs($new_difference) >= abs($difference)} {
         remove_ring_pin_buffer $partition $buffer
         break
@@ -238,7 +270,7 @@ proc match_scan_pins {master candidates limit} {
       set difference $new_difference
     }
     if {[llength $pin_buffers] > 0} {
-      fine_step [lindex $pin_buffers end] $candidates [list partition_scan_error $partition]
+      fine_step [lindex $pin_buffers end] $candidates [list corner_error partition_scan_error $partition]
       set added [concat $added $pin_buffers]
       dict set pin_chains $partition [lindex $pin_buffers end]
     }
@@ -249,10 +281,10 @@ proc match_scan_pins {master candidates limit} {
     expr {[dict exists $pin_chains $partition] ? [continue] : $partition}
   }]
   if {[llength $chain] > 0 && [llength $unbuffered] > 0} {
-    fine_step [lindex $chain 0] $candidates [list partitions_scan_error $unbuffered]
+    fine_step [lindex $chain 0] $candidates [list corner_error partitions_scan_error $unbuffered]
   }
   dict for {partition buffer} $pin_chains {
-    fine_step $buffer $candidates [list partition_scan_error $partition]
+    fine_step $buffer $candidates [list corner_error partition_scan_error $partition]
   }
   scan_pin_differences 1
   set names [lmap inst $added {$inst getName}]
@@ -315,16 +347,19 @@ proc shift_tree_registers {} {
 
 # mean scan_clk arrival in ps of some clock pins, on fresh timing
 proc shift_mean {pins} {
-  sta::delays_invalid
-  sta::arrivals_invalid
-  sta::worst_slack_cmd max
+  refresh_timing
   set times [lmap pin $pins {scan_arrival $pin}]
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-# a tree's mean less the reference
-proc tree_offset {pins reference} {
-  return [expr {[shift_mean $pins] - $reference}]
+# a tree's mean less the reference tree's
+proc tree_offset {pins reference_pins} {
+  set mean [shift_mean $pins]
+  set ::keep_timing_saved [expr {[info exists ::keep_timing] ? $::keep_timing : 0}]
+  set ::keep_timing 1
+  set reference [shift_mean $reference_pins]
+  set ::keep_timing $::keep_timing_saved
+  return [expr {$mean - $reference}]
 }
 
 # each tree's mean, earliest and latest register, and the spread over all of them
@@ -426,16 +461,19 @@ proc pull_late_registers {trees step} {
   shift_mean [dict get $trees u_test_mux]
 }
 
-# The trees are balanced at SHIFT_TREE_CORNER, slow, fast or both (the mean of the two arrivals).
-# The core tree's scan clock runs through long wires, whose delay FF does not shorten as it shortens
-# the buffers of the other trees' scan chains, so the trees meet at one corner only. Balanced at SS,
-# the host_clk registers came 33 to 37 ps before the top's core_clk registers at FF (runs top-15 and
-# top-17), which moved the mean arrival that the shift-mode port budgets count from early, and the
-# rx_sample ports needed hold buffers that their functional setup cannot afford. Balanced at FF, they
-# came 47 ps after them at SS (run top-19), and m_axis_tready did.
+# The trees are balanced at SHIFT_TREE_CORNER: slow, fast, both (the mean of the two arrivals) or
+# each (the larger of the two offsets). Balanced at SS, the host_clk registers came 33 to 37 ps
+# before the top's core_clk registers at FF (runs top-15 and top-17), which moved the mean arrival that
+# the shift-mode port budgets count from early, and the rx_sample ports needed hold buffers that their
+# functional setup cannot afford. Balanced at FF, they came 47 ps after them at SS (run top-19), and
+# m_axis_tready did. The cause was the core tree's scan path, which runs through long wires, whose
+# delay FF does not shorten as it shortens the other trees' delay buffers; the scan balance stage now
+# gives each other tree the tap on that path that meets the core tree at both corners, and this stage
+# sets the chains' lengths and then their buffers' masters, FINE_BUFFERS of them nearest each mux, so
+# that the larger of the two offsets is least.
 # Returns the names of the buffers that were added or given another master, for legalizing.
 proc balance_shift_trees {master candidates step limit} {
-  set ::scan_corner $::env(SHIFT_TREE_CORNER)
+  set ::scan_corner [expr {$::env(SHIFT_TREE_CORNER) eq "each" ? "both" : $::env(SHIFT_TREE_CORNER)}]
   set trees [shift_tree_registers]
   foreach tree {u_test_mux u_ring_test_mux} {
     if {![dict exists $trees $tree]} {
@@ -446,7 +484,8 @@ proc balance_shift_trees {master candidates step limit} {
   shift_mean [dict get $trees u_test_mux]
   report_shift_trees $trees
   pull_late_registers $trees $step
-  set reference [shift_mean [dict get $trees u_test_mux]]
+  set core_pins [dict get $trees u_test_mux]
+  set reference [shift_mean $core_pins]
   set changed {}
 
   # the other trees' scan-only chains, one buffer at a time while that brings the mean nearer
@@ -454,7 +493,7 @@ proc balance_shift_trees {master candidates step limit} {
     if {$tree in {u_test_mux u_ring_test_mux}} {
       continue
     }
-    set offset [tree_offset $pins $reference]
+    set offset [corner_error tree_offset $pins $core_pins]
     for {set count 0} {$count < $limit && abs($offset) > $step / 2} {incr count} {
       if {$offset > 0} {
         if {[llength [scan_chain $tree]] == 0} {
@@ -466,7 +505,7 @@ proc balance_shift_trees {master candidates step limit} {
         lappend changed [add_scan_buffer $tree $master tree$count]
         set undo remove
       }
-      set new_offset [tree_offset $pins $reference]
+      set new_offset [corner_error tree_offset $pins $core_pins]
       if {abs($new_offset) >= abs($offset)} {
         if {$undo eq "add"} {
           lappend changed [add_scan_buffer $tree $master undo$count]
@@ -478,12 +517,16 @@ proc balance_shift_trees {master candidates step limit} {
       }
       set offset $new_offset
     }
-    set chain [scan_chain $tree]
-    if {[llength $chain] > 0} {
-      fine_step [lindex $chain 0] $candidates [list tree_offset $pins $reference]
-      lappend changed [lindex $chain 0]
+    foreach buffer [lrange [scan_chain $tree] 0 [expr {$::env(FINE_BUFFERS) - 1}]] {
+      fine_step $buffer $candidates [list corner_error tree_offset $pins $core_pins]
+      lappend changed $buffer
     }
-    puts [format "scan_trees: %s mean %.1f ps from the core tree's" $tree [tree_offset $pins $reference]]
+    foreach corner {slow fast} {
+      set ::scan_corner $corner
+      puts [format "scan_trees: %s mean %.1f ps from the core tree's at the %s corner" $tree \
+        [tree_offset $pins $core_pins] $corner]
+    }
+    set ::scan_corner [expr {$::env(SHIFT_TREE_CORNER) eq "each" ? "both" : $::env(SHIFT_TREE_CORNER)}]
   }
 
   # the ring tree's registers, leaf by leaf, behind chains of delay buffers beside the leaf's driver
@@ -534,9 +577,12 @@ proc balance_shift_trees {master candidates step limit} {
   }
   shift_mean [dict get $trees u_test_mux]
   report_shift_trees $trees
+  foreach corner {slow fast} {
+    set ::scan_corner $corner
+    shift_mean [dict get $trees u_test_mux]
+    puts "scan_trees: at the $corner corner"
+    report_shift_trees $trees
+  }
   set ::scan_corner slow
-  shift_mean [dict get $trees u_test_mux]
-  puts "scan_trees: at the slow corner"
-  report_shift_trees $trees
   return [lsort -unique [lmap inst $changed {$inst getName}]]
 }
