@@ -421,6 +421,9 @@ TOP_ECO := SLEW_MARGIN=10 SETUP_MARGIN=30 HOLD_MARGIN=20 HOLD_BUFFER_PERCENT=20
 # The shift trees and the partitions' pins are matched at SS and FF together (flow/scripts/scan_pins.tcl):
 # the chains' lengths first, then the masters of the FINE_BUFFERS buffers nearest each mux, so that the
 # larger of the two offsets is least. A BUFx4 delay buffer takes about 17 ps on the mean of the corners.
+# Registers of the other trees that come more than 25 ps before the core tree's mean get delay buffers of
+# their own, except the rate mux's enable flops (run top-21: three receive clock registers set the low
+# end of the clock skew at SS).
 # The west sample ports' and m_axis_tready's paths get hold buffers only to a margin of 5 ps in this
 # stage, because each ps of hold delay costs them more of their functional setup: rx_sample stood at
 # +27.5 ps before this stage in run top-17 and at -89.3 ps after it, m_axis_tready at -32.9 ps after it
@@ -428,6 +431,7 @@ TOP_ECO := SLEW_MARGIN=10 SETUP_MARGIN=30 HOLD_MARGIN=20 HOLD_BUFFER_PERCENT=20
 SCAN_PIN_CANDIDATES := $(foreach vt,L R SL,$(foreach size,2 3 4 4f 5 6f,BUFx$(size)_ASAP7_75t_$(vt)))
 TOP_ECO_SHIFT := HOLD_MARGIN=20 REPAIR_SETUP=0 REPAIR_SLEW=1 SLEW_MARGIN=25 DELAY_BUFFER=BUFx4_ASAP7_75t_L SCAN_PIN_STEPS=12 SHIFT_TREE_STEP=17 \
   MOVE_MAX_SINKS=10 MOVE_MAX_DISTANCE=20 SHIFT_TREE_CORNER=each FINE_BUFFERS=3 "PORT_HOLD_PORTS=rx_sample* m_axis_tready" PORT_HOLD_MARGIN=5 \
+  EARLY_LIMIT=25 "SHIFT_KEEP_REGISTERS=u_clock/enable_* u_clock/sel_half*" \
   "SCAN_PIN_CANDIDATES=$(SCAN_PIN_CANDIDATES)"
 # The top's ring_clk registers are delayed to the partitions' ring_clk registers as well, because in
 # shift mode they otherwise came with the partitions' ring pins, 180 ps before the top's other

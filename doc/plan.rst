@@ -813,27 +813,25 @@ The first repair stage on the routed top measures the same on the extracted
 wires and delays the trunk again if the top's registers come later.
 
 In shift mode ``scan_clk`` enters every test mux. The core mux stands at the
-west end of its channel and the ``scan_clk`` pin on the north edge, so the
-core mux's scan input runs about 300 um through long-wire buffers, while the
-other muxes stand beside their own clock pins. Wire delay does not shrink at
-FF as buffer delay does: in run top-20 (flat timing in shift mode) the wires
-of the core scan path took 59 ps at SS and 57 ps at FF, its four buffers
-178 ps and 92 ps. A tree whose scan input is a chain of delay buffers from the
-start of that path therefore meets the core tree at one corner only. The scan
-balance stage loads both corners and gives each other mux's scan input the
-tap on the core mux's scan path, from the pin's input buffer to the mux, and
-the number of delay buffers, that make the larger of its tree's two offsets
-from the core tree, at SS and at FF, least; these buffers carry only the scan
-clock. A later tap gives
-a tree more of the core path's long wire, and a mux far from that tap a long
-wire of its own. The stage then marks every net
-from the ``scan_clk`` pin through its buffers to the test muxes as a clock net,
-so that the router gives them the clock layers (M4 to M7), as the stage's
-estimate assumed. The functional constraints, which the later stages load,
-define no clock there, and in run top-15 the router had laid 100 um of the
-core mux's scan input on M2 (``u_clock/net2356``, 4.8 kOhm, about 47 ps of
-wire delay). A tree that reaches the
-partitions is judged by the partitions' pins alone, so that each partition
+west end of its channel and the ``scan_clk`` pin on the north edge, so the core
+mux's scan input runs about 300 um through long-wire buffers, while the other
+muxes stand beside their own clock pins. Wire delay does not shrink at FF as
+buffer delay does: in run top-20 (flat timing in shift mode) the wires of the
+core scan path took 59 ps at SS and 57 ps at FF, its four buffers 178 ps and 92
+ps. A tree whose scan input is a chain of delay buffers from the start of that
+path therefore meets the core tree at one corner only. The scan balance stage
+loads both corners and gives each other mux's scan input the tap on the core
+mux's scan path, from the pin's input buffer to the mux, and the number of
+delay buffers, that make the larger of its tree's two offsets from the core
+tree, at SS and at FF, least. These buffers carry only the scan clock. A later
+tap gives a tree more of the core path's long wire, and a mux far from that tap
+a long wire of its own. The stage then marks every net from the ``scan_clk``
+pin through its buffers to the test muxes as a clock net, so that the router
+gives them the clock layers (M4 to M7), as the stage's estimate assumed. The
+functional constraints, which the later stages load, define no clock there, and
+in run top-15 the router had laid 100 um of the core mux's scan input on M2
+(``u_clock/net2356``, 4.8 kOhm, about 47 ps of wire delay). A tree that reaches
+the partitions is judged by the partitions' pins alone, so that each partition
 gets ``scan_clk`` on its core and ring clock pins together, as it was signed
 off; where the ring tree's pins come later, the core tree's scan input is
 delayed instead. Judged with the top's registers as well, the ring tree's 120
@@ -888,20 +886,24 @@ of run top-12 before this step, the top's registers spanned 205.8 ps in shift
 mode, and 44.2 ps after it, before the new cells were legalized and routed. Sign-off read a clock
 skew of 55.0 ps (shift mode, FF; 42.9 ps at SS) on the routed top of that run.
 
-The trees meet at one corner only. The core tree's scan path runs through
-about 300 um of wire from the ``scan_clk`` pin and through the trunk, while
-the other trees' scan paths are chains of delay buffers, and FF shortens
-buffers more than wire. Met at SS, the ``host_clk`` registers came 33 to
-37 ps before the core tree at FF (runs top-15 and top-17); met at FF, 47 ps
-after it at SS (run top-19). The 1,027 ``host_clk`` registers set the mean
-arrival from which every shift-mode port budget counts, so either choice makes
-some input ports (``rx_sample`` at FF, ``m_axis_tready`` at SS) need hold
-delay that their full-rate setup cannot afford. The stage therefore balances
-on the mean of the SS and FF arrivals, moves a register only within a leaf
-cluster of the tree builder (at most 10 sinks, within 20 um of the driver),
-and repairs hold on those two ports' paths only to a margin of 5 ps. This
-does not yet close the top (run top-20). Trees that meet at both corners need
-the same share of wire in every test mux's scan input.
+The trees must meet at both corners. The 1,027 ``host_clk`` registers set the
+mean arrival from which every shift-mode port budget counts, so a tree that
+comes early at one corner makes some input ports (``rx_sample`` at FF,
+``m_axis_tready`` at SS) need hold delay that their full-rate setup cannot
+afford. With every chain fed from the start of the core scan path, the
+``host_clk`` registers came 33 to 37 ps before the core tree at FF when met at
+SS (runs top-15 and top-17), and 47 ps after it at SS when met at FF (run
+top-19). With the taps of the scan balance stage, the shift repair stage sets
+each chain's length and then the masters of the three buffers nearest its mux
+so that the larger of the two offsets is least, and matches each partition's
+ring pin to its core pin the same way. It never takes the farthest buffer of a
+chain out, because a buffer put in its place hangs on the long tap net with no
+extracted wire to it: run top-21 misjudged the ring mux's scan input so by
+about 50 ps at SS. The stage moves a register only within a leaf cluster of the
+tree builder (at most 10 sinks, within 20 um of the driver), puts each register
+of the other trees that comes more than 25 ps before the core tree's mean behind
+delay buffers of its own (not the rate mux's enable flops), and repairs hold on
+the ``rx_sample`` and ``m_axis_tready`` paths only to a margin of 5 ps.
 
 The first repair stage also delays the SRAMs' clock pins, each on a buffer of
 its own, against the partitions' registers for ``core_clk``, and the early

@@ -311,5 +311,16 @@ standard-cell area without taps and fill.
      - 0
      - 14,713
      - 1,807.4
+   * - top-21
+     - ``ptd_top``
+     - 92394ff
+     - GDS and whole sign-off (fails shift-mode hold at the ring ports and the clock skew goal)
+     - +25.2
+     - 0
+     - -16.6 ps
+     - 0
+     - 0
+     - 14,495
+     - 1,792.8
 
 Each run has a short record beside this table, titled by what the run did.

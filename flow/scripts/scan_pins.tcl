@@ -101,7 +101,10 @@ proc partitions_scan_error {partitions} {
   return [tcl::mathfunc::max {*}[lmap partition $partitions {dict get $differences $partition}]]
 }
 
-# the delay buffers in front of a test mux's scan input, the one nearest the mux first
+# The delay buffers in front of a test mux's scan input, the one nearest the mux first. The farthest
+# buffer stays: its input hangs on a long tap net of the core mux's scan path, and a buffer put there in
+# its place has no extracted wire to it, so this stage misjudged the ring mux's scan input by about
+# 50 ps at SS once its whole chain had been taken out and one buffer put back (run top-21).
 proc scan_chain {mux} {
   set block [ord::get_db_block]
   set chain {}
@@ -226,7 +229,7 @@ proc match_scan_pins {master candidates limit} {
       set late u_test_mux
       set early u_ring_test_mux
     }
-    if {[llength [scan_chain $late]] > 0} {
+    if {[llength [scan_chain $late]] > 1} {
       set undo [list add $late]
       remove_scan_buffer $late
     } else {
@@ -461,6 +464,57 @@ proc pull_late_registers {trees step} {
   shift_mean [dict get $trees u_test_mux]
 }
 
+# Put each register of the other trees that comes more than EARLY_LIMIT ps before the core tree's mean
+# behind delay buffers of its own, beside it. Sign-off's clock skew is the spread of every register of
+# the top, and on run top-21 three registers of the receive clock tree (rate_pause[1], rate_pause[3]
+# and u_half_enabled_sync's first flop) set its low end at SS, 18 ps before the next. The core tree's
+# registers are left alone, because they are balanced against the partitions for the functional
+# clock, and so are the rate mux's enable flops (SHIFT_KEEP_REGISTERS), whose gating checks bound them.
+proc delay_early_registers {trees reference master step} {
+  set block [ord::get_db_block]
+  set added {}
+
+  # time the ring leaves' new delay buffers first
+  refresh_timing
+  dict for {tree pins} $trees {
+    if {$tree eq "u_test_mux"} {
+      continue
+    }
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      set keep 0
+      foreach pattern $::env(SHIFT_KEEP_REGISTERS) {
+        if {[string match $pattern $name]} {
+          set keep 1
+        }
+      }
+      set time [scan_arrival $pin]
+      if {$keep || $time >= $reference - $::env(EARLY_LIMIT)} {
+        continue
+      }
+      set buffers [expr {max(1, int(round(($reference - $time) / $step)))}]
+      set iterm [sta::sta_to_db_pin $pin]
+      set feed [$iterm getNet]
+      lassign [[$iterm getInst] getLocation] x y
+      for {set i 0} {$i < $buffers} {incr i} {
+        set index [llength $added]
+        set inst [odb::dbInst_create $block $master clkdelay_shift_$index]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $feed
+        set feed [odb::dbNet_create $block clkdelay_shift_net_$index]
+        $feed setSigType CLOCK
+        [$inst findITerm Y] connect $feed
+        lappend added $inst
+      }
+      $iterm disconnect
+      $iterm connect $feed
+      puts [format "scan_trees: %s of %s at %.1f ps against %.1f, %d buffers" $name $tree $time $reference $buffers]
+    }
+  }
+  return $added
+}
+
 # The trees are balanced at SHIFT_TREE_CORNER: slow, fast, both (the mean of the two arrivals) or
 # each (the larger of the two offsets). Balanced at SS, the host_clk registers came 33 to 37 ps
 # before the top's core_clk registers at FF (runs top-15 and top-17), which moved the mean arrival that
@@ -496,7 +550,7 @@ proc balance_shift_trees {master candidates step limit} {
     set offset [corner_error tree_offset $pins $core_pins]
     for {set count 0} {$count < $limit && abs($offset) > $step / 2} {incr count} {
       if {$offset > 0} {
-        if {[llength [scan_chain $tree]] == 0} {
+        if {[llength [scan_chain $tree]] <= 1} {
           break
         }
         remove_scan_buffer $tree
@@ -575,6 +629,7 @@ proc balance_shift_trees {master candidates step limit} {
     puts [format "scan_trees: %s clocks %d ring registers at %.1f ps against %.1f, %d buffers" [$net getName] \
       [llength $loads] $mean $reference $buffers]
   }
+  lappend changed {*}[delay_early_registers $trees $reference $master $step]
   shift_mean [dict get $trees u_test_mux]
   report_shift_trees $trees
   foreach corner {slow fast} {
