@@ -465,9 +465,20 @@ $(TOP)/stamps/5_5_eco_hold: $(TOP)/stamps/5_4_eco_shift force
 $(TOP)/5_5_eco_hold.odb: $(TOP)/stamps/5_5_eco_hold | $(TOP)/5_4_eco_shift.odb
 	$(call stage,$(TOP_ROUTE_ENV) $(TOP_ECO) ECO_SDC=$(TOP_SDC) $(TOP_ECO_HOLD),$(OPENROAD) flow/scripts/eco.tcl)
 
-$(TOP)/stamps/6_1_finish: $(TOP)/stamps/5_5_eco_hold force
+# Shift-mode hold at the west sample ports once more, because the two stages' rerouting before left
+# them 9.3 ps short at FF in sign-off (run top-22), where full-rate setup had 30.3 ps to spare. Hold is
+# repaired only to the flow's own zero, since each ps of hold delay at FF costs about 1.7 ps of setup
+# at SS.
+TOP_ECO_PORT_HOLD := HOLD_MARGIN=0 REPAIR_SETUP=0 REPAIR_SLEW=0 "PORT_HOLD_PORTS=rx_sample*" PORT_HOLD_MARGIN=0
+$(TOP)/stamps/5_6_eco_port_hold: $(TOP)/stamps/5_5_eco_hold force
+	@$(STAMP) $@ $< flow/scripts/eco.tcl flow/scripts/load_corners.tcl $(TOP_SDC_FILES) $(TOP_ECO) $(TOP_ECO_PORT_HOLD) \
+	  THREADS=$(LEVEL_THREADS)
+$(TOP)/5_6_eco_port_hold.odb: $(TOP)/stamps/5_6_eco_port_hold | $(TOP)/5_5_eco_hold.odb
+	$(call stage,$(TOP_ROUTE_ENV) $(TOP_ECO) ECO_SDC=$(SDC_DIR)/ptd_top_shift.sdc $(TOP_ECO_PORT_HOLD),$(OPENROAD) flow/scripts/eco.tcl)
+
+$(TOP)/stamps/6_1_finish: $(TOP)/stamps/5_6_eco_port_hold force
 	@$(STAMP) $@ $< flow/scripts/finish.tcl "FILL_CELLS=$(FILL_CELLS)"
-$(TOP)/final.odb: $(TOP)/stamps/6_1_finish | $(TOP)/5_5_eco_hold.odb
+$(TOP)/final.odb: $(TOP)/stamps/6_1_finish | $(TOP)/5_6_eco_port_hold.odb
 	$(call stage,$(TOP_ROUTE_ENV) "FILL_CELLS=$(FILL_CELLS)" OUT_DEF=$(TOP)/final.def OUT_NETLIST=$(TOP)/final.v \
 	  OUT_SPEF=$(TOP)/final.spef,$(OPENROAD) flow/scripts/finish.tcl)
 

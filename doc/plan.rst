@@ -903,7 +903,12 @@ about 50 ps at SS. The stage moves a register only within a leaf cluster of the
 tree builder (at most 10 sinks, within 20 um of the driver), puts each register
 of the other trees that comes more than 25 ps before the core tree's mean behind
 delay buffers of its own (not the rate mux's enable flops), and repairs hold on
-the ``rx_sample`` and ``m_axis_tready`` paths only to a margin of 5 ps.
+the ``rx_sample`` and ``m_axis_tready`` paths only to a margin of 5 ps. The
+rerouting of this stage and of the functional hold stage after it left the
+``rx_sample`` paths 9.3 ps short of shift-mode hold at FF in run top-22, where
+their full-rate setup had 30.3 ps to spare at SS. A last stage therefore
+repairs shift-mode hold once more, to the flow's own zero, with the ports'
+nets repaired last.
 
 The first repair stage also delays the SRAMs' clock pins, each on a buffer of
 its own, against the partitions' registers for ``core_clk``, and the early

@@ -322,5 +322,16 @@ standard-cell area without taps and fill.
      - 0
      - 14,495
      - 1,792.8
+   * - top-22
+     - ``ptd_top``
+     - e402a23
+     - GDS and whole sign-off (fails shift-mode hold at the rx_sample ports)
+     - +30.3
+     - 0
+     - -9.3 ps
+     - 0
+     - 0
+     - 14,468
+     - 1,790.3
 
 Each run has a short record beside this table, titled by what the run did.

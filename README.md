@@ -13,26 +13,30 @@ The block is built in ASAP7 at 1.0625 GHz and carries 8 symbols per core cycle.
 The partition `ptd_sc` is routed to GDS and signed off on its own: SIGNOFF
 PASS (run sc-6, rebuilt unchanged on new machines for runs top-11 and
 top-15). The top `ptd_top` is routed to GDS on the partition's routed views,
-and its whole sign-off now fails on two items (run top-20), each listed with
-its figure in `signoff/pending`: full-rate setup at the `rx_sample` ports
-(-20.3 ps) and the clock skew goal (87.5 ps against 80 ps, in shift mode at
-SS). Every other item passes, DRC and LVS included, with hold at +11.6 ps.
+and its whole sign-off now fails on one item (run top-23), listed with its
+figure in `signoff/pending`: shift-mode hold at FF at the `rx_sample` ports,
+by 0.8 ps on 9 endpoints. Setup passes with +9.5 ps and the clock skew goal
+with 63.9 ps against 80 ps. Every other item passes, DRC and LVS included.
 
-The top had passed in runs top-12 and top-15 only because the partition's
-timing views lacked the on-chip variation inside the partition on their setup
-and hold values: `write_timing_model` ignores the constraints' derates. The
-project's flat timing had shown the difference as a shift-mode hold miss of
-9.5 ps at the `rx_sample` ports. The views now carry the derates, and sign-off
-and flat timing agree at those ports. Closing the top needs the shift-mode
-clock trees to meet at both corners, which they do not yet (`runs/top-20.rst`).
-The top's utilization is below its target, also listed as open. The per-sink
-`core_clk` skew fails on run top-20 (113.6 ps against 100 ps, 48 late
-`u_align0` registers), where run top-15 passed with 94.3 ps; the limit holds
-the derated skew less the early and late difference at the rate mux output,
-which every sink shares, because the plan's Budgets section keeps 44 ps for
-5% OCV on the 440 ps below the mux. The partition's cell count is
-twice the estimate of 25,000, and the top's own logic is a third of its
-estimate. Chip integration notes are in `doc/integration.rst`.
+The shift-mode clock trees now meet at both corners. Each test mux other than
+the core clock's takes its scan clock from the net of the core mux's scan path
+that leaves its tree nearest the core tree at SS and FF together, so that the
+long wires of that path, whose delay FF does not shorten as it shortens
+buffers, are shared (`doc/plan.rst`, Clock tree). Before this, the trees met at
+one corner only, and either the `rx_sample` ports or `m_axis_tready` needed
+hold delay that their full-rate setup could not afford (runs top-19 and
+top-20). The last repair stage buys the rest of the `rx_sample` hold with
+setup on the same ports (`runs/top-23.rst`).
+
+The project's flat timing reads that hold miss 3.7 ps larger than sign-off
+(-4.5 ps). The per-sink skew fails on `core_clk` (112.7 ps against 100 ps,
+late `u_align0` registers in the top's register column) and on `host_clk`
+(81.3 ps against 80 ps); the limit holds the derated skew less the early and
+late difference at the clock's source, which every sink shares, because the
+plan's Budgets section keeps 44 ps for 5% OCV on the 440 ps below the mux. The
+top's utilization is below its target, also listed as open. The partition's
+cell count is twice the estimate of 25,000, and the top's own logic is a third
+of its estimate. Chip integration notes are in `doc/integration.rst`.
 
 ## RTL freeze and outline
 
@@ -44,7 +48,7 @@ Floorplan section of `doc/plan.rst`:
 | Level | Die width (um) | Die height (um) | Die area (um2) | Utilization, target |
 |---|---|---|---|---|
 | `ptd_sc` | 168.156 | 65.880 | 11,078 | 57.9%, 58% (run sc-6) |
-| `ptd_top` | 197.694 | 284.580 | 56,259 | 38.3% routed, 52% (run top-20), open |
+| `ptd_top` | 197.694 | 284.580 | 56,259 | 38.2% routed, 52% (run top-23), open |
 
 ## Targets and results
 
@@ -58,7 +62,7 @@ extracted parasitics.
 | LMS loop, oldest contribution | at most 11 cycles | 10 | `model/check_model.py` and the bench |
 | Timing loop, pin to pin | at most 12 registers | 11 even, 12 odd | bench `+test=latency_ring` |
 | Rate switch with a carrier offset | no corrupt symbol | no wrong symbol (RTL simulation; a one-cycle miscount of the pause is not absorbed, see `tb/README.rst`) | bench `+test=ratecarrier` |
-| Rate-switch netlist simulation | every `core_clk` phase at least 470 ps | pass: 470.7 ps high and 470.5 ps low at the rate mux output (routed top, SS) | `scripts/rate_switch.py`, top-20 |
+| Rate-switch netlist simulation | every `core_clk` phase at least 470 ps | pass: 470.6 ps high and 470.6 ps low at the rate mux output (routed top, SS) | `scripts/rate_switch.py`, top-23 |
 | Coverage and mutants | 90% of lines and branches | pass at both levels; one survivor a level, shown equivalent in `tb/README.rst` | sc-6, top-10 |
 | `ptd_sc` sign-off | SIGNOFF PASS | PASS | sc-6 |
 | `ptd_sc` setup and hold slack | not negative | +9.4 ps, +7.8 ps | sc-6 |
@@ -66,16 +70,16 @@ extracted parasitics.
 | `ptd_sc` IR drop (plan share) | at most 1.0% | 0.122% | sc-6 |
 | `ptd_sc` own checks | scan flush, four-state reset, flat timing, per-sink insertion | all pass; 2571 `core_clk` sinks, 177.8 to 194.5 ps, skew 16.7 ps (45.2 ps derated) | `runs/sc-6_own_checks.txt` |
 | `ptd_sc` cells | about 25,000, ceiling 50,000 | 49,848 placed | sc-6 |
-| `ptd_top` sign-off | SIGNOFF PASS | FAIL on setup and the clock skew goal, open | top-20 |
-| `ptd_top` setup and hold slack | not negative | -20.3 ps (open), +11.6 ps | top-20 |
-| `ptd_top` clock skew (goal) | at most 80 ps | 87.5 ps, open | top-20 |
-| `ptd_top` IR drop (plan share) | at most 2.0% | 1.35%, partitions at 18.69 mW each | top-12 (passes in top-20) |
-| `ptd_top` own cells | about 14,000, ceiling 28,000 | 14,713 placed with taps and buffers | top-20 |
-| `ptd_top` own checks | as for `ptd_sc` | scan flush, four-state and rate switch pass; flat timing fails (full-rate setup -19.3 ps, shift-mode hold inside the partitions -10.5 ps) and per-sink `core_clk` skew fails, open | `runs/top-20_own_checks.txt` |
-| `core_clk` insertion and skew, all sinks | 600 ps; 100 ps derated, less the early and late difference at the rate mux output | 469.9 ps (473.7 at half rate); 56.4 ps, 113.6 ps (130.4 ps derated without the credit), open | top-20 |
-| `host_clk` insertion and skew | 350 ps, 80 ps derated | 266.5 ps; 39.3 ps, 78.6 ps derated | top-20 |
-| SLVT share | at most 35% | 33.0% (`ptd_sc`), 15.9% (`ptd_top`) | sc-6, top-20 |
-| Utilization | 58%, 52% | 57.9% (`ptd_sc`), 38.3% (`ptd_top`), open | sc-6, top-20 |
+| `ptd_top` sign-off | SIGNOFF PASS | FAIL on shift-mode hold at FF (-0.8 ps), open | top-23 |
+| `ptd_top` setup and hold slack | not negative | +9.5 ps, -0.8 ps (open) | top-23 |
+| `ptd_top` clock skew (goal) | at most 80 ps | 63.9 ps | top-23 |
+| `ptd_top` IR drop (plan share) | at most 2.0% | 1.35%, partitions at 18.69 mW each | top-12 (passes in top-23) |
+| `ptd_top` own cells | about 14,000, ceiling 28,000 | 14,574 placed with taps and buffers | top-23 |
+| `ptd_top` own checks | as for `ptd_sc` | scan flush, four-state and rate switch pass; flat timing fails (shift-mode hold at FF -4.5 ps at the `rx_sample` ports) and per-sink skew fails, open | `runs/top-23_own_checks.txt` |
+| `core_clk` insertion and skew, all sinks | 600 ps; 100 ps derated, less the early and late difference at the rate mux output | 465.1 ps (472.1 at half rate); 51.4 ps, 112.7 ps (129.0 ps derated without the credit), open | top-23 |
+| `host_clk` insertion and skew | 350 ps, 80 ps derated | 268.6 ps; 41.7 ps, 81.3 ps derated, open | top-23 |
+| SLVT share | at most 35% | 33.0% (`ptd_sc`), 16.2% (`ptd_top`) | sc-6, top-23 |
+| Utilization | 58%, 52% | 57.9% (`ptd_sc`), 38.2% (`ptd_top`), open | sc-6, top-23 |
 | Outline | about 1.4:1, taller than wide | 197.694 x 284.580 um (1.44) | top-8 |
 | Channels between partitions | at most 10 um | 6.120 um | top-8 |
 
