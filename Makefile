@@ -466,10 +466,10 @@ $(TOP)/5_5_eco_hold.odb: $(TOP)/stamps/5_5_eco_hold | $(TOP)/5_4_eco_shift.odb
 	$(call stage,$(TOP_ROUTE_ENV) $(TOP_ECO) ECO_SDC=$(TOP_SDC) $(TOP_ECO_HOLD),$(OPENROAD) flow/scripts/eco.tcl)
 
 # Shift-mode hold at the west sample ports once more, because the two stages' rerouting before left
-# them 9.3 ps short at FF in sign-off (run top-22), where full-rate setup had 30.3 ps to spare. Hold is
-# repaired only to the flow's own zero, since each ps of hold delay at FF costs about 1.7 ps of setup
-# at SS.
-TOP_ECO_PORT_HOLD := HOLD_MARGIN=0 REPAIR_SETUP=0 REPAIR_SLEW=0 "PORT_HOLD_PORTS=rx_sample*" PORT_HOLD_MARGIN=0
+# them 9.3 ps short at FF in sign-off (run top-22), where full-rate setup had 30.3 ps to spare. The
+# margin is 2 ps and no more, because this stage's own rerouting took 0.6 ps of a repair to zero (run
+# top-23), and each ps of hold bought at FF cost about 2.4 ps of setup at SS.
+TOP_ECO_PORT_HOLD := HOLD_MARGIN=0 REPAIR_SETUP=0 REPAIR_SLEW=0 "PORT_HOLD_PORTS=rx_sample*" PORT_HOLD_MARGIN=2
 $(TOP)/stamps/5_6_eco_port_hold: $(TOP)/stamps/5_5_eco_hold force
 	@$(STAMP) $@ $< flow/scripts/eco.tcl flow/scripts/load_corners.tcl $(TOP_SDC_FILES) $(TOP_ECO) $(TOP_ECO_PORT_HOLD) \
 	  THREADS=$(LEVEL_THREADS)
