@@ -907,8 +907,11 @@ the ``rx_sample`` and ``m_axis_tready`` paths only to a margin of 5 ps. The
 rerouting of this stage and of the functional hold stage after it left the
 ``rx_sample`` paths 9.3 ps short of shift-mode hold at FF in run top-22, where
 their full-rate setup had 30.3 ps to spare at SS. A last stage therefore
-repairs shift-mode hold once more, to the flow's own zero, with the ports'
-nets repaired last.
+repairs shift-mode hold once more, to a margin of 2 ps in the flow's own
+timing, with the ports' nets repaired last. Repaired to zero, its own
+rerouting had left 0.8 ps of the miss (run top-23). Each ps of hold bought
+there cost about 2.4 ps of setup, and run top-24 ends with 0.6 ps of setup and
+1.8 ps of hold to spare on these ports.
 
 The first repair stage also delays the SRAMs' clock pins, each on a buffer of
 its own, against the partitions' registers for ``core_clk``, and the early

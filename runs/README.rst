@@ -333,5 +333,27 @@ standard-cell area without taps and fill.
      - 0
      - 14,468
      - 1,790.3
+   * - top-23
+     - ``ptd_top``
+     - d72703d
+     - GDS and whole sign-off (fails shift-mode hold at the rx_sample ports by 0.8 ps)
+     - +9.5
+     - 0
+     - -0.8 ps
+     - 0
+     - 0
+     - 14,574
+     - 1,798.0
+   * - top-24
+     - ``ptd_top``
+     - 793e6e6
+     - GDS and whole sign-off, SIGNOFF PASS
+     - +0.6
+     - 0
+     - +1.8 ps
+     - 0
+     - 0
+     - 14,597
+     - 1,799.7
 
 Each run has a short record beside this table, titled by what the run did.
