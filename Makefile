@@ -428,10 +428,15 @@ TOP_ECO := SLEW_MARGIN=10 SETUP_MARGIN=30 HOLD_MARGIN=20 HOLD_BUFFER_PERCENT=20
 # stage, because each ps of hold delay costs them more of their functional setup: rx_sample stood at
 # +27.5 ps before this stage in run top-17 and at -89.3 ps after it, m_axis_tready at -32.9 ps after it
 # in run top-19.
+# The partitions' ring pins are matched 11 ps before their core pins (SCAN_RING_LEAD), because flat
+# timing reads the OCV of the two top trees below the scan port, which the partitions' own sign-off
+# does not: in run top-24 shift-mode hold at FF from core_clk to ring_clk registers inside the
+# partitions missed by 4.3 ps (u_sc0/u_ack_sync) and from ring_clk to core_clk registers passed by
+# 20.9 ps at least.
 SCAN_PIN_CANDIDATES := $(foreach vt,L R SL,$(foreach size,2 3 4 4f 5 6f,BUFx$(size)_ASAP7_75t_$(vt)))
 TOP_ECO_SHIFT := HOLD_MARGIN=20 REPAIR_SETUP=0 REPAIR_SLEW=1 SLEW_MARGIN=25 DELAY_BUFFER=BUFx4_ASAP7_75t_L SCAN_PIN_STEPS=12 SHIFT_TREE_STEP=17 \
   MOVE_MAX_SINKS=10 MOVE_MAX_DISTANCE=20 SHIFT_TREE_CORNER=each FINE_BUFFERS=3 "PORT_HOLD_PORTS=rx_sample* m_axis_tready" PORT_HOLD_MARGIN=5 \
-  EARLY_LIMIT=25 "SHIFT_KEEP_REGISTERS=u_clock/enable_* u_clock/sel_half*" \
+  EARLY_LIMIT=25 "SHIFT_KEEP_REGISTERS=u_clock/enable_* u_clock/sel_half*" SCAN_RING_LEAD=11 \
   "SCAN_PIN_CANDIDATES=$(SCAN_PIN_CANDIDATES)"
 # The top's ring_clk registers are delayed to the partitions' ring_clk registers as well, because in
 # shift mode they otherwise came with the partitions' ring pins, 180 ps before the top's other
@@ -456,13 +461,27 @@ $(TOP)/stamps/5_4_eco_shift: $(TOP)/stamps/5_3_eco force
 $(TOP)/5_4_eco_shift.odb: $(TOP)/stamps/5_4_eco_shift | $(TOP)/5_3_eco.odb
 	$(call stage,$(TOP_ROUTE_ENV) $(TOP_ECO) ECO_SDC=$(SDC_DIR)/ptd_top_shift.sdc $(TOP_ECO_SHIFT),$(OPENROAD) flow/scripts/eco.tcl)
 
+# The top's register leaves are trimmed to the partitions' registers on the extracted wires
+# (flow/scripts/trim_leaves.tcl): in run top-24 the leaves behind wire2418 came 19 to 31 ps after the
+# partitions' mean and three SRAM write clocks 15 to 24 ps, and core_clk's per-sink skew was 112.8 ps
+# against 100 ps. A step may bring a leaf at most 8 ps before the target, about where the partitions'
+# earliest registers stand, and leaves within 12 ps after it are left alone. host_clk's leaves are
+# trimmed against the top's host_clk registers (skew 81.0 ps against 80 ps in run top-24).
+TOP_TRIM := PARTITION_ARRIVAL=$(SC)/reports/clock_arrival.txt "TRIM_CLOCKS=core_clk host_clk" TRIM_LIMIT=12 TRIM_EARLY=8 \
+  "TRIM_MASTERS=$(foreach vt,L SL,$(foreach size,4 4f 5 6f 8 10 12f,BUFx$(size)_ASAP7_75t_$(vt)))"
+$(TOP)/stamps/5_5_trim_leaves: $(TOP)/stamps/5_4_eco_shift $(SC)/reports/clock_arrival.txt force
+	@$(STAMP) $@ $(filter-out force,$^) flow/scripts/trim_leaves.tcl flow/scripts/clock_leaves.tcl \
+	  flow/scripts/load_corners.tcl $(TOP_SDC_FILES) $(TOP_TRIM) THREADS=$(LEVEL_THREADS)
+$(TOP)/5_5_trim_leaves.odb: $(TOP)/stamps/5_5_trim_leaves | $(TOP)/5_4_eco_shift.odb
+	$(call stage,$(TOP_ROUTE_ENV) $(TOP_TRIM),$(OPENROAD) flow/scripts/trim_leaves.tcl)
+
 # Functional hold once more, because the shift stage's ring pin buffers delay functional ring_clk at
 # the partitions too: ring_out_ready to u_sc3 missed hold by 6.8 ps at FF (run top-9).
 TOP_ECO_HOLD := HOLD_MARGIN=10 REPAIR_SETUP=0 REPAIR_SLEW=1 SLEW_MARGIN=25
-$(TOP)/stamps/5_5_eco_hold: $(TOP)/stamps/5_4_eco_shift force
+$(TOP)/stamps/5_6_eco_hold: $(TOP)/stamps/5_5_trim_leaves force
 	@$(STAMP) $@ $< flow/scripts/eco.tcl flow/scripts/load_corners.tcl $(TOP_SDC_FILES) $(TOP_ECO) $(TOP_ECO_HOLD) \
 	  THREADS=$(LEVEL_THREADS)
-$(TOP)/5_5_eco_hold.odb: $(TOP)/stamps/5_5_eco_hold | $(TOP)/5_4_eco_shift.odb
+$(TOP)/5_6_eco_hold.odb: $(TOP)/stamps/5_6_eco_hold | $(TOP)/5_5_trim_leaves.odb
 	$(call stage,$(TOP_ROUTE_ENV) $(TOP_ECO) ECO_SDC=$(TOP_SDC) $(TOP_ECO_HOLD),$(OPENROAD) flow/scripts/eco.tcl)
 
 # Shift-mode hold at the west sample ports once more, because the two stages' rerouting before left
@@ -470,15 +489,15 @@ $(TOP)/5_5_eco_hold.odb: $(TOP)/stamps/5_5_eco_hold | $(TOP)/5_4_eco_shift.odb
 # margin is 2 ps and no more, because this stage's own rerouting took 0.6 ps of a repair to zero (run
 # top-23), and each ps of hold bought at FF cost about 2.4 ps of setup at SS.
 TOP_ECO_PORT_HOLD := HOLD_MARGIN=0 REPAIR_SETUP=0 REPAIR_SLEW=0 "PORT_HOLD_PORTS=rx_sample*" PORT_HOLD_MARGIN=2
-$(TOP)/stamps/5_6_eco_port_hold: $(TOP)/stamps/5_5_eco_hold force
+$(TOP)/stamps/5_7_eco_port_hold: $(TOP)/stamps/5_6_eco_hold force
 	@$(STAMP) $@ $< flow/scripts/eco.tcl flow/scripts/load_corners.tcl $(TOP_SDC_FILES) $(TOP_ECO) $(TOP_ECO_PORT_HOLD) \
 	  THREADS=$(LEVEL_THREADS)
-$(TOP)/5_6_eco_port_hold.odb: $(TOP)/stamps/5_6_eco_port_hold | $(TOP)/5_5_eco_hold.odb
+$(TOP)/5_7_eco_port_hold.odb: $(TOP)/stamps/5_7_eco_port_hold | $(TOP)/5_6_eco_hold.odb
 	$(call stage,$(TOP_ROUTE_ENV) $(TOP_ECO) ECO_SDC=$(SDC_DIR)/ptd_top_shift.sdc $(TOP_ECO_PORT_HOLD),$(OPENROAD) flow/scripts/eco.tcl)
 
-$(TOP)/stamps/6_1_finish: $(TOP)/stamps/5_6_eco_port_hold force
+$(TOP)/stamps/6_1_finish: $(TOP)/stamps/5_7_eco_port_hold force
 	@$(STAMP) $@ $< flow/scripts/finish.tcl "FILL_CELLS=$(FILL_CELLS)"
-$(TOP)/final.odb: $(TOP)/stamps/6_1_finish | $(TOP)/5_6_eco_port_hold.odb
+$(TOP)/final.odb: $(TOP)/stamps/6_1_finish | $(TOP)/5_7_eco_port_hold.odb
 	$(call stage,$(TOP_ROUTE_ENV) "FILL_CELLS=$(FILL_CELLS)" OUT_DEF=$(TOP)/final.def OUT_NETLIST=$(TOP)/final.v \
 	  OUT_SPEF=$(TOP)/final.spef,$(OPENROAD) flow/scripts/finish.tcl)
 

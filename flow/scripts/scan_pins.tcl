@@ -64,18 +64,24 @@ proc corner_error {args} {
   return $worst
 }
 
-# ring pin less core pin arrival in ps of each partition
+# Ring pin less core pin arrival in ps of each partition, plus SCAN_RING_LEAD: the matching brings the
+# ring pins that much before the core pins. Flat timing reads the two trees with their OCV from where
+# they part at the scan port, where the partition's own sign-off parts them at its pins: on run
+# top-24's wires shift-mode hold at FF from core_clk to ring_clk registers inside the partitions stood at
+# -4.3 to 2.0 ps and from ring_clk to core_clk registers at 20.9 to 27.4 ps, which a lead of about
+# 11 ps centres (scripts/flat_timing.sh).
 proc scan_pin_differences {{report 0}} {
   refresh_timing
+  set lead [expr {[info exists ::env(SCAN_RING_LEAD)] ? $::env(SCAN_RING_LEAD) : 0.0}]
   set differences {}
   foreach core [get_pins u_sc*/core_clk] {
     set partition [get_full_name [$core instance]]
     set core_time [scan_arrival $core]
     set ring_time [scan_arrival [get_pins $partition/ring_clk]]
-    dict set differences $partition [expr {$ring_time - $core_time}]
+    dict set differences $partition [expr {$ring_time - $core_time + $lead}]
     if {$report} {
-      puts [format "scan_pins: %s core_clk %.1f ps, ring_clk %.1f ps, ring less core %.1f ps" $partition \
-        $core_time $ring_time [expr {$ring_time - $core_time}]]
+      puts [format "scan_pins: %s core_clk %.1f ps, ring_clk %.1f ps, ring less core %.1f ps, lead %.1f ps" \
+        $partition $core_time $ring_time [expr {$ring_time - $core_time}] $lead]
     }
   }
   if {[dict size $differences] == 0} {
