@@ -846,6 +846,13 @@ each other partition's ring pin by buffers of its own beside the pin net's
 driver, and gives the last buffer of each the master that leaves the least
 difference. Functional ``ring_clk`` passes the pin buffers too; inside a
 partition ``ring_clk`` and ``core_clk`` are unrelated in the functional modes.
+The stage matches each ring pin 11 ps before its core pin. The partition's
+own sign-off parts the two trees at its pins, but flat timing parts them near
+the scan port, 210 to 250 ps of top tree above each pin, and derates both: with
+the pins matched, shift-mode hold at FF from ``core_clk`` to ``ring_clk``
+registers inside the partitions missed by 4.3 ps in flat timing, and from
+``ring_clk`` to ``core_clk`` registers passed by 20.9 ps (run top-24). With the
+lead the two read +6.9 ps and +8.3 ps at the least (run top-26).
 
 Balanced at the pins alone, the ring tree's 120 top registers came with the
 partitions' ring pins, about 180 ps before every other register of the top,
@@ -910,8 +917,8 @@ their full-rate setup had 30.3 ps to spare at SS. A last stage therefore
 repairs shift-mode hold once more, to a margin of 2 ps in the flow's own
 timing, with the ports' nets repaired last. Repaired to zero, its own
 rerouting had left 0.8 ps of the miss (run top-23). Each ps of hold bought
-there cost about 2.4 ps of setup, and run top-24 ends with 0.6 ps of setup and
-1.8 ps of hold to spare on these ports.
+there cost about 2.4 ps of setup, and run top-26 ends with 4.7 ps of setup and
+1.5 ps of hold to spare on these ports.
 
 The first repair stage also delays the SRAMs' clock pins, each on a buffer of
 its own, against the partitions' registers for ``core_clk``, and the early
@@ -921,6 +928,22 @@ partitions' registers and its read clock 26 ps before the top's ``host_clk``
 registers, which took the per-sink skew of both clocks over their limits. The
 SRAMs' write inputs then need more hold buffers: the stage found 1,642
 endpoints under its hold margin in run top-12 and added 1,741 buffers.
+
+Between the shift-mode stage and the last two hold stages, a trim stage
+reads every top register leaf of ``core_clk`` and ``host_clk`` on the
+extracted wires at SS. A leaf whose registers' mean comes more than 12 ps
+after the target (the partitions' mean register arrival for ``core_clk``, the
+mean of the top's registers for ``host_clk``) gets the buffer master that
+brings it nearest, and where it is still late, the buffer that feeds it is
+tried the same way against the latest leaf below it. Every candidate is timed
+on the extracted wires, which a master swap leaves valid, and no step may
+bring a leaf more than 8 ps before the target. A first version also moved late
+leaves onto their feeder's input net by estimate: the moved nets had no wire
+to time, and an SRAM read clock came 69 ps earlier where 34 ps had been
+reckoned (run top-25). With the swaps alone, ``host_clk``'s per-sink skew came
+to 71.8 ps (81.0 ps in run top-24) and ``core_clk``'s to 106.7 ps (112.8 ps),
+where 48 ``u_align0`` registers behind the long-wire buffer ``wire2418`` and
+three other sinks still come up to 13 ps after every other sink (run top-26).
 
 The tree builder clusters the top's registers at most 10 to a leaf, because
 they stand in a 12 um wide column, where 20 to a leaf spanned up to 50 um and

@@ -355,5 +355,27 @@ standard-cell area without taps and fill.
      - 0
      - 14,597
      - 1,799.7
+   * - top-25
+     - ``ptd_top``
+     - 7baf722 with the ring pin lead and a first trim stage, not kept
+     - GDS and whole sign-off (every item passes but levels, for want of the partition's record in the run's folder; own checks fail the rate switch and the per-sink skew)
+     - +5.3
+     - 0
+     - +2.7 ps
+     - 0
+     - 0
+     - 14,607
+     - 1,801.1
+   * - top-26
+     - ``ptd_top``
+     - 4f7a4a9
+     - GDS and whole sign-off, SIGNOFF PASS
+     - +4.7
+     - 0
+     - +1.5 ps
+     - 0
+     - 0
+     - 14,611
+     - 1,802.4
 
 Each run has a short record beside this table, titled by what the run did.

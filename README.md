@@ -13,32 +13,32 @@ The block is built in ASAP7 at 1.0625 GHz and carries 8 symbols per core cycle.
 The partition `ptd_sc` is routed to GDS and signed off on its own: SIGNOFF
 PASS (run sc-6, rebuilt unchanged on new machines for runs top-11 and
 top-15). The top `ptd_top` is routed to GDS on the partition's routed views
-and signed off as well: SIGNOFF PASS (run top-24), with setup +0.6 ps, hold
-+1.8 ps and the clock skew goal at 63.8 ps against 80 ps. Both worst paths
-are `rx_sample` ports into the partitions, which have no margin left either
-way (`runs/top-24.rst`).
+and signed off as well: SIGNOFF PASS (run top-26), with setup +4.7 ps, hold
++1.5 ps and the clock skew goal at 61.9 ps against 80 ps. Both worst paths
+are `rx_sample` ports into the partitions, which have little margin left
+either way (`runs/top-26.rst`).
 
-The shift-mode clock trees now meet at both corners. Each test mux other than
+The shift-mode clock trees meet at both corners. Each test mux other than
 the core clock's takes its scan clock from the net of the core mux's scan path
 that leaves its tree nearest the core tree at SS and FF together, so that the
 long wires of that path, whose delay FF does not shorten as it shortens
-buffers, are shared (`doc/plan.rst`, Clock tree). Before this, the trees met at
-one corner only, and either the `rx_sample` ports or `m_axis_tready` needed
-hold delay that their full-rate setup could not afford (runs top-19 and
-top-20). The last repair stage buys the rest of the `rx_sample` hold with
-setup on the same ports (`runs/top-23.rst`, `runs/top-24.rst`).
+buffers, are shared (`doc/plan.rst`, Clock tree). The partitions' ring clock
+pins get the scan clock 11 ps before their core clock pins, which centres
+shift-mode hold between the two trees inside the partitions in flat timing
+(`runs/top-25.rst`). The last repair stage buys the rest of the `rx_sample`
+hold with setup on the same ports (`runs/top-23.rst`, `runs/top-24.rst`).
 
-The project's own checks still list three items as open. Flat timing, which
-reads both netlists instead of the partition's views, misses shift-mode hold at
-FF by 4.3 ps on one endpoint that is not a crossing between the levels, not yet
-traced. The per-sink skew fails on `core_clk` (112.8 ps against 100 ps, late
-`u_align0` registers in the top's register column) and on `host_clk` (81.0 ps
-against 80 ps). Its limit holds the derated skew less the early and
-late difference at the clock's source, which every sink shares, because the
-plan's Budgets section keeps 44 ps for 5% OCV on the 440 ps below the mux. The
-top's utilization is below its target, also listed as open. The partition's
-cell count is twice the estimate of 25,000, and the top's own logic is a third
-of its estimate. Chip integration notes are in `doc/integration.rst`.
+The project's own checks list two items as open. The per-sink skew of
+`core_clk` fails (106.7 ps against 100 ps): 51 of its 10,863 sinks, most of
+them `u_align0` registers behind a chain of long-wire buffers in the top's
+register column, come up to 13 ps after the rest. Its limit holds the derated
+skew less the early and late difference at the clock's source, which every
+sink shares, because the plan's Budgets section keeps 44 ps for 5% OCV on the
+440 ps below the mux. The top's utilization is below its target. Flat timing,
+which reads both netlists instead of the partition's views, and the per-sink
+skew of `host_clk` pass (run top-26). The partition's cell count is twice the
+estimate of 25,000, and the top's own logic is a third of its estimate. Chip
+integration notes are in `doc/integration.rst`.
 
 ## RTL freeze and outline
 
@@ -50,7 +50,7 @@ Floorplan section of `doc/plan.rst`:
 | Level | Die width (um) | Die height (um) | Die area (um2) | Utilization, target |
 |---|---|---|---|---|
 | `ptd_sc` | 168.156 | 65.880 | 11,078 | 57.9%, 58% (run sc-6) |
-| `ptd_top` | 197.694 | 284.580 | 56,259 | 38.2% routed, 52% (run top-24), open |
+| `ptd_top` | 197.694 | 284.580 | 56,259 | 38.3% routed, 52% (run top-26), open |
 
 ## Targets and results
 
@@ -64,24 +64,24 @@ extracted parasitics.
 | LMS loop, oldest contribution | at most 11 cycles | 10 | `model/check_model.py` and the bench |
 | Timing loop, pin to pin | at most 12 registers | 11 even, 12 odd | bench `+test=latency_ring` |
 | Rate switch with a carrier offset | no corrupt symbol | no wrong symbol (RTL simulation; a one-cycle miscount of the pause is not absorbed, see `tb/README.rst`) | bench `+test=ratecarrier` |
-| Rate-switch netlist simulation | every `core_clk` phase at least 470 ps | pass: 470.6 ps high and 470.6 ps low at the rate mux output (routed top, SS) | `scripts/rate_switch.py`, top-24 |
-| Coverage and mutants | 90% of lines and branches | pass at both levels; one survivor a level, shown equivalent in `tb/README.rst` | sc-6, top-10 |
+| Rate-switch netlist simulation | every `core_clk` phase at least 470 ps | pass: 470.7 ps high and 470.5 ps low at the rate mux output (routed top, SS) | `scripts/rate_switch.py`, top-26 |
+| Coverage and mutants | 90% of lines and branches | pass at both levels; one survivor a level, which no test catches and which the RTL, as read, lets differ only under stimulus that the specification rules out (`tb/README.rst`, Surviving mutants) | sc-6, top-26 |
 | `ptd_sc` sign-off | SIGNOFF PASS | PASS | sc-6 |
 | `ptd_sc` setup and hold slack | not negative | +9.4 ps, +7.8 ps | sc-6 |
 | `ptd_sc` clock skew and latency (plan) | 30 ps, 240 ps | 16.4 ps, 186.4 ps | sc-6 |
 | `ptd_sc` IR drop (plan share) | at most 1.0% | 0.122% | sc-6 |
 | `ptd_sc` own checks | scan flush, four-state reset, flat timing, per-sink insertion | all pass; 2571 `core_clk` sinks, 177.8 to 194.5 ps, skew 16.7 ps (45.2 ps derated) | `runs/sc-6_own_checks.txt` |
 | `ptd_sc` cells | about 25,000, ceiling 50,000 | 49,848 placed | sc-6 |
-| `ptd_top` sign-off | SIGNOFF PASS | PASS | top-24 |
-| `ptd_top` setup and hold slack | not negative | +0.6 ps, +1.8 ps | top-24 |
-| `ptd_top` clock skew (goal) | at most 80 ps | 63.8 ps | top-24 |
-| `ptd_top` IR drop (plan share) | at most 2.0% | 1.35%, partitions at 18.69 mW each | top-12 (passes in top-24) |
-| `ptd_top` own cells | about 14,000, ceiling 28,000 | 14,597 placed with taps and buffers | top-24 |
-| `ptd_top` own checks | as for `ptd_sc` | scan flush, four-state and rate switch pass; flat timing fails (shift-mode hold at FF -4.3 ps on one endpoint) and per-sink skew fails, open | `runs/top-24_own_checks.txt` |
-| `core_clk` insertion and skew, all sinks | 600 ps; 100 ps derated, less the early and late difference at the rate mux output | 465.3 ps (472.4 at half rate); 51.4 ps, 112.8 ps (129.1 ps derated without the credit), open | top-24 |
-| `host_clk` insertion and skew | 350 ps, 80 ps derated | 268.5 ps; 41.5 ps, 81.0 ps derated, open | top-24 |
-| SLVT share | at most 35% | 33.0% (`ptd_sc`), 16.2% (`ptd_top`) | sc-6, top-24 |
-| Utilization | 58%, 52% | 57.9% (`ptd_sc`), 38.2% (`ptd_top`), open | sc-6, top-24 |
+| `ptd_top` sign-off | SIGNOFF PASS | PASS | top-26 |
+| `ptd_top` setup and hold slack | not negative | +4.7 ps, +1.5 ps | top-26 |
+| `ptd_top` clock skew (goal) | at most 80 ps | 61.9 ps | top-26 |
+| `ptd_top` IR drop (plan share) | at most 2.0% | 1.35%, partitions at 18.69 mW each | top-12 (passes in top-26) |
+| `ptd_top` own cells | about 14,000, ceiling 28,000 | 14,611 placed with taps and buffers | top-26 |
+| `ptd_top` own checks | as for `ptd_sc` | scan flush, four-state, rate switch and flat timing pass (worst +0.1 ps, shift-mode hold at FF on `rx_sample1[25]`); per-sink skew fails on `core_clk`, open | `runs/top-26_own_checks.txt` |
+| `core_clk` insertion and skew, all sinks | 600 ps; 100 ps derated, less the early and late difference at the rate mux output | 458.8 ps (465.8 at half rate); 45.6 ps, 106.7 ps (122.8 ps derated without the credit), open | top-26 |
+| `host_clk` insertion and skew | 350 ps, 80 ps derated | 261.2 ps; 32.6 ps, 71.8 ps derated | top-26 |
+| SLVT share | at most 35% | 33.0% (`ptd_sc`), 16.3% (`ptd_top`) | sc-6, top-26 |
+| Utilization | 58%, 52% | 57.9% (`ptd_sc`), 38.3% (`ptd_top`), open | sc-6, top-26 |
 | Outline | about 1.4:1, taller than wide | 197.694 x 284.580 um (1.44) | top-8 |
 | Channels between partitions | at most 10 um | 6.120 um | top-8 |
 
