@@ -83,7 +83,13 @@ What is left
 
 The stage judges a leaf by its registers' mean, where the limit holds the
 latest register, and it cannot make the ``wire2418`` branch, a chain of
-long-wire buffers in the top's 12 um register column, shorter. With the 51
+long-wire buffers in the top's 12 um register column, shorter. A version that
+judged each leaf by its latest register and tried two buffers above a late
+leaf was started on the same shift stage output: it made the same sixteen
+``core_clk`` swaps, and neither ``wire2418`` nor ``wire2419`` found a master
+that brought the latest register below them (23.8 ps after the target) nearer
+without taking another one more than 8 ps early. It was stopped after the
+stage's decisions and not kept. With the 51
 late sinks at 445 ps the credited figure would come, by the derate's
 arithmetic, to about 93 ps. The
 ``rx_sample`` ports keep under 5 ps of setup and 2 ps of hold.
