@@ -702,13 +702,23 @@ Pins
 ~~~~
 
 The partition's pins follow the data flow. Samples come in and the timing error
-goes out on its west edge (43 pins on 50 um), and symbols go out on its east
-edge (50 pins). Clocks, resets, ``rate_half``, ``rate_pause``, ``ring_in*`` and
-scan are on its north edge (44 pins on 130 um) and ``ring_out*`` on its south
-edge (30 pins), so the ring hops across each channel. The top has the sample and timing error buses
-with the receive clocks and reset on its west edge (175 pins on 220 um), the
-stream with ``host_clk`` and ``host_rst_n`` on its east edge (263 pins), and the
-ring, scan and test pins on its north edge (75 pins on 157 um).
+goes out on its west edge, and symbols go out on its east edge. Clocks, resets,
+``rate_half``, ``rate_pause``, ``ring_in*`` and scan are on its north edge and
+``ring_out*`` on its south edge, so the ring hops across each channel. The top
+has the sample and timing error buses with the receive clocks and reset on its
+west edge, the stream with ``host_clk`` and ``host_rst_n`` on its east edge, and
+the ring, scan and test pins on its north edge. The pin counts and the spans
+they take, read from the routed databases of runs sc-6 and top-26:
+
+========= ============== ========================== ============== ==========================
+Edge      ptd_sc pins    ptd_sc span (die 168.2 x   ptd_top pins   ptd_top span (die 197.7 x
+                         65.9 um)                                  284.6 um)
+========= ============== ========================== ============== ==========================
+west      43             44.3 um                    175            260.4 um
+east      50             23.6 um                    265            79.9 um
+north     44             83.3 um                    75             92.0 um
+south     32             52.0 um                    0
+========= ============== ========================== ============== ==========================
 
 Budgets
 -------
