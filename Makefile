@@ -350,10 +350,18 @@ TOP_ROUTE_ENV := $(TOP_ENV) "FAST_LIB_FILES=$(FAST_CELL_LIBS) $(SRAM_LIB) $(SC_F
 # spanned up to 50 um and the long-wire buffers after the tree made some of them 50 ps late (run
 # top-8). With 10, the placement estimate's host_clk register arrivals spread 18 ps from the 5th to
 # the 95th percentile instead of 38, and core_clk's 40 instead of 48 (run top-9).
+# COLUMN_TREES names the trees whose upper levels are drawn in the logic column (flow/scripts/cts_top.tcl),
+# three deep, with registers more than 25 um from their leaf buffer moved to the nearest one. It is
+# empty by default: with core_clk (run top-27) the placement estimate's core_clk register arrivals span
+# 21 ps instead of 120 and the per-sink skew passes (96.2 ps credited), but the faster register tree
+# takes the partition trunk's delay buffer away and sign-off fails on the rx_sample ports' setup
+# (-19.3 ps) and on the shift-mode clock skew (92.5 ps against 80), so runs stay on the tree builder's
+# tree of run top-26. 'make COLUMN_TREES=core_clk' builds the column tree.
+COLUMN_TREES ?=
 TOP_CTS := CLOCK_LAYER=M5 CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_L SRAM_CLOCK_BUFFER=BUFx4_ASAP7_75t_L SRAM_CANDIDATES=6 SRAM_BUFFER_PS=30 SRAM_WIRE_PS_PER_UM=0.6 \
   TRUNK_BUFFER=BUFx12f_ASAP7_75t_L "CLOCK_PORT_BUFFERS=rx_clk_f rx_clk_h" CLOCK_PORT_BUFFER=$(CLOCK_PORT_BUFFER) CLOCK_MAX_WIRE=50 \
   "CTS_BUFFERS=BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" CTS_CLUSTER_SIZE=10 CTS_CLUSTER_DIAMETER=40 \
-  SETUP_MARGIN=10 HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=40
+  SETUP_MARGIN=10 HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=40 "COLUMN_TREES=$(COLUMN_TREES)" COLUMN_TREE_LEVELS=3 COLUMN_REHOME=25
 # The balance tolerance is 20 ps, because with the smaller leaves one delay buffer at the register
 # tree's root took 32.5 ps and left 15.6 ps (run top-9); the repair stage's leaf delays take up the rest.
 TOP_BALANCE := DELAY_BUFFER=BUFx4_ASAP7_75t_L BALANCE_STEP=24 BALANCE_TOLERANCE=20 MAX_DELAY_BUFFERS=20 \

@@ -822,6 +822,26 @@ registers equals the partition pins' arrival plus the partition's own mean.
 The first repair stage on the routed top measures the same on the extracted
 wires and delays the trunk again if the top's registers come later.
 
+The tree builder's upper ``core_clk`` levels for the top's own registers stand
+in the middle channel, 40 to 70 um west of the logic column that holds those
+registers: two leaves in the channel put the centre of its tree 3 um inside the
+partitions, and it moved the buffers off them. Every branch then reaches the
+column through long-wire buffers, and in run top-26 the latest 51 of the
+10,863 ``core_clk`` sinks came 8 to 13 ps after all the rest, which leaves the
+per-sink skew at 106.7 ps credited against 100 ps. The clock tree stage can
+instead draw the upper levels of the trees named in ``COLUMN_TREES`` in the
+column: a root at the middle of the leaf buffers' span, then three levels,
+each node at the middle of the span it drives and feeding its two halves, so
+that both wires of a node have the same length, with a repeater, the same on
+both sides, in a wire longer than 50 um; a register more than 25 um from its
+leaf buffer, or hung on an upper net, moves to the nearest leaf buffer. With
+``core_clk`` (run top-27) the placement estimate's top register arrivals span
+437 to 458 ps instead of 387 to 507 ps, and the per-sink skew passes at
+96.2 ps, but the faster register tree takes the delay buffer off the partition
+trunk, the sample ports miss setup by 19.3 ps at full rate and the shift-mode
+clock skew reaches 92.5 ps against 80 ps. ``COLUMN_TREES`` is therefore empty
+by default, and the top is built on the tree builder's tree.
+
 In shift mode ``scan_clk`` enters every test mux. The core mux stands at the
 west end of its channel and the ``scan_clk`` pin on the north edge, so the core
 mux's scan input runs about 300 um through long-wire buffers, while the other

@@ -77,6 +77,200 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets \
   -clk_nets $tree_names
 
+# Rebuild the upper levels of each tree in COLUMN_TREES as a binary tree in the logic column. The tree
+# builder centres its H-tree on the sinks' bounding box; core_clk's two leaves in the middle channel
+# put that centre 3 um inside the partitions, and the buffers that it moved off them stood in the
+# channel 40 to 70 um west of the column, so that each branch reached its leaves through a chain of
+# long-wire buffers and 48 registers of u_align0 came 13 ps after all the rest (run top-26). The tree
+# builder's leaf buffers stay; its upper buffers go, with the long-wire buffers that its own repair put
+# above the leaves. Above the leaves each node stands in the column at the middle of the span of leaves
+# it drives and feeds the two halves of that span, COLUMN_TREE_LEVELS deep, so that the two wires of
+# every node are the same length; a wire longer than CLOCK_MAX_WIRE gets evenly spaced repeaters, the
+# same number on both sides.
+# The tree builder's clusters also leave a few registers far from their leaf buffer (write_state_q[3]
+# 80 um away, fed through two long-wire buffers, 50 ps after the median in the placement estimate of
+# the first column tree), and hangs a few straight on its upper nets. Every such register, farther
+# than COLUMN_REHOME from its leaf buffer or on an upper net, moves to the nearest leaf buffer, and
+# long-wire buffers left without a load go.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc is_repair_buffer {inst} {
+  set name [$inst getName]
+  return [expr {[string match wire* $name] || [string match max_length* $name]}]
+}
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+proc column_tree {root_name levels max_wire rehome} {
+  global block
+  set root [$block findNet $root_name]
+  if {$root eq "NULL"} {
+    puts "cts: no net $root_name for a column tree"
+    exit 1
+  }
+  set leaves {}
+  set upper {}
+  set stray {}
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {[string match clkbuf_leaf_* $name]} {
+        lappend leaves $inst
+      } elseif {[string match clkbuf_* $name] || [is_repair_buffer $inst]} {
+        lappend upper $inst
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[string match clkload* $name]} {
+        lappend upper $inst
+      } elseif {![string match BUF* [[$inst getMaster] getName]]} {
+        lappend stray $iterm
+      } else {
+        puts "cts: $name hangs on the upper tree of $root_name"
+        exit 1
+      }
+    }
+  }
+  if {[llength $leaves] < 2} {
+    puts "cts: $root_name has [llength $leaves] leaf buffers"
+    exit 1
+  }
+  # the registers below each leaf buffer, through the repair's long-wire buffers
+  set far {}
+  set below {}
+  foreach leaf $leaves {
+    set pending [list [[$leaf findITerm Y] getNet]]
+    while {[llength $pending] > 0} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[is_repair_buffer $inst]} {
+          lappend below $inst
+          lappend pending [[$inst findITerm Y] getNet]
+        } elseif {[string match clkload* [$inst getName]]} {
+          continue
+        } elseif {[distance $inst $leaf] > $rehome} {
+          lappend far $iterm
+        }
+      }
+    }
+  }
+  foreach inst $upper {
+    set output [$inst findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      odb::dbNet_destroy [$output getNet]
+    }
+    odb::dbInst_destroy $inst
+  }
+  foreach iterm [concat $stray $far] {
+    set inst [$iterm getInst]
+    set nearest ""
+    foreach leaf $leaves {
+      set d [distance $inst $leaf]
+      if {$nearest eq "" || $d < $nearest_distance} {
+        set nearest $leaf
+        set nearest_distance $d
+      }
+    }
+    $iterm disconnect
+    $iterm connect [[$nearest findITerm Y] getNet]
+    puts [format "cts: %s moved to %s %.1f um away" [$inst getName] [$nearest getName] [expr {$nearest_distance / 1000.0}]]
+  }
+  set removed 1
+  while {$removed} {
+    set removed 0
+    set kept {}
+    foreach inst $below {
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || [$net getITermCount] <= 1} {
+        if {$net ne "NULL"} {
+          odb::dbNet_destroy $net
+        }
+        puts "cts: [$inst getName] has no load left and goes"
+        odb::dbInst_destroy $inst
+        set removed 1
+      } else {
+        lappend kept $inst
+      }
+    }
+    set below $kept
+  }
+  set xs [lsort -integer [lmap leaf $leaves {lindex [$leaf getLocation] 0}]]
+  set ys [lsort -integer [lmap leaf $leaves {lindex [$leaf getLocation] 1}]]
+  set x [lindex $xs [expr {[llength $xs] / 2}]]
+  puts [format "cts: %s's upper tree rebuilt over %d leaf buffers at x %.1f um, y %.1f to %.1f um, %d levels" \
+    $root_name [llength $leaves] [expr {$x / 1000.0}] [expr {[lindex $ys 0] / 1000.0}] \
+    [expr {[lindex $ys end] / 1000.0}] $levels]
+  column_node $root_name $root [lmap leaf $leaves {$leaf findITerm A}] $x [lindex $ys 0] \
+    [expr {[lindex $ys end] + 1}] 0 $levels 0 $max_wire
+}
+proc column_buffer {name x y input} {
+  global block trunk_master
+  set inst [odb::dbInst_create $block $trunk_master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  return $net
+}
+proc column_node {root_name input leaves x low high level levels index max_wire} {
+  set y [expr {($low + $high) / 2}]
+  set name clkcolumn_${level}_${index}_$root_name
+  set net [column_buffer $name $x $y $input]
+  if {$level == $levels} {
+    foreach leaf $leaves {
+      $leaf disconnect
+      $leaf connect $net
+    }
+    puts [format "cts: %s at y %.1f um drives %d leaf buffers" $name [expr {$y / 1000.0}] [llength $leaves]]
+    return
+  }
+  set middle [expr {($low + $high) / 2}]
+  set halves [list {} {}]
+  foreach leaf $leaves {
+    lset halves [expr {[lindex [[$leaf getInst] getLocation] 1] < $middle ? 0 : 1}] end+1 $leaf
+  }
+  foreach half $halves span [list [list $low $middle] [list $middle $high]] child {0 1} {
+    if {[llength $half] == 0} {
+      continue
+    }
+    set child_index [expr {2 * $index + $child}]
+    set child_y [expr {([lindex $span 0] + [lindex $span 1]) / 2}]
+    set repeaters [expr {int(ceil(abs($child_y - $y) / double($max_wire))) - 1}]
+    set feed $net
+    for {set k 1} {$k <= $repeaters} {incr k} {
+      set feed [column_buffer clkcolumn_${level}_${index}_${child}_repeater${k}_$root_name $x \
+        [expr {$y + ($child_y - $y) * $k / ($repeaters + 1)}] $feed]
+    }
+    column_node $root_name $feed $half $x {*}$span [expr {$level + 1}] $levels $child_index $max_wire
+  }
+}
+set trunk_master [[ord::get_db] findMaster $::env(TRUNK_BUFFER)]
+set dbu [$block getDbUnitsPerMicron]
+foreach tree $::env(COLUMN_TREES) {
+  column_tree $tree $::env(COLUMN_TREE_LEVELS) [expr {int($::env(CLOCK_MAX_WIRE) * $dbu)}] \
+    [expr {int($::env(COLUMN_REHOME) * $dbu)}]
+}
+
 # Buffer long leaf wires, because a leaf in the thin logic column can span the core's height and
 # miss the clock slew limit at the typical corner (run top-4).
 repair_clock_nets -max_wire_length $::env(CLOCK_MAX_WIRE)
