@@ -377,5 +377,16 @@ standard-cell area without taps and fill.
      - 0
      - 14,611
      - 1,802.4
+   * - top-27
+     - ``ptd_top``
+     - b2c25fb
+     - GDS and whole sign-off, SIGNOFF FAIL (slack, goals); not kept
+     - -19.3 (``rx_sample1[21]``)
+     - -589.5
+     - +1.5 ps
+     - 0
+     - 0
+     - 13,901
+     - 1,744.3
 
 Each run has a short record beside this table, titled by what the run did.

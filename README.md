@@ -31,7 +31,10 @@ hold with setup on the same ports (`runs/top-23.rst`, `runs/top-24.rst`).
 The project's own checks list two items as open. The per-sink skew of
 `core_clk` fails (106.7 ps against 100 ps): 51 of its 10,863 sinks, most of
 them `u_align0` registers behind a chain of long-wire buffers in the top's
-register column, come up to 13 ps after the rest. Its limit holds the derated
+register column, come up to 13 ps after the rest. A column tree for the top's
+`core_clk` registers (`COLUMN_TREES=core_clk`, run top-27) passes this check at
+96.2 ps but fails sign-off on the sample ports' setup and the shift-mode clock
+skew, so it is not used (`runs/top-27.rst`). Its limit holds the derated
 skew less the early and late difference at the clock's source, which every
 sink shares, because the plan's Budgets section keeps 44 ps for 5% OCV on the
 440 ps below the mux. The top's utilization is below its target. Flat timing,
