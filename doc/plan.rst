@@ -688,7 +688,7 @@ column beside the partitions. The stream pins cross the SRAM column on M6, since
 the SRAMs' obstructions reach M4. The height is the stack, 282.420 um of core,
 and the width is the west column, a partition, the logic column and the SRAM
 column, 195.534 um of core. With a 1.08 um margin the die is 197.694 x 284.580
-um (56,259 um², 1.44 to 1).
+um (56,260 um², 1.44 to 1).
 
 At that size the top's cells, taps and SRAMs fill 33.8% of the core less the
 partitions (run top-6), against the 52% target. The width cannot shrink to

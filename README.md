@@ -53,7 +53,7 @@ Floorplan section of `doc/plan.rst`:
 | Level | Die width (um) | Die height (um) | Die area (um2) | Utilization, target |
 |---|---|---|---|---|
 | `ptd_sc` | 168.156 | 65.880 | 11,078 | 57.9%, 58% (run sc-6) |
-| `ptd_top` | 197.694 | 284.580 | 56,259 | 38.3% routed, 52% (run top-26), open |
+| `ptd_top` | 197.694 | 284.580 | 56,260 | 38.3% routed, 52% (run top-26), open |
 
 ## Targets and results
 
