@@ -356,7 +356,7 @@ TOP_ROUTE_ENV := $(TOP_ENV) "FAST_LIB_FILES=$(FAST_CELL_LIBS) $(SRAM_LIB) $(SC_F
 # 21 ps instead of 120 and the per-sink skew passes (96.2 ps credited), but the faster register tree
 # takes the partition trunk's delay buffer away and sign-off fails on the rx_sample ports' setup
 # (-19.3 ps) and on the shift-mode clock skew (92.5 ps against 80), so runs stay on the tree builder's
-# tree of run top-26. 'make COLUMN_TREES=core_clk' builds the column tree.
+# tree of run top-26. 'make COLUMN_TREES=core_clk BALANCE_TRUNK_DELAYS=1' builds the top of run top-28.
 COLUMN_TREES ?=
 TOP_CTS := CLOCK_LAYER=M5 CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_L SRAM_CLOCK_BUFFER=BUFx4_ASAP7_75t_L SRAM_CANDIDATES=6 SRAM_BUFFER_PS=30 SRAM_WIRE_PS_PER_UM=0.6 \
   TRUNK_BUFFER=BUFx12f_ASAP7_75t_L "CLOCK_PORT_BUFFERS=rx_clk_f rx_clk_h" CLOCK_PORT_BUFFER=$(CLOCK_PORT_BUFFER) CLOCK_MAX_WIRE=50 \
@@ -364,7 +364,11 @@ TOP_CTS := CLOCK_LAYER=M5 CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_L SRAM_CLOCK_BUFFER=
   SETUP_MARGIN=10 HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=40 "COLUMN_TREES=$(COLUMN_TREES)" COLUMN_TREE_LEVELS=3 COLUMN_REHOME=25
 # The balance tolerance is 20 ps, because with the smaller leaves one delay buffer at the register
 # tree's root took 32.5 ps and left 15.6 ps (run top-9); the repair stage's leaf delays take up the rest.
-TOP_BALANCE := DELAY_BUFFER=BUFx4_ASAP7_75t_L BALANCE_STEP=24 BALANCE_TOLERANCE=20 MAX_DELAY_BUFFERS=20 \
+# BALANCE_TRUNK_DELAYS puts delay buffers on the partition trunk before the balance stage balances the
+# register tree. With the column tree and one (run top-28) sign-off missed only by 1.3 ps at two sample
+# ports and every goal passed; it stays 0 with the default tree.
+BALANCE_TRUNK_DELAYS ?= 0
+TOP_BALANCE := DELAY_BUFFER=BUFx4_ASAP7_75t_L BALANCE_STEP=24 BALANCE_TOLERANCE=20 MAX_DELAY_BUFFERS=20 BALANCE_TRUNK_DELAYS=$(BALANCE_TRUNK_DELAYS) \
   PARTITION_ARRIVAL=$(SC)/reports/clock_arrival.txt
 # The scan balance stage chooses each other test mux's tap on the core mux's scan path and its chain at
 # SS and FF together (flow/scripts/balance_scan.tcl); the tolerance holds the mean of the two offsets.

@@ -67,8 +67,25 @@ if {$register_root eq "" || $partition_root eq ""} {
 }
 
 # Delay the earlier tree by one buffer at a time at its root until the means are within half a buffer.
+# BALANCE_TRUNK_DELAYS buffers go on the partition trunk first, for a register tree faster than the
+# trunk: the sample ports' budgets were closed with one there (run top-26).
 set master [[ord::get_db] findMaster $::env(DELAY_BUFFER)]
 set added 0
+for {set trunk 0} {$trunk < $::env(BALANCE_TRUNK_DELAYS)} {incr trunk} {
+  set inst [odb::dbInst_create $block $master clkdelay_core_$added]
+  set net [odb::dbNet_create $block clkdelay_core_net_$added]
+  $net setSigType CLOCK
+  lassign [[$partition_root getInst] getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $root
+  [$inst findITerm Y] connect $net
+  $partition_root disconnect
+  $partition_root connect $net
+  set partition_root [$inst findITerm A]
+  incr added
+  puts "balance: a delay buffer on the partition trunk first"
+}
 set step $::env(BALANCE_STEP)
 while {1} {
   estimate_parasitics -placement
@@ -77,7 +94,7 @@ while {1} {
   set difference [expr {$sc_mean - $top_mean}]
   puts [format "balance: top registers %.1f ps, partition registers %.1f ps (pins + %.1f), difference %.1f ps" \
     $top_mean $sc_mean $::partition_arrival $difference]
-  if {$added > 0} {
+  if {$added > $::env(BALANCE_TRUNK_DELAYS)} {
     set step [expr {abs($last_difference - $difference)}]
   }
   set last_difference $difference
