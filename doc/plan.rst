@@ -839,8 +839,13 @@ leaf buffer, or hung on an upper net, moves to the nearest leaf buffer. With
 437 to 458 ps instead of 387 to 507 ps, and the per-sink skew passes at
 96.2 ps, but the faster register tree takes the delay buffer off the partition
 trunk, the sample ports miss setup by 19.3 ps at full rate and the shift-mode
-clock skew reaches 92.5 ps against 80 ps. ``COLUMN_TREES`` is therefore empty
-by default, and the top is built on the tree builder's tree.
+clock skew reaches 92.5 ps against 80 ps. With ``BALANCE_TRUNK_DELAYS=1`` the
+balance stage delays the partition trunk first, as the slower tree had called
+for, and balances the register tree against it (run top-28): the per-sink
+skew passes at 99.3 ps, every sign-off goal passes (clock skew 72.0 ps), and
+setup misses by 1.3 ps at two sample ports that keep 14 ps of hold. Both
+options stay off by default until a last repair stage closes those ports, and
+the top is built on the tree builder's tree.
 
 In shift mode ``scan_clk`` enters every test mux. The core mux stands at the
 west end of its channel and the ``scan_clk`` pin on the north edge, so the core

@@ -388,5 +388,16 @@ standard-cell area without taps and fill.
      - 0
      - 13,901
      - 1,744.3
+   * - top-28
+     - ``ptd_top``
+     - c139473
+     - GDS and whole sign-off, SIGNOFF FAIL (slack); not kept
+     - -1.3 (``rx_sample1[9]``)
+     - -2.6
+     - +2.6 ps
+     - 0
+     - 0
+     - 13,844
+     - 1,739.4
 
 Each run has a short record beside this table, titled by what the run did.

@@ -34,7 +34,10 @@ them `u_align0` registers behind a chain of long-wire buffers in the top's
 register column, come up to 13 ps after the rest. A column tree for the top's
 `core_clk` registers (`COLUMN_TREES=core_clk`, run top-27) passes this check at
 96.2 ps but fails sign-off on the sample ports' setup and the shift-mode clock
-skew, so it is not used (`runs/top-27.rst`). Its limit holds the derated
+skew (`runs/top-27.rst`). With the partition trunk delayed first as well
+(`BALANCE_TRUNK_DELAYS=1`, run top-28) it passes at 99.3 ps, and sign-off
+misses only by 1.3 ps of setup at two sample ports; neither is used yet
+(`runs/top-28.rst`). Its limit holds the derated
 skew less the early and late difference at the clock's source, which every
 sink shares, because the plan's Budgets section keeps 44 ps for 5% OCV on the
 440 ps below the mux. The top's utilization is below its target. Flat timing,
