@@ -351,13 +351,13 @@ TOP_ROUTE_ENV := $(TOP_ENV) "FAST_LIB_FILES=$(FAST_CELL_LIBS) $(SRAM_LIB) $(SC_F
 # top-8). With 10, the placement estimate's host_clk register arrivals spread 18 ps from the 5th to
 # the 95th percentile instead of 38, and core_clk's 40 instead of 48 (run top-9).
 # COLUMN_TREES names the trees whose upper levels are drawn in the logic column (flow/scripts/cts_top.tcl),
-# three deep, with registers more than 25 um from their leaf buffer moved to the nearest one. It is
-# empty by default: with core_clk (run top-27) the placement estimate's core_clk register arrivals span
-# 21 ps instead of 120 and the per-sink skew passes (96.2 ps credited), but the faster register tree
-# takes the partition trunk's delay buffer away and sign-off fails on the rx_sample ports' setup
-# (-19.3 ps) and on the shift-mode clock skew (92.5 ps against 80), so runs stay on the tree builder's
-# tree of run top-26. 'make COLUMN_TREES=core_clk BALANCE_TRUNK_DELAYS=1' builds the top of run top-28.
-COLUMN_TREES ?=
+# three deep, with registers more than 25 um from their leaf buffer moved to the nearest one. The tree
+# builder's own upper levels stood in the middle channel, and core_clk's per-sink skew missed its limit
+# (106.7 ps credited against 100 ps in run top-26). With core_clk drawn in the column the placement
+# estimate's core_clk register arrivals span 21 ps instead of 120 and that skew passes (96.2 ps in
+# run top-27), but the faster register tree takes the partition trunk's delay buffer away, unless the
+# balance stage delays the trunk first (BALANCE_TRUNK_DELAYS, run top-28).
+COLUMN_TREES ?= core_clk
 TOP_CTS := CLOCK_LAYER=M5 CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_L SRAM_CLOCK_BUFFER=BUFx4_ASAP7_75t_L SRAM_CANDIDATES=6 SRAM_BUFFER_PS=30 SRAM_WIRE_PS_PER_UM=0.6 \
   TRUNK_BUFFER=BUFx12f_ASAP7_75t_L "CLOCK_PORT_BUFFERS=rx_clk_f rx_clk_h" CLOCK_PORT_BUFFER=$(CLOCK_PORT_BUFFER) CLOCK_MAX_WIRE=50 \
   "CTS_BUFFERS=BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" CTS_CLUSTER_SIZE=10 CTS_CLUSTER_DIAMETER=40 \
@@ -365,9 +365,10 @@ TOP_CTS := CLOCK_LAYER=M5 CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_L SRAM_CLOCK_BUFFER=
 # The balance tolerance is 20 ps, because with the smaller leaves one delay buffer at the register
 # tree's root took 32.5 ps and left 15.6 ps (run top-9); the repair stage's leaf delays take up the rest.
 # BALANCE_TRUNK_DELAYS puts delay buffers on the partition trunk before the balance stage balances the
-# register tree. With the column tree and one (run top-28) sign-off missed only by 1.3 ps at two sample
-# ports and every goal passed; it stays 0 with the default tree.
-BALANCE_TRUNK_DELAYS ?= 0
+# register tree: without one the column tree's top missed the sample ports' setup by 19.3 ps (run
+# top-27), with one by 1.3 ps (run top-28), which the swap stage below closes. With the tree builder's
+# tree (COLUMN_TREES empty) it is 0.
+BALANCE_TRUNK_DELAYS ?= 1
 TOP_BALANCE := DELAY_BUFFER=BUFx4_ASAP7_75t_L BALANCE_STEP=24 BALANCE_TOLERANCE=20 MAX_DELAY_BUFFERS=20 BALANCE_TRUNK_DELAYS=$(BALANCE_TRUNK_DELAYS) \
   PARTITION_ARRIVAL=$(SC)/reports/clock_arrival.txt
 # The scan balance stage chooses each other test mux's tap on the core mux's scan path and its chain at
@@ -507,9 +508,22 @@ $(TOP)/stamps/5_7_eco_port_hold: $(TOP)/stamps/5_6_eco_hold force
 $(TOP)/5_7_eco_port_hold.odb: $(TOP)/stamps/5_7_eco_port_hold | $(TOP)/5_6_eco_hold.odb
 	$(call stage,$(TOP_ROUTE_ENV) $(TOP_ECO) ECO_SDC=$(SDC_DIR)/ptd_top_shift.sdc $(TOP_ECO_PORT_HOLD),$(OPENROAD) flow/scripts/eco.tcl)
 
-$(TOP)/stamps/6_1_finish: $(TOP)/stamps/5_7_eco_port_hold force
+# The last setup misses by threshold-voltage swaps on the routed wires, with no cell moved and no wire
+# changed (flow/scripts/swap_vt.tcl), because in run top-28 sign-off missed full-rate setup only by 1.3
+# ps at two sample ports, each behind three RVT hold buffers, which kept 13.9 and 14.1 ps of shift-mode
+# hold at FF. Each endpoint under 3 ps of setup at SS on the flow's extraction (which read 0.3 ps
+# better than sign-off's there) takes up to three swaps; a swap that leaves under 5 ps of hold at FF in
+# any mode goes back.
+TOP_SWAP := SWAP_SETUP_MARGIN=3 SWAP_HOLD_MARGIN=5 SWAP_MAX_PER_ENDPOINT=3 SWAP_LIST=$(TOP)/reports/swap_vt.txt \
+  SWAP_CHOOSE_SDC=$(TOP_SDC) "SWAP_CHECK_SDCS=$(TOP_SDC) $(TOP_OTHER_SDC)"
+$(TOP)/stamps/5_8_swap_vt: $(TOP)/stamps/5_7_eco_port_hold force
+	@$(STAMP) $@ $< flow/scripts/swap_vt.tcl flow/scripts/swap_vt.sh $(TOP_SDC_FILES) $(TOP_SWAP) THREADS=$(LEVEL_THREADS)
+$(TOP)/5_8_swap_vt.odb: $(TOP)/stamps/5_8_swap_vt | $(TOP)/5_7_eco_port_hold.odb
+	$(call stage,$(TOP_ROUTE_ENV) $(TOP_SWAP) "OPENROAD_COMMAND=$(OPENROAD)",sh flow/scripts/swap_vt.sh)
+
+$(TOP)/stamps/6_1_finish: $(TOP)/stamps/5_8_swap_vt force
 	@$(STAMP) $@ $< flow/scripts/finish.tcl "FILL_CELLS=$(FILL_CELLS)"
-$(TOP)/final.odb: $(TOP)/stamps/6_1_finish | $(TOP)/5_7_eco_port_hold.odb
+$(TOP)/final.odb: $(TOP)/stamps/6_1_finish | $(TOP)/5_8_swap_vt.odb
 	$(call stage,$(TOP_ROUTE_ENV) "FILL_CELLS=$(FILL_CELLS)" OUT_DEF=$(TOP)/final.def OUT_NETLIST=$(TOP)/final.v \
 	  OUT_SPEF=$(TOP)/final.spef,$(OPENROAD) flow/scripts/finish.tcl)
 

@@ -843,9 +843,9 @@ clock skew reaches 92.5 ps against 80 ps. With ``BALANCE_TRUNK_DELAYS=1`` the
 balance stage delays the partition trunk first, as the slower tree had called
 for, and balances the register tree against it (run top-28): the per-sink
 skew passes at 99.3 ps, every sign-off goal passes (clock skew 72.0 ps), and
-setup misses by 1.3 ps at two sample ports that keep 14 ps of hold. Both
-options stay off by default until a last repair stage closes those ports, and
-the top is built on the tree builder's tree.
+setup misses by 1.3 ps at two sample ports that keep 14 ps of hold. The last
+stage's master swaps close those ports (run top-29), and both options are on
+by default.
 
 In shift mode ``scan_clk`` enters every test mux. The core mux stands at the
 west end of its channel and the ``scan_clk`` pin on the north edge, so the core
@@ -953,7 +953,17 @@ repairs shift-mode hold once more, to a margin of 2 ps in the flow's own
 timing, with the ports' nets repaired last. Repaired to zero, its own
 rerouting had left 0.8 ps of the miss (run top-23). Each ps of hold bought
 there cost about 2.4 ps of setup, and run top-26 ends with 4.7 ps of setup and
-1.5 ps of hold to spare on these ports.
+1.5 ps of hold to spare on these ports. A master swap pays better: the last
+stage gives an RVT or LVT cell on the worst setup path of each endpoint under
+3 ps its SLVT twin, which has the same outline and pins, so that no cell moves
+and no wire changes and each candidate is timed on the routed wires. It
+chooses at SS with the full-rate constraints and then checks hold at FF in
+each mode, one corner and one mode a session, because with two corners loaded
+the latency of the clock generated at the rate mux output mixes them; a swap
+that leaves under 5 ps of hold goes back. In run top-29 four hold buffers on
+sample-port paths took their SLVT twins, each for about 11.6 ps of setup and
+3 ps of shift-mode hold, and the top ends with 6.1 ps of setup and 2.6 ps of
+hold.
 
 The first repair stage also delays the SRAMs' clock pins, each on a buffer of
 its own, against the partitions' registers for ``core_clk``, and the early

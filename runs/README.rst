@@ -399,5 +399,16 @@ standard-cell area without taps and fill.
      - 0
      - 13,844
      - 1,739.4
+   * - top-29
+     - ``ptd_top``
+     - ded4740 with the swap stage and both options on
+     - last stage, finish, GDS and whole sign-off, SIGNOFF PASS
+     - +6.1
+     - 0
+     - +2.6 ps
+     - 0
+     - 0
+     - 13,844
+     - 1,739.4
 
 Each run has a short record beside this table, titled by what the run did.

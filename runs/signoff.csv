@@ -20,16 +20,16 @@ ptd_top,bench_cycles,11547
 ptd_top,bench_symbols_per_cycle,8
 ptd_top,bench_traffic_end_ns,10726.4
 ptd_top,bench_traffic_start_ns,3949.7
-ptd_top,cell_area_um2,1802.38
+ptd_top,cell_area_um2,1739.35
 ptd_top,core_area_um2,55222.7
 ptd_top,die_area_um2,56259.8
 ptd_top,excepted_endpoints,314
 ptd_top,exceptions,32
-ptd_top,hold_slack_ns,0.001524
+ptd_top,hold_slack_ns,0.002612
 ptd_top,max_delays_ns,12.0001
 ptd_top,period_ns,0.9412
-ptd_top,power_mw,156.24
-ptd_top,setup_slack_ns,0.004727
+ptd_top,power_mw,155.659
+ptd_top,setup_slack_ns,0.006073
 ptd_top,synth_cells,8902
 ptd_top,timed_endpoints,13864
-ptd_top,wire_length_um,129624
+ptd_top,wire_length_um,124610

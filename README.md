@@ -13,10 +13,10 @@ The block is built in ASAP7 at 1.0625 GHz and carries 8 symbols per core cycle.
 The partition `ptd_sc` is routed to GDS and signed off on its own: SIGNOFF
 PASS (run sc-6, rebuilt unchanged on new machines for runs top-11 and
 top-15). The top `ptd_top` is routed to GDS on the partition's routed views
-and signed off as well: SIGNOFF PASS (run top-26), with setup +4.7 ps, hold
-+1.5 ps and the clock skew goal at 61.9 ps against 80 ps. Both worst paths
+and signed off as well: SIGNOFF PASS (run top-29), with setup +6.1 ps, hold
++2.6 ps and the clock skew goal at 72.0 ps against 80 ps. Both worst paths
 are `rx_sample` ports into the partitions, which have little margin left
-either way (`runs/top-26.rst`).
+either way (`runs/top-29.rst`).
 
 The shift-mode clock trees meet at both corners. Each test mux other than
 the core clock's takes its scan clock from the net of the core mux's scan path
@@ -26,23 +26,31 @@ buffers, are shared (`doc/plan.rst`, Clock tree). The partitions' ring clock
 pins get the scan clock 11 ps before their core clock pins, which centres
 shift-mode hold between the two trees inside the partitions in flat timing
 (`runs/top-25.rst`). The last repair stage buys the rest of the `rx_sample`
-hold with setup on the same ports (`runs/top-23.rst`, `runs/top-24.rst`).
+hold with setup on the same ports (`runs/top-23.rst`, `runs/top-24.rst`), and
+a last stage of master swaps buys setup back where it is short: an RVT hold
+buffer on the path gets its SLVT twin, which moves no cell and no wire, and a
+swap that leaves under 5 ps of hold at FF in any mode is taken back
+(`flow/scripts/swap_vt.tcl`, run top-29).
 
-The project's own checks list two items as open. The per-sink skew of
-`core_clk` fails (106.7 ps against 100 ps): 51 of its 10,863 sinks, most of
-them `u_align0` registers behind a chain of long-wire buffers in the top's
-register column, come up to 13 ps after the rest. A column tree for the top's
-`core_clk` registers (`COLUMN_TREES=core_clk`, run top-27) passes this check at
-96.2 ps but fails sign-off on the sample ports' setup and the shift-mode clock
-skew (`runs/top-27.rst`). With the partition trunk delayed first as well
-(`BALANCE_TRUNK_DELAYS=1`, run top-28) it passes at 99.3 ps, and sign-off
-misses only by 1.3 ps of setup at two sample ports; neither is used yet
-(`runs/top-28.rst`). Its limit holds the derated
-skew less the early and late difference at the clock's source, which every
-sink shares, because the plan's Budgets section keeps 44 ps for 5% OCV on the
-440 ps below the mux. The top's utilization is below its target. Flat timing,
-which reads both netlists instead of the partition's views, and the per-sink
-skew of `host_clk` pass (run top-26). The partition's cell count is twice the
+The upper levels of the top's `core_clk` register tree are drawn in the
+logic column that holds those registers (`COLUMN_TREES=core_clk`), and the
+balance stage delays the partition trunk before it balances that tree
+(`BALANCE_TRUNK_DELAYS=1`). The tree builder's own upper levels stood in the
+middle channel, and 51 sinks behind long-wire buffers came up to 13 ps after
+the rest (run top-26, `runs/top-27.rst`, `runs/top-28.rst`).
+
+The project's own checks list two items as open. Flat timing, which reads
+both netlists instead of the partition's views, misses shift-mode hold at FF
+by 3.1 ps at one endpoint inside `u_sc0`, on a path from the partition's
+`core_clk` tree to its `ring_clk` tree that the partition's own timing passes
+by 28.5 ps: at the top the two trees part 200 ps above the partition's pins,
+and flat timing derates them apart over that length (`runs/top-29.rst`). The
+top's utilization is below its target. The per-sink skew of `core_clk`
+passes at 99.3 ps credited against 100 ps; its limit holds the derated skew
+less the early and late difference at the clock's source, which every sink
+shares, because the plan's Budgets section keeps 44 ps for 5% OCV on the
+440 ps below the mux. The per-sink skew of `host_clk` passes too (run
+top-29). The partition's cell count is twice the
 estimate of 25,000, and the top's own logic is a third of its estimate. Chip
 integration notes are in `doc/integration.rst`.
 
@@ -56,7 +64,7 @@ Floorplan section of `doc/plan.rst`:
 | Level | Die width (um) | Die height (um) | Die area (um2) | Utilization, target |
 |---|---|---|---|---|
 | `ptd_sc` | 168.156 | 65.880 | 11,078 | 57.9%, 58% (run sc-6) |
-| `ptd_top` | 197.694 | 284.580 | 56,260 | 38.3% routed, 52% (run top-26), open |
+| `ptd_top` | 197.694 | 284.580 | 56,260 | 37.7% routed, 52% (run top-29), open |
 
 ## Targets and results
 
@@ -70,24 +78,24 @@ extracted parasitics.
 | LMS loop, oldest contribution | at most 11 cycles | 10 | `model/check_model.py` and the bench |
 | Timing loop, pin to pin | at most 12 registers | 11 even, 12 odd | bench `+test=latency_ring` |
 | Rate switch with a carrier offset | no corrupt symbol | no wrong symbol (RTL simulation; a one-cycle miscount of the pause is not absorbed, see `tb/README.rst`) | bench `+test=ratecarrier` |
-| Rate-switch netlist simulation | every `core_clk` phase at least 470 ps | pass: 470.7 ps high and 470.5 ps low at the rate mux output (routed top, SS) | `scripts/rate_switch.py`, top-26 |
-| Coverage and mutants | 90% of lines and branches | pass at both levels; one survivor a level, which no test catches and which the RTL, as read, lets differ only under stimulus that the specification rules out (`tb/README.rst`, Surviving mutants) | sc-6, top-26 |
+| Rate-switch netlist simulation | every `core_clk` phase at least 470 ps | pass: 470.7 ps high and 470.5 ps low at the rate mux output (routed top, SS) | `scripts/rate_switch.py`, top-29 |
+| Coverage and mutants | 90% of lines and branches | pass at both levels; one survivor a level, which no test catches and which the RTL, as read, lets differ only under stimulus that the specification rules out (`tb/README.rst`, Surviving mutants) | sc-6, top-29 |
 | `ptd_sc` sign-off | SIGNOFF PASS | PASS | sc-6 |
 | `ptd_sc` setup and hold slack | not negative | +9.4 ps, +7.8 ps | sc-6 |
 | `ptd_sc` clock skew and latency (plan) | 30 ps, 240 ps | 16.4 ps, 186.4 ps | sc-6 |
 | `ptd_sc` IR drop (plan share) | at most 1.0% | 0.122% | sc-6 |
 | `ptd_sc` own checks | scan flush, four-state reset, flat timing, per-sink insertion | all pass; 2571 `core_clk` sinks, 177.8 to 194.5 ps, skew 16.7 ps (45.2 ps derated) | `runs/sc-6_own_checks.txt` |
 | `ptd_sc` cells | about 25,000, ceiling 50,000 | 49,848 placed | sc-6 |
-| `ptd_top` sign-off | SIGNOFF PASS | PASS | top-26 |
-| `ptd_top` setup and hold slack | not negative | +4.7 ps, +1.5 ps | top-26 |
-| `ptd_top` clock skew (goal) | at most 80 ps | 61.9 ps | top-26 |
-| `ptd_top` IR drop (plan share) | at most 2.0% | 1.35%, partitions at 18.69 mW each | top-12 (passes in top-26) |
-| `ptd_top` own cells | about 14,000, ceiling 28,000 | 14,611 placed with taps and buffers | top-26 |
-| `ptd_top` own checks | as for `ptd_sc` | scan flush, four-state, rate switch and flat timing pass (worst +0.1 ps, shift-mode hold at FF on `rx_sample1[25]`); per-sink skew fails on `core_clk`, open | `runs/top-26_own_checks.txt` |
-| `core_clk` insertion and skew, all sinks | 600 ps; 100 ps derated, less the early and late difference at the rate mux output | 458.8 ps (465.8 at half rate); 45.6 ps, 106.7 ps (122.8 ps derated without the credit), open | top-26 |
-| `host_clk` insertion and skew | 350 ps, 80 ps derated | 261.2 ps; 32.6 ps, 71.8 ps derated | top-26 |
-| SLVT share | at most 35% | 33.0% (`ptd_sc`), 16.3% (`ptd_top`) | sc-6, top-26 |
-| Utilization | 58%, 52% | 57.9% (`ptd_sc`), 38.3% (`ptd_top`), open | sc-6, top-26 |
+| `ptd_top` sign-off | SIGNOFF PASS | PASS | top-29 |
+| `ptd_top` setup and hold slack | not negative | +6.1 ps, +2.6 ps | top-29 |
+| `ptd_top` clock skew (goal) | at most 80 ps | 72.0 ps | top-29 |
+| `ptd_top` IR drop (plan share) | at most 2.0% | 1.35%, partitions at 18.69 mW each | top-29 |
+| `ptd_top` own cells | about 14,000, ceiling 28,000 | 13,844 placed with taps and buffers | top-29 |
+| `ptd_top` own checks | as for `ptd_sc` | scan flush, four-state, rate switch and per-sink skew pass; flat timing fails by 3.1 ps (shift-mode hold at FF inside `u_sc0`), open | `runs/top-29_own_checks.txt` |
+| `core_clk` insertion and skew, all sinks | 600 ps; 100 ps derated, less the early and late difference at the rate mux output | 474.9 ps (478.9 at half rate); 35.7 ps, 99.3 ps (118.5 ps derated without the credit) | top-29 |
+| `host_clk` insertion and skew | 350 ps, 80 ps derated | 254.2 ps; 30.4 ps, 68.7 ps derated | top-29 |
+| SLVT share | at most 35% | 33.0% (`ptd_sc`), 16.9% (`ptd_top`) | sc-6, top-29 |
+| Utilization | 58%, 52% | 57.9% (`ptd_sc`), 37.7% (`ptd_top`), open | sc-6, top-29 |
 | Outline | about 1.4:1, taller than wide | 197.694 x 284.580 um (1.44) | top-8 |
 | Channels between partitions | at most 10 um | 6.120 um | top-8 |
 
