@@ -200,10 +200,16 @@ $(SC)/stamps/4_3_repair: $(SC)/stamps/4_2_balance force
 $(SC)/4_3_repair.odb: $(SC)/stamps/4_3_repair | $(SC)/4_2_balance.odb
 	$(call stage,$(SC_ROUTE_ENV) $(SC_CTS),$(OPENROAD) flow/scripts/repair_cts.tcl)
 
+# Shift-mode hold between the partition's two clock trees gets a margin of 45 ps at FF on the placement
+# estimate (flow/scripts/cross_hold.tcl), because flat timing of the top derates the top's two trees
+# apart above the partition's pins: u_regs/acc_ack to u_ack_sync/stage_q[0][0] had +28.5 ps in the
+# routed partition of run sc-6 and -3.1 ps in flat timing of u_sc0 in runs top-28 and top-29.
+SC_CROSS_HOLD := CROSS_HOLD_MARGIN=45 CROSS_HOLD_STEPS=4 CROSS_HOLD_BUFFER=BUFx2_ASAP7_75t_R
 $(SC)/stamps/4_4_shift_hold: $(SC)/stamps/4_3_repair force
-	@$(STAMP) $@ $< flow/scripts/repair_mode_hold.tcl flow/scripts/load_corners.tcl $(SC_SDC_FILES) $(SC_CTS) THREADS=$(LEVEL_THREADS)
+	@$(STAMP) $@ $< flow/scripts/repair_mode_hold.tcl flow/scripts/cross_hold.tcl flow/scripts/load_corners.tcl $(SC_SDC_FILES) \
+	  $(SC_CTS) $(SC_CROSS_HOLD) THREADS=$(LEVEL_THREADS)
 $(SC)/4_4_shift_hold.odb: $(SC)/stamps/4_4_shift_hold | $(SC)/4_3_repair.odb
-	$(call stage,$(SC_ROUTE_ENV) $(SC_CTS) HOLD_SDC=$(SDC_DIR)/ptd_sc_shift.sdc,$(OPENROAD) flow/scripts/repair_mode_hold.tcl)
+	$(call stage,$(SC_ROUTE_ENV) $(SC_CTS) $(SC_CROSS_HOLD) HOLD_SDC=$(SDC_DIR)/ptd_sc_shift.sdc,$(OPENROAD) flow/scripts/repair_mode_hold.tcl)
 
 $(SC)/stamps/5_1_global_route: $(SC)/stamps/4_4_shift_hold force
 	@$(STAMP) $@ $< flow/scripts/global_route.tcl flow/scripts/load_corners.tcl $(SC_GRT) THREADS=$(LEVEL_THREADS)

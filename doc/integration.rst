@@ -249,7 +249,7 @@ The sign-off configurations are ``signoff/ptd_sc.toml`` and
 files beside them. The top's configuration reads the partition's views from
 ``build/ptd_sc``. ``make signoff`` rebuilds both levels, runs both
 configurations and then the project's own checks. The partition gives
-SIGNOFF PASS (run sc-6), and so does the top (run top-29). The top's
-``rx_sample`` ports have under 7 ps of setup and 3 ps of hold to spare. Items
+SIGNOFF PASS (run sc-7), and so does the top (run top-30). The top's
+``rx_sample`` ports have under 1 ps of setup and 2 ps of hold to spare. Items
 that are still open, with their figures, are listed in ``signoff/pending``,
 which you should read before you rely on the views.

@@ -845,7 +845,10 @@ for, and balances the register tree against it (run top-28): the per-sink
 skew passes at 99.3 ps, every sign-off goal passes (clock skew 72.0 ps), and
 setup misses by 1.3 ps at two sample ports that keep 14 ps of hold. The last
 stage's master swaps close those ports (run top-29), and both options are on
-by default.
+by default. Run top-30, rebuilt on the partition of run sc-7, misses the
+per-sink skew again by 1.6 ps: the top's registers come 15.7 ps after the
+partitions' on the mean in one-corner timing of the finished top, where the
+trim stage, with both corners loaded, read 4.1 ps.
 
 In shift mode ``scan_clk`` enters every test mux. The core mux stands at the
 west end of its channel and the ``scan_clk`` pin on the north edge, so the core
@@ -887,7 +890,16 @@ the scan port, 210 to 250 ps of top tree above each pin, and derates both: with
 the pins matched, shift-mode hold at FF from ``core_clk`` to ``ring_clk``
 registers inside the partitions missed by 4.3 ps in flat timing, and from
 ``ring_clk`` to ``core_clk`` registers passed by 20.9 ps (run top-24). With the
-lead the two read +6.9 ps and +8.3 ps at the least (run top-26).
+lead the two read +6.9 ps and +8.3 ps at the least (run top-26). The rerouting
+after the matching moves the pins again: in run top-29 ``u_sc0``'s ring pin
+came 6.1 ps before its core pin at FF, and hold from ``u_regs/acc_ack`` to
+``u_ack_sync/stage_q[0][0]`` missed by 3.1 ps in flat timing, where the
+partition's own timing gave +28.5 ps. The partition therefore carries the
+margin itself: its shift-mode hold stage puts delay buffers in front of every
+endpoint between its two trees whose hold slack at FF, on the placement
+estimate, is under 45 ps (``flow/scripts/cross_hold.tcl``). In run sc-7 that
+took two buffers on that one path, the least such path on the routed
+partition had +43.9 ps, and flat timing of run top-30 passed in every mode.
 
 Balanced at the pins alone, the ring tree's 120 top registers came with the
 partitions' ring pins, about 180 ps before every other register of the top,
@@ -963,7 +975,8 @@ the latency of the clock generated at the rate mux output mixes them; a swap
 that leaves under 5 ps of hold goes back. In run top-29 four hold buffers on
 sample-port paths took their SLVT twins, each for about 11.6 ps of setup and
 3 ps of shift-mode hold, and the top ends with 6.1 ps of setup and 2.6 ps of
-hold.
+hold. In run top-30, whose ports came out up to 13.7 ps short, 51 swaps stood
+and two went back for hold, and the top ends with 0.7 ps of setup.
 
 The first repair stage also delays the SRAMs' clock pins, each on a buffer of
 its own, against the partitions' registers for ``core_clk``, and the early

@@ -113,6 +113,17 @@ standard-cell area without taps and fill.
      - 0
      - 49,848
      - 6,231.0
+   * - sc-7
+     - ``ptd_sc``
+     - eee54fc with the hold margin between the partition's trees
+     - GDS and whole sign-off, SIGNOFF PASS
+     - +12.5
+     - 0.0
+     - +7.4 ps
+     - 0
+     - 0
+     - 49,850
+     - 6,231.2
    * - top-3
      - ``ptd_top``
      - f9bcaaf
@@ -410,5 +421,16 @@ standard-cell area without taps and fill.
      - 0
      - 13,844
      - 1,739.4
+   * - top-30
+     - ``ptd_top``
+     - eee54fc with the hold margin between the partition's trees, on sc-7
+     - GDS and whole sign-off, SIGNOFF PASS
+     - +0.7
+     - 0
+     - +1.5 ps
+     - 0
+     - 0
+     - 13,853
+     - 1,739.9
 
 Each run has a short record beside this table, titled by what the run did.

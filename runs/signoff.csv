@@ -3,33 +3,33 @@ ptd_sc,bench_cycles,11547
 ptd_sc,bench_symbols_per_cycle,8
 ptd_sc,bench_traffic_end_ns,10726.4
 ptd_sc,bench_traffic_start_ns,3949.7
-ptd_sc,cell_area_um2,6231.01
+ptd_sc,cell_area_um2,6231.16
 ptd_sc,core_area_um2,10826.5
 ptd_sc,die_area_um2,11078.1
 ptd_sc,excepted_endpoints,264
 ptd_sc,exceptions,5
-ptd_sc,hold_slack_ns,0.007753
+ptd_sc,hold_slack_ns,0.007377
 ptd_sc,max_delays_ns,2.8236
 ptd_sc,period_ns,0.9412
-ptd_sc,power_mw,18.6919
-ptd_sc,setup_slack_ns,0.00939
+ptd_sc,power_mw,18.691
+ptd_sc,setup_slack_ns,0.012485
 ptd_sc,synth_cells,50810
 ptd_sc,timed_endpoints,16149
-ptd_sc,wire_length_um,176304
+ptd_sc,wire_length_um,176343
 ptd_top,bench_cycles,11547
 ptd_top,bench_symbols_per_cycle,8
 ptd_top,bench_traffic_end_ns,10726.4
 ptd_top,bench_traffic_start_ns,3949.7
-ptd_top,cell_area_um2,1739.35
+ptd_top,cell_area_um2,1739.86
 ptd_top,core_area_um2,55222.7
 ptd_top,die_area_um2,56259.8
 ptd_top,excepted_endpoints,314
 ptd_top,exceptions,32
-ptd_top,hold_slack_ns,0.002612
+ptd_top,hold_slack_ns,0.001547
 ptd_top,max_delays_ns,12.0001
 ptd_top,period_ns,0.9412
-ptd_top,power_mw,155.659
-ptd_top,setup_slack_ns,0.006073
+ptd_top,power_mw,155.658
+ptd_top,setup_slack_ns,0.000672
 ptd_top,synth_cells,8902
 ptd_top,timed_endpoints,13864
-ptd_top,wire_length_um,124610
+ptd_top,wire_length_um,125372

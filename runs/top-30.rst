@@ -1,0 +1,92 @@
+Top rebuilt on the partition with hold margin between its trees (top-30)
+========================================================================
+
+This run rebuilt the top from synthesis on the views of run sc-7, whose paths
+between its ``core_clk`` and ``ring_clk`` trees carry a hold margin of their
+own, with the flow of run top-29 (column tree, partition trunk delayed first,
+last swap stage). The synthesized netlist was byte-identical to run top-29's;
+the placement and everything after it differ, since the partition's views
+differ by fractions of a ps at its ports.
+
+The swap stage
+--------------
+
+On this run's routed wires the sample ports came out shorter than in run
+top-28 (down to -13.7 ps at ``rx_sample1[14]`` before the stage). From
+``build/ptd_top/logs/5_8_swap_vt.log`` and ``build/ptd_top/reports/swap_vt.txt``:
+49 endpoints stood under 3 ps of setup at SS; the stage chose 53 swaps, all of
+RVT hold buffers to their SLVT twins, and left no endpoint under the margin.
+The hold check in shift mode at FF took two back::
+
+   # reverted: hold6385 BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL u_sc0/rx_sample[31] 0.7 12.6, hold 4.1 ps with BUFx2_ASAP7_75t_SL (ptd_top_shift.sdc)
+   # reverted: hold4264 BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL u_sc0/rx_sample[32] 2.1 13.9, hold 3.8 ps with BUFx2_ASAP7_75t_SL (ptd_top_shift.sdc)
+
+so ``rx_sample0[31]`` and ``rx_sample0[32]`` keep +0.7 and +2.1 ps of setup in
+the stage's own timing, and 51 swaps stand.
+
+Sign-off
+--------
+
+``signoff run signoff/ptd_top.toml -j 8 --record``, with run sc-7's sign-off
+beside it, printed::
+
+   PASS  slack        75 of 75 items passed, 83 s
+   PASS  lvs          7 of 7 items passed, 426 s
+   SIGNOFF PASS ptd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=========================  ===========  ===========  ===========
+Figure                     top-26       top-29       top-30
+=========================  ===========  ===========  ===========
+Setup slack, worst (ps)    +4.7         +6.1         +0.7
+Hold slack, worst (ps)     +1.5         +2.6         +1.5
+Clock skew, goal 80 (ps)   61.9         72.0         79.1
+Cell area (um2)            1,802.4      1,739.4      1,739.9
+Power, workload (mW)       156.2        155.7        155.7
+IR drop (%)                1.35         1.35         1.35
+=========================  ===========  ===========  ===========
+
+The worst setup path is ``rx_sample0[31]`` at full rate, SS, one of the two
+ports whose swap went back; the worst hold path ends at
+``u_ring/out_data[16]`` at FF in every mode.
+
+The project's own checks
+------------------------
+
+Run on this top with the project's check scripts of commit eee54fc
+(``runs/top-30_own_checks.txt``):
+
+- flat timing passes in every mode and at both corners: the least figures are
+  full-rate setup at SS 0.0 ps (``rx_sample0[31]``) and shift-mode hold at FF
+  +0.5 ps (``rx_sample1[8]``). No path inside a partition misses;
+- per-sink clock insertion fails on ``core_clk`` by 1.6 ps: 433.8 to 472.4 ps
+  from ``rx_clk_f``, 101.6 ps credited against 100 ps. The partitions' sinks
+  span 433.8 to 455.1 ps and the top's 579 sinks 447.7 to 472.4 ps, so the
+  top's register tree as a whole comes late, not a few sinks: the latest 30
+  sinks are ``u_align1`` to ``u_align3`` registers at 471.2 to 472.4 ps.
+  ``host_clk`` passes at 62.1 ps against 80 ps;
+- scan flush, four-state check and the rate-switch netlist simulation pass
+  (shortest ``core_clk`` phase at the rate mux output 470.5 ps at full rate);
+  utilization 37.7% against 52%, SLVT share 17.3%.
+
+The trim stage, which times both corners in one session, put the top's
+``core_clk`` registers' mean 4.1 ps after the partitions' mean
+(``trim: core_clk target 428.8 ps, top registers' mean 432.9 ps``); the clock
+check, one corner a session on the finished top, puts it 15.7 ps after (the
+top's 579 sinks at 457.3 ps on the mean, the partitions' at 441.6 ps, read
+from ``build/timing/clocks_ptd_top/full_slow_core_clk_sinks.tsv``). Run
+top-29's two readings were 3.5 ps and 15.0 ps, so the difference between them
+is about the same in both runs. Three rerouting stages come between the two
+readings, and the trim stage reads a clock generated at the rate mux output
+with two corners loaded, whose latency can mix them; which of the two makes
+the difference was not established.
+
+Decision
+--------
+
+Kept, and built by ``make``, with run sc-7: every timing analysis passes, the
+hierarchical sign-off and flat timing through both netlists alike, which run
+top-29 did not (flat shift-mode hold -3.1 ps inside ``u_sc0``). The price is
+thinner sign-off margins than run top-29's (setup +0.7 ps against +6.1 ps,
+clock skew goal 79.1 ps against 72.0 ps) and the per-sink skew of ``core_clk``,
+open again at 101.6 ps credited against 100 ps (99.3 ps in run top-29,
+106.7 ps in run top-26).

@@ -11,12 +11,12 @@ The block is built in ASAP7 at 1.0625 GHz and carries 8 symbols per core cycle.
 ![Routed top level](runs/ptd_top_routed.png)
 
 The partition `ptd_sc` is routed to GDS and signed off on its own: SIGNOFF
-PASS (run sc-6, rebuilt unchanged on new machines for runs top-11 and
-top-15). The top `ptd_top` is routed to GDS on the partition's routed views
-and signed off as well: SIGNOFF PASS (run top-29), with setup +6.1 ps, hold
-+2.6 ps and the clock skew goal at 72.0 ps against 80 ps. Both worst paths
-are `rx_sample` ports into the partitions, which have little margin left
-either way (`runs/top-29.rst`).
+PASS (run sc-7). The top `ptd_top` is routed to GDS on the partition's
+routed views and signed off as well: SIGNOFF PASS (run top-30), with setup
++0.7 ps, hold +1.5 ps and the clock skew goal at 79.1 ps against 80 ps. The
+worst setup path is an `rx_sample` port into a partition, the worst hold path
+a `ring_clk` register of the top; little margin is left at either
+(`runs/top-30.rst`). Flat timing through both levels' netlists passes too.
 
 The shift-mode clock trees meet at both corners. Each test mux other than
 the core clock's takes its scan clock from the net of the core mux's scan path
@@ -25,12 +25,15 @@ long wires of that path, whose delay FF does not shorten as it shortens
 buffers, are shared (`doc/plan.rst`, Clock tree). The partitions' ring clock
 pins get the scan clock 11 ps before their core clock pins, which centres
 shift-mode hold between the two trees inside the partitions in flat timing
-(`runs/top-25.rst`). The last repair stage buys the rest of the `rx_sample`
+(`runs/top-25.rst`), and the partition repairs shift-mode hold on the paths
+between its two trees to a margin of 45 ps of its own, because flat timing
+derates the top's two trees apart above its pins (`runs/sc-7.rst`). The last
+repair stage buys the rest of the `rx_sample`
 hold with setup on the same ports (`runs/top-23.rst`, `runs/top-24.rst`), and
 a last stage of master swaps buys setup back where it is short: an RVT hold
 buffer on the path gets its SLVT twin, which moves no cell and no wire, and a
 swap that leaves under 5 ps of hold at FF in any mode is taken back
-(`flow/scripts/swap_vt.tcl`, run top-29).
+(`flow/scripts/swap_vt.tcl`, runs top-29 and top-30).
 
 The upper levels of the top's `core_clk` register tree are drawn in the
 logic column that holds those registers (`COLUMN_TREES=core_clk`), and the
@@ -39,18 +42,19 @@ balance stage delays the partition trunk before it balances that tree
 middle channel, and 51 sinks behind long-wire buffers came up to 13 ps after
 the rest (run top-26, `runs/top-27.rst`, `runs/top-28.rst`).
 
-The project's own checks list two items as open. Flat timing, which reads
-both netlists instead of the partition's views, misses shift-mode hold at FF
-by 3.1 ps at one endpoint inside `u_sc0`, on a path from the partition's
-`core_clk` tree to its `ring_clk` tree that the partition's own timing passes
-by 28.5 ps: at the top the two trees part 200 ps above the partition's pins,
-and flat timing derates them apart over that length (`runs/top-29.rst`). The
-top's utilization is below its target. The per-sink skew of `core_clk`
-passes at 99.3 ps credited against 100 ps; its limit holds the derated skew
-less the early and late difference at the clock's source, which every sink
-shares, because the plan's Budgets section keeps 44 ps for 5% OCV on the
-440 ps below the mux. The per-sink skew of `host_clk` passes too (run
-top-29). The partition's cell count is twice the
+The project's own checks list two items as open. The per-sink skew of
+`core_clk` fails by 1.6 ps (101.6 ps credited against 100 ps): the top's
+register tree comes 15.7 ps after the partitions' registers on the mean,
+where the trim stage, which times both corners in one session, read 4.1 ps
+(`runs/top-30.rst`). Its limit holds the derated skew less the early and late
+difference at the clock's source, which every sink shares, because the plan's
+Budgets section keeps 44 ps for 5% OCV on the 440 ps below the mux. The top's
+utilization is below its target. Flat timing, which reads both netlists
+instead of the partition's views, and the per-sink skew of `host_clk` pass
+(run top-30). Run top-29, on the partition of run sc-6, had the better
+sign-off margins (setup +6.1 ps, clock skew goal 72.0 ps) and passed the
+per-sink skew at 99.3 ps, but missed flat shift-mode hold by 3.1 ps inside
+`u_sc0` (`runs/top-29.rst`). The partition's cell count is twice the
 estimate of 25,000, and the top's own logic is a third of its estimate. Chip
 integration notes are in `doc/integration.rst`.
 
@@ -63,8 +67,8 @@ Floorplan section of `doc/plan.rst`:
 
 | Level | Die width (um) | Die height (um) | Die area (um2) | Utilization, target |
 |---|---|---|---|---|
-| `ptd_sc` | 168.156 | 65.880 | 11,078 | 57.9%, 58% (run sc-6) |
-| `ptd_top` | 197.694 | 284.580 | 56,260 | 37.7% routed, 52% (run top-29), open |
+| `ptd_sc` | 168.156 | 65.880 | 11,078 | 57.9%, 58% (run sc-7) |
+| `ptd_top` | 197.694 | 284.580 | 56,260 | 37.7% routed, 52% (run top-30), open |
 
 ## Targets and results
 
@@ -78,24 +82,24 @@ extracted parasitics.
 | LMS loop, oldest contribution | at most 11 cycles | 10 | `model/check_model.py` and the bench |
 | Timing loop, pin to pin | at most 12 registers | 11 even, 12 odd | bench `+test=latency_ring` |
 | Rate switch with a carrier offset | no corrupt symbol | no wrong symbol (RTL simulation; a one-cycle miscount of the pause is not absorbed, see `tb/README.rst`) | bench `+test=ratecarrier` |
-| Rate-switch netlist simulation | every `core_clk` phase at least 470 ps | pass: 470.7 ps high and 470.5 ps low at the rate mux output (routed top, SS) | `scripts/rate_switch.py`, top-29 |
-| Coverage and mutants | 90% of lines and branches | pass at both levels; one survivor a level, which no test catches and which the RTL, as read, lets differ only under stimulus that the specification rules out (`tb/README.rst`, Surviving mutants) | sc-6, top-29 |
-| `ptd_sc` sign-off | SIGNOFF PASS | PASS | sc-6 |
-| `ptd_sc` setup and hold slack | not negative | +9.4 ps, +7.8 ps | sc-6 |
-| `ptd_sc` clock skew and latency (plan) | 30 ps, 240 ps | 16.4 ps, 186.4 ps | sc-6 |
-| `ptd_sc` IR drop (plan share) | at most 1.0% | 0.122% | sc-6 |
-| `ptd_sc` own checks | scan flush, four-state reset, flat timing, per-sink insertion | all pass; 2571 `core_clk` sinks, 177.8 to 194.5 ps, skew 16.7 ps (45.2 ps derated) | `runs/sc-6_own_checks.txt` |
-| `ptd_sc` cells | about 25,000, ceiling 50,000 | 49,848 placed | sc-6 |
-| `ptd_top` sign-off | SIGNOFF PASS | PASS | top-29 |
-| `ptd_top` setup and hold slack | not negative | +6.1 ps, +2.6 ps | top-29 |
-| `ptd_top` clock skew (goal) | at most 80 ps | 72.0 ps | top-29 |
-| `ptd_top` IR drop (plan share) | at most 2.0% | 1.35%, partitions at 18.69 mW each | top-29 |
-| `ptd_top` own cells | about 14,000, ceiling 28,000 | 13,844 placed with taps and buffers | top-29 |
-| `ptd_top` own checks | as for `ptd_sc` | scan flush, four-state, rate switch and per-sink skew pass; flat timing fails by 3.1 ps (shift-mode hold at FF inside `u_sc0`), open | `runs/top-29_own_checks.txt` |
-| `core_clk` insertion and skew, all sinks | 600 ps; 100 ps derated, less the early and late difference at the rate mux output | 474.9 ps (478.9 at half rate); 35.7 ps, 99.3 ps (118.5 ps derated without the credit) | top-29 |
-| `host_clk` insertion and skew | 350 ps, 80 ps derated | 254.2 ps; 30.4 ps, 68.7 ps derated | top-29 |
-| SLVT share | at most 35% | 33.0% (`ptd_sc`), 16.9% (`ptd_top`) | sc-6, top-29 |
-| Utilization | 58%, 52% | 57.9% (`ptd_sc`), 37.7% (`ptd_top`), open | sc-6, top-29 |
+| Rate-switch netlist simulation | every `core_clk` phase at least 470 ps | pass: 470.7 ps high and 470.5 ps low at the rate mux output (routed top, SS) | `scripts/rate_switch.py`, top-30 |
+| Coverage and mutants | 90% of lines and branches | pass at both levels; one survivor a level, which no test catches and which the RTL, as read, lets differ only under stimulus that the specification rules out (`tb/README.rst`, Surviving mutants) | sc-7, top-30 |
+| `ptd_sc` sign-off | SIGNOFF PASS | PASS | sc-7 |
+| `ptd_sc` setup and hold slack | not negative | +12.5 ps, +7.4 ps | sc-7 |
+| `ptd_sc` clock skew and latency (plan) | 30 ps, 240 ps | 17.3 ps, 185.9 ps | sc-7 |
+| `ptd_sc` IR drop (plan share) | at most 1.0% | 0.122% | sc-7 |
+| `ptd_sc` own checks | scan flush, four-state reset, flat timing, per-sink insertion | all pass; 2571 `core_clk` sinks, 177.7 to 195.2 ps, skew 17.6 ps (46.2 ps derated) | `runs/sc-7_own_checks.txt` |
+| `ptd_sc` cells | about 25,000, ceiling 50,000 | 49,850 placed | sc-7 |
+| `ptd_top` sign-off | SIGNOFF PASS | PASS | top-30 |
+| `ptd_top` setup and hold slack | not negative | +0.7 ps, +1.5 ps | top-30 |
+| `ptd_top` clock skew (goal) | at most 80 ps | 79.1 ps | top-30 |
+| `ptd_top` IR drop (plan share) | at most 2.0% | 1.35%, partitions at 18.69 mW each | top-30 |
+| `ptd_top` own cells | about 14,000, ceiling 28,000 | 13,853 placed with taps and buffers | top-30 |
+| `ptd_top` own checks | as for `ptd_sc` | scan flush, four-state, rate switch and flat timing pass (least figures 0.0 ps full-rate setup at SS, +0.5 ps shift-mode hold at FF); per-sink skew fails on `core_clk`, open | `runs/top-30_own_checks.txt` |
+| `core_clk` insertion and skew, all sinks | 600 ps; 100 ps derated, less the early and late difference at the rate mux output | 472.4 ps (479.4 at half rate); 38.6 ps, 101.6 ps (120.8 ps derated without the credit), open | top-30 |
+| `host_clk` insertion and skew | 350 ps, 80 ps derated | 249.8 ps; 24.5 ps, 62.1 ps derated | top-30 |
+| SLVT share | at most 35% | 33.0% (`ptd_sc`), 17.3% (`ptd_top`) | sc-7, top-30 |
+| Utilization | 58%, 52% | 57.9% (`ptd_sc`), 37.7% (`ptd_top`), open | sc-7, top-30 |
 | Outline | about 1.4:1, taller than wide | 197.694 x 284.580 um (1.44) | top-8 |
 | Channels between partitions | at most 10 um | 6.120 um | top-8 |
 
