@@ -847,8 +847,10 @@ setup misses by 1.3 ps at two sample ports that keep 14 ps of hold. The last
 stage's master swaps close those ports (run top-29), and both options are on
 by default. Run top-30, rebuilt on the partition of run sc-7, misses the
 per-sink skew again by 1.6 ps: the top's registers come 15.7 ps after the
-partitions' on the mean in one-corner timing of the finished top, where the
-trim stage, with both corners loaded, read 4.1 ps.
+partitions' on the mean in the clock check of the finished top, where the
+trim stage's own measure read 4.1 ps; that measure reads the same with one
+corner loaded or two, and why it differs from the check's was not
+established.
 
 In shift mode ``scan_clk`` enters every test mux. The core mux stands at the
 west end of its channel and the ``scan_clk`` pin on the north edge, so the core

@@ -75,10 +75,16 @@ check, one corner a session on the finished top, puts it 15.7 ps after (the
 top's 579 sinks at 457.3 ps on the mean, the partitions' at 441.6 ps, read
 from ``build/timing/clocks_ptd_top/full_slow_core_clk_sinks.tsv``). Run
 top-29's two readings were 3.5 ps and 15.0 ps, so the difference between them
-is about the same in both runs. Three rerouting stages come between the two
-readings, and the trim stage reads a clock generated at the rate mux output
-with two corners loaded, whose latency can mix them; which of the two makes
-the difference was not established.
+is about the same in both runs. Corner mixing is not its cause: on this run's
+finished database, with its extracted parasitics and the full-rate
+constraints, the flow's own measure (``mean_clock_arrival`` for the top's
+registers, ``partition_mean`` of ``flow/scripts/clock_leaves.tcl`` for the
+partitions) reads the top's registers 2.7 ps after the partitions' both with
+the slow corner alone and with both corners loaded (441.8 against 439.1 ps,
+and 431.0 against 428.3 ps). That measure puts the top's registers 15.5 ps
+earlier than the clock check does, and the partitions' 2.5 ps earlier. The
+session that read this was a scratch session, not kept in the repository; why
+the two measures differ on the top's registers was not established.
 
 Decision
 --------
