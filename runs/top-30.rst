@@ -83,8 +83,13 @@ partitions) reads the top's registers 2.7 ps after the partitions' both with
 the slow corner alone and with both corners loaded (441.8 against 439.1 ps,
 and 431.0 against 428.3 ps). That measure puts the top's registers 15.5 ps
 earlier than the clock check does, and the partitions' 2.5 ps earlier. The
-session that read this was a scratch session, not kept in the repository; why
-the two measures differ on the top's registers was not established.
+session that read this was a scratch session, not kept in the repository.
+The difference sits on the top's register tree, pin by pin: that session reads
+450.3 ps at ``_602_/CLK`` with derates and 441.0 ps as the top's mean without
+them, where the clock check reads 466.1 ps at that pin and 457.3 ps as the
+mean of the 571 register pins, both nominal, while the partitions' pins agree
+within 3 ps. Why the two read the top's register tree apart was not
+established.
 
 Decision
 --------
