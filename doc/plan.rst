@@ -848,9 +848,10 @@ stage's master swaps close those ports (run top-29), and both options are on
 by default. Run top-30, rebuilt on the partition of run sc-7, misses the
 per-sink skew again by 1.6 ps: the top's registers come 15.7 ps after the
 partitions' on the mean in the clock check of the finished top, where the
-trim stage's own measure read 4.1 ps; that measure reads the same with one
-corner loaded or two, and why it differs from the check's was not
-established.
+trim stage read 4.1 ps. The trim and balance stages take the partitions'
+registers at their pins' arrival plus the partition's own mean from its
+routed run, and flat timing puts them about 15 ps earlier than that (run
+top-30); why was not established.
 
 In shift mode ``scan_clk`` enters every test mux. The core mux stands at the
 west end of its channel and the ``scan_clk`` pin on the north edge, so the core

@@ -70,26 +70,23 @@ Run on this top with the project's check scripts of commit eee54fc
 
 The trim stage, which times both corners in one session, put the top's
 ``core_clk`` registers' mean 4.1 ps after the partitions' mean
-(``trim: core_clk target 428.8 ps, top registers' mean 432.9 ps``); the clock
-check, one corner a session on the finished top, puts it 15.7 ps after (the
-top's 579 sinks at 457.3 ps on the mean, the partitions' at 441.6 ps, read
-from ``build/timing/clocks_ptd_top/full_slow_core_clk_sinks.tsv``). Run
-top-29's two readings were 3.5 ps and 15.0 ps, so the difference between them
-is about the same in both runs. Corner mixing is not its cause: on this run's
-finished database, with its extracted parasitics and the full-rate
-constraints, the flow's own measure (``mean_clock_arrival`` for the top's
-registers, ``partition_mean`` of ``flow/scripts/clock_leaves.tcl`` for the
-partitions) reads the top's registers 2.7 ps after the partitions' both with
-the slow corner alone and with both corners loaded (441.8 against 439.1 ps,
-and 431.0 against 428.3 ps). That measure puts the top's registers 15.5 ps
-earlier than the clock check does, and the partitions' 2.5 ps earlier. The
-session that read this was a scratch session, not kept in the repository.
-The difference sits on the top's register tree, pin by pin: that session reads
-450.3 ps at ``_602_/CLK`` with derates and 441.0 ps as the top's mean without
-them, where the clock check reads 466.1 ps at that pin and 457.3 ps as the
-mean of the 571 register pins, both nominal, while the partitions' pins agree
-within 3 ps. Why the two read the top's register tree apart was not
-established.
+(``trim: core_clk target 428.8 ps, top registers' mean 432.9 ps``), and on
+the finished database the flow's own measure still puts them 2.7 ps after,
+with the slow corner alone (441.8 against 439.1 ps) as with both corners
+loaded (431.0 against 428.3 ps), so corner mixing does not move it. That
+measure takes each sink's arrival as the mean of its early and late derated
+arrivals. In those terms the clock check's own listing
+(``build/timing/clocks_ptd_top/full_slow_core_clk_sinks.tsv``) agrees on the
+top's 571 register pins, 441.8 ps, but puts the partitions' registers at
+422.8 to 426.5 ps on the mean (``u_sc0`` 424.4 ps), where the flow takes the
+pins' arrival (260.8 ps for ``u_sc0``) plus the partition's own mean from its
+routed run (178.7 ps, ``build/ptd_sc/reports/clock_arrival.txt``), 439.5 ps.
+So the flow aims the top's tree at partition registers that flat timing puts
+about 15 ps earlier, in both runs: run top-29's readings were 3.5 ps and
+15.0 ps. Why the partition's registers come earlier in flat timing than their
+pins plus their own mean was not established. These readings come from a
+scratch timing session on this run's finished database with its extracted
+parasitics and the full-rate constraints, not kept in the repository.
 
 Decision
 --------

@@ -45,8 +45,9 @@ the rest (run top-26, `runs/top-27.rst`, `runs/top-28.rst`).
 The project's own checks list two items as open. The per-sink skew of
 `core_clk` fails by 1.6 ps (101.6 ps credited against 100 ps): the top's
 register tree comes 15.7 ps after the partitions' registers on the mean,
-where the trim stage's own measure read 4.1 ps; the two measures differ on
-the top's registers for a reason not yet established (`runs/top-30.rst`). Its limit holds the derated skew less the early and late
+where the trim stage read 4.1 ps: the flow takes the partitions' registers
+at their pins plus the partition's own mean, which flat timing puts about
+15 ps earlier, for a reason not yet established (`runs/top-30.rst`). Its limit holds the derated skew less the early and late
 difference at the clock's source, which every sink shares, because the plan's
 Budgets section keeps 44 ps for 5% OCV on the 440 ps below the mux. The top's
 utilization is below its target. Flat timing, which reads both netlists
