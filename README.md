@@ -47,9 +47,10 @@ The project's own checks list two items as open. The per-sink skew of
 register tree comes 15.7 ps after the partitions' registers on the mean,
 where the trim stage read 4.1 ps: the flow takes the partitions' registers
 at their pins plus the partition's own mean, which flat timing puts about
-15 ps earlier, for a reason not yet established (`runs/top-30.rst`). Its limit holds the derated skew less the early and late
-difference at the clock's source, which every sink shares, because the plan's
-Budgets section keeps 44 ps for 5% OCV on the 440 ps below the mux. The top's
+15 ps earlier, for a reason not yet established (`runs/top-30.rst`). Its
+limit holds the derated skew less the early and late difference at the
+clock's source, which every sink shares, because the plan's Budgets section
+keeps 44 ps for 5% OCV on the 440 ps below the mux. The top's
 utilization is below its target. Flat timing, which reads both netlists
 instead of the partition's views, and the per-sink skew of `host_clk` pass
 (run top-30). Run top-29, on the partition of run sc-6, had the better
