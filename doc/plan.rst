@@ -851,7 +851,10 @@ partitions' on the mean in the clock check of the finished top, where the
 trim stage read 4.1 ps. The trim and balance stages take the partitions'
 registers at their pins' arrival plus the partition's own mean from its
 routed run, and flat timing puts them about 15 ps earlier than that (run
-top-30); why was not established.
+top-30): the partition's finish stage writes that mean with the driving cell
+that its constraints put on the clock port (178.7 ps, against 164.5 ps
+without it), which the top's pin arrival already holds. That mean is not yet
+written without the driver.
 
 In shift mode ``scan_clk`` enters every test mux. The core mux stands at the
 west end of its channel and the ``scan_clk`` pin on the north edge, so the core

@@ -83,10 +83,20 @@ pins' arrival (260.8 ps for ``u_sc0``) plus the partition's own mean from its
 routed run (178.7 ps, ``build/ptd_sc/reports/clock_arrival.txt``), 439.5 ps.
 So the flow aims the top's tree at partition registers that flat timing puts
 about 15 ps earlier, in both runs: run top-29's readings were 3.5 ps and
-15.0 ps. Why the partition's registers come earlier in flat timing than their
-pins plus their own mean was not established. These readings come from a
-scratch timing session on this run's finished database with its extracted
-parasitics and the full-rate constraints, not kept in the repository.
+15.0 ps. The partition's own mean carries its clock port's driving cell: the
+partition's constraints drive ``core_clk`` by a ``BUFx4_ASAP7_75t_R`` unless
+``CLOCK_PORT_DRIVERS=0``, which the view stages set and the finish stage that
+writes ``clock_arrival.txt`` does not. Timed on run sc-7's routed database at
+SS with the full-rate constraints, the mean is 178.7 ps with that driver and
+164.5 ps without it at the 40 ps transition that the views assume, which is
+what flat timing reads inside the partitions (424.4 less 260.8 ps for
+``u_sc0``, 163.6 ps). At the top the pin's arrival already holds the top's own
+driver, so the flow counts about 14 ps twice. These readings come from
+scratch timing sessions on the finished databases with their extracted
+parasitics, not kept in the repository. Writing ``clock_arrival.txt`` without
+the driver changes the input of the top's balance, repair and trim stages, so
+the top must be run again from its balance stage; that was not done in this
+run.
 
 Decision
 --------

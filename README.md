@@ -46,8 +46,10 @@ The project's own checks list two items as open. The per-sink skew of
 `core_clk` fails by 1.6 ps (101.6 ps credited against 100 ps): the top's
 register tree comes 15.7 ps after the partitions' registers on the mean,
 where the trim stage read 4.1 ps: the flow takes the partitions' registers
-at their pins plus the partition's own mean, which flat timing puts about
-15 ps earlier, for a reason not yet established (`runs/top-30.rst`). Its
+at their pins plus the partition's own mean, and that mean counts the driving
+cell that the partition's constraints put on its clock port, about 14 ps that
+the top's pin arrival already holds. The top has not been run again with the
+mean written without it (`runs/top-30.rst`). Its
 limit holds the derated skew less the early and late difference at the
 clock's source, which every sink shares, because the plan's Budgets section
 keeps 44 ps for 5% OCV on the 440 ps below the mux. The top's
