@@ -96,7 +96,14 @@ scratch timing sessions on the finished databases with their extracted
 parasitics, not kept in the repository. Writing ``clock_arrival.txt`` without
 the driver changes the input of the top's balance, repair and trim stages, so
 the top must be run again from its balance stage; that was not done in this
-run.
+run. A trial outside the flow points the same way: in a copy of this run's
+build, with the partition's ``core_clk`` mean in ``clock_arrival.txt`` set by
+hand to 164.5 ps and the top's stages run again from the trim stage only, the
+trim stage brought the top's registers' mean from 432.9 to 428.2 ps
+(target 414.6 ps), the per-sink skew check passed at 94.5 ps credited, and
+``signoff run --only slack`` passed with setup +3.3 ps and hold +2.0 ps. The
+rest of sign-off and the other own checks were not run on that trial, and it
+is not what the flow builds.
 
 Decision
 --------
