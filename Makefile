@@ -474,7 +474,7 @@ TOP_ECO := SLEW_MARGIN=10 SETUP_MARGIN=30 HOLD_MARGIN=20 HOLD_BUFFER_PERCENT=20
 SCAN_PIN_CANDIDATES := $(foreach vt,L R SL,$(foreach size,2 3 4 4f 5 6f,BUFx$(size)_ASAP7_75t_$(vt)))
 TOP_ECO_SHIFT := HOLD_MARGIN=20 REPAIR_SETUP=0 REPAIR_SLEW=1 SLEW_MARGIN=25 DELAY_BUFFER=BUFx4_ASAP7_75t_L SCAN_PIN_STEPS=12 SHIFT_TREE_STEP=17 \
   MOVE_MAX_SINKS=10 MOVE_MAX_DISTANCE=20 SHIFT_TREE_CORNER=each FINE_BUFFERS=3 \
-  EARLY_LIMIT=15 "SHIFT_KEEP_REGISTERS=u_clock/enable_* u_clock/sel_half*" SCAN_RING_LEAD=11 \
+  EARLY_LIMIT=15 "SHIFT_KEEP_REGISTERS=u_clock/enable_* u_clock/sel_half* u_clock/half_enabled_fall*" SCAN_RING_LEAD=11 \
   "SCAN_PIN_CANDIDATES=$(SCAN_PIN_CANDIDATES)"
 # The top's ring_clk registers are delayed to the partitions' ring_clk registers as well, because in
 # shift mode they otherwise came with the partitions' ring pins, 180 ps before the top's other

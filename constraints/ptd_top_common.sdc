@@ -223,11 +223,9 @@ set_max_delay -ignore_clock_latency $rx_f_period -from [get_clocks rx_clk_f] -to
 # The handover synchronizers stand in for a hold check between the receive clocks.
 set_false_path -hold -from [get_clocks rx_clk_f] -to [get_clocks rx_clk_h]
 
-# The half-rate enable returns to rx_clk_f through a two-flop synchronizer, bounded by one rx_clk_f period.
-set_max_delay -ignore_clock_latency $rx_f_period -from [get_clocks rx_clk_h] -to [get_clocks rx_clk_f]
-
-# The synchronizer stands in for a hold check between the receive clocks.
-set_false_path -hold -from [get_clocks rx_clk_h] -to [get_clocks rx_clk_f]
+# The half-rate enable returns to rx_clk_f through a falling-edge flop ahead of a two-flop synchronizer.
+# It changes with a rising edge of rx_clk_f and is taken half a period later, so the path keeps its
+# setup and hold checks between the receive clocks, and their slack bounds the skew of rx_clk_h.
 
 # The rate request leaves the ring register bank through a two-flop synchronizer in rx_clk_f,
 # bounded by one rx_clk_f period.

@@ -323,8 +323,10 @@ module ptd_sc
   );
 
   // see the core reset in ring_clk
+  // A ring reset alone leaves the core running, so the synchronizer resets to the running state.
   cdc_sync #(
-    .WIDTH (1)
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
   ) u_core_reset_sync (
     .clk   (ring_clk),
     .rst_n (ring_rst_n),

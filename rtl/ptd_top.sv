@@ -112,6 +112,8 @@ module ptd_top
   logic                        fill_settled_q;
   logic [PTR_W-1:0]            lead_q;
   logic [PTR_W-1:0]            fill_target;
+  logic [PTR_W-1:0]            fill_target_q;
+  logic [PTR_W-2:0]            lead_pair_next;
   logic                        rate_seen_q;
   logic                        rate_change;
   logic                        arm;
@@ -125,7 +127,8 @@ module ptd_top
   logic                        cut_start;
   logic                        count_rst_n;
   logic                        writers_running_q;
-  logic                        cut_toggle_q;
+  logic [2:0]                  cut_count_q;
+  logic [2:0]                  cut_gray_q;
 
   // read side
   logic                        ren;
@@ -245,7 +248,7 @@ module ptd_top
     .rate_half_req    (rate_half_req),
     .sel_half         (sel_half),
     .writers_running  (writers_running_q),
-    .cut_event_toggle (cut_toggle_q)
+    .cut_count_gray   (cut_gray_q)
   );
 
   assign ring_out_valid = ring_valid[4];
@@ -480,8 +483,20 @@ module ptd_top
     end
   end
 
-  // Cut words run up to the furthest pointer rounded up to even, so the reader always sees whole pairs.
-  assign fill_target = lead_q + PTR_W'(lead_q[0]);
+  // Cut words run up to the next even pointer past the furthest one, taken in the first cut cycle once
+  // the last data writes have reached the lead. The reader then always sees whole groups, and a cut with
+  // every pointer equal and even still writes a cut group that closes the frame.
+  assign lead_pair_next = (PTR_W-1)'((lead_q + PTR_W'(lead_step)) >> 1);
+
+  always_ff @(posedge core_clk) begin
+    if (!xing_core_rst_n) begin
+      fill_target_q <= '0;
+    end else if (stop && !fill_settled_q) begin
+      fill_target_q <= {lead_pair_next + 1'b1, 1'b0};
+    end
+  end
+
+  assign fill_target = fill_target_q;
 
   always_comb begin
     all_at_target = 1'b1;
@@ -554,7 +569,7 @@ module ptd_top
     end
   end
 
-  // Only the ring reset clears the cut toggle, so a reset of the write side alone never counts as a cut.
+  // Only the ring reset clears the cut count, so a reset of the write side alone never counts as a cut.
   reset_sync u_count_reset (
     .clk       (core_clk),
     .arst_n    (ring_rst_n),
@@ -564,11 +579,16 @@ module ptd_top
 
   assign cut_start = xing_core_rst_n & (write_state_next == WRITE_CUT) & !stop;
 
+  // count the cuts in Gray code for the ring clock
   always_ff @(posedge core_clk) begin
     if (!count_rst_n) begin
-      cut_toggle_q <= 1'b0;
-    end else if (cut_start) begin
-      cut_toggle_q <= !cut_toggle_q;
+      cut_count_q <= '0;
+      cut_gray_q  <= '0;
+    end else begin
+      if (cut_start) begin
+        cut_count_q <= cut_count_q + 1'b1;
+      end
+      cut_gray_q <= cut_count_q ^ (cut_count_q >> 1);
     end
   end
 

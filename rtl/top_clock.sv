@@ -34,6 +34,7 @@ module top_clock (
   logic half_grant_sync;
   logic enable_full;
   logic enable_half;
+  logic half_enabled_fall;
   logic half_enabled_sync;
   logic full_enabled_sync;
   logic rate_clk;
@@ -48,10 +49,17 @@ module top_clock (
   );
 
   // see the half-rate enable from rx_clk_f
+  // The enable changes on a falling edge of rx_clk_h, which falls with a rising edge of rx_clk_f, so it
+  // is taken on the falling edge of rx_clk_f first. Half a period from the change on either side, it
+  // is seen at the same edge for any small skew between the receive clocks, and the pause count is exact.
+  always_ff @(negedge rx_f_clk_tree) begin
+    half_enabled_fall <= enable_half;
+  end
+
   cdc_sync u_half_enabled_sync (
     .clk   (rx_f_clk_tree),
     .rst_n (1'b1),
-    .d     (enable_half),
+    .d     (half_enabled_fall),
     .q     (half_enabled_sync)
   );
 
@@ -96,10 +104,9 @@ module top_clock (
   assign sel_half = enable_half;
 
   // Count the pause of core_clk in rx_clk_f cycles for the carrier loops. Into half rate the count runs
-  // from the grant until the half-rate enable is seen, which is the pause to within one cycle. Out of
-  // half rate the stop of rx_clk_h is seen only through its synchronizer, so the pause is taken as four
-  // cycles, its length when that synchronizer resolves at the first edge. The count is set while
-  // rx_clk_f drives core_clk and needs no reset.
+  // from the grant until the half-rate enable is seen, which equals the pause. Out of half rate the
+  // stop of rx_clk_h is seen only through its synchronizer, which always takes it at the same edge, so
+  // the pause is four cycles. The count is set while rx_clk_f drives core_clk and needs no reset.
   always_ff @(posedge rx_f_clk_tree) begin
     if (enable_full) begin
       rate_pause <= 4'd4;

@@ -238,8 +238,10 @@ module top_packer
     end
   end
 
+  // The synchronized reset asserts at once and the valid register clears only at the next edge, so
+  // the reset also gates the valid to keep a beat from being taken in reset.
   assign m_axis_tdata  = out_data_q;
-  assign m_axis_tvalid = out_valid_q;
+  assign m_axis_tvalid = out_valid_q & rst_n;
   assign m_axis_tlast  = out_last_q;
   assign m_axis_tuser  = out_user_q;
 

@@ -18,14 +18,17 @@ module top_regs
   output logic        rate_half_req,
   input  logic        sel_half,
   input  logic        writers_running,
-  input  logic        cut_event_toggle
+  input  logic [2:0]  cut_count_gray
 );
 
   localparam logic [15:0] ID_VALUE = 16'hD570;
 
   logic [1:0]  status_sync;
-  logic        cut_toggle_sync;
-  logic        cut_toggle_seen;
+  logic [2:0]  cut_gray_sync;
+  logic [2:0]  cut_binary;
+  logic [2:0]  cut_binary_seen;
+  logic [2:0]  cut_new;
+  logic [16:0] cut_sum;
   logic [15:0] cut_count;
   logic        access;
   logic [15:0] read_data;
@@ -42,24 +45,40 @@ module top_regs
     .q     (status_sync)
   );
 
-  // Count cut frames from the toggle. Its synchronizer and the last seen value run through a ring
-  // reset, so a toggle left odd before the reset is not counted again when the reset ends.
-  cdc_sync u_cut_sync (
+  // Count cut frames from the Gray count of the core clock, which can step twice in one ring cycle.
+  // Its synchronizer and the last seen value run through a ring reset, so the cuts made before the
+  // reset are not counted again when it ends.
+  cdc_sync #(
+    .WIDTH (3)
+  ) u_cut_sync (
     .clk   (clk),
     .rst_n (1'b1),
-    .d     (cut_event_toggle),
-    .q     (cut_toggle_sync)
+    .d     (cut_count_gray),
+    .q     (cut_gray_sync)
   );
 
-  always_ff @(posedge clk) begin
-    cut_toggle_seen <= cut_toggle_sync;
+  // convert the Gray count
+  always_comb begin
+    cut_binary[2] = cut_gray_sync[2];
+    cut_binary[1] = cut_binary[2] ^ cut_gray_sync[1];
+    cut_binary[0] = cut_binary[1] ^ cut_gray_sync[0];
   end
+
+  always_ff @(posedge clk) begin
+    cut_binary_seen <= cut_binary;
+  end
+
+  // add the new cuts, saturating
+  assign cut_new = cut_binary - cut_binary_seen;
+  assign cut_sum = {1'b0, cut_count} + 17'(cut_new);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cut_count <= '0;
-    end else if (cut_toggle_sync != cut_toggle_seen && cut_count != 16'hFFFF) begin
-      cut_count <= cut_count + 16'd1;
+    end else if (cut_sum[16]) begin
+      cut_count <= 16'hFFFF;
+    end else begin
+      cut_count <= cut_sum[15:0];
     end
   end
 

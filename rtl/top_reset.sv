@@ -23,6 +23,7 @@ module top_reset (
   logic rx_ring_rst_n;
   logic host_core_rst_n;
   logic core_host_rst_n;
+  logic host_return_rst_n;
 
   // synchronize each reset in its own domains
   reset_sync u_rx_f_sync (
@@ -71,7 +72,9 @@ module top_reset (
   assign rate_clear = !rx_ring_rst_n & !ring_rst_n_sync;
 
   // Each side of the SRAM crossing also takes the other side's synchronized reset, so both pointer
-  // sets are released only after the later of the two resets has ended in its own domain.
+  // sets are released only after the later of the two resets has ended in its own domain. The host
+  // side also waits for the host reset to return from core_clk, because the core side clears its pointers
+  // only at core_clk edges, and a rate switch can pause core_clk for the whole of a short host reset.
   reset_sync u_host_core_sync (
     .clk       (core_clk),
     .arst_n    (host_rst_n_sync),
@@ -86,7 +89,14 @@ module top_reset (
     .rst_n     (core_host_rst_n)
   );
 
+  reset_sync u_host_return_sync (
+    .clk       (host_clk),
+    .arst_n    (host_core_rst_n),
+    .test_mode (test_mode),
+    .rst_n     (host_return_rst_n)
+  );
+
   assign xing_core_rst_n = core_rst_n & host_core_rst_n;
-  assign xing_host_rst_n = host_rst_n_sync & core_host_rst_n;
+  assign xing_host_rst_n = host_rst_n_sync & core_host_rst_n & host_return_rst_n;
 
 endmodule

@@ -109,8 +109,8 @@ reason = "Gray-coded read pointer, two flops in the core clock"
 # writer status for the ring register bank
 [[crossing]]
 scheme = "synchroniser"
-from = ["writers_running_q", "cut_toggle_q"]
-reason = "writer state as a level and the cut count as a toggle, two flops each in ring_clk"
+from = ["writers_running_q", "cut_gray_q"]
+reason = "writer state as a level and the cut count in Gray code, two flops each in ring_clk"
 
 # scan is stitched after placement
 [[inserted]]

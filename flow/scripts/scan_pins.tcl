@@ -475,7 +475,8 @@ proc pull_late_registers {trees step} {
 # the top, and on run top-21 three registers of the receive clock tree (rate_pause[1], rate_pause[3]
 # and u_half_enabled_sync's first flop) set its low end at SS, 18 ps before the next. The core tree's
 # registers are left alone, because they are balanced against the partitions for the functional
-# clock, and so are the rate mux's enable flops (SHIFT_KEEP_REGISTERS), whose gating checks bound them.
+# clock, and so are the rate mux's enable flops and the falling-edge flop that takes the half-rate
+# enable into rx_clk_f (SHIFT_KEEP_REGISTERS), whose gating and setup and hold checks bound them.
 proc delay_early_registers {trees reference master step} {
   set block [ord::get_db_block]
   set added {}
