@@ -183,10 +183,9 @@ Address Name    Access Reset        Fields
 
 The status bits are synchronized into ``ring_clk`` and lag their source by two
 to three ring cycles. ``CUTS`` counts every cut of the writers, after an
-overflow, a rate change or a failed start, except in the case given under
-Known limitations. While the buffer stays full, a frame start can cut again
-without sending a frame, so ``CUTS`` can grow faster than the number of
-bad-frame beats on the stream. ``RATE`` is cleared only while
+overflow, a rate change or a failed start. An overflow keeps the writers in
+the cut until the buffer has room for its cut words, so frames that arrive
+meanwhile are lost without another cut. ``RATE`` is cleared only while
 ``rx_rst_n`` and ``ring_rst_n`` are asserted together, and the other top
 registers are cleared by ``ring_rst_n``. A write to a read-only top register
 returns the error bit and has no effect.
@@ -237,7 +236,7 @@ pairs per subcarrier takes 3L/4 beats. The stream has no ``tkeep`` or
   in bits [127:0]. No other beat sets ``m_axis_tuser[1]``.
 * While ``m_axis_tvalid`` is set and ``m_axis_tready`` is low, data, last and
   user hold.
-* ``m_axis_tvalid`` is low while the host side is in reset and until the
+* ``m_axis_tvalid`` is low from the assertion of ``host_rst_n`` and until the
   pointer logic has left reset and a group is ready.
 
 Ordering and contention
@@ -282,62 +281,8 @@ hop count beyond the last     The packet leaves ``ring_out`` with done 0 and its
 node                          hop count decreased by 5 (modulo 8).
 unmapped address              The packet returns with the error bit and data 0.
 ring reset with packets in    The packets inside the ring are dropped, and the
-flight                        first packet after the reset is taken at once.
-                              Each partition node answers with the error bit
-                              for five ring cycles after the reset, which only
-                              a packet to ``u_sc0`` sent at once can meet (see
-                              Known limitations).
+flight                        first packet after the reset is taken at once
+                              and answered normally. An access that a node had
+                              already passed to its partition is either
+                              performed or not, and its answer is lost.
 ============================= =================================================
-
-Known limitations
------------------
-
-Two faults of the Dacite-PTD design review are still open, DR-19 and DR-20.
-Neither of them affects the data on the stream.
-
-Cut count
-~~~~~~~~~
-
-Each cut of the writers flips a toggle in ``core_clk``, and the top counts the
-changes of that toggle that it sees at the ``ring_clk`` edges. A cut is counted
-once its new toggle value has stood at a ``ring_clk`` edge. When a second cut
-follows within one ring cycle (8 ns), the toggle can return before any edge
-sees it, and neither cut is counted. ``CUTS`` therefore never counts more cuts
-than the writers made, and it loses cuts only in such close pairs.
-
-A second cut can follow that closely only when the writers start into a full
-buffer and overflow at once. You see it with ``m_axis_tready`` held low, when
-an overflow cut lands just before the next frame starts. The writers then start
-and overflow again five core cycles (4.7 ns at full rate) later. If the buffer
-never overflows, every cut is counted.
-
-If you need an exact count, take stream beats often enough that the buffer
-does not overflow. Otherwise read ``CUTS`` as a lower bound on the number of
-cuts.
-
-First access to ``u_sc0`` after a ring reset
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-A ring reset alone also clears the synchronizer that brings each partition's
-core reset into ``ring_clk``. For the five ring cycles that the flag needs to
-clear again, each partition node answers as if its partition were in reset,
-with the error bit and data 0, although ``rx_rst_n`` stayed high. Only a
-packet to ``u_sc0`` that ``ring_in`` takes at once reaches its node that early.
-The first packet to ``u_sc0`` after the release of ``ring_rst_n`` is answered
-as follows.
-
-====================================== =========================================
-``ring_in`` takes the packet at        Answer
-====================================== =========================================
-the fourth ``ring_clk`` edge, the      error bit and data 0
-first with ``ring_in_ready`` set
-the fifth ``ring_clk`` edge or later   normal
-====================================== =========================================
-
-After a ring reset alone, hold the first packet to ``u_sc0`` back until
-``ring_in_ready`` has been set for one ring cycle. Counted from the release of
-``ring_rst_n``, that is five ring cycles, or 40 ns at the 8 ns ``ring_clk``
-period. A release close to a ``ring_clk`` edge can delay ``ring_in_ready`` and
-the node's flag together by one cycle, so the wait from ``ring_in_ready`` is
-the safer measure. A write that returns the error bit has no effect and must be
-sent again. Packets to the top and to the other partitions need no wait.

@@ -222,10 +222,18 @@ updates
    f \leftarrow sat_{24}(f + sat_{24}(pd \ggg K_I)), \qquad
    \theta \leftarrow \theta + f + sat_{24}(pd \ggg K_P) \;\mathrm{mod}\; 2^{24},
 
-where the phase update uses the frequency from before the edge. Stage 13 looks
-up both samples' phases every cycle, θ1 = θ and θ2 = θ + (f >>> 1). The table
-index is bits [23:16] of the phase, and the values are the rounded
-256 cos(2πi/256) and 256 sin(2πi/256).
+where the phase update uses the frequency from before the edge. In a cycle
+without a valid pair the phase still steps, θ ← θ + f, and f is kept, because
+the carrier turns in every cycle. With ``cpr_freeze`` set neither changes.
+
+Stage 13 looks up both samples' phases every cycle for the pair that enters
+stage 2 at the same edge. For an even pair they are θ1 = θ and
+θ2 = θ + (f >>> 1). The r1 sample of an odd pair comes half a cycle earlier,
+so its phases are θ1 = θ − (f >>> 1) and θ2 = θ. The phase of r1 therefore
+follows its sample time through the cycle without a pair before an odd frame
+start and through every change of pair phase. The table index is bits
+[23:16] of the phase, and the values are the rounded 256 cos(2πi/256) and
+256 sin(2πi/256).
 
 The frequency term is a phase step per pair. At half rate a pair lasts twice as
 long, so in the cycle in which the partition's ``rate_half`` input changes, the
@@ -311,10 +319,14 @@ the writers cut.
 The writers cut on a rate change, on an overflow of any writer and on a start
 that fails the skew limit. A writer overflows when it has a word to write while
 it is 128 words ahead of the read pointer as seen in ``core_clk``. At a cut every
-writer stops at its current word. One cycle later, every writer whose pointer is
-below the furthest pointer rounded up to even writes cut words until it reaches
-that value, and then all are idle until armed again. Every cut is counted
-in the top's ``CUTS`` register.
+writer stops at its current word. One cycle later the writers take the next
+even pointer past the furthest one, and every writer writes cut words until it
+reaches that pointer, waiting for room where it is full. All are then idle
+until armed again. A cut therefore always writes at least one cut word, and a
+cut with every pointer equal and even writes a whole cut group. Every cut is
+counted in ``core_clk`` and passed to the top's ``CUTS`` register in
+``ring_clk`` as a 3-bit Gray count, so cuts that follow each other closely are
+all counted.
 
 Readout and stream
 ~~~~~~~~~~~~~~~~~~
@@ -395,7 +407,9 @@ with a larger hop count than 4 leaves the ring with done 0.
 A partition node reaches its register bank in ``core_clk`` through a four-phase
 request and acknowledge handshake, with each direction synchronized by two
 flops and the address, data and direction held in the node's buffer. The
-partition's core reset is synchronized into ``ring_clk``. While it is asserted,
+buffer has no reset, so a ring reset that cuts a handshake short leaves them in
+place until the core side's acknowledge has fallen. The partition's core reset
+is synchronized into ``ring_clk``, and a ring reset sets that flag to running. While it is asserted,
 and for 3 ring cycles after it has ended there, the node raises no request and
 answers at once with the error bit and data 0, so the ring never stalls behind a
 partition in reset. A core reset that arrives during an access makes the node
@@ -525,27 +539,25 @@ by the new term at each edge. The NCO therefore falls behind by
 and the partition adds that advance at the sixth edge, together with the new
 frequency term. It forms the product a cycle earlier from the term then held, as
 two carry-save rows, so that stage 12 adds them like its own step. The advance
-assumes that the NCO stepped at all five edges, which holds once the aligner has
-acquired, because a pair is then valid in every cycle except the one before an
-odd frame start. The pairs taken between the pause and the advance are turned by
+assumes that the NCO stepped at all five edges, which it does unless
+``cpr_freeze`` is set. The pairs taken between the pause and the advance are turned by
 up to about 170 degrees and fall in the cut frame.
 
-The rate mux counts the pause (``rate_pause``) on the ``rx_clk_f`` side. Into
-half rate the count runs from the grant until the half-rate enable is seen
-through its synchronizer. Out of half rate, ``rx_clk_f`` sees the stop of
-``rx_clk_h`` only through that synchronizer, so the count is set to four, the
-pause when the synchronizer resolves at the first edge. The count crosses into
+The rate mux counts the pause (``rate_pause``) on the ``rx_clk_f`` side. The
+half-rate enable changes on a falling edge of ``rx_clk_h``, which comes with a
+rising edge of ``rx_clk_f``, so ``rx_clk_f`` takes it on its falling edge first,
+half a period from the change, and then through two flops. That path is timed
+between the receive clocks, so the enable is seen at the same ``rx_clk_f``
+edge for any skew of ``rx_clk_h`` within the limits of the Dacite-PTD
+integration guide. Into half rate the count runs from the grant until the
+half-rate enable is seen, which equals the pause. Out of half rate the pause is
+always four cycles, and the count is set to four. The count crosses into
 ``core_clk`` through two-flop synchronizers and has settled a cycle before the
-partitions read it. It is exact, to within the skew between the receive clocks,
-when the synchronizer of the half-rate enable takes each change at the first
-``rx_clk_f`` edge after it, as it does with ``rx_clk_h`` divided from
-``rx_clk_f`` and in the testbench. A synchronizer that resolves one edge later
-leaves an error of one ``rx_clk_f`` period, 17 degrees at 50 MHz. Note that the
-loops do not absorb that error with the default gains. With the count forced one
-cycle off at every switch, ``+test=ratecarrier`` fails, because a subcarrier
-settles a quarter turn away or in a false lock. The rule is tested by
-``+test=ratecarrier``, and the reference model checks the advance for pauses of
-five to seven cycles into half rate and three and four out of it.
+partitions read it. Note that the loops do not absorb an error of one
+``rx_clk_f`` period, 17 degrees at 50 MHz, with the default gains. The rule is
+tested by ``+test=ratecarrier``, also with ``rx_clk_h`` 15 ps early and late,
+and the reference model checks the advance for pauses of five to seven cycles
+into half rate and three and four out of it.
 
 Resets
 ------
@@ -586,13 +598,17 @@ which also settles the rate mux.
 The pointer logic of both sides of the SRAM crossing is reset as one unit. Each
 side's synchronized reset is synchronized again into the other side's clock and
 clears that side's pointers and pointer synchronizers too, so each side leaves
-reset only after both resets have ended. The writers then start together at the
+reset only after both resets have ended. The host side also waits until its own
+reset has come back from ``core_clk``, because the core side clears its
+pointers only at ``core_clk`` edges, and a host reset can fall entirely within
+the pause of a rate switch. The writers then start together at the
 next common frame start, and no stale or repeated word is sent.
 
-No port accepts a transfer while the logic behind it is in reset. Every
-``ring_in_ready`` is low while the ring is in reset, ``m_axis_tvalid`` is low
-while the host side is in reset, and samples that arrive during a receive reset
-are dropped.
+No port accepts or offers a transfer while the logic behind it is in reset.
+Every ``ring_in_ready`` and ``ring_out_valid`` is low from the assertion of the
+ring reset, ``m_axis_tvalid`` is low from the assertion of the host reset, and
+samples that arrive during a receive reset are dropped. The synchronized resets
+assert at once, so they gate these handshake outputs directly.
 
 Each reset must be asserted long enough for every clock and handshake that it
 must clear:
@@ -606,13 +622,16 @@ Reset          Minimum      Reason
                             a pending request at the next edge. The core side
                             must still be in reset then, or an access in
                             flight could land on the reset registers.
-``host_rst_n`` 2.4 ns       Two ``host_clk`` periods. Both sides' pointer
-                            logic then stays in reset for two edges of its own
-                            clock after the release.
+``host_rst_n`` 2.4 ns       Two ``host_clk`` periods. The synchronizers
+                            clear at once, the host side stays in reset until
+                            the reset has returned from ``core_clk``, and the
+                            core side for two ``core_clk`` edges after the
+                            release, so a longer reset adds nothing.
 ``ring_rst_n`` 16 ns        Two ``ring_clk`` periods. A partition's core side
-                            sees the request fall within three core cycles, so
-                            its handshake is idle before the node can take a
-                            new packet.
+                            sees the request fall within three core cycles and
+                            a pause, so its handshake is idle before the node
+                            can take a new packet and change the held address
+                            and data.
 joint          16 ns        ``rx_rst_n`` and ``ring_rst_n`` must overlap for
                             two ``ring_clk`` periods to clear the rate select.
 ============== ============ ==================================================
