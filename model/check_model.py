@@ -113,6 +113,45 @@ def check_rate_switch():
     check(abs(jump - 16.9) < 2.0, f"pause counted one cycle long: phase error moves {jump:.1f} degrees")
 
 
+def check_pair_phase():
+    print("carrier phase across pair phase changes")
+
+    # sweep the carrier to 50 MHz, then change the pair phase at every frame start
+    for rate_half in (0, 1):
+        first_change = 5000 - 200 * rate_half
+        frames = [first_change] + [256] * 4
+        phases = [0, 1, 0, 1, 0]
+        lines = LEAD_LINES + sum(frames) + 300
+
+        # The sweep lasts 8 us at half rate, because the loops lose lock in a 4 us sweep there.
+        result = run_rate_switches([], lines, frames=frames, pair_phase=phases, rate_half=rate_half,
+                                   ramp_ns=8000.0 if rate_half else 4000.0)
+        rate = "half rate" if rate_half else "full rate"
+        lines_of = [line for line, _, _ in result["pairs"]]
+        degrees = 360 * np.array([error for _, _, error in result["pairs"]])
+        start = first_change
+        for index, length in enumerate(frames[1:]):
+            before = degrees[start - 32:start].mean()
+            worst = degrees[start:start + 32] - before
+            worst = worst[np.argmax(np.abs(worst))]
+            gap = lines_of[start] - lines_of[start - 1] - 1
+            label = (f"{rate}, {'even' if phases[index] == 0 else 'odd'} to {'odd' if phases[index + 1] else 'even'} "
+                     f"at pair {start} ({gap} cycle{'' if gap == 1 else 's'} without a pair)")
+            check(gap == 1 - phases[index] and abs(worst) < 3.0,
+                  f"{label}: r1 phase error against its sample time moves up to {worst:+.1f} degrees")
+            start += length
+
+        # decide every pair from the first change on
+        symbols = np.array(result["symbols"])
+        count = len(symbols)
+        wrong = ((decide(symbols[:, 1]) != result["s1"][:count].real)
+                 | (decide(symbols[:, 2]) != result["s1"][:count].imag)
+                 | (decide(symbols[:, 3]) != result["s2"][:count].real)
+                 | (decide(symbols[:, 4]) != result["s2"][:count].imag))
+        check(not wrong[:first_change].any(), f"{rate}: {int(wrong[:first_change].sum())} wrong pairs before the first change")
+        check(not wrong[first_change:].any(), f"{rate}: {int(wrong[first_change:].sum())} of {count - first_change} pairs wrong from the first change on")
+
+
 def check_frames():
     print("AXI frame builder")
     streams = []
@@ -149,17 +188,19 @@ def check_vectors():
               f"{name}: vectors made with the current defaults and LMS_INTERVAL")
     check(total <= SIZE_LIMIT, f"total size {total / 1e6:.2f} MB (limit 8 MB)")
 
-    # regenerate one subcarrier and compare it line by line
+    # regenerate an even and an odd subcarrier and compare them line by line
     spec = SCENARIOS["workload"]
     total_lines = LEAD_LINES + max(spec["skews"]) + sum(spec["frames"]) + TAIL_LINES
-    channel = spec["channels"][0]
-    stream = Stream(spec["frames"], spec["phases"][0], LEAD_LINES + spec["skews"][0], total_lines)
-    result = run_subcarrier(channel, stream, seed=channel.seed)
     folder = VECTORS / "workload"
-    same_in = read_hex(folder / "sc0_in.hex") == [int(word) for word in result["words"]]
-    same_ted = read_hex(folder / "sc0_ted.hex") == [int(value) & 0x3FF for value in result["ted"]]
-    same_sym = read_hex(folder / "sc0_sym.hex") == [pack_symbol_word(*symbol) for symbol in result["symbols"]]
-    check(same_in and same_ted and same_sym, "workload sc0 regenerates bit for bit")
+    for sc in (0, 1):
+        channel = spec["channels"][sc]
+        stream = Stream(spec["frames"], spec["phases"][sc], LEAD_LINES + spec["skews"][sc], total_lines)
+        result = run_subcarrier(channel, stream, seed=channel.seed)
+        same_in = read_hex(folder / f"sc{sc}_in.hex") == [int(word) for word in result["words"]]
+        same_ted = read_hex(folder / f"sc{sc}_ted.hex") == [int(value) & 0x3FF for value in result["ted"]]
+        same_sym = read_hex(folder / f"sc{sc}_sym.hex") == [pack_symbol_word(*symbol) for symbol in result["symbols"]]
+        label = "odd" if spec["phases"][sc] else "even"
+        check(same_in and same_ted and same_sym, f"workload sc{sc} ({label} pair phase) regenerates bit for bit")
 
 
 def main():
@@ -173,6 +214,7 @@ def main():
     check_latency(args.lms_age_limit)
     check_lock()
     check_rate_switch()
+    check_pair_phase()
     check_frames()
     if not args.skip_vectors:
         check_vectors()

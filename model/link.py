@@ -19,25 +19,38 @@ class Stream:
         self.pair_phase = pair_phase
         self.lead_lines = lead_lines
         self.total_lines = total_lines
+        self.frame_starts = list(np.cumsum([0] + self.frame_lengths))
+
+        # A pair phase may be given per frame, and the tail frame keeps the last one. A change of pair phase
+        # leaves one sample slot empty.
+        phases = list(pair_phase) if isinstance(pair_phase, (list, tuple)) else [pair_phase]
+        phases += [phases[-1]] * (len(self.frame_starts) - len(phases))
+        positions = [phases[0]]
+        for index, length in enumerate(self.frame_lengths):
+            positions.append(positions[-1] + 2 * length + int(phases[index + 1] != phases[index]))
 
         # fill the tail with a partial frame
-        samples = 2 * (total_lines - lead_lines) - pair_phase
-        self.pairs = samples // 2
-        self.frame_starts = list(np.cumsum([0] + self.frame_lengths))
+        self.pairs = int(self.frame_starts[-1]) + (2 * (total_lines - lead_lines) - positions[-1]) // 2
         if self.pairs <= self.frame_starts[-1]:
             raise ValueError("stream too short for its frames")
 
+        # map sample slots to samples
+        self.sample_at = np.full(2 * total_lines, -1, dtype=int)
+        lengths = self.frame_lengths + [self.pairs - int(self.frame_starts[-1])]
+        for start, position, length in zip(self.frame_starts, positions, lengths):
+            slots = 2 * lead_lines + position + np.arange(2 * length)
+            self.sample_at[slots] = 2 * start + np.arange(2 * length)
+
         # mark every frame start
         self.markers = np.zeros(total_lines, dtype=int)
-        for start in self.frame_starts:
-            line = lead_lines + (2 * start + pair_phase) // 2
+        for position in positions:
+            line = lead_lines + position // 2
             self.markers[line - 1] = 1
-            if pair_phase:
+            if position % 2:
                 self.markers[line] = 1
 
     def line_samples(self, line):
-        first = 2 * (line - self.lead_lines) - self.pair_phase
-        return [(slot, first + slot) for slot in (0, 1) if 0 <= first + slot < 2 * self.pairs]
+        return [(slot, int(self.sample_at[2 * line + slot])) for slot in (0, 1) if self.sample_at[2 * line + slot] >= 0]
 
 
 def run_subcarrier(channel, stream, seed, partition=None, rate_half=0, schedule=None, interp_shift=INTERP_SHIFT):
@@ -90,13 +103,14 @@ def run_subcarrier(channel, stream, seed, partition=None, rate_half=0, schedule=
 # Identity samples under a carrier offset in absolute time, across rate switches with a pause of core_clk.
 # Each switch is (edge, into_half, pause): the pause of pause rx_clk_f periods follows that edge, and
 # the partition sees rate_half change RATE_LAG edges after it. The estimate of each pause can be put off.
+# Frames and their pair phases are those of Stream, one long even frame unless given.
 RX_PERIOD_NS = 0.9412
 
 
 def run_rate_switches(switches, lines, offset_ghz=0.05, ramp_ns=4000.0, ramp_from_ns=300.0, gain=0.9,
-                      seed=1, estimate_error=0, lead_lines=80):
+                      seed=1, estimate_error=0, lead_lines=80, frames=None, pair_phase=0, rate_half=0):
     partition = Partition()
-    stream = Stream([lines - lead_lines - 4], 0, lead_lines, lines)
+    stream = Stream(frames or [lines - lead_lines - 4], pair_phase, lead_lines, lines)
     transmitter = Transmitter(stream.pairs, seed)
     x, _ = transmitter.polarizations()
 
@@ -112,7 +126,7 @@ def run_rate_switches(switches, lines, offset_ghz=0.05, ramp_ns=4000.0, ramp_fro
     # place every edge and the rate at the mux
     pauses = {edge: (into_half, pause) for edge, into_half, pause in switches}
     times = np.zeros(lines)
-    half = np.zeros(lines, dtype=int)
+    half = np.full(lines, rate_half, dtype=int)
     estimate = np.zeros(lines, dtype=int)
     for line in range(1, lines):
         half[line], estimate[line] = half[line - 1], estimate[line - 1]
@@ -126,6 +140,7 @@ def run_rate_switches(switches, lines, offset_ghz=0.05, ramp_ns=4000.0, ramp_fro
     # clock the partition and follow its phase against the carrier
     error = np.zeros(lines)
     symbols = []
+    pairs = []
     for line in range(lines):
         codes = [(0, 0), (0, 0)]
         for slot, j in stream.line_samples(line):
@@ -135,12 +150,19 @@ def run_rate_switches(switches, lines, offset_ghz=0.05, ramp_ns=4000.0, ramp_fro
             codes[slot] = (int(codes_i[0]), int(codes_q[0]))
         word = pack_sample_word(codes[0][0], codes[0][1], codes[1][0], codes[1][1], int(stream.markers[line]))
         lagged = line - RATE_LAG
-        _, valid, _, sym = partition.step(word, int(half[lagged]) if lagged >= 0 else 0, int(estimate[line]))
+        _, valid, _, sym = partition.step(word, int(half[max(lagged, 0)]), int(estimate[line]))
         if valid:
             symbols.append((line,) + tuple(sym))
         error[line] = (partition.phase / 2 ** 24 - turns(times[line]) + 0.5) % 1.0 - 0.5
 
-    return {"times": times, "error": error, "symbols": symbols, "s1": transmitter.s1, "s2": transmitter.s2}
+        # follow the table phase that will derotate r1 against r1's own sample time
+        if partition.p_valid:
+            first_line, odd = partition.p_tag
+            at_ns = times[first_line] + odd * (2 if half[first_line] else 1) * RX_PERIOD_NS / 2
+            table = math.atan2(partition.trig[1], partition.trig[0]) / (2 * math.pi)
+            pairs.append((line, odd, (table - turns(at_ns) + 0.5) % 1.0 - 0.5))
+
+    return {"times": times, "error": error, "symbols": symbols, "pairs": pairs, "s1": transmitter.s1, "s2": transmitter.s2}
 
 
 def decide(values):

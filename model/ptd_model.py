@@ -387,6 +387,8 @@ class Partition:
         elif self.pd_v and not self.cpr_freeze:
             n_freq = sat(self.freq + sat(self.pd_q >> self.cpr_ki, 24), 24)
             n_phase = (self.phase + self.freq + sat(self.pd_q >> self.cpr_kp, 24)) & MASK24
+        elif not self.cpr_freeze:
+            n_phase = (self.phase + self.freq) & MASK24
         n_rate_d = rate_half
 
         # count the steps missed over a switch away from the current rate
@@ -395,9 +397,17 @@ class Partition:
         else:
             n_advance = (self.freq * (rate_pause + RATE_LAG)) & MASK24
 
-        # look up sine and cosine
-        index1 = self.phase >> 16
-        index2 = ((self.phase + (self.freq >> 1)) & MASK24) >> 16
+        # Look up sine and cosine for the pair entering stage 2. An odd pair's r1 was sampled half a cycle
+        # before an even pair's, so its phases sit half a step earlier.
+        lookup_odd = 0 if start_even else self.ph
+        if lookup_odd:
+            theta1 = (self.phase - (self.freq >> 1)) & MASK24
+            theta2 = self.phase
+        else:
+            theta1 = self.phase
+            theta2 = (self.phase + (self.freq >> 1)) & MASK24
+        index1 = theta1 >> 16
+        index2 = theta2 >> 16
         n_trig = (COS[index1], SIN[index1], COS[index2], SIN[index2])
 
         # Load every register at the edge. Later stages go first so that each still reads its old input.
