@@ -189,8 +189,9 @@ def main():
     text.append(
         "Each subcarrier of every vector scenario runs in closed loop from core reset. The lock pair is the first "
         "pair after which no decision differs from the transmitted symbol, counted again from every phase or timing "
-        "step (recovery, in pairs after the step). The carrier frequency is the final ``freq`` register against the "
-        "offset per pair (the register moves by several hundred around its mean, and the estimate takes up part of a "
+        "step (recovery, in pairs after the step). The carrier frequency is the final ``freq`` register, the NCO step "
+        "of one core cycle, against the offset per pair, because a pair lasts one cycle within a frame (the register "
+        "moves by several hundred around its mean, and the estimate takes up part of a "
         "slow phase drift), and the timing residual is the interpolator position against the channel delay at the end "
         "of the run.\n\n")
     rows = []
