@@ -36,6 +36,7 @@ module ptd_sc
   logic                       p_sof;
   logic                       acq;
   logic                       ph;
+  logic                       pair_odd;
   logic signed [TRIG_W-1:0]   c1;
   logic signed [TRIG_W-1:0]   s1;
   logic signed [TRIG_W-1:0]   c2;
@@ -117,17 +118,18 @@ module ptd_sc
   end
 
   sc_pair_align u_pair_align (
-    .clk     (core_clk),
-    .rst_n   (core_rst_n),
-    .in_q    (in_q),
-    .p_r1_i  (p_r1_i),
-    .p_r1_q  (p_r1_q),
-    .p_r2_i  (p_r2_i),
-    .p_r2_q  (p_r2_q),
-    .p_valid (p_valid),
-    .p_sof   (p_sof),
-    .acq     (acq),
-    .ph      (ph)
+    .clk      (core_clk),
+    .rst_n    (core_rst_n),
+    .in_q     (in_q),
+    .p_r1_i   (p_r1_i),
+    .p_r1_q   (p_r1_q),
+    .p_r2_i   (p_r2_i),
+    .p_r2_q   (p_r2_q),
+    .p_valid  (p_valid),
+    .p_sof    (p_sof),
+    .acq      (acq),
+    .ph       (ph),
+    .pair_odd (pair_odd)
   );
 
   sc_derotate u_derotate (
@@ -261,6 +263,7 @@ module ptd_sc
     .cpr_kp     (cpr_kp),
     .cpr_ki     (cpr_ki),
     .cpr_freeze (cpr_freeze),
+    .pair_odd   (pair_odd),
     .rh1_i_next (rh1_i_next),
     .rh1_q_next (rh1_q_next),
     .rh2_i_next (rh2_i_next),

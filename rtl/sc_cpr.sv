@@ -23,6 +23,7 @@ module sc_cpr
   input  logic [3:0]                  cpr_kp,
   input  logic [4:0]                  cpr_ki,
   input  logic                        cpr_freeze,
+  input  logic                        pair_odd,
   output logic signed [15:0]          rh1_i_next,
   output logic signed [15:0]          rh1_q_next,
   output logic signed [15:0]          rh2_i_next,
@@ -69,6 +70,9 @@ module sc_cpr
   logic [PHASE_W-1:0]          phase;
   logic signed [PHASE_W-1:0]   freq;
   logic [PHASE_W-1:0]          phase_ahead;
+  logic [PHASE_W-1:0]          phase_behind;
+  logic [7:0]                  index1;
+  logic [7:0]                  index2;
   logic signed [PHASE_W-1:0]   full_step;
   logic signed [5:0]           missed_steps;
   logic [2*PHASE_W-1:0]        advance_next;
@@ -324,6 +328,8 @@ module sc_cpr
   assign pd_sum        = pd_row_sum + pd_row_carry;
 
   // scale the phase error
+  // The proportional term is cleared without a pair, because the phase steps in every cycle. The clear
+  // merges with the reset, which keeps it off the stage 12 adder.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pd_integral     <= '0;
@@ -331,7 +337,7 @@ module sc_cpr
       pd_v            <= 1'b0;
     end else begin
       pd_integral     <= saturate_wide(pd_sum >>> cpr_ki);
-      pd_proportional <= saturate_wide(pd_sum >>> cpr_kp);
+      pd_proportional <= valid_10 ? saturate_wide(pd_sum >>> cpr_kp) : '0;
       pd_v            <= valid_10;
     end
   end
@@ -369,7 +375,8 @@ module sc_cpr
 
   // update the loop filter and oscillator (stage 12)
   // A rate change rescales the frequency to the new cycle length and advances the phase by the missed
-  // steps, whatever the error, valid and freeze bits.
+  // steps, whatever the error, valid and freeze bits. Otherwise the phase steps in every cycle, with or
+  // without a pair, because the carrier keeps turning through a gap in the pairs.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rate_d <= 1'b0;
@@ -384,15 +391,24 @@ module sc_cpr
           freq <= freq >>> 1;
         end
         phase <= phase + advance_sum + advance_carry;
-      end else if (pd_v & ~cpr_freeze) begin
-        freq  <= saturate_carry(freq_sum);
+      end else if (~cpr_freeze) begin
+        if (pd_v) begin
+          freq <= saturate_carry(freq_sum);
+        end
         phase <= phase + PHASE_W'(freq) + PHASE_W'(pd_proportional);
       end
     end
   end
 
-  // advance the phase half a step for the second sample
-  assign phase_ahead = phase + PHASE_W'(freq >>> 1);
+  // move the phase half a step either way
+  assign phase_ahead  = phase + PHASE_W'(freq >>> 1);
+  assign phase_behind = phase - PHASE_W'(freq >>> 1);
+
+  // Select by the pair that enters stage 2 at this edge. An odd pair's r1 was sampled half a cycle
+  // earlier than an even pair's, so an odd pair takes the phase for its r2 and the phase half a step
+  // back for its r1. The select comes from the aligner's registers and is applied after the adders.
+  assign index1 = pair_odd ? phase_behind[PHASE_W-1:PHASE_W-8] : phase[PHASE_W-1:PHASE_W-8];
+  assign index2 = pair_odd ? phase[PHASE_W-1:PHASE_W-8] : phase_ahead[PHASE_W-1:PHASE_W-8];
 
   // look up both phases (stage 13)
   always_ff @(posedge clk) begin
@@ -402,10 +418,10 @@ module sc_cpr
       c2 <= TRIG_W'(256);
       s2 <= '0;
     end else begin
-      c1 <= cosine(phase[PHASE_W-1:PHASE_W-8]);
-      s1 <= sine(phase[PHASE_W-1:PHASE_W-8]);
-      c2 <= cosine(phase_ahead[PHASE_W-1:PHASE_W-8]);
-      s2 <= sine(phase_ahead[PHASE_W-1:PHASE_W-8]);
+      c1 <= cosine(index1);
+      s1 <= sine(index1);
+      c2 <= cosine(index2);
+      s2 <= sine(index2);
     end
   end
 

@@ -13,7 +13,8 @@ module sc_pair_align
   output logic                       p_valid,
   output logic                       p_sof,
   output logic                       acq,
-  output logic                       ph
+  output logic                       ph,
+  output logic                       pair_odd
 );
 
   logic [2*SAMPLE_W-1:0] smp0;
@@ -57,6 +58,7 @@ module sc_pair_align
   assign second     = use_hold ? smp0 : smp1;
   assign pair_valid = start_even | (acq & (~start_odd | ph));
   assign pair_sof   = start_even | (ph & sof_pend);
+  assign pair_odd   = use_hold;
 
   // track the pair phase
   always_ff @(posedge clk) begin
