@@ -12,7 +12,8 @@
 #
 # The minimum delays take no credit for the top's 90 ps. The symbol outputs feed top_align registers,
 # so they leave the top half the period (50%). The synchronous reset and the rate select come from
-# single top registers near the rate mux and take 40%. Ring and scan links run between neighbouring
+# single top registers near the rate mux and take 40%. The rate select changes on a falling edge of
+# rx_clk_h and only while core_clk is stopped, so it is half a period away even at half rate. Ring and scan links run between neighbouring
 # partitions, so each side takes half of the period. Both sides together then leave the channel
 # the 240 ps of setup uncertainty, far more than a 10 um channel needs.
 
@@ -50,7 +51,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # port groups
-set core_inputs [get_ports {rx_sample* core_rst_n rate_half rate_pause* scan_in_core}]
+set core_inputs [get_ports {rx_sample* core_rst_n rate_half scan_in_core}]
 set core_outputs [get_ports {ted_error* sc_sym* scan_out_core}]
 set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_data* ring_out_ready scan_in_ring}]
 set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_data* scan_out_ring}]
@@ -77,7 +78,7 @@ set ring_outside [at_mean_arrival $ring_clock]
 if {$mode eq "shift"} {
   # Every data port is held to half the scan period each way, which is the tester's budget.
   set_input_delay {*}$core_outside -max [expr {0.5 * $scan_period}] $core_inputs
-  set_input_delay {*}$core_outside -min 0.0 [get_ports {core_rst_n rate_half rate_pause* scan_in_core}]
+  set_input_delay {*}$core_outside -min 0.0 [get_ports {core_rst_n rate_half scan_in_core}]
 
   # The samples come straight from the top's pins, which the tester holds still while shifting: they
   # change no earlier than half the scan period after a scan_clk edge. Their endpoints are the D
@@ -102,10 +103,10 @@ if {$mode eq "shift"} {
   set_output_delay {*}$core_outside -max [expr {0.5 * $core_period}] [get_ports sc_sym*]
   set_output_delay {*}$core_outside -min 0.0 [get_ports sc_sym*]
 
-  # The rate select and the pause count leave core_clk flops at the top, so they are timed as ordinary
-  # core_clk inputs and need no exception here or at the top.
-  set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports {core_rst_n rate_half rate_pause*}]
-  set_input_delay {*}$core_outside -min 0.0 [get_ports {core_rst_n rate_half rate_pause*}]
+  # The reset and the rate select are timed as ordinary core_clk inputs. The top times the rate select
+  # from its falling-edge register in rx_clk_h.
+  set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports {core_rst_n rate_half}]
+  set_input_delay {*}$core_outside -min 0.0 [get_ports {core_rst_n rate_half}]
 
   # north and south ring links
   set_input_delay {*}$ring_outside -max [expr {0.5 * $ring_period}] [get_ports {ring_rst_n ring_in_valid ring_in_data* ring_out_ready}]

@@ -216,16 +216,9 @@ set_max_delay -ignore_clock_latency $rx_f_period -from [get_ports ring_rst_n]
 # The reset synchronizer takes the asynchronous edge, so there is no hold check from the pin.
 set_false_path -hold -from [get_ports ring_rst_n]
 
-# The rate mux hands over between the receive clocks through two-flop synchronizers of the grant
-# and of each enable, bounded by one rx_clk_f period.
-set_max_delay -ignore_clock_latency $rx_f_period -from [get_clocks rx_clk_f] -to [get_clocks rx_clk_h]
-
-# The handover synchronizers stand in for a hold check between the receive clocks.
-set_false_path -hold -from [get_clocks rx_clk_f] -to [get_clocks rx_clk_h]
-
-# The half-rate enable returns to rx_clk_f through a falling-edge flop ahead of a two-flop synchronizer.
-# It changes with a rising edge of rx_clk_f and is taken half a period later, so the path keeps its
-# setup and hold checks between the receive clocks, and their slack bounds the skew of rx_clk_h.
+# The receive clocks have a fixed phase, rx_clk_h rising with every second rising edge of rx_clk_f.
+# Every signal between them changes on a falling edge and is taken on a rising one, or the other way
+# round, so the paths keep their setup and hold checks, and their slack bounds the skew of rx_clk_h.
 
 # The rate request leaves the ring register bank through a two-flop synchronizer in rx_clk_f,
 # bounded by one rx_clk_f period.
@@ -241,21 +234,13 @@ set_max_delay -ignore_clock_latency $rx_h_period -from [get_clocks rx_clk_h] -to
 # The synchronizer stands in for a hold check between the unrelated clocks.
 set_false_path -hold -from [get_clocks rx_clk_h] -to [get_clocks ring_clk]
 
-if {$mode eq "half"} {
-  # The pause count of the rate mux reaches the core clock through two-flop synchronizers and has
-  # settled long before the partitions read it, so one rx_clk_f period bounds it.
-  set_max_delay -ignore_clock_latency $rx_f_period -from [get_clocks rx_clk_f] -to [get_clocks $core_clock]
-
-  # The synchronizers stand in for a hold check, because rx_clk_f is not the master of this clock here.
-  set_false_path -hold -from [get_clocks rx_clk_f] -to [get_clocks $core_clock]
-}
-
 if {$mode ne "half"} {
-  # The half-rate enable changes only while the core clock is stopped and is taken into the core
-  # domain by a two-flop synchronizer, so one period of the faster clock bounds it.
+  # The rate select changes only while the core clock is stopped, at least 2.8 ns before its first
+  # full-rate edge, so one period of the faster clock bounds it. At half rate it is timed as it stands.
   set_max_delay -ignore_clock_latency [expr {min($core_period, $rx_h_period)}] -from [get_clocks rx_clk_h] -to [get_clocks $core_clock]
 
-  # The synchronizer stands in for a hold check, because rx_clk_h is not the master of this clock here.
+  # It holds for the whole pause after it changes, so there is no hold check while rx_clk_h is not the
+  # master of this clock.
   set_false_path -hold -from [get_clocks rx_clk_h] -to [get_clocks $core_clock]
 }
 

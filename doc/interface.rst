@@ -74,7 +74,6 @@ Port                  Dir Width Clock      Edge  Budget
 ``ring_clk``          in  1     clock      north
 ``ring_rst_n``        in  1     ring_clk   north input 50%
 ``rate_half``         in  1     core_clk   north input 40%
-``rate_pause``        in  4     core_clk   north input 40%
 ``rx_sample``         in  33    core_clk   west  input 702 ps (full),
                                                  1314 ps (half), min 40 ps
 ``ted_error``         out 10    core_clk   west  output 513.5 ps (full),
@@ -96,11 +95,10 @@ Port                  Dir Width Clock      Edge  Budget
 ===================== === ===== ========== ===== ==============================
 
 Both resets are synchronous and active low. ``rate_half`` is 1 at half rate
-and changes only at a rate change, after the fifth ``core_clk`` edge that
-follows the pause of the switch. ``rate_pause`` gives the length of that pause
-in ``rx_clk_f`` periods and has settled at least one cycle before ``rate_half``
-changes. The carrier loop counts on both, because it advances its phase by the
-pause and those five edges when it sees the change. ``sc_sym`` is
+and changes only while ``core_clk`` is stopped for a rate change, so the first
+edge after the pause sees it. The carrier loop counts on that, because it steps
+its phase by the pause at that edge, 7 ``rx_clk_f`` periods into half rate and
+4 out of it. ``sc_sym`` is
 {y2q, y2i, y1q, y1i}, 12 bits each, with y1i in [11:0]. It is valid when ``sc_sym_valid`` is set, which is
 every cycle once the aligner has acquired, and ``sc_sym_sof`` marks the first
 pair of a frame. ``ted_error`` holds between valid pairs and while

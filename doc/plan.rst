@@ -492,72 +492,68 @@ receive reset.
 Rate change
 ~~~~~~~~~~~
 
-You change the rate by writing the top's ``RATE`` register between frames. The
-switch from full to half rate runs as follows:
+You change the rate by writing the top's ``RATE`` register between frames.
+``rx_clk_h`` rises with every second rising edge of ``rx_clk_f``. Every signal
+between the two receive clocks changes on a falling edge of one and is taken on
+a rising edge of the other, or the other way round, half a period away, so each
+switch takes a fixed number of cycles. The switch from full to half rate runs as
+follows:
 
 1. The request is synchronized into ``rx_clk_f`` by two flops.
-2. The full-rate enable falls on the next falling edge of ``rx_clk_f``. The last
+2. The full-rate enable falls on a falling edge of ``rx_clk_f`` that follows a
+   rising edge without one of ``rx_clk_h``, which the rate mux tells from a
+   toggle in ``rx_clk_h`` taken on the falling edges of ``rx_clk_f``. The last
    full-rate pulse is complete, and ``core_clk`` stops low.
-3. The grant rises on the following rising edge of ``rx_clk_f`` and is
-   synchronized into ``rx_clk_h`` by two flops.
+3. The grant rises on the next falling edge of ``rx_clk_f`` and is synchronized
+   into ``rx_clk_h`` by two flops.
 4. The half-rate enable rises on the next falling edge of ``rx_clk_h``, and
    ``core_clk`` restarts with the next rising edge of ``rx_clk_h``.
 
 From the last full-rate rising edge to the first half-rate one, ``core_clk``
-pauses for one ``rx_clk_f`` period and two to three ``rx_clk_h`` periods
-(4.7 ns to 6.6 ns). The switch back withdraws the grant, lets the half-rate
-enable fall on a falling edge of ``rx_clk_h`` once the grant is seen there, waits
-until that is seen in ``rx_clk_f`` and raises the full-rate enable on a falling
-edge of ``rx_clk_f``. That pause is half an ``rx_clk_h`` period and two to three
-``rx_clk_f`` periods (2.8 ns to 3.8 ns). No phase of ``core_clk`` is shorter
-than the shorter input phase.
+pauses for exactly 7 ``rx_clk_f`` periods (6.6 ns). The switch back withdraws
+the grant, lets the half-rate enable fall on a falling edge of ``rx_clk_h`` once
+the grant is seen there, takes that into ``rx_clk_f`` on a falling edge and then
+through two flops, and raises the full-rate enable on a falling edge of
+``rx_clk_f``. That pause is exactly 4 ``rx_clk_f`` periods (3.8 ns). No phase of
+``core_clk`` is shorter than the shorter input phase.
 
-The mux enable reaches ``core_clk`` through a two-flop synchronizer, so the top
-sees the new rate after the second ``core_clk`` edge at the new rate and cuts if
-its writers are starting or running. The open frame is closed on the stream with
-the bad-frame beat, and output resumes at the next common frame start. The demux
-must send frames at the new rate from the switch on. The partitions get the rate
-three cycles later than the top, after the fifth edge at the new rate, and act
-on it at the sixth.
+The rate select is a copy of the half-rate enable. It changes only while
+``core_clk`` is stopped, 941 ps before the first half-rate edge and 2.8 ns before
+the first full-rate edge, so the writers and the partitions take it without a
+synchronizer and act on the new rate at the first edge after the pause. The
+writers cut if they are starting or running, and the open frame is closed on
+the stream with the bad-frame beat. The demux must send frames at the new rate
+from the switch on. The pairs of the last word captured before the pause reach
+the writers at the seventh edge after it. The writers are armed again at the
+eighth edge, once their cut words are written, without the quiet window, so the
+first frame whose first word is captured after the pause is written whole. A
+frame that began before the pause is not started. Its start either reaches
+the writers before they are armed, or comes with the odd pair that joins the
+last sample before the pause to the first one after it, which never carries the
+start flag.
 
 Every symbol of the first frame written after the switch must be decided as it
 was sent, with a carrier offset of up to 50 MHz (17 degrees a pair at full rate,
 34 at half rate). The pilots carry no known symbols and the loops are
 decision-directed, so the carrier phase must stay continuous through the switch.
-The carrier turns on through the pause while the NCO stands still, and the NCO
-steps by the old frequency term until the partition sees the new rate. With F
-the frequency term at full rate (the phase step of one ``rx_clk_f`` period) and
-p the pause in ``rx_clk_f`` periods, the five edges after the pause step by the
-old term, the sixth does not step, and the carrier turns by pF over the pause and
-by the new term at each edge. The NCO therefore falls behind by
+The carrier turns on through the pause while the NCO stands still. With F the
+frequency term at full rate (the phase step of one ``rx_clk_f`` period), the
+first edge after the pause therefore steps the phase by the whole pause,
 
 .. math::
 
-   pF + 5 \cdot 2F - 5F = (p + 5) F \quad \text{into half rate}, \qquad
-   pF + 5F - 5 \cdot 2F = (p - 5) F \quad \text{out of half rate},
+   7F = 8f - f \quad \text{into half rate}, \qquad
+   4F = 4 (f \ggg 1) \quad \text{out of half rate},
 
-and the partition adds that advance at the sixth edge, together with the new
-frequency term. It forms the product a cycle earlier from the term then held, as
-two carry-save rows, so that stage 12 adds them like its own step. The advance
-assumes that the NCO stepped at all five edges, which it does unless
-``cpr_freeze`` is set. The pairs taken between the pause and the advance are turned by
-up to about 170 degrees and fall in the cut frame.
-
-The rate mux counts the pause (``rate_pause``) on the ``rx_clk_f`` side. The
-half-rate enable changes on a falling edge of ``rx_clk_h``, which comes with a
-rising edge of ``rx_clk_f``, so ``rx_clk_f`` takes it on its falling edge first,
-half a period from the change, and then through two flops. That path is timed
-between the receive clocks, so the enable is seen at the same ``rx_clk_f``
-edge for any skew of ``rx_clk_h`` within the limits of the Dacite-PTD
-integration guide. Into half rate the count runs from the grant until the
-half-rate enable is seen, which equals the pause. Out of half rate the pause is
-always four cycles, and the count is set to four. The count crosses into
-``core_clk`` through two-flop synchronizers and has settled a cycle before the
-partitions read it. Note that the loops do not absorb an error of one
-``rx_clk_f`` period, 17 degrees at 50 MHz, with the default gains. The rule is
-tested by ``+test=ratecarrier``, also with ``rx_clk_h`` 15 ps early and late,
-and the reference model checks the advance for pauses of five to seven cycles
-into half rate and three and four out of it.
+with f the frequency term before the edge, and rescales the frequency term to
+the new cycle length, whatever the valid and freeze bits are. That edge takes no
+phase error. The phase of the first word after the pause is then as if the NCO
+had run through the pause. Note that the loops do not absorb an error of one
+``rx_clk_f`` period, 17 degrees at 50 MHz, with the default gains, so the pauses
+must be exact. The rule is tested by ``+test=ratecarrier``, also with
+``rx_clk_h`` 15 ps early and late, and by ``+test=ratechange`` with frames that
+start from 6 words before to 16 words after the pause. The reference model
+checks the step for both pauses.
 
 Resets
 ------
@@ -761,7 +757,7 @@ Pins
 
 The partition's pins follow the data flow. Samples come in and the timing error
 goes out on its west edge, and symbols go out on its east edge. Clocks, resets,
-``rate_half``, ``rate_pause``, ``ring_in*`` and scan are on its north edge and
+``rate_half``, ``ring_in*`` and scan are on its north edge and
 ``ring_out*`` on its south edge, so the ring hops across each channel. The top
 has the sample and timing error buses with the receive clocks and reset on its
 west edge, the stream with ``host_clk`` and ``host_rst_n`` on its east edge, and

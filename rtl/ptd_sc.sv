@@ -8,7 +8,6 @@ module ptd_sc
   input  logic                 ring_clk,
   input  logic                 ring_rst_n,
   input  logic                 rate_half,
-  input  logic [3:0]           rate_pause,
   input  logic [RX_WORD_W-1:0] rx_sample,
   output logic [TED_W-1:0]     ted_error,
   output logic [4*SYM_W-1:0]   sc_sym,
@@ -118,18 +117,19 @@ module ptd_sc
   end
 
   sc_pair_align u_pair_align (
-    .clk      (core_clk),
-    .rst_n    (core_rst_n),
-    .in_q     (in_q),
-    .p_r1_i   (p_r1_i),
-    .p_r1_q   (p_r1_q),
-    .p_r2_i   (p_r2_i),
-    .p_r2_q   (p_r2_q),
-    .p_valid  (p_valid),
-    .p_sof    (p_sof),
-    .acq      (acq),
-    .ph       (ph),
-    .pair_odd (pair_odd)
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .rate_half (rate_half),
+    .in_q      (in_q),
+    .p_r1_i    (p_r1_i),
+    .p_r1_q    (p_r1_q),
+    .p_r2_i    (p_r2_i),
+    .p_r2_q    (p_r2_q),
+    .p_valid   (p_valid),
+    .p_sof     (p_sof),
+    .acq       (acq),
+    .ph        (ph),
+    .pair_odd  (pair_odd)
   );
 
   sc_derotate u_derotate (
@@ -246,7 +246,6 @@ module ptd_sc
     .clk        (core_clk),
     .rst_n      (core_rst_n),
     .rate_half  (rate_half),
-    .rate_pause (rate_pause),
     .valid_8    (sc_sym_valid),
     .dec1_i     (dec1_i),
     .dec1_q     (dec1_q),

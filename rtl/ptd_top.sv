@@ -39,7 +39,8 @@ module ptd_top
   output logic [4:0]           scan_out
 );
 
-  localparam int PTR_W = SRAM_ADDR_W + 1;
+  localparam int PTR_W       = SRAM_ADDR_W + 1;
+  localparam int RATE_SETTLE = 6;
 
   typedef enum logic [2:0] {
     WRITE_IDLE,
@@ -56,7 +57,6 @@ module ptd_top
   logic host_clk_tree;
   logic ring_clk_tree;
   logic sel_half;
-  logic [3:0] rate_pause_rx;
   logic rate_half_req;
   logic rx_f_rst_n;
   logic rx_h_rst_n;
@@ -74,9 +74,6 @@ module ptd_top
   logic [3:0][4*SYM_W-1:0] sc_sym;
   logic [3:0]              sc_sym_valid;
   logic [3:0]              sc_sym_sof;
-  logic                    rate_half;
-  logic [2:0]              rate_delay_q;
-  logic [3:0]              rate_pause;
 
   // ring links, link 0 leaves the top node
   logic [4:0]              ring_valid;
@@ -108,6 +105,8 @@ module ptd_top
   write_state_t                write_state_q;
   write_state_t                write_state_next;
   logic [6:0]                  quiet_q;
+  logic                        rate_wait_q;
+  logic [2:0]                  rate_settle_q;
   logic [5:0]                  skew_q;
   logic                        fill_settled_q;
   logic [PTR_W-1:0]            lead_q;
@@ -155,8 +154,7 @@ module ptd_top
     .rx_h_clk_tree (rx_h_clk_tree),
     .host_clk_tree (host_clk_tree),
     .ring_clk_tree (ring_clk_tree),
-    .sel_half      (sel_half),
-    .rate_pause    (rate_pause_rx)
+    .sel_half      (sel_half)
   );
 
   top_reset u_reset (
@@ -179,40 +177,15 @@ module ptd_top
     .xing_host_rst_n (xing_host_rst_n)
   );
 
-  // The mux select changes only while core_clk is stopped, so its synchronized copy is the rate in effect.
-  cdc_sync u_rate_sync (
-    .clk   (core_clk),
-    .rst_n (core_rst_n),
-    .d     (sel_half),
-    .q     (rate_half)
-  );
-
+  // The rate select changes only while core_clk is stopped, a whole rx_clk_f cycle or more before the
+  // next edge, so the writers and the partitions take it without a synchronizer and act on the new rate
+  // at the first edge after the pause.
+  // The seen rate follows through a reset too, so that a reset at half rate is not taken for a switch.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      rate_seen_q <= 1'b0;
-    end else begin
-      rate_seen_q <= rate_half;
-    end
+    rate_seen_q <= sel_half;
   end
 
-  assign rate_change = rate_half ^ rate_seen_q;
-
-  // The pause count changes only around a rate switch, and the partitions read it once it has settled.
-  cdc_sync #(
-    .WIDTH (4)
-  ) u_pause_sync (
-    .clk   (core_clk),
-    .rst_n (core_rst_n),
-    .d     (rate_pause_rx),
-    .q     (rate_pause)
-  );
-
-  // Pass the rate to the partitions three cycles after the writers. Into half rate the pause count is
-  // final only after the first half-rate edge, and this way it has settled a cycle before the partitions
-  // see the rate change. The delay needs no reset, because the core reset outlasts it.
-  always_ff @(posedge core_clk) begin
-    rate_delay_q <= {rate_delay_q[1:0], rate_half};
-  end
+  assign rate_change = sel_half ^ rate_seen_q;
 
   // register ring, top node first
   ring_node u_ring (
@@ -267,8 +240,7 @@ module ptd_top
     .core_rst_n     (core_rst_n),
     .ring_clk       (ring_clk_tree),
     .ring_rst_n     (ring_rst_n_sync),
-    .rate_half      (rate_delay_q[2]),
-    .rate_pause     (rate_pause),
+    .rate_half      (sel_half),
     .rx_sample      (rx_sample0),
     .ted_error      (ted_error0),
     .sc_sym         (sc_sym[0]),
@@ -292,8 +264,7 @@ module ptd_top
     .core_rst_n     (core_rst_n),
     .ring_clk       (ring_clk_tree),
     .ring_rst_n     (ring_rst_n_sync),
-    .rate_half      (rate_delay_q[2]),
-    .rate_pause     (rate_pause),
+    .rate_half      (sel_half),
     .rx_sample      (rx_sample1),
     .ted_error      (ted_error1),
     .sc_sym         (sc_sym[1]),
@@ -317,8 +288,7 @@ module ptd_top
     .core_rst_n     (core_rst_n),
     .ring_clk       (ring_clk_tree),
     .ring_rst_n     (ring_rst_n_sync),
-    .rate_half      (rate_delay_q[2]),
-    .rate_pause     (rate_pause),
+    .rate_half      (sel_half),
     .rx_sample      (rx_sample2),
     .ted_error      (ted_error2),
     .sc_sym         (sc_sym[2]),
@@ -342,8 +312,7 @@ module ptd_top
     .core_rst_n     (core_rst_n),
     .ring_clk       (ring_clk_tree),
     .ring_rst_n     (ring_rst_n_sync),
-    .rate_half      (rate_delay_q[2]),
-    .rate_pause     (rate_pause),
+    .rate_half      (sel_half),
     .rx_sample      (rx_sample3),
     .ted_error      (ted_error3),
     .sc_sym         (sc_sym[3]),
@@ -465,6 +434,26 @@ module ptd_top
     end
   end
 
+  // Hold the writers back after a rate switch until the pairs captured before the pause have left the
+  // partitions, and arm them then without the quiet window, so that a frame starting right after the
+  // pause is written. The last word before the pause reaches the writers with the seventh edge after it.
+  always_ff @(posedge core_clk) begin
+    if (!xing_core_rst_n) begin
+      rate_wait_q   <= 1'b0;
+      rate_settle_q <= '0;
+    end else if (rate_change) begin
+      rate_wait_q   <= 1'b1;
+      rate_settle_q <= '0;
+    end else begin
+      if (write_state_next == WRITE_ARMED) begin
+        rate_wait_q <= 1'b0;
+      end
+      if (rate_settle_q != 3'(RATE_SETTLE)) begin
+        rate_settle_q <= rate_settle_q + 1'b1;
+      end
+    end
+  end
+
   // follow the furthest write pointer
   always_comb begin
     lead_step = 1'b0;
@@ -515,12 +504,14 @@ module ptd_top
     write_state_next = write_state_q;
     case (write_state_q)
       WRITE_IDLE: begin
-        if (quiet_q > 7'(MAX_SKEW)) begin
+        if (rate_wait_q ? rate_settle_q == 3'(RATE_SETTLE) : quiet_q > 7'(MAX_SKEW)) begin
           write_state_next = WRITE_ARMED;
         end
       end
       WRITE_ARMED: begin
-        if (|align_start && all_started) begin
+        if (rate_change) begin
+          write_state_next = WRITE_IDLE;
+        end else if (|align_start && all_started) begin
           write_state_next = WRITE_RUN;
         end else if (|align_start) begin
           write_state_next = WRITE_SKEW;

@@ -6,7 +6,6 @@ module sc_cpr
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        rate_half,
-  input  logic [3:0]                  rate_pause,
   input  logic                        valid_8,
   input  logic signed [2:0]           dec1_i,
   input  logic signed [2:0]           dec1_q,
@@ -40,7 +39,6 @@ module sc_cpr
   localparam int DIGITS    = (DEROT_W + 1) / 2;
   localparam int PRODUCT_W = DEROT_W + ENCODE_W;
   localparam int PD_W      = PRODUCT_W + 1;
-  localparam int RATE_LAG  = 5;
 
   logic signed [ENCODE_W-1:0]  rh1_i;
   logic signed [ENCODE_W-1:0]  rh1_q;
@@ -73,11 +71,11 @@ module sc_cpr
   logic [PHASE_W-1:0]          phase_behind;
   logic [7:0]                  index1;
   logic [7:0]                  index2;
-  logic signed [PHASE_W-1:0]   full_step;
-  logic signed [5:0]           missed_steps;
-  logic [2*PHASE_W-1:0]        advance_next;
-  logic [PHASE_W-1:0]          advance_sum;
-  logic [PHASE_W-1:0]          advance_carry;
+  logic                        rate_change;
+  logic [PHASE_W-1:0]          step_a;
+  logic [PHASE_W-1:0]          step_b;
+  logic                        step_carry;
+  logic [PHASE_W-1:0]          phase_next;
 
   function automatic logic signed [PHASE_W-1:0] saturate_wide(input logic signed [PD_W-1:0] value);
     if (value[PD_W-1:PHASE_W-1] == {(PD_W-PHASE_W+1){value[PD_W-1]}}) begin
@@ -345,38 +343,29 @@ module sc_cpr
   assign freq_sum    = (PHASE_W+1)'(freq) + (PHASE_W+1)'(pd_integral);
   assign freq_double = (PHASE_W+1)'(freq) <<< 1;
 
-  // Count the full-rate steps that the oscillator misses over a switch away from the current rate.
-  // rate_half changes RATE_LAG edges after the pause of core_clk, so the NCO steps at the old rate over
-  // those edges and not at all at the edge that sees the change. Into half rate it falls behind by
-  // rate_pause + RATE_LAG steps, and out of half rate by rate_pause - RATE_LAG.
-  assign full_step    = rate_half ? freq >>> 1 : freq;
-  assign missed_steps = rate_half ? $signed({2'b00, rate_pause}) - 6'(RATE_LAG)
-                                  : $signed({2'b00, rate_pause}) + 6'(RATE_LAG);
+  // Step over the pause at the first edge after it. rate_half changes only while core_clk is stopped,
+  // and the pause is 7 rx_clk_f cycles into half rate and 4 out of it, so that edge steps by 7 times
+  // the full-rate term (8 f - f) into half rate and by 4 (f >>> 1) out of it, and takes no phase error.
+  assign rate_change = rate_half != rate_d;
 
-  sc_multiplier #(
-    .TERMS      (1),
-    .A_W        (PHASE_W),
-    .B_W        (6),
-    .SUM_W      (PHASE_W),
-    .CARRY_SAVE (1'b1)
-  ) u_advance (
-    .a      (full_step),
-    .b      (missed_steps),
-    .negate (1'b0),
-    .sum    (advance_next)
-  );
-
-  // The advance is formed every cycle from the frequency before the edge, a cycle ahead of its use,
-  // and kept as two rows so that stage 12 adds it like its own step. It needs no reset.
-  always_ff @(posedge clk) begin
-    advance_sum   <= advance_next[PHASE_W-1:0];
-    advance_carry <= advance_next[2*PHASE_W-1:PHASE_W];
+  always_comb begin
+    if (rate_change) begin
+      step_a     = rate_half ? PHASE_W'(freq) << 3 : PHASE_W'(freq >>> 1) << 2;
+      step_b     = rate_half ? ~PHASE_W'(freq) : '0;
+      step_carry = rate_half;
+    end else begin
+      step_a     = PHASE_W'(freq);
+      step_b     = PHASE_W'(pd_proportional);
+      step_carry = 1'b0;
+    end
   end
 
+  assign phase_next = phase + step_a + step_b + PHASE_W'(step_carry);
+
   // update the loop filter and oscillator (stage 12)
-  // A rate change rescales the frequency to the new cycle length and advances the phase by the missed
-  // steps, whatever the error, valid and freeze bits. Otherwise the phase steps in every cycle, with or
-  // without a pair, because the carrier keeps turning through a gap in the pairs.
+  // A rate change rescales the frequency to the new cycle length, whatever the error, valid and freeze
+  // bits. Otherwise the phase steps in every cycle, with or without a pair, because the carrier keeps
+  // turning through a gap in the pairs.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rate_d <= 1'b0;
@@ -384,18 +373,18 @@ module sc_cpr
       phase  <= '0;
     end else begin
       rate_d <= rate_half;
-      if (rate_half != rate_d) begin
+      if (rate_change) begin
         if (rate_half) begin
           freq <= saturate_carry(freq_double);
         end else begin
           freq <= freq >>> 1;
         end
-        phase <= phase + advance_sum + advance_carry;
+        phase <= phase_next;
       end else if (~cpr_freeze) begin
         if (pd_v) begin
           freq <= saturate_carry(freq_sum);
         end
-        phase <= phase + PHASE_W'(freq) + PHASE_W'(pd_proportional);
+        phase <= phase_next;
       end
     end
   end

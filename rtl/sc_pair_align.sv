@@ -5,6 +5,7 @@ module sc_pair_align
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       rate_half,
   input  logic [RX_WORD_W-1:0]       in_q,
   output logic signed [SAMPLE_W-1:0] p_r1_i,
   output logic signed [SAMPLE_W-1:0] p_r1_q,
@@ -31,6 +32,8 @@ module sc_pair_align
   logic [2*SAMPLE_W-1:0] second;
   logic                  pair_valid;
   logic                  pair_sof;
+  logic                  rate_q;
+  logic                  resumed_q;
 
   // split the input word
   assign smp0 = in_q[2*SAMPLE_W-1:0];
@@ -57,8 +60,20 @@ module sc_pair_align
   assign first      = use_hold ? hold : smp0;
   assign second     = use_hold ? smp0 : smp1;
   assign pair_valid = start_even | (acq & (~start_odd | ph));
-  assign pair_sof   = start_even | (ph & sof_pend);
+  assign pair_sof   = (start_even | (ph & sof_pend)) & ~(use_hold & resumed_q);
   assign pair_odd   = use_hold;
+
+  // An odd pair formed in the first cycle after a rate switch joins a sample from before the pause to
+  // one after it. Its frame began at the old rate, so it never starts a frame.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rate_q    <= 1'b0;
+      resumed_q <= 1'b0;
+    end else begin
+      rate_q    <= rate_half;
+      resumed_q <= rate_half ^ rate_q;
+    end
+  end
 
   // track the pair phase
   always_ff @(posedge clk) begin

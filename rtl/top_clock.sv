@@ -8,9 +8,7 @@ module top_clock (
   input  logic scan_clk,
   input  logic test_mode,
   input  logic rx_f_rst_n,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic rx_h_rst_n,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic rate_half_req,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic scan_en,
@@ -20,16 +18,20 @@ module top_clock (
   output logic rx_h_clk_tree,
   output logic host_clk_tree,
   output logic ring_clk_tree,
-  output logic sel_half,
-  output logic [3:0] rate_pause
+  output logic sel_half
 );
 
   // The rx_clk_f side owns the switch. It stops its own clock, then grants rx_clk_h, and withdraws the
   // grant only after rx_clk_h has shown that it runs, so a request that turns back in mid-switch
-  // cannot enable both clocks. The rx_clk_h registers only follow the grant and need no reset.
+  // cannot enable both clocks. rx_clk_h rises with every second rising edge of rx_clk_f, and every
+  // signal between the two clocks changes on a falling edge of one of them and is taken half a period
+  // later, so each pause has a fixed length: 7 rx_clk_f cycles into half rate and 4 out of it.
   // scan_en is not used because the test mux selects scan_clk in test mode.
 
   logic half_request;
+  logic half_toggle;
+  logic half_toggle_seen;
+  logic half_rose;
   logic half_grant;
   logic half_grant_sync;
   logic enable_full;
@@ -63,10 +65,26 @@ module top_clock (
     .q     (half_enabled_sync)
   );
 
-  // Grant rx_clk_h once the full-rate enable is low. The reset value is the request itself, so a
-  // receive reset alone keeps the rate in effect, and the joint reset reaches full rate through the
-  // cleared request.
-  always_ff @(posedge rx_f_clk_tree) begin
+  // follow the phase of rx_clk_h
+  always_ff @(posedge rx_h_clk_tree) begin
+    if (!rx_h_rst_n) begin
+      half_toggle <= 1'b0;
+    end else begin
+      half_toggle <= !half_toggle;
+    end
+  end
+
+  always_ff @(negedge rx_f_clk_tree) begin
+    half_toggle_seen <= half_toggle;
+  end
+
+  // At a falling edge of rx_clk_f, tell whether rx_clk_h rose with the rising edge before it.
+  assign half_rose = half_toggle ^ half_toggle_seen;
+
+  // Grant rx_clk_h on a falling edge once the full-rate enable is low. The reset value is the request
+  // itself, so a receive reset alone keeps the rate in effect, and the joint reset reaches full rate
+  // through the cleared request.
+  always_ff @(negedge rx_f_clk_tree) begin
     if (!rx_f_rst_n) begin
       half_grant <= half_request;
     end else if (half_grant) begin
@@ -76,9 +94,11 @@ module top_clock (
     end
   end
 
-  // switch the full-rate enable while rx_clk_f is low
+  // Stop rx_clk_f only after a rising edge that rx_clk_h did not share, so that the grant reaches
+  // rx_clk_h two rx_clk_f cycles before a rising edge there. The phase stays unknown while the receive
+  // reset holds its toggle, and the stop then comes at once.
   always_ff @(negedge rx_f_clk_tree) begin
-    enable_full <= !half_request & !half_grant & !half_enabled_sync;
+    enable_full <= !(half_request & (!enable_full | !half_rose)) & !half_grant & !half_enabled_sync;
   end
 
   // bring the grant and the full-rate enable into rx_clk_h
@@ -97,22 +117,11 @@ module top_clock (
   );
 
   // switch the half-rate enable while rx_clk_h is low
+  // The rate select is a copy of the enable, so that its loads in the core clock leave the enable at
+  // the rate mux gate alone.
   always_ff @(negedge rx_h_clk_tree) begin
     enable_half <= half_grant_sync & !full_enabled_sync;
-  end
-
-  assign sel_half = enable_half;
-
-  // Count the pause of core_clk in rx_clk_f cycles for the carrier loops. Into half rate the count runs
-  // from the grant until the half-rate enable is seen, which equals the pause. Out of half rate the
-  // stop of rx_clk_h is seen only through its synchronizer, which always takes it at the same edge, so
-  // the pause is four cycles. The count is set while rx_clk_f drives core_clk and needs no reset.
-  always_ff @(posedge rx_f_clk_tree) begin
-    if (enable_full) begin
-      rate_pause <= 4'd4;
-    end else if (!half_enabled_sync) begin
-      rate_pause <= half_grant ? rate_pause + 1'b1 : 4'd0;
-    end
+    sel_half    <= half_grant_sync & !full_enabled_sync;
   end
 
   // select the rate

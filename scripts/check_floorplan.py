@@ -23,7 +23,7 @@ TARGETS = {
             ("west", ["rx_sample*", "ted_error*"]),
             ("east", ["sc_sym*"]),
             ("south", ["ring_out*"]),
-            ("north", ["core_clk", "ring_clk", "core_rst_n", "ring_rst_n", "rate_half", "rate_pause*", "ring_in*", "scan*"]),
+            ("north", ["core_clk", "ring_clk", "core_rst_n", "ring_rst_n", "rate_half", "ring_in*", "scan*"]),
         ],
         "chains": {"core_clk": ("scan_in_core", "scan_out_core"), "ring_clk": ("scan_in_ring", "scan_out_ring")},
     },

@@ -197,7 +197,7 @@ module {sram} (input wclk, input wen_in, input [6:0] waddr_in, input [63:0] wdat
 endmodule
 (* blackbox *)
 module ptd_sc (input core_clk, input core_rst_n, input ring_clk, input ring_rst_n, input rate_half,
-  input [3:0] rate_pause, input [32:0] rx_sample, output [9:0] ted_error, output [47:0] sc_sym,
+  input [32:0] rx_sample, output [9:0] ted_error, output [47:0] sc_sym,
   output sc_sym_valid, output sc_sym_sof, input ring_in_valid, input [27:0] ring_in_data, output ring_in_ready,
   output ring_out_valid, output [27:0] ring_out_data, input ring_out_ready, input scan_en, input scan_in_core,
   input scan_in_ring, output scan_out_core, output scan_out_ring);

@@ -38,7 +38,7 @@ output_pct = [0.0, 50.0]
 
 # The other inputs come from the top's or the neighbouring partitions' flops, which shift too.
 [[timing.port]]
-name = ["core_rst_n", "rate_half", "rate_pause*", "scan_in*", "ring_rst_n", "ring_in*", "ring_out_ready"]
+name = ["core_rst_n", "rate_half", "scan_in*", "ring_rst_n", "ring_in*", "ring_out_ready"]
 modes = ["shift"]
 input_pct = [0.0, 50.0]
 
@@ -71,7 +71,7 @@ modes = ["full", "half"]
 output_pct = [0.0, 50.0]
 
 [[timing.port]]
-name = ["core_rst_n", "rate_half", "rate_pause*"]
+name = ["core_rst_n", "rate_half"]
 modes = ["full", "half"]
 input_pct = [0.0, 40.0]
 

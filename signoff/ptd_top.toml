@@ -3,6 +3,9 @@
 include = "signoff/ptd_top.limits.toml"
 design = "design.json"
 
+# The demux's PHY divides rx_clk_h from rx_clk_f, and the constraints time every path between them.
+related_clocks = [["rx_clk_f", "rx_clk_h"]]
+
 # where the partition's views are read from
 [vars]
 sc_views = "build/ptd_sc"
@@ -69,10 +72,10 @@ reason = "the core reset reaches each partition's ring node through the partitio
 
 [[crossing]]
 scheme = "reset"
-from = ["u_reset.u_core_sync.chain_q", "u_reset.u_host_sync.chain_q"]
-to = ["u_reset.u_core_host_sync.chain_q", "u_reset.u_host_core_sync.chain_q"]
+from = ["u_reset.u_core_sync.chain_q", "u_reset.u_host_sync.chain_q", "u_reset.u_host_core_sync.chain_q"]
+to = ["u_reset.u_core_host_sync.chain_q", "u_reset.u_host_core_sync.chain_q", "u_reset.u_host_return_sync.chain_q"]
 modes = ["full", "half"]
-reason = "each side of the SRAM crossing is also reset by the other side's synchronized reset, again through two flops"
+reason = "each side of the SRAM crossing is also reset by the other side's synchronized reset, and the host side by its own reset returned from core_clk, again through two flops each"
 
 # rate mux handshake between the receive clocks
 [[crossing]]
@@ -82,18 +85,14 @@ reason = "rate request of the ring register bank, two flops in rx_clk_f"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clock.half_grant"]
-reason = "grant of the half-rate clock, two flops in rx_clk_h"
+from = ["u_clock.sel_half"]
+to = ["u_regs.u_status_sync.stage_q"]
+reason = "the rate in effect for the status register, two flops in ring_clk"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["u_clock.enable_full", "u_clock.sel_half"]
-reason = "each rate mux enable is seen from the other receive clock through two flops, and the half-rate enable as the rate in the core clock and the ring clock through two flops"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_clock.rate_pause"]
-reason = "pause count of the rate mux, two flops per bit in the core clock. It changes only during a rate switch, at the latest one rx_clk_f cycle after the first core edge at the new rate, and the partitions read it only at the fifth edge after the pause, once the synchronizers hold the final count, so a mix of old and new bits is never used"
+scheme = "other"
+from = ["u_clock.sel_half"]
+reason = "the rate select into the core clock, taken without a synchronizer by the writers and the partitions. It changes on a falling edge of rx_clk_h only while core_clk is stopped, 941 ps before the first half-rate edge and 2.8 ns before the first full-rate edge, and the half mode times it as a half-cycle path; the testbench asserts that it never changes while core_clk runs"
 
 # alignment buffer pointers
 [[crossing]]

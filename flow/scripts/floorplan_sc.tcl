@@ -47,7 +47,7 @@ place_pin -pin_name core_clk -layer M5 -location [list [expr {$die_width / 2}] $
 set_io_pin_constraint -pin_names [get_ports {rx_sample* ted_error*}] -region left:*
 set_io_pin_constraint -pin_names [get_ports sc_sym*] -region right:*
 set_io_pin_constraint -pin_names [get_ports ring_out*] -region bottom:*
-set_io_pin_constraint -pin_names [get_ports {core_clk ring_clk core_rst_n ring_rst_n rate_half rate_pause* ring_in* scan*}] \
+set_io_pin_constraint -pin_names [get_ports {core_clk ring_clk core_rst_n ring_rst_n rate_half ring_in* scan*}] \
   -region top:*
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 

@@ -232,7 +232,6 @@ module four_state_tb;
     .ring_clk      (ring_clk),
     .ring_rst_n    (ring_rst_n),
     .rate_half     (1'b0),
-    .rate_pause    (4'd4),
     .rx_sample     (rx_sample[0]),
     .ted_error     (ted_error),
     .sc_sym        (sc_sym),

@@ -13,7 +13,6 @@ module ptd_sc (
   input  wire        ring_clk,
   input  wire        ring_rst_n,
   input  wire        rate_half,
-  input  wire [3:0]  rate_pause,
   input  wire [32:0] rx_sample,
   output reg  [9:0]  ted_error,
   output reg  [47:0] sc_sym,
@@ -43,7 +42,6 @@ module ptd_sc (
   reg        core_rst_n_late;
   reg        ring_rst_n_late;
   reg        rate_half_late;
-  reg [3:0]  rate_pause_late;
   reg        ring_in_valid_late;
   reg [27:0] ring_in_data_late;
   reg        ring_out_ready_late;
@@ -90,7 +88,6 @@ module ptd_sc (
   always @(core_rst_n) core_rst_n_late <= #(input_ps) core_rst_n;
   always @(ring_rst_n) ring_rst_n_late <= #(input_ps) ring_rst_n;
   always @(rate_half) rate_half_late <= #(input_ps) rate_half;
-  always @(rate_pause) rate_pause_late <= #(input_ps) rate_pause;
   always @(ring_in_valid) ring_in_valid_late <= #(input_ps) ring_in_valid;
   always @(ring_in_data) ring_in_data_late <= #(input_ps) ring_in_data;
   always @(ring_out_ready) ring_out_ready_late <= #(input_ps) ring_out_ready;
@@ -101,7 +98,6 @@ module ptd_sc (
     .ring_clk       (ring_clk_late),
     .ring_rst_n     (inputs_late ? ring_rst_n_late : ring_rst_n),
     .rate_half      (inputs_late ? rate_half_late : rate_half),
-    .rate_pause     (inputs_late ? rate_pause_late : rate_pause),
     .rx_sample      (rx_sample),
     .ted_error      (ted_error_rtl),
     .sc_sym         (sc_sym_rtl),

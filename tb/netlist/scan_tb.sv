@@ -29,7 +29,6 @@ module scan_tb;
   logic                 ring_out_ready = 1'b1;
   logic                 m_axis_tready = 1'b1;
   logic                 rate_half = 1'b0;
-  logic [3:0]           rate_pause = 4'd4;
   int                   toggle;
   int                   seed;
 
@@ -90,7 +89,6 @@ module scan_tb;
     .ring_clk      (scan_clk),
     .ring_rst_n    (1'b1),
     .rate_half     (rate_half),
-    .rate_pause    (rate_pause),
     .rx_sample     (rx_sample[0]),
     .ted_error     (),
     .sc_sym        (),
@@ -154,7 +152,6 @@ module scan_tb;
         ring_out_ready = $urandom;
         m_axis_tready = $urandom;
         rate_half = $urandom;
-        rate_pause = $urandom;
       end
       if (cycle % 2000 == 0) begin
         $display("scan_tb: cycle %0d", cycle);
