@@ -1,6 +1,7 @@
 # Reference model self-check
 
 import argparse
+import multiprocessing
 import sys
 
 import numpy as np
@@ -8,7 +9,7 @@ import numpy as np
 from channel import Channel
 from gen_vectors import LEAD_LINES, SCENARIOS, SIZE_LIMIT, TAIL_LINES, VECTORS, header
 from link import Stream, decide, run_rate_switches, run_subcarrier, score
-from ptd_model import RATE_LAG, Partition, pack_symbol_word, read_package
+from ptd_model import PAUSE_INTO_HALF, PAUSE_OUT_OF_HALF, Partition, pack_symbol_word, read_package
 from top_frames import axi_frames, read_hex
 
 failures = []
@@ -88,29 +89,112 @@ def check_lock():
         check(quality["symbol_errors_after_lock"] == 0, f"{label}: {quality['symbol_errors_after_lock']} symbol errors after lock")
 
 
+def wrong_pairs(result):
+    symbols = np.array(result["symbols"])
+    count = len(symbols)
+    return ((decide(symbols[:, 1]) != result["s1"][:count].real)
+            | (decide(symbols[:, 2]) != result["s1"][:count].imag)
+            | (decide(symbols[:, 3]) != result["s2"][:count].real)
+            | (decide(symbols[:, 4]) != result["s2"][:count].imag))
+
+
+def phase_jump(error, edge, edges=8):
+    moves = 360 * ((error[edge + 1:edge + 1 + edges] - error[edge] + 0.5) % 1.0 - 0.5)
+    return moves[np.argmax(np.abs(moves))]
+
+
 def check_rate_switch():
     print("carrier phase across rate switches")
-    switches = [(5000, 1, 5), (5700, 0, 3), (6400, 1, 6), (7100, 0, 4), (7800, 1, 7), (8500, 0, 4)]
+    switches = [(5000, 1), (5700, 0), (6400, 1), (7100, 0), (7800, 1), (8500, 0)]
     lines = 9200
     result = run_rate_switches(switches, lines)
-    error = result["error"]
     symbols = np.array(result["symbols"])
-    wrong = ((decide(symbols[:, 1]) != result["s1"][:len(symbols)].real)
-             | (decide(symbols[:, 2]) != result["s1"][:len(symbols)].imag)
-             | (decide(symbols[:, 3]) != result["s2"][:len(symbols)].real)
-             | (decide(symbols[:, 4]) != result["s2"][:len(symbols)].imag))
-    bounds = [edge for edge, _, _ in switches] + [lines]
-    for (edge, into_half, pause), end in zip(switches, bounds[1:]):
-        jump = 360 * ((error[edge + RATE_LAG + 1] - error[edge] + 0.5) % 1.0 - 0.5)
+    wrong = wrong_pairs(result)
+    bounds = [edge for edge, _ in switches] + [lines]
+    for (edge, into_half), end in zip(switches, bounds[1:]):
+        jump = phase_jump(result["error"], edge)
         settled = (symbols[:, 0] >= edge + 300) & (symbols[:, 0] < end)
+        pause = PAUSE_INTO_HALF if into_half else PAUSE_OUT_OF_HALF
         label = f"{'into' if into_half else 'out of'} half rate, pause {pause} cycles"
-        check(abs(jump) < 2.0, f"{label}: phase error moves {jump:.1f} degrees over the switch")
+        check(abs(jump) < 2.0, f"{label}: phase error moves up to {jump:+.1f} degrees over 8 edges from the pause")
         check(not wrong[settled].any(), f"{label}: {int(wrong[settled].sum())} wrong pairs from 300 cycles on")
 
-    # a pause counted one cycle long leaves one full-rate step of 17 degrees
-    result = run_rate_switches(switches[:1], 5700, estimate_error=1)
-    jump = 360 * ((result["error"][5000 + RATE_LAG + 1] - result["error"][5000] + 0.5) % 1.0 - 0.5)
-    check(abs(jump - 16.9) < 2.0, f"pause counted one cycle long: phase error moves {jump:.1f} degrees")
+    # a pause one cycle longer than the fixed one leaves the NCO one full-rate step of 17 degrees behind
+    result = run_rate_switches(switches[:1], 5700, pause_error=1)
+    jump = phase_jump(result["error"], 5000)
+    check(abs(jump + 16.9) < 2.0, f"pause one cycle longer than {PAUSE_INTO_HALF}: phase error moves {jump:+.1f} degrees")
+
+
+# A frame starts j words after the last word before each pause. The switches alternate into and out of
+# half rate, and each is followed by a frame of 256 pairs and a frame that runs on to the next switch.
+FIRST_SWITCH = 5000
+SWITCH_SPACING = 700
+START_WORDS = list(range(-2, 17))
+
+
+def run_frame_starts(case):
+    offset_ghz, pair_phase = case
+    lead = 80
+    switches = []
+    starts = []
+    for k in range(2 * len(START_WORDS)):
+        edge = FIRST_SWITCH + k * SWITCH_SPACING
+        switches.append((edge, 1 - k % 2))
+        starts.append(edge + START_WORDS[k // 2])
+    lines = starts[-1] + 256 + 400
+    frames = [starts[0] - lead]
+    for start, following in zip(starts, starts[1:]):
+        frames += [256, following - start - 256]
+    frames.append(256)
+
+    # score each frame that follows a switch
+    result = run_rate_switches(switches, lines, offset_ghz=offset_ghz, lead_lines=lead, frames=frames,
+                               pair_phase=pair_phase)
+    wrong = wrong_pairs(result)
+    locked = int(wrong[FIRST_SWITCH - lead - 1000:FIRST_SWITCH - lead].sum())
+    outcomes = []
+    for (edge, into_half), start in zip(switches, starts):
+        pair = start - lead
+        outcomes.append({
+            "into_half": into_half,
+            "j": start - edge,
+            "sof": pair in result["starts"],
+            "sof_after": pair + 256 in result["starts"],
+            "wrong": [int(k) for k in np.nonzero(wrong[pair:pair + 256])[0]],
+        })
+    return case, locked, outcomes
+
+
+def check_frame_starts():
+    print("frame starts around a rate switch")
+    cases = [(offset, phase) for offset in (0.03, 0.05) for phase in (0, 1)]
+    with multiprocessing.Pool(4) as pool:
+        for (offset_ghz, pair_phase), locked, outcomes in pool.imap(run_frame_starts, cases):
+            parity = "odd" if pair_phase else "even"
+            check(locked == 0, f"{offset_ghz * 1000:.0f} MHz, {parity} frames: {locked} wrong pairs in the 1000 before the first switch")
+            for into_half in (1, 0):
+                label = f"{offset_ghz * 1000:.0f} MHz, {'into' if into_half else 'out of'} half rate, {parity} frames"
+                after = [outcome for outcome in outcomes if outcome["into_half"] == into_half and outcome["j"] >= 1]
+                failed = [outcome for outcome in after if not outcome["sof"] or outcome["wrong"]]
+                detail = "; ".join(f"j={outcome['j']}{'' if outcome['sof'] else ' without sof'}, {len(outcome['wrong'])} wrong"
+                                   f"{' from the first pair' if outcome['wrong'][:1] == [0] else ''}" for outcome in failed)
+                check(not failed, f"{label}: frames at j = 1..16 start with sof and are decided right from the first pair"
+                      + (f" (fails at {detail})" if failed else ""))
+
+                # Judge the starts before the pause. Only the odd start across the pause loses its sof in the
+                # partition, and every other one is left to the top's cut.
+                for outcome in outcomes:
+                    if outcome["into_half"] != into_half or outcome["j"] >= 1:
+                        continue
+                    wrong = f"wrong pairs {outcome['wrong']}" if outcome["wrong"] else "no wrong pair"
+                    if pair_phase and outcome["j"] == 0:
+                        check(not outcome["sof"] and outcome["sof_after"],
+                              f"{label}: frame at j=0 joins the pause in its first pair, which is valid and carries"
+                              f" no sof ({wrong})")
+                    else:
+                        check(outcome["sof"] and outcome["sof_after"],
+                              f"{label}: frame at j={outcome['j']} takes its first pair before the pause and keeps its sof"
+                              f" ({wrong})")
 
 
 def check_pair_phase():
@@ -214,6 +298,7 @@ def main():
     check_latency(args.lms_age_limit)
     check_lock()
     check_rate_switch()
+    check_frame_starts()
     check_pair_phase()
     check_frames()
     if not args.skip_vectors:

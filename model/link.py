@@ -5,7 +5,7 @@ import math
 import numpy as np
 
 from channel import FrontEnd, Transmitter, quantize
-from ptd_model import RATE_LAG, Partition, pack_sample_word
+from ptd_model import PAUSE_INTO_HALF, PAUSE_OUT_OF_HALF, Partition, pack_sample_word
 
 # Line n is sampled at acc[n] / 2**INTERP_SHIFT symbol late, and acc[n+1] = acc[n] + ted[n - INTERP_LATENCY].
 INTERP_SHIFT = 15
@@ -101,14 +101,14 @@ def run_subcarrier(channel, stream, seed, partition=None, rate_half=0, schedule=
 
 
 # Identity samples under a carrier offset in absolute time, across rate switches with a pause of core_clk.
-# Each switch is (edge, into_half, pause): the pause of pause rx_clk_f periods follows that edge, and
-# the partition sees rate_half change RATE_LAG edges after it. The estimate of each pause can be put off.
-# Frames and their pair phases are those of Stream, one long even frame unless given.
+# Each switch is (edge, into_half), and the fixed pause of the switch follows that edge. The partition sees
+# rate_half change at the first edge after the pause. Every pause can be lengthened by pause_error rx_clk_f
+# periods. Frames and their pair phases are those of Stream, one long even frame unless given.
 RX_PERIOD_NS = 0.9412
 
 
 def run_rate_switches(switches, lines, offset_ghz=0.05, ramp_ns=4000.0, ramp_from_ns=300.0, gain=0.9,
-                      seed=1, estimate_error=0, lead_lines=80, frames=None, pair_phase=0, rate_half=0):
+                      seed=1, pause_error=0, lead_lines=80, frames=None, pair_phase=0, rate_half=0):
     partition = Partition()
     stream = Stream(frames or [lines - lead_lines - 4], pair_phase, lead_lines, lines)
     transmitter = Transmitter(stream.pairs, seed)
@@ -124,22 +124,21 @@ def run_rate_switches(switches, lines, offset_ghz=0.05, ramp_ns=4000.0, ramp_fro
         return offset_ghz * (elapsed - ramp_ns / 2)
 
     # place every edge and the rate at the mux
-    pauses = {edge: (into_half, pause) for edge, into_half, pause in switches}
+    switched = dict(switches)
     times = np.zeros(lines)
     half = np.full(lines, rate_half, dtype=int)
-    estimate = np.zeros(lines, dtype=int)
     for line in range(1, lines):
-        half[line], estimate[line] = half[line - 1], estimate[line - 1]
+        half[line] = half[line - 1]
         step = 2 if half[line] else 1
-        if line - 1 in pauses:
-            half[line] = pauses[line - 1][0]
-            estimate[line] = pauses[line - 1][1] + estimate_error
-            step = pauses[line - 1][1]
+        if line - 1 in switched:
+            half[line] = switched[line - 1]
+            step = (PAUSE_INTO_HALF if half[line] else PAUSE_OUT_OF_HALF) + pause_error
         times[line] = times[line - 1] + step * RX_PERIOD_NS
 
     # clock the partition and follow its phase against the carrier
     error = np.zeros(lines)
     symbols = []
+    starts = []
     pairs = []
     for line in range(lines):
         codes = [(0, 0), (0, 0)]
@@ -149,9 +148,10 @@ def run_rate_switches(switches, lines, offset_ghz=0.05, ramp_ns=4000.0, ramp_fro
             codes_i, codes_q = quantize(np.array([value]))
             codes[slot] = (int(codes_i[0]), int(codes_q[0]))
         word = pack_sample_word(codes[0][0], codes[0][1], codes[1][0], codes[1][1], int(stream.markers[line]))
-        lagged = line - RATE_LAG
-        _, valid, _, sym = partition.step(word, int(half[max(lagged, 0)]), int(estimate[line]))
+        _, valid, sof, sym = partition.step(word, int(half[line]))
         if valid:
+            if sof:
+                starts.append(len(symbols))
             symbols.append((line,) + tuple(sym))
         error[line] = (partition.phase / 2 ** 24 - turns(times[line]) + 0.5) % 1.0 - 0.5
 
@@ -162,7 +162,8 @@ def run_rate_switches(switches, lines, offset_ghz=0.05, ramp_ns=4000.0, ramp_fro
             table = math.atan2(partition.trig[1], partition.trig[0]) / (2 * math.pi)
             pairs.append((line, odd, (table - turns(at_ns) + 0.5) % 1.0 - 0.5))
 
-    return {"times": times, "error": error, "symbols": symbols, "pairs": pairs, "s1": transmitter.s1, "s2": transmitter.s2}
+    return {"times": times, "error": error, "symbols": symbols, "starts": starts, "pairs": pairs,
+            "s1": transmitter.s1, "s2": transmitter.s2}
 
 
 def decide(values):

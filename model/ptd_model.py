@@ -9,8 +9,9 @@ PACKAGE = ROOT / "rtl" / "ptd_pkg.sv"
 
 MASK24 = (1 << 24) - 1
 
-# core_clk edges from the end of a pause to the one after which rate_half has changed
-RATE_LAG = 5
+# rx_clk_f periods of the core_clk pause into and out of half rate
+PAUSE_INTO_HALF = 7
+PAUSE_OUT_OF_HALF = 4
 
 
 def read_package(path=PACKAGE):
@@ -112,6 +113,7 @@ class Partition:
         self.p_valid = 0
         self.p_sof = 0
         self.p_tag = None
+        self.rate_edge = 0
 
         # clear derotation products
         self.m_prod = (0,) * 8
@@ -190,7 +192,6 @@ class Partition:
         self.freq = 0
         self.phase = 0
         self.rate_d = 0
-        self.advance = 0
         self.trig = (256, 0, 256, 0)
 
         # clear instrumentation
@@ -212,7 +213,7 @@ class Partition:
     def _count_overflow(self, name):
         self.overflow[name] = self.overflow.get(name, 0) + 1
 
-    def step(self, word, rate_half=0, rate_pause=0):
+    def step(self, word, rate_half=0):
         self.edge += 1
         edge = self.edge
         interval = self.lms_interval
@@ -232,12 +233,12 @@ class Partition:
         start_even = self.mk1 and not self.mk2 and not mk
         start_odd = self.mk1 and not self.mk2 and mk
         n_acq, n_ph, n_hold, n_hold_line, n_sof_pend = self.acq, self.ph, self.hold, self.hold_line, self.sof_pend
-        out_r1, out_r2, out_valid, out_sof, out_tag = smp0, smp1, 0, 0, None
+        out_r1, out_r2, out_valid, out_sof, out_tag, out_odd = smp0, smp1, 0, 0, None, 0
         if start_even:
             out_valid, out_sof, out_tag = 1, 1, (line, 0)
             n_ph, n_acq, n_sof_pend = 0, 1, 0
         elif start_odd:
-            out_r1, out_r2 = self.hold, smp0
+            out_r1, out_r2, out_odd = self.hold, smp0, 1
             if self.acq and self.ph == 1:
                 out_valid, out_sof, out_tag = 1, self.sof_pend, (self.hold_line, 1)
             n_hold, n_hold_line = smp1, line
@@ -245,10 +246,17 @@ class Partition:
         elif self.acq and self.ph == 0:
             out_valid, out_tag = 1, (line, 0)
         elif self.acq and self.ph == 1:
-            out_r1, out_r2 = self.hold, smp0
+            out_r1, out_r2, out_odd = self.hold, smp0, 1
             out_valid, out_sof, out_tag = 1, self.sof_pend, (self.hold_line, 1)
             n_hold, n_hold_line = smp1, line
             n_sof_pend = 0
+
+        # Clear the start of an odd pair right after the rate-change edge. That pair joins a sample from before
+        # the pause to one after it and derotates its r1 with the phase of the new rate, so its frame is left in
+        # the cut frame.
+        if self.rate_edge and out_odd:
+            out_sof = 0
+        n_rate_edge = int(rate_half != self.rate_d)
 
         # multiply by the carrier phase
         c1, s1, c2, s2 = self.trig
@@ -379,23 +387,22 @@ class Partition:
                 if not all(fits(v, 26) for v in n_g1 + n_g2):
                     self._count_overflow("g_26bit")
 
-        # advance the carrier NCO
+        # Advance the carrier NCO. At the rate-change edge the phase takes the carrier's turn over the pause,
+        # whose length in rx_clk_f periods is fixed, and the step of one rx_clk_f period is f before the
+        # switch into half rate and f >>> 1 before the switch out of it.
         n_freq, n_phase = self.freq, self.phase
-        if rate_half != self.rate_d:
-            n_freq = sat(self.freq * 2, 24) if rate_half else self.freq >> 1
-            n_phase = (self.phase + self.advance) & MASK24
+        if n_rate_edge and rate_half:
+            n_freq = sat(self.freq * 2, 24)
+            n_phase = (self.phase + PAUSE_INTO_HALF * self.freq) & MASK24
+        elif n_rate_edge:
+            n_freq = self.freq >> 1
+            n_phase = (self.phase + PAUSE_OUT_OF_HALF * (self.freq >> 1)) & MASK24
         elif self.pd_v and not self.cpr_freeze:
             n_freq = sat(self.freq + sat(self.pd_q >> self.cpr_ki, 24), 24)
             n_phase = (self.phase + self.freq + sat(self.pd_q >> self.cpr_kp, 24)) & MASK24
         elif not self.cpr_freeze:
             n_phase = (self.phase + self.freq) & MASK24
         n_rate_d = rate_half
-
-        # count the steps missed over a switch away from the current rate
-        if rate_half:
-            n_advance = ((self.freq >> 1) * (rate_pause - RATE_LAG)) & MASK24
-        else:
-            n_advance = (self.freq * (rate_pause + RATE_LAG)) & MASK24
 
         # Look up sine and cosine for the pair entering stage 2. An odd pair's r1 was sampled half a cycle
         # before an even pair's, so its phases sit half a step earlier.
@@ -411,7 +418,7 @@ class Partition:
         n_trig = (COS[index1], SIN[index1], COS[index2], SIN[index2])
 
         # Load every register at the edge. Later stages go first so that each still reads its old input.
-        self.freq, self.phase, self.rate_d, self.advance, self.trig = n_freq, n_phase, n_rate_d, n_advance, n_trig
+        self.freq, self.phase, self.rate_d, self.trig = n_freq, n_phase, n_rate_d, n_trig
         self.g1, self.g2, self.w1acc, self.w2acc, self.g_oldest = n_g1, n_g2, n_w1acc, n_w2acc, n_g_oldest
         self.pd_q, self.pd_v = n_pd_q, n_pd_v
         self.ted_int, self.ted_error = n_ted_int, n_ted_error
@@ -428,6 +435,7 @@ class Partition:
         self.d_r1, self.d_r2, self.d_valid, self.d_sof, self.d_tag = n_d_r1, n_d_r2, self.m_valid, self.m_sof, self.m_tag
         self.m_prod, self.m_valid, self.m_sof, self.m_tag = n_m_prod, self.p_valid, self.p_sof, self.p_tag
         self.p_r1, self.p_r2, self.p_valid, self.p_sof, self.p_tag = out_r1, out_r2, out_valid, out_sof, out_tag
+        self.rate_edge = n_rate_edge
         self.acq, self.ph, self.hold, self.hold_line, self.sof_pend = n_acq, n_ph, n_hold, n_hold_line, n_sof_pend
         self.mk1, self.mk2 = n_mk1, n_mk2
         self.in_s0, self.in_s1, self.in_mk, self.in_line = n_in_s0, n_in_s1, n_in_mk, edge
