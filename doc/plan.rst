@@ -601,10 +601,11 @@ the pause of a rate switch. The writers then start together at the
 next common frame start, and no stale or repeated word is sent.
 
 No port accepts or offers a transfer while the logic behind it is in reset.
-Every ``ring_in_ready`` and ``ring_out_valid`` is low from the assertion of the
-ring reset, ``m_axis_tvalid`` is low from the assertion of the host reset, and
-samples that arrive during a receive reset are dropped. The synchronized resets
-assert at once, so they gate these handshake outputs directly.
+The top's ``ring_in_ready`` and ``ring_out_valid`` are low from the assertion of
+the ring reset, ``m_axis_tvalid`` is low from the assertion of the host reset,
+and samples that arrive during a receive reset are dropped. The synchronized
+resets assert at once, so they gate these handshake outputs directly. Inside
+the ring both ends of every link clear at the same edge.
 
 Each reset must be asserted long enough for every clock and handshake that it
 must clear:

@@ -79,6 +79,7 @@ module ptd_top
   logic [4:0]              ring_valid;
   logic [4:0][RING_W-1:0]  ring_data;
   logic [4:0]              ring_ready;
+  logic                    ring_in_ready_q;
   logic                    acc_req;
   logic                    acc_write;
   logic [5:0]              acc_addr;
@@ -193,7 +194,7 @@ module ptd_top
     .rst_n         (ring_rst_n_sync),
     .in_valid      (ring_in_valid),
     .in_data       (ring_in_data),
-    .in_ready      (ring_in_ready),
+    .in_ready      (ring_in_ready_q),
     .out_valid     (ring_valid[0]),
     .out_data      (ring_data[0]),
     .out_ready     (ring_ready[0]),
@@ -224,7 +225,10 @@ module ptd_top
     .cut_count_gray   (cut_gray_q)
   );
 
-  assign ring_out_valid = ring_valid[4];
+  // The ring reset gates the handshakes at the block's ports, because the node registers clear only at
+  // the first ring_clk edge of the reset, and a transfer there must not be seen from outside.
+  assign ring_in_ready  = ring_in_ready_q & ring_rst_n_sync;
+  assign ring_out_valid = ring_valid[4] & ring_rst_n_sync;
   assign ring_out_data  = ring_data[4];
   assign ring_ready[4]  = ring_out_ready;
 

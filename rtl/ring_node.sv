@@ -23,8 +23,6 @@ module ring_node
 
   logic              buffer_valid;
   logic [RING_W-1:0] buffer_data;
-  logic              in_ready_q;
-  logic              out_valid_q;
   logic              releasing;
   logic              result_error;
   logic [15:0]       result_data;
@@ -49,13 +47,10 @@ module ring_node
   assign acc_wdata = buffer_data[RING_DATA_LO +: 16];
 
   // move packets between the links
-  // Ready and valid are registers gated by the synchronized reset, which asserts at once, so neither
-  // link transfers from the assertion on, although the registers clear only at the next edge. Ready
-  // stays low through the first cycle after the reset.
-  assign in_ready  = in_ready_q & rst_n;
-  assign out_valid = out_valid_q & rst_n;
-  assign take      = in_valid & in_ready;
-  assign forward   = buffer_valid & !local_hit & (!out_valid_q | out_ready);
+  // Ready is a register that follows the free buffer. It stays low through reset and the first cycle
+  // after it, and the reset takes priority over a packet offered at the edge where it is first seen.
+  assign take    = in_valid & in_ready;
+  assign forward = buffer_valid & !local_hit & (!out_valid | out_ready);
 
   always_comb begin
     forward_data = buffer_data;
@@ -67,17 +62,17 @@ module ring_node
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_valid <= 1'b0;
-      in_ready_q   <= 1'b0;
-      out_valid_q  <= 1'b0;
+      in_ready     <= 1'b0;
+      out_valid    <= 1'b0;
       out_data     <= '0;
     end else begin
       buffer_valid <= take | (buffer_valid & !forward);
-      in_ready_q   <= !(take | (buffer_valid & !forward));
+      in_ready     <= !(take | (buffer_valid & !forward));
       if (forward) begin
-        out_valid_q <= 1'b1;
-        out_data    <= forward_data;
+        out_valid <= 1'b1;
+        out_data  <= forward_data;
       end else if (out_ready) begin
-        out_valid_q <= 1'b0;
+        out_valid <= 1'b0;
       end
     end
   end
