@@ -184,6 +184,7 @@ module ptd_tb;
   // describe the identity streams
   int tx_count;
   int tx_length [MAX_FRAMES];
+  int tx_quiet  [MAX_FRAMES];
   bit tx_zero   [MAX_FRAMES];
   bit tx_pattern [MAX_FRAMES];
   bit tx_weak    [MAX_FRAMES];
@@ -309,20 +310,53 @@ module ptd_tb;
   logic [15:0] default_cpr_gain [4];
   logic [15:0] default_ted_gain [4];
 
-  // Both receive clocks come from one generator, so rx_clk_h rises with every second rx_clk_f edge.
-  // Each edge is placed from the absolute time to hold the 941.2 ps period at 1 ps precision.
+  // Mix the polarizations with h1 and h2 (I and Q of each, 32 per level) while line_mixed is set.
+  bit  line_mixed = 1'b0;
+  real line_h [4];
+
+  // place the receive clocks and the switches
+  real rx_h_skew_ns;
+  bit  rx_h_skew_given;
+  bit  ring_locked;
+  real ring_period_ns;
+  real ring_rise_ns;
+  real drive_edge_ns;
+  int  drive_edge_tick;
+  bit  drive_switch_pending = 1'b0;
+  bit  drive_switch_half;
+  real drive_switch_ns;
+  real drive_switch_resume_ns;
+  real drive_resume_ns = 0.0;
+
+  // Both receive clocks come from one generator. rx_clk_h toggles at every rising edge of rx_clk_f,
+  // moved by the skew (+rx_h_skew_ps=N, positive for a later rx_clk_h), so it rises with every
+  // second one. Each edge is placed from the absolute time to hold the 941.2 ps period at 1 ps
+  // precision, and a skew changed during a run moves the next edge of rx_clk_h.
   initial begin : rx_clock_generator
     real next_edge;
+    real h_base;
+    real next_h;
+    int  skew_ps;
     rx_clk_f = 1'b0;
     rx_clk_h = 1'b0;
+    rx_h_skew_given = $value$plusargs("rx_h_skew_ps=%d", skew_ps);
+    rx_h_skew_ns = rx_h_skew_given ? 0.001 * real'(skew_ps) : 0.0;
     next_edge = RX_F_HALF_NS;
+    h_base = RX_F_HALF_NS;
     forever begin
-      #(next_edge - $realtime);
-      rx_clk_f = !rx_clk_f;
-      if (rx_clk_f) begin
-        rx_clk_h = !rx_clk_h;
+      next_h = h_base + rx_h_skew_ns;
+      if (next_h < $realtime) begin
+        next_h = $realtime;
       end
-      next_edge = next_edge + RX_F_HALF_NS;
+      #(((next_edge < next_h) ? next_edge : next_h) - $realtime);
+      if ($realtime >= next_edge - 0.0005) begin
+        rx_clk_f = !rx_clk_f;
+        next_edge = next_edge + RX_F_HALF_NS;
+      end
+      if ($realtime >= next_h - 0.0005) begin
+        rx_clk_h = !rx_clk_h;
+        h_base = h_base + 2.0 * RX_F_HALF_NS;
+      end
     end
   end
 
@@ -337,12 +371,25 @@ module ptd_tb;
     end
   end
 
+  // The rate-change run locks ring_clk to 8.5 rx_clk_f periods (8.0002 ns), with its rising edges a
+  // quarter period after an rx_clk_f edge. Every ring-to-receive crossing then resolves 235 ps from
+  // any receive clock edge, and a RATE write taken at a ring edge of a given phase against rx_clk_h
+  // repeats the same switch, which lets the run place a switch to one core cycle.
   initial begin : ring_clock_generator
+    real   next_edge;
+    string name;
     ring_clk = 1'b0;
-    #(RING_START_NS);
+    ring_locked = $value$plusargs("test=%s", name) && name == "ratechange";
+    ring_period_ns = ring_locked ? 17.0 * RX_F_HALF_NS : 2.0 * RING_HALF_NS;
+    next_edge = ring_locked ? RX_F_HALF_NS : RING_START_NS;
+    next_edge = next_edge + 0.5 * ring_period_ns;
     forever begin
-      #(RING_HALF_NS);
+      #(next_edge - $realtime);
       ring_clk = !ring_clk;
+      if (ring_clk) begin
+        ring_rise_ns = $realtime;
+      end
+      next_edge = next_edge + 0.5 * ring_period_ns;
     end
   end
 
@@ -490,7 +537,7 @@ module ptd_tb;
     if (frame == raw_frame && pair == raw_pair) begin
       return raw_sample[lane][second];
     end
-    if (tx_zero[frame]) begin
+    if (tx_zero[frame] || pair >= tx_quiet[frame]) begin
       return 16'h0000;
     end
     pair_levels(frame, lane, pair, d1i, d1q, d2i, d2q, delta);
@@ -500,6 +547,17 @@ module ptd_tb;
     end else begin
       i = -32 * d2i;
       q = 32 * d2q;
+    end
+
+    // cross the polarizations, r1 = h1 s1 + h2 s2 and r2 = -h1 conj(s2) + h2 conj(s1)
+    if (line_mixed) begin
+      if (second == 0) begin
+        i = int'($floor(line_h[0] * d1i - line_h[1] * d1q + line_h[2] * d2i - line_h[3] * d2q + 0.5));
+        q = int'($floor(line_h[0] * d1q + line_h[1] * d1i + line_h[2] * d2q + line_h[3] * d2i + 0.5));
+      end else begin
+        i = int'($floor(-line_h[0] * d2i - line_h[1] * d2q + line_h[2] * d1i + line_h[3] * d1q + 0.5));
+        q = int'($floor(line_h[0] * d2q - line_h[1] * d2i - line_h[2] * d1q + line_h[3] * d1i + 0.5));
+      end
     end
 
     // pass the weak channel, rounded
@@ -518,7 +576,7 @@ module ptd_tb;
   function automatic logic [23:0] identity_symbol(input int frame, input int lane, input int pair,
                                                   input int second);
     int w [4];
-    if (pair >= tx_length[frame]) begin
+    if (pair >= tx_length[frame] || pair >= tx_quiet[frame]) begin
       return 24'h000000;
     end
     w = '{1024, 0, 0, 0};
@@ -609,6 +667,7 @@ module ptd_tb;
     int id;
     id = tx_count;
     tx_length[id] = length;
+    tx_quiet[id] = 1 << 30;
     tx_zero[id] = zero;
     tx_pattern[id] = 1'b0;
     tx_weak[id] = 1'b0;
@@ -732,7 +791,12 @@ module ptd_tb;
     int          id;
     int          offset;
     real         period_ns;
+    real         taken_ns;
     period_ns = drive_half ? 4.0 * RX_F_HALF_NS : 2.0 * RX_F_HALF_NS;
+    taken_ns = $realtime - RX_DRIVE_NS + period_ns;
+    if (drive_resume_ns > $realtime) begin
+      taken_ns = drive_resume_ns;
+    end
     for (int slot = 0; slot < 2; slot++) begin
       id = lane_frame_at(lane, 2 * tick + slot);
       sample[slot] = 16'h0000;
@@ -744,8 +808,7 @@ module ptd_tb;
       // Give each word the carrier phase of the edge that takes it, which is the next edge of the
       // receive clock in effect, and the later sample half a period more.
       if (carrier_ghz != 0.0) begin
-        sample[slot] = carrier_sample(sample[slot], lane,
-                                      $realtime - RX_DRIVE_NS + period_ns * (1.0 + 0.5 * real'(slot)));
+        sample[slot] = carrier_sample(sample[slot], lane, taken_ns + 0.5 * period_ns * real'(slot));
       end
     end
 
@@ -831,7 +894,7 @@ module ptd_tb;
     int d2i;
     int d2q;
     int delta;
-    if (pair >= tx_length[frame] || tx_zero[frame]) begin
+    if (pair >= tx_length[frame] || tx_zero[frame] || pair >= tx_quiet[frame]) begin
       return 24'h000000;
     end
     pair_levels(frame, lane, pair, d1i, d1q, d2i, d2q, delta);
@@ -1006,6 +1069,8 @@ module ptd_tb;
     ted_change_count = ted_change_count + 1;
   end
 
+  // A planned switch makes the demux follow core_clk: after the last edge at the old rate it holds its
+  // word through the pause and goes on at the new rate from the first edge after it.
   initial begin : sample_driver
     wait (bench_ready);
     forever begin
@@ -1014,9 +1079,19 @@ module ptd_tb;
       end else begin
         @(posedge rx_clk_f);
       end
+      if ($realtime < drive_resume_ns - 0.05) begin
+        continue;
+      end
       #(RX_DRIVE_NS);
       check_ted(drive_tick);
+      drive_edge_ns = $realtime - RX_DRIVE_NS;
+      drive_edge_tick = drive_tick;
       drive_tick = drive_tick + 1;
+      if (drive_switch_pending && drive_edge_ns > drive_switch_ns - 0.05) begin
+        drive_switch_pending = 1'b0;
+        drive_half = drive_switch_half;
+        drive_resume_ns = drive_switch_resume_ns;
+      end
       for (int k = 0; k < 4; k++) begin
         rx_sample[k] = sample_word(k, drive_tick);
       end
@@ -1210,7 +1285,42 @@ module ptd_tb;
     return bits[255:0];
   endfunction
 
-  // Decisions cannot tell the frames apart when a loop has slipped, so frames are taken in order.
+  // Decisions cannot tell the frames apart when a loop has slipped, so frames are taken in order,
+  // unless the decisions of the first beats match a later frame and not the next one, which shows a
+  // lost frame.
+  function automatic int decided_frame(input int beats);
+    int          score [3];
+    int          count;
+    int          lane;
+    int          slot;
+    logic [23:0] want;
+    count = 0;
+    for (int c = 0; c < 3; c++) begin
+      score[c] = 0;
+    end
+    for (int j = 0; j < 32; j++) begin
+      if (24 * j + 24 <= 256 * beats) begin
+        lane = (j % 16) / 4;
+        slot = j % 4;
+        count = count + 1;
+        for (int c = 0; c < 3; c++) begin
+          if (last_delivered + 1 + c < tx_count) begin
+            want = level_symbol(last_delivered + 1 + c, lane, 2 * (j / 16) + slot / 2, slot % 2);
+            if (want != 24'h000000 && decided_as(group_bits[24*j +: 24], want, 0)) begin
+              score[c] = score[c] + 1;
+            end
+          end
+        end
+      end
+    end
+    for (int c = 0; c < 3; c++) begin
+      if (4 * score[c] >= 3 * count) begin
+        return last_delivered + 1 + c;
+      end
+    end
+    return last_delivered + 1;
+  endfunction
+
   task automatic match_frame(input int beats);
     int found;
     found = -1;
@@ -1221,7 +1331,10 @@ module ptd_tb;
       if (first_delivered < 0) begin
         first_delivered = last_delivered + 1;
       end
-      frame_id = last_delivered + 1;
+      frame_id = decided_frame(beats);
+      if (frame_id != last_delivered + 1 && !allow_gap) begin
+        fail($sformatf("frame %0d follows frame %0d: frames were lost", frame_id, last_delivered));
+      end
       return;
     end
     for (int id = last_delivered + 1; id < frame_candidates() && found < 0; id++) begin
@@ -2175,18 +2288,119 @@ module ptd_tb;
 
   // define the runs
 
+  // size the rate-change checks
+  localparam int RATE_SKEW_ROUNDS = 4;
+  localparam int MAX_CHECKS = 128;
+
+  // name the expected outcomes of a frame
+  localparam int CHECK_RIGHT  = 0;
+  localparam int CHECK_CUT    = 1;
+  localparam int CHECK_LOST   = 2;
+  localparam int CHECK_EITHER = 3;
+
+  // list the frames to judge and the part of the run
+  bit    switch_flip [4] = '{4{1'b0}};
+  string run_part;
+  int    check_count = 0;
+  int    check_kind  [MAX_CHECKS];
+  int    check_first [MAX_CHECKS];
+  int    check_last  [MAX_CHECKS];
+  string check_what  [MAX_CHECKS];
+
+  // Switches placed against the receive clocks. A RATE write taken at a ring_clk edge of class c,
+  // which lies (2c + 1) / 4 of an rx_clk_f period after a rising edge of rx_clk_h, repeats the same
+  // switch, so the edges around its pause are learned once from the timing error pins and then
+  // predicted for every later write of that class.
+  int  place_class = -1;
+  real lead_last  [2][4];
+  real lead_first [2][4];
+  bit  lead_known [2][4] = '{'{4{1'b0}}, '{4{1'b0}}};
+  real pause_last_ns  [2];
+  real pause_first_ns [2];
+
+  function automatic int ring_class(input real edge_ns);
+    real phase;
+    phase = edge_ns - RX_F_HALF_NS;
+    phase = phase - 4.0 * RX_F_HALF_NS * $floor(phase / (4.0 * RX_F_HALF_NS));
+    return int'($floor(phase / RX_F_HALF_NS));
+  endfunction
+
+  // give the first ring_clk rising edge of the class at or after the time
+  function automatic real ring_edge_of_class(input real after_ns, input int class_index);
+    real edge_ns;
+    edge_ns = ring_rise_ns;
+    while (edge_ns < after_ns - 0.001 || ring_class(edge_ns) != class_index) begin
+      edge_ns = edge_ns + ring_period_ns;
+    end
+    return edge_ns;
+  endfunction
+
+  // Offer the write so that ring_in takes it at the edge, into an empty ring, and check that it did.
+  task automatic post_rate_at(input bit half, input real edge_ns, output int index, output real take_ns);
+    ring_wait_all();
+    if (edge_ns - ring_period_ns + 0.5 < $realtime) begin
+      fail("a placed RATE write was planned too late");
+    end
+    #(edge_ns - ring_period_ns + 0.5 - $realtime);
+    index = ring_post(0, TOP_RATE, 1'b1, {15'h0000, half}, ANSWER_OK, 1'b1, {15'h0000, half});
+    ring_wait(index);
+    take_ns = ring_sent_at[index] - RING_DRIVE_NS;
+    if (take_ns < edge_ns - 0.01 || take_ns > edge_ns + 0.01) begin
+      fail($sformatf("ring_in took the RATE write at %0.3f ns, planned for %0.3f ns", take_ns, edge_ns));
+    end
+  endtask
+
+  // Keep the last edge before the pause and the first after it, counted from the take of the write.
+  // A second measurement of the same class must agree with the first.
+  task automatic learn_lead(input bit half, input int class_index, input real take_ns);
+    real last_lead;
+    real first_lead;
+    last_lead = pause_last_ns[0] - take_ns;
+    first_lead = pause_first_ns[0] - take_ns;
+    if (lead_known[half][class_index] && (last_lead < lead_last[half][class_index] - 0.01 ||
+        last_lead > lead_last[half][class_index] + 0.01 || first_lead < lead_first[half][class_index] - 0.01 ||
+        first_lead > lead_first[half][class_index] + 0.01)) begin
+      fail($sformatf("a switch to %s rate of class %0d paused from %0.3f to %0.3f ns after the write, before from %0.3f to %0.3f ns",
+                     pick(half, "half", "full"), class_index, last_lead, first_lead, lead_last[half][class_index],
+                     lead_first[half][class_index]));
+    end
+    lead_last[half][class_index] = last_lead;
+    lead_first[half][class_index] = first_lead;
+    lead_known[half][class_index] = 1'b1;
+    note($sformatf("a write of class %0d pauses core_clk from %0.3f to %0.3f ns after ring_in takes it", class_index,
+                   last_lead, first_lead));
+  endtask
+
   // Idle samples ride on an open frame of zeros across a rate switch, so samples that the switching
   // clock repeats or drops are zeros as well. A bounce writes the other rate first, back to back.
   // With measure set, the frame across the switch carries the offset pattern instead of zeros, so
   // that the timing error pins move at every core edge and show the pause of core_clk. A live switch
-  // sends data across it instead, so that the loops keep tracking.
+  // sends data up to shortly before the write instead, so that the loops track until then. A placed
+  // write is taken at the next ring_clk edge of place_class.
   task automatic switch_rate(input bit half, input bit bounce, input bit measure, output int zero_id);
     int  index;
     int  settled;
     int  end_tick;
+    int  wanted;
+    int  tail;
     real write_ns;
+    real take_ns;
     zero_id = schedule_frame(1 << 20, !measure && !live_switch, -1);
     tx_pattern[zero_id] = measure;
+    for (int k = 0; k < 4; k++) begin
+      if (switch_flip[k]) begin
+        flip_phase(k, zero_id);
+      end
+    end
+    switch_flip = '{4{1'b0}};
+
+    // A live frame carries data until at least 10 pairs before the write on every subcarrier and
+    // zeros after it, because the bench follows the new rate only once the write has come back. The
+    // zeros give the loops no error, so the first frame after the switch shows the phase that the
+    // switch left.
+    if (live_switch) begin
+      tx_quiet[zero_id] = 140;
+    end
     wait_tick(frame_first_tick(zero_id));
     if (measure) begin
       pattern_frame = zero_id;
@@ -2199,25 +2413,35 @@ module ptd_tb;
     note($sformatf("switch to %s rate%s", pick(half, "half", "full"), pick(bounce, " through a bounced write", "")));
     pattern_loose_from = drive_tick;
     write_ns = $realtime;
+    take_ns = -1.0;
     if (bounce) begin
       index = ring_post(0, TOP_RATE, 1'b1, {15'h0000, !half}, ANSWER_OK, 1'b1, {15'h0000, !half});
+    end else if (ring_locked && place_class >= 0) begin
+      post_rate_at(half, ring_edge_of_class($realtime + 2.0 * ring_period_ns, place_class), index, take_ns);
     end
-    index = ring_post(0, TOP_RATE, 1'b1, {15'h0000, half}, ANSWER_OK, 1'b1, {15'h0000, half});
+    if (take_ns < 0.0) begin
+      index = ring_post(0, TOP_RATE, 1'b1, {15'h0000, half}, ANSWER_OK, 1'b1, {15'h0000, half});
+    end
     ring_wait(index);
     settled = 0;
-    for (int i = 0; i < 60 && settled < 3; i++) begin
+    wanted = live_switch ? 1 : 3;
+    for (int i = 0; i < 60 && settled < wanted; i++) begin
       index = ring_post(0, TOP_STATUS, 1'b0, 16'h0000, ANSWER_OK, 1'b0, 16'h0000);
       ring_wait(index);
       settled = (ring_answer[index][0] == half) ? settled + 1 : 0;
     end
-    if (settled < 3) begin
+    if (settled < wanted) begin
       fail($sformatf("STATUS never settled at %s rate", pick(half, "half", "full")));
     end
     if (measure) begin
       check_pauses(write_ns, $realtime, half, bounce);
+      if (take_ns >= 0.0) begin
+        learn_lead(half, place_class, take_ns);
+      end
     end
     drive_half = half;
-    tx_length[zero_id] = ((drive_tick + 200 - frame_first_tick(zero_id)) / 4 + 1) * 4;
+    tail = live_switch ? 40 : 200;
+    tx_length[zero_id] = ((drive_tick + tail - frame_first_tick(zero_id)) / 4 + 1) * 4;
 
     // judge the timing error exactly again once the next frame has reached stage 11
     end_tick = 0;
@@ -2254,6 +2478,8 @@ module ptd_tb;
           if (gap > 4.0 * RX_F_HALF_NS + 0.05) begin
             if (count < 2) begin
               pauses[count] = gap;
+              pause_last_ns[count] = last;
+              pause_first_ns[count] = edge_ns;
             end
             count = count + 1;
             note($sformatf("core_clk paused for %0.3f ns before %0.3f ns", gap, edge_ns));
@@ -2280,7 +2506,7 @@ module ptd_tb;
 
   task automatic run_ratechange();
     int          first;
-    int          zero [3];
+    int          zero [5];
     int          last_id;
     logic [15:0] cuts_before;
     logic [15:0] cuts_after;
@@ -2297,6 +2523,9 @@ module ptd_tb;
     start_identity(0, 9, 30, 51, 1'b0, 1'b1, 1'b0, 1'b1);
     schedule_frames(3, 256, drive_tick + 120, first);
 
+    // The first two switches and the last two are placed, in classes 0 and 2, and teach the bench the
+    // pause of each for the frame start sweep.
+    place_class = 0;
     switch_rate(1'b1, 1'b0, 1'b1, zero[0]);
     schedule_frames(3, 256, -1, first);
     note($sformatf("half-rate frames from frame %0d at tick %0d", first, frame_first_tick(first)));
@@ -2305,9 +2534,18 @@ module ptd_tb;
     schedule_frames(2, 256, -1, first);
     note($sformatf("full-rate frames from frame %0d at tick %0d", first, frame_first_tick(first)));
 
+    place_class = -1;
     switch_rate(1'b0, 1'b1, 1'b1, zero[2]);
     schedule_frames(2, 256, -1, first);
+    note($sformatf("full-rate frames from frame %0d at tick %0d", first, frame_first_tick(first)));
+
+    place_class = 2;
+    switch_rate(1'b1, 1'b0, 1'b1, zero[3]);
+    schedule_frames(2, 256, -1, first);
+    switch_rate(1'b0, 1'b0, 1'b1, zero[4]);
+    schedule_frames(2, 256, -1, first);
     last_id = schedule_frame(256, 1'b0, -1);
+    place_class = -1;
     note($sformatf("full-rate frames from frame %0d at tick %0d", first, frame_first_tick(first)));
 
     finish_identity_run(last_id - 1);
@@ -2316,23 +2554,327 @@ module ptd_tb;
     expect_good(zero[0] + 1, zero[1] - 1);
     expect_not_good(zero[1]);
     expect_good(zero[1] + 1, zero[2] - 1);
-    expect_good(zero[2] + 1, last_id - 1);
+    expect_good(zero[2] + 1, zero[3] - 1);
+    expect_not_good(zero[3]);
+    expect_good(zero[3] + 1, zero[4] - 1);
+    expect_not_good(zero[4]);
+    expect_good(zero[4] + 1, last_id - 1);
     expect_rate(1'b0);
     ring_read(0, TOP_CUTS, cuts_after);
-    if (16'(cuts_after - cuts_before) < 16'd2) begin
-      fail($sformatf("CUTS went from %0d to %0d over two rate changes", cuts_before, cuts_after));
+    if (16'(cuts_after - cuts_before) < 16'd4) begin
+      fail($sformatf("CUTS went from %0d to %0d over four rate changes", cuts_before, cuts_after));
     end
     note($sformatf("CUTS %0d -> %0d, every symbol exact, ted_error steady", cuts_before, cuts_after));
+
+    if (run_this("frames") || run_this("keep")) begin
+      sweep_frame_starts();
+    end
+  endtask
+
+  // give the last rising edge of the receive clock of a rate at or before the time
+  function automatic real rate_edge_before(input bit half, input real at_ns);
+    real period;
+    real first;
+    period = half ? 4.0 * RX_F_HALF_NS : 2.0 * RX_F_HALF_NS;
+    first = half ? RX_F_HALF_NS + rx_h_skew_ns : RX_F_HALF_NS;
+    return first + period * $floor((at_ns - first + 0.01) / period);
+  endfunction
+
+  // Place a switch out of the open frame A so that the first word of the next frame B is taken j words
+  // after the word taken at the last core_clk edge before the pause. The demux follows core_clk, or,
+  // with keep set, goes on at the old rate through the pause and takes the new rate at the first edge
+  // after it. B and a frame C follow, then a new open frame.
+  task automatic place_switch(input bit half, input int j, input bit keep, output int open_id);
+    int  index;
+    int  after_frame;
+    int  start;
+    int  length;
+    int  last_word;
+    int  found;
+    int  next_frame;
+    int  class_index;
+    int  pause_words;
+    real old_period;
+    real edge_ns;
+    real last_ns;
+    real first_ns;
+    real take_ns;
+    string what;
+    open_id = tx_count - 1;
+    start = frame_first_tick(open_id);
+    old_period = drive_half ? 4.0 * RX_F_HALF_NS : 2.0 * RX_F_HALF_NS;
+    wait_tick(start + 150);
+    judge_listed();
+    ring_wait_all();
+
+    // find a write whose next frame start falls on a whole group of the open frame
+    found = 0;
+    edge_ns = ring_rise_ns;
+    for (int i = 0; i < 200 && !found; i++) begin
+      edge_ns = edge_ns + ring_period_ns;
+      class_index = ring_class(edge_ns);
+      if (edge_ns > $realtime + 2.0 * ring_period_ns && lead_known[half][class_index]) begin
+        last_ns = edge_ns + lead_last[half][class_index];
+        first_ns = edge_ns + lead_first[half][class_index];
+        last_word = drive_edge_tick + int'($floor((last_ns - drive_edge_ns) / old_period + 0.5));
+        length = last_word + j - start;
+        if (length >= 256 && length % 4 == 0 && last_word + j - 2 > drive_tick + 4) begin
+          found = 1;
+        end
+      end
+    end
+    if (!found) begin
+      fail($sformatf("no RATE write places the next frame start %0d words after the pause", j));
+    end
+    tx_length[open_id] = length;
+    next_frame = schedule_frame(256, 1'b0, -1);
+    after_frame = schedule_frame(256, 1'b0, -1);
+    open_id = schedule_frame(1 << 20, 1'b0, -1);
+    for (int id = next_frame; id <= open_id; id++) begin
+      judge_half[id] = half;
+    end
+
+    // follow core_clk through the pause, or keep the old rate until its end
+    drive_switch_half = half;
+    drive_switch_ns = keep ? rate_edge_before(!half, first_ns) : last_ns;
+    drive_switch_resume_ns = first_ns;
+    drive_switch_pending = 1'b1;
+    what = $sformatf("switch to %s rate, next frame start %0d words after the pause%s", pick(half, "half", "full"), j,
+                     pick(keep, " with the demux at the old rate through it", ""));
+    note($sformatf("%s: core_clk pauses from %0.3f to %0.3f ns after word %0d, frame %0d starts at word %0d", what,
+                   last_ns, first_ns, last_word, next_frame, last_word + j));
+    post_rate_at(half, edge_ns, index, take_ns);
+
+    // A frame begun at the old rate is cut, and one begun after the pause must come out whole and
+    // right. With the demux at the old rate through the pause, a frame whose start marker falls in
+    // it is lost with the open frame.
+    pause_words = int'($floor((first_ns - last_ns) / old_period + 0.5));
+    if (j >= 1 && (!keep || j - 1 >= pause_words)) begin
+      expect_frame(CHECK_CUT, next_frame - 1, next_frame - 1, what);
+      expect_right(next_frame, after_frame, what);
+    end else if (!keep) begin
+      expect_frame(CHECK_EITHER, next_frame - 1, next_frame - 1, what);
+      expect_frame(CHECK_LOST, next_frame, next_frame, what);
+      expect_right(after_frame, after_frame, what);
+    end else begin
+      expect_frame(CHECK_CUT, next_frame - 1, next_frame - 1, what);
+      expect_frame(CHECK_LOST, next_frame, next_frame, what);
+      expect_right(after_frame, after_frame, what);
+    end
+  endtask
+
+  // Lock the loops at a 30 MHz carrier, then switch the rate with the start of the next frame placed
+  // j words after the last word before the pause, both ways. The list runs j = 1, 5, 6, 3, 0, -1 and
+  // -2, or -6 to 16 with +full_sweep. Then two switches with a demux that keeps the old rate through
+  // a pause that begins 3 core cycles before a frame start (DR-28).
+  task automatic sweep_frame_starts();
+    int  steps [32];
+    int  step_count;
+    int  first;
+    int  open_id;
+    int  last_id;
+    bit  half;
+
+    bring_up(1'b0);
+    judge_levels = 1'b1;
+    live_switch = 1'b1;
+    line_mixed = 1'b1;
+    line_h = '{28.16, 0.0, 1.6, 2.771};
+    carrier_gain = 1.0;
+    carrier_start_turns = '{0.0, 0.014, -0.011, 0.022};
+    start_identity(0, 0, 0, 0, 1'b0, 1'b0, 1'b0, 1'b0);
+    schedule_frames(3, 1000, drive_tick + 120, first);
+    open_id = schedule_frame(1 << 20, 1'b0, -1);
+    carrier_ghz = 0.03;
+    carrier_ramp_ns = 2400.0;
+    carrier_from_ns = $realtime + 2.0 * RX_F_HALF_NS * real'(frame_last_tick(0) - drive_tick);
+    allow_gap = 1'b1;
+    allow_bad = 1'b1;
+    note($sformatf("carrier offset swept from 0 to %0.0f MHz over %0.0f ns, line |h1| 0.88 and |h2| 0.1",
+                   1000.0 * carrier_ghz, carrier_ramp_ns));
+    expect_right(0, 2, "frames before the sweep");
+
+    if ($test$plusargs("full_sweep")) begin
+      step_count = 23;
+      for (int i = 0; i < step_count; i++) begin
+        steps[i] = i - 6;
+      end
+    end else begin
+      step_count = 7;
+      steps[0:6] = '{1, 5, 6, 3, 0, -1, -2};
+    end
+    if (run_this("frames")) begin
+      for (int i = 0; i < step_count; i++) begin
+        place_switch(1'b1, steps[i], 1'b0, open_id);
+        place_switch(1'b0, steps[i], 1'b0, open_id);
+      end
+    end
+    if (run_this("keep")) begin
+      place_switch(1'b1, 3, 1'b1, open_id);
+      place_switch(1'b0, 3, 1'b1, open_id);
+    end
+    tx_length[open_id] = 256;
+    last_id = schedule_frame(256, 1'b0, -1);
+    finish_identity_run(last_id - 1);
+    judge_listed();
+  endtask
+
+  // pick the part of a run given by +only=NAME, or every part
+  function automatic bit run_this(input string part);
+    return run_part == "" || run_part == part;
+  endfunction
+
+  // Frames are listed while they are sent and judged once the stream has delivered them. A frame
+  // expected right must come out whole with every symbol decided as sent, one expected cut must end
+  // with the bad-frame beat, one expected lost must not come out whole, and one of either kind may
+  // also come out whole and right.
+  task automatic expect_frame(input int kind, input int first, input int last, input string what);
+    check_kind[check_count] = kind;
+    check_first[check_count] = first;
+    check_last[check_count] = last;
+    check_what[check_count] = what;
+    check_count = check_count + 1;
+  endtask
+
+  task automatic expect_right(input int first, input int last, input string what);
+    expect_frame(CHECK_RIGHT, first, last, what);
+  endtask
+
+  task automatic judge_listed();
+    int status;
+    int wrong;
+    int count;
+    int lane;
+    for (int i = 0; i < check_count; i++) begin
+      status = frame_status[check_first[i]];
+      if (check_kind[i] == CHECK_CUT && status != FRAME_BAD ||
+          check_kind[i] == CHECK_LOST && status == FRAME_GOOD) begin
+        fail($sformatf("%s: frame %0d was %s, expected it cut%s", check_what[i], check_first[i],
+                       pick(status == FRAME_NONE, "not delivered", pick(status == FRAME_GOOD, "whole", "abandoned")),
+                       pick(check_kind[i] == CHECK_CUT, " and closed with the bad-frame beat", " or lost")));
+      end
+      if (check_kind[i] != CHECK_RIGHT && status != FRAME_GOOD) begin
+        note($sformatf("%s: frame %0d %s", check_what[i], check_first[i], pick(status == FRAME_BAD, "cut", "lost")));
+        continue;
+      end
+      for (int id = check_first[i]; id <= check_last[i]; id++) begin
+        wrong = 0;
+        count = 0;
+        lane = 0;
+        for (int k = 0; k < 4; k++) begin
+          wrong = wrong + judge_wrong[id][k];
+          count = count + judge_count[id][k];
+          if (judge_wrong[id][k] > judge_wrong[id][lane]) begin
+            lane = k;
+          end
+        end
+        if (frame_status[id] != FRAME_GOOD) begin
+          fail($sformatf("%s: frame %0d (%s rate) was %s, expected it whole", check_what[i], id,
+                         pick(judge_half[id], "half", "full"),
+                         pick(frame_status[id] == FRAME_NONE, "not delivered",
+                              pick(frame_status[id] == FRAME_BAD, "cut", "abandoned"))));
+        end
+        if (wrong != 0) begin
+          fail($sformatf("%s: frame %0d (%s rate) has %0d of %0d symbols decided wrong, subcarrier %0d from pair %0d, %s",
+                         check_what[i], id, pick(judge_half[id], "half", "full"), wrong, count, lane,
+                         judge_first[id][lane], judge_turn_text(id, lane)));
+        end
+      end
+      note($sformatf("%s: frame %0d%s whole, every symbol right", check_what[i], check_first[i],
+                     (check_last[i] > check_first[i]) ? $sformatf(" to %0d", check_last[i]) : ""));
+    end
+    check_count = 0;
+  endtask
+
+  task automatic mark_half(input int first);
+    for (int id = first; id < tx_count; id++) begin
+      judge_half[id] = drive_half;
+    end
+  endtask
+
+  // Switch to half rate in mid-frame with every subcarrier on the even pair phase, and with odd set
+  // send one sample more before the first frame after the switch, so that it starts on the odd phase.
+  // At steady half rate the subcarriers then return to the even phase, and two frames later turn to
+  // the odd phase for a single frame. The pair phase is aligned inside the frame that the switch cuts.
+  task automatic switch_pair_phase(input bit odd);
+    int live;
+    int first;
+    for (int k = 0; k < 4; k++) begin
+      switch_flip[k] = lane_odd[k];
+    end
+    switch_rate(1'b1, 1'b0, 1'b0, live);
+    expect_frame(CHECK_LOST, live, live, "frame across the switch to half rate");
+    schedule_frames(7, 256, -1, first);
+    mark_half(live + 1);
+    for (int k = 0; k < 4; k++) begin
+      if (odd) begin
+        flip_phase(k, first);
+        flip_phase(k, first + 2);
+      end
+      flip_phase(k, first + 4);
+      flip_phase(k, first + 5);
+    end
+    if (odd) begin
+      expect_right(first, first + 1, "first frames after the switch to half rate, on the odd phase");
+      expect_right(first + 2, first + 3, "even phase after odd at steady half rate");
+    end else begin
+      expect_right(first, first + 3, "first frames after the switch to half rate, on the even phase");
+    end
+    expect_right(first + 4, first + 4, "one frame on the odd phase at steady half rate");
+    expect_right(first + 5, first + 6, "even phase after that odd frame");
+
+    switch_rate(1'b0, 1'b0, 1'b0, live);
+    judge_half[live] = 1'b1;
+    expect_frame(CHECK_LOST, live, live, "frame across the switch to full rate");
+    schedule_frames(1, 256, -1, first);
+    expect_right(first, first, "first frame after the switch back to full rate");
+  endtask
+
+  // Switch in mid-frame several times each way with rx_clk_h moved against rx_clk_f, at each skew of
+  // +rx_h_skew_ps or else 15 ps before and 15 ps after. The carrier loops advance the NCO by the pause
+  // that the rate mux counts, so the first frame after every switch is right only if that count is
+  // the pause.
+  task automatic switch_with_skew(input int rounds);
+    real skews [2];
+    int  skew_count;
+    int  live;
+    int  first;
+    string what;
+    skews = '{-0.015, 0.015};
+    skew_count = 2;
+    if (rx_h_skew_given) begin
+      skews[0] = rx_h_skew_ns;
+      skew_count = 1;
+    end
+    for (int s = 0; s < skew_count; s++) begin
+      @(posedge rx_clk_h);
+      rx_h_skew_ns = skews[s];
+      note($sformatf("rx_clk_h moved to %0.0f ps against every second rx_clk_f edge", 1000.0 * skews[s]));
+      for (int r = 0; r < rounds; r++) begin
+        what = $sformatf("rx_clk_h skew %0.0f ps, switch %0d", 1000.0 * skews[s], r + 1);
+        switch_rate(1'b1, 1'b0, 1'b0, live);
+        expect_frame(CHECK_LOST, live, live, {what, " to half rate"});
+        schedule_frames(1, 256, -1, first);
+        mark_half(live + 1);
+        expect_right(first, first, {what, " to half rate"});
+        switch_rate(1'b0, 1'b0, 1'b0, live);
+        judge_half[live] = 1'b1;
+        expect_frame(CHECK_LOST, live, live, {what, " to full rate"});
+        schedule_frames(1, 256, -1, first);
+        expect_right(first, first, {what, " to full rate"});
+      end
+    end
   endtask
 
   // Every loop runs with its default gains while the carrier offset is swept to 50 MHz over 4 us, which
   // turns each pair by 17 degrees at full rate and by 34 degrees at half rate. The rate is then
   // switched to half and back with data on the sample pins, and every delivered symbol is decided
-  // and compared with the levels that were sent.
+  // and compared with the levels that were sent. The pair phase and skew parts follow at 50 MHz.
   task automatic run_ratecarrier();
     int          first;
     int          live [2];
     int          last_id;
+    int          switches;
     int          whole_wrong;
     string       first_wrong;
     logic [15:0] cuts_before;
@@ -2346,9 +2888,12 @@ module ptd_tb;
     // lock from reset only within about 20 degrees.
     judge_levels = 1'b1;
     live_switch = 1'b1;
-    carrier_gain = 0.9;
+    carrier_gain = 1.0;
+    line_mixed = 1'b1;
+    line_h = '{28.16, 0.0, 1.6, 2.771};
     carrier_start_turns = '{0.0, 0.014, -0.011, 0.022};
     start_identity(0, 13, 37, 58, 1'b0, 1'b1, 1'b1, 1'b0);
+    note("line with |h1| 0.88 and |h2| 0.1 at 60 degrees, no noise");
     schedule_frames(5, 1000, drive_tick + 120, first);
     schedule_frames(2, 256, -1, first);
     carrier_ghz = 0.05;
@@ -2356,31 +2901,42 @@ module ptd_tb;
     carrier_from_ns = $realtime + 2.0 * RX_F_HALF_NS * real'(frame_last_tick(0) - drive_tick);
     note($sformatf("carrier offset swept from 0 to %0.0f MHz over %0.0f ns, gain %0.2f, loops running",
                    1000.0 * carrier_ghz, carrier_ramp_ns, carrier_gain));
+    switches = 0;
 
-    switch_rate(1'b1, 1'b0, 1'b0, live[0]);
-    schedule_frames(3, 256, -1, first);
-    for (int id = live[0] + 1; id < tx_count; id++) begin
-      judge_half[id] = 1'b1;
+    if (run_this("switch")) begin
+      switch_rate(1'b1, 1'b0, 1'b0, live[0]);
+      schedule_frames(3, 256, -1, first);
+      mark_half(live[0] + 1);
+      note($sformatf("half-rate frames from frame %0d at tick %0d", first, frame_first_tick(first)));
+
+      switch_rate(1'b0, 1'b0, 1'b0, live[1]);
+      judge_half[live[1]] = 1'b1;
+      schedule_frames(2, 256, -1, first);
+      note($sformatf("full-rate frames from frame %0d at tick %0d", first, frame_first_tick(first)));
+      expect_right(0, live[0] - 1, "frames before the switch to half rate");
+      expect_frame(CHECK_LOST, live[0], live[0], "frame across the switch to half rate");
+      expect_right(live[0] + 1, live[1] - 1, "frames after the switch to half rate");
+      expect_frame(CHECK_LOST, live[1], live[1], "frame across the switch to full rate");
+      expect_right(first, first + 1, "frames after the switch to full rate");
+      switches = switches + 2;
     end
-    note($sformatf("half-rate frames from frame %0d at tick %0d", first, frame_first_tick(first)));
-
-    switch_rate(1'b0, 1'b0, 1'b0, live[1]);
-    judge_half[live[1]] = 1'b1;
-    schedule_frames(2, 256, -1, first);
+    if (run_this("pairphase") || run_part == "phasechange") begin
+      switch_pair_phase(run_part != "phasechange");
+      switches = switches + 2;
+    end
+    if (run_this("skew")) begin
+      switch_with_skew(RATE_SKEW_ROUNDS);
+      switches = switches + 2 * RATE_SKEW_ROUNDS * (rx_h_skew_given ? 1 : 2);
+    end
     last_id = schedule_frame(256, 1'b0, -1);
-    note($sformatf("full-rate frames from frame %0d at tick %0d", first, frame_first_tick(first)));
 
     finish_identity_run(last_id - 1);
     judge_summary(whole_wrong, first_wrong);
-    expect_good(0, live[0] - 1);
-    expect_not_good(live[0]);
-    expect_good(live[0] + 1, live[1] - 1);
-    expect_not_good(live[1]);
-    expect_good(live[1] + 1, last_id - 1);
+    judge_listed();
     expect_rate(1'b0);
     ring_read(0, TOP_CUTS, cuts_after);
-    if (16'(cuts_after - cuts_before) < 16'd2) begin
-      fail($sformatf("CUTS went from %0d to %0d over two rate changes", cuts_before, cuts_after));
+    if (16'(cuts_after - cuts_before) < 16'(switches)) begin
+      fail($sformatf("CUTS went from %0d to %0d over %0d rate changes", cuts_before, cuts_after, switches));
     end
     if (whole_wrong != 0) begin
       fail($sformatf("%0d symbols of whole frames decided wrong, the first in %s", whole_wrong, first_wrong));
@@ -3316,6 +3872,9 @@ module ptd_tb;
       run_seed = 1;
     end
     trace_beats = $test$plusargs("trace");
+    if (!$value$plusargs("only=%s", run_part)) begin
+      run_part = "";
+    end
     watchdog_ns = 200000.0;
     watchdog_armed = 1'b1;
     note("start");
