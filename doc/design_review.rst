@@ -28,7 +28,7 @@ not fix the fault yet.
    "DR-12", "``SDFHx1`` is 0.073 um² larger than ``DFFHQNx1``, so with 3,000 flops a 6,500 um² partition reaches 61% before taps and buffers.", "medium", "The outline is fixed from the scan-swapped, repaired trial placement.", "floorplan target script in CI"
    "DR-13", "350 ps of insertion and a select fanned out to 256 muxes were reported as 701 ps against 553 ps. Budgets count from the mean clock arrival, so the select path (about 320 ps) fits, and the finding is taken for margin.", "medium", "Fixed in the design. The stream outputs come straight from flops, with a one-beat skid register that ``m_axis_tready`` loads.", "``+test=tready``, sign-off timing of the stream ports"
    "DR-14", "Writers armed at a fixed time after a cut can fall between the skewed frame starts of one frame, so that two writers join frame f and two join frame f+1.", "high", "Fixed in the design. The writers are armed only after 65 cycles without a frame start, which falls only between frames.", "``+test=workload``, ``+test=frames``"
-   "DR-15", "After a switch to half rate the carrier loop keeps its frequency term, a phase step per pair, so it tracks half the offset and loses lock.", "high", "Fixed in the design. The rate mux counts the pause of ``core_clk`` in ``rx_clk_f`` cycles, and each partition advances its NCO by the pause and by the edges it stepped at the old rate when it rescales the frequency term. The half-rate enable is taken into ``rx_clk_f`` on a falling edge first, so the count equals the pause (DR-33).", "``+test=ratecarrier``, ``+test=ratechange``, ``model/check_model.py``"
+   "DR-15", "After a switch to half rate the carrier loop keeps its frequency term, a phase step per pair, so it tracks half the offset and loses lock.", "high", "Fixed in the design. Each partition rescales the frequency term at the first edge after the pause and steps its NCO there by the whole pause, which has a fixed length (DR-32, DR-33).", "``+test=ratecarrier``, ``+test=ratechange``, ``model/check_model.py``"
    "DR-16", "A restart after an overflow or a rate change that loads the write pointers breaks their Gray code, as in DR-5.", "high", "Fixed in the design. Pointers only step by one, and after a cut the writers behind write cut words until all pointers are equal and even.", "``+test=ratechange``, ``+test=tready``"
    "DR-17", "Case analysis on the rate mux enables removes the paths through the enable flops, so no timing check shows that an enable settles while its clock is low.", "medium", "Fixed in the constraints. The enables are left free and each functional mode stops the other receive clock at its gate output, so the clock gating setup and hold checks on both gates are timed in every functional mode at both corners.", "clock gating checks in sign-off timing, rate-switch netlist simulation"
    "DR-18", "The top-level IR check, with the partitions as abstracts, draws no current for them, so the top's 2.0% share is checked on a lightly loaded grid.", "medium", "Fixed in the design. The top's sign-off configuration declares ``ptd_sc`` a hardened block, so its IR check loads each partition with the power of the partition's own workload run.", "sign-off IR drop of ``ptd_top``"
@@ -41,11 +41,11 @@ not fix the fault yet.
    "DR-25", "The top's outline was set by the narrowest width of its columns, not by its utilization, and the top's cells filled 37.7% of its free area against 52% (run top-30).", "medium", "Fixed in the floorplan. The width follows the planned utilization of the routed cells, and the height moves from the channels to the logic column (``doc/plan.rst``, Floorplan).", "``scripts/utilization.py``, sign-off goal ``die_area_um2`` (run top-32)"
    "DR-26", "The partition's mean clock arrival counted the driving cell that its constraints put on its clock port, about 14 ps that the top's arrival at the pin already holds, so the top aimed its own registers late and the per-sink skew of ``core_clk`` missed by 1.6 ps (run top-30).", "medium", "Fixed in the flow. The mean is written by a stage of its own without the driver and at the views' clock pin transition.", "``scripts/flat_timing.sh --clocks`` (run top-32)"
    "DR-27", "A repair stage on the routed top locked every cell that stood before it, resized ones too, so a resized gate overlapped its neighbour (DPL-0033) and the stage legalized again with every cell free.", "low", "Fixed in the flow. Resized cells are legalized with the inserted ones, and only the nets of changed cells are routed again. Each stage prints the cells that it inserted, resized and moved and the nets that it routed.", "stage logs of run top-32"
-   "DR-28", "A rate switch whose pause begins 3 core cycles before a frame start loses that frame as well as the open one, which it cuts. No symbol is wrong, and the stream resumes at the frame start after. The top's RTL does the same.", "medium", "Open. The RTL is frozen for this release. The frame start falls within the switch's pause, before the partitions take the new rate.", "``scripts/rate_switch.py``, which fails on these cases (run top-32)"
+   "DR-28", "A rate switch whose pause begins 3 core cycles before a frame start loses that frame as well as the open one, which it cuts. No symbol is wrong, and the stream resumes at the frame start after. The top's RTL does the same.", "medium", "Fixed in the design with DR-32. The partitions act on the new rate at the first edge after the pause, and the writers are armed as soon as the pairs from before the pause have passed.", "``+test=ratechange`` (the case with the demux at the old rate through the pause), ``scripts/rate_switch.py``"
    "DR-29", "``ring_in_ready`` and ``m_axis_tvalid`` are registers that the synchronous reset clears only at the first clock edge of a reset, so a packet offered when ``ring_rst_n`` falls halfway between ``ring_clk`` edges is taken and lost, and a beat is taken 712 ps after ``host_rst_n`` falls.", "medium", "Fixed in the design. The synchronized resets assert at once and gate ``ring_in_ready``, ``ring_out_valid`` and ``m_axis_tvalid``.", "``+test=reset_ring``, ``+test=reset_host``"
    "DR-30", "A cut at which every write pointer equals the lead and the lead is even writes no cut word, so the packer closes the frame at the next start flag and delivers a truncated frame without the bad-frame bit (6 to 10 of 16 mid-frame rate switches, 1 to 4 overflow cuts a run).", "high", "Fixed in the design. The writers fill to the next even pointer past the lead, taken in the first cut cycle, so every cut writes at least one cut word.", "``+test=ratechange``, ``+test=tready``"
    "DR-31", "Stage 12 steps the NCO only for a valid pair. A frame on the odd pair phase after an even one leaves a cycle without a pair, and each change of pair phase moves r1 by one sample against the phase, so the NCO ends half a pair step off (17 degrees at half rate and 50 MHz) and the loop loses lock for good.", "high", "Fixed in the design. The NCO steps in every cycle, and the lookup takes the phase of r1 half a step earlier for an odd pair.", "``+test=ratecarrier``, ``model/check_model.py``"
-   "DR-32", "After a rate switch the writers are armed again at once, because the quiet window counts from the last frame start. A frame whose first word is captured up to five words after the pause is written whole, with its first pairs derotated before the partitions act on the new rate (40 wrong symbols at one word after the pause into half rate), and a frame that started just before the pause is written whole as well.", "high", "Open. The partitions must act on the new rate and the pause at the first edge after the pause, and the writers must take exactly the frames whose first word comes after it.", "``+test=ratechange``, which fails on it"
-   "DR-33", "``rx_clk_h`` rising 15 ps before every second ``rx_clk_f`` edge makes the synchronizer of the half-rate enable take the change one edge early, so pauses of 6 and 7 ``rx_clk_f`` periods are counted as 5 and 6, and the pause out of half rate is 3 against the fixed count of 4. Nothing timed the relation.", "high", "Fixed in the design. The enable is taken on the falling edge of ``rx_clk_f`` first, that path keeps its setup and hold checks between the receive clocks, and the shift-mode delay stage leaves its flop alone.", "``+test=ratecarrier`` with ``rx_clk_h`` 15 ps early and late, sign-off timing"
+   "DR-32", "After a rate switch the writers are armed again at once, because the quiet window counts from the last frame start. A frame whose first word is captured up to five words after the pause is written whole, with its first pairs derotated before the partitions act on the new rate (40 wrong symbols at one word after the pause into half rate), and a frame that started just before the pause is written whole as well.", "high", "Fixed in the design. Each pause has a fixed length, 7 ``rx_clk_f`` cycles into half rate and 4 out of it. The partitions take the rate select without a synchronizer and step the NCO by the whole pause at the first edge after it. After a rate cut the writers are armed when the last pairs from before the pause have passed, and an odd pair across the pause never starts a frame.", "``+test=ratechange`` (frames starting from 6 words before to 16 after the pause), ``model/check_model.py``"
+   "DR-33", "``rx_clk_h`` rising 15 ps before every second ``rx_clk_f`` edge makes the synchronizer of the half-rate enable take the change one edge early, so pauses of 6 and 7 ``rx_clk_f`` periods are counted as 5 and 6, and the pause out of half rate is 3 against the fixed count of 4. Nothing timed the relation.", "high", "Fixed in the design. Every signal between the receive clocks changes on a falling edge and is taken half a period later, every such path keeps its setup and hold checks, and the shift-mode delay stage leaves the flops alone. The pauses no longer need a count (DR-32).", "``+test=ratecarrier`` with ``rx_clk_h`` 15 ps early and late, sign-off timing"
    "DR-34", "A host reset of minimum length inside the pause of a switch into half rate restarts the reader against write pointers that no ``core_clk`` edge has cleared, and beats of a frame already sent come out again.", "high", "Fixed in the design. The host side of the crossing also waits for its reset to return from ``core_clk``.", "``+test=reset_host``"
    "DR-35", "A ring reset that falls during a partition access cleared the node's buffer while the partition, delayed by a rate switch's pause, could still decode the address and data at its access edge.", "medium", "Fixed in the design. The buffer has no reset, so address, direction and data stay until the acknowledge has fallen.", "assertion in ``+test=reset_ring``"
