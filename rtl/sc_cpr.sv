@@ -72,10 +72,9 @@ module sc_cpr
   logic [7:0]                  index1;
   logic [7:0]                  index2;
   logic                        rate_change;
-  logic [PHASE_W-1:0]          step_a;
-  logic [PHASE_W-1:0]          step_b;
-  logic                        step_carry;
-  logic [PHASE_W-1:0]          phase_next;
+  logic [PHASE_W-1:0]          phase_step;
+  logic [PHASE_W-1:0]          phase_into;
+  logic [PHASE_W-1:0]          phase_out;
 
   function automatic logic signed [PHASE_W-1:0] saturate_wide(input logic signed [PD_W-1:0] value);
     if (value[PD_W-1:PHASE_W-1] == {(PD_W-PHASE_W+1){value[PD_W-1]}}) begin
@@ -346,21 +345,11 @@ module sc_cpr
   // Step over the pause at the first edge after it. rate_half changes only while core_clk is stopped,
   // and the pause is 7 rx_clk_f cycles into half rate and 4 out of it, so that edge steps by 7 times
   // the full-rate term (8 f - f) into half rate and by 4 (f >>> 1) out of it, and takes no phase error.
+  // All three sums are formed side by side, so that the late rate input only selects among them.
   assign rate_change = rate_half != rate_d;
-
-  always_comb begin
-    if (rate_change) begin
-      step_a     = rate_half ? PHASE_W'(freq) << 3 : PHASE_W'(freq >>> 1) << 2;
-      step_b     = rate_half ? ~PHASE_W'(freq) : '0;
-      step_carry = rate_half;
-    end else begin
-      step_a     = PHASE_W'(freq);
-      step_b     = PHASE_W'(pd_proportional);
-      step_carry = 1'b0;
-    end
-  end
-
-  assign phase_next = phase + step_a + step_b + PHASE_W'(step_carry);
+  assign phase_step  = phase + PHASE_W'(freq) + PHASE_W'(pd_proportional);
+  assign phase_into  = phase + (PHASE_W'(freq) << 3) + ~PHASE_W'(freq) + PHASE_W'(1);
+  assign phase_out   = phase + (PHASE_W'(freq >>> 1) << 2);
 
   // update the loop filter and oscillator (stage 12)
   // A rate change rescales the frequency to the new cycle length, whatever the error, valid and freeze
@@ -379,12 +368,12 @@ module sc_cpr
         end else begin
           freq <= freq >>> 1;
         end
-        phase <= phase_next;
+        phase <= rate_half ? phase_into : phase_out;
       end else if (~cpr_freeze) begin
         if (pd_v) begin
           freq <= saturate_carry(freq_sum);
         end
-        phase <= phase_next;
+        phase <= phase_step;
       end
     end
   end
