@@ -322,7 +322,9 @@ it is 128 words ahead of the read pointer as seen in ``core_clk``. At a cut ever
 writer stops at its current word. One cycle later the writers take the next
 even pointer past the furthest one, and every writer writes cut words until it
 reaches that pointer, waiting for room where it is full. All are then idle
-until armed again. A cut therefore always writes at least one cut word, and a
+until armed again. After a rate switch the writers can be armed while a writer
+that lags is still writing cut words, and that writer takes no frame start
+until it has reached the pointer. A cut therefore always writes at least one cut word, and a
 cut with every pointer equal and even writes a whole cut group. Every cut is
 counted in ``core_clk`` and passed to the top's ``CUTS`` register in
 ``ring_clk`` as a 3-bit Gray count, so cuts that follow each other closely are
@@ -525,8 +527,10 @@ writers cut if they are starting or running, and the open frame is closed on
 the stream with the bad-frame beat. The demux must send frames at the new rate
 from the switch on. The pairs of the last word captured before the pause reach
 the writers at the seventh edge after it. The writers are armed again at the
-eighth edge, once their cut words are written, without the quiet window, so the
-first frame whose first word is captured after the pause is written whole. A
+eighth edge without the quiet window, so the first frame whose first word is
+captured after the pause is written whole. A writer that lags its neighbours
+writes its cut words meanwhile, and its own frame start comes later by the same
+skew. A
 frame that began before the pause is not started. Its start either reaches
 the writers before they are armed, or comes with the odd pair that joins the
 last sample before the pause to the first one after it, which never carries the

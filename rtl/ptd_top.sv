@@ -118,7 +118,7 @@ module ptd_top
   logic                        rate_change;
   logic                        arm;
   logic                        stop;
-  logic                        fill;
+  logic                        cut_begin;
   logic                        any_sof;
   logic                        all_started;
   logic                        all_at_target;
@@ -345,7 +345,7 @@ module ptd_top
     .sc_sym_sof    (sc_sym_sof[0]),
     .arm           (arm),
     .stop          (stop),
-    .fill          (fill),
+    .cut_begin     (cut_begin),
     .fill_target   (fill_target),
     .read_pointer  (read_pointer),
     .start         (align_start[0]),
@@ -367,7 +367,7 @@ module ptd_top
     .sc_sym_sof    (sc_sym_sof[1]),
     .arm           (arm),
     .stop          (stop),
-    .fill          (fill),
+    .cut_begin     (cut_begin),
     .fill_target   (fill_target),
     .read_pointer  (read_pointer),
     .start         (align_start[1]),
@@ -389,7 +389,7 @@ module ptd_top
     .sc_sym_sof    (sc_sym_sof[2]),
     .arm           (arm),
     .stop          (stop),
-    .fill          (fill),
+    .cut_begin     (cut_begin),
     .fill_target   (fill_target),
     .read_pointer  (read_pointer),
     .start         (align_start[2]),
@@ -411,7 +411,7 @@ module ptd_top
     .sc_sym_sof    (sc_sym_sof[3]),
     .arm           (arm),
     .stop          (stop),
-    .fill          (fill),
+    .cut_begin     (cut_begin),
     .fill_target   (fill_target),
     .read_pointer  (read_pointer),
     .start         (align_start[3]),
@@ -484,7 +484,7 @@ module ptd_top
   always_ff @(posedge core_clk) begin
     if (!xing_core_rst_n) begin
       fill_target_q <= '0;
-    end else if (stop && !fill_settled_q) begin
+    end else if (cut_begin) begin
       fill_target_q <= {lead_pair_next + 1'b1, 1'b0};
     end
   end
@@ -538,6 +538,8 @@ module ptd_top
       WRITE_CUT: begin
         if (fill_settled_q && all_at_target) begin
           write_state_next = WRITE_IDLE;
+        end else if (fill_settled_q && rate_wait_q && rate_settle_q == 3'(RATE_SETTLE)) begin
+          write_state_next = WRITE_ARMED;
         end
       end
       default: begin
@@ -588,9 +590,9 @@ module ptd_top
   end
 
   // The first cut cycle lets the last data writes reach the lead pointer before any cut word.
-  assign arm  = (write_state_q == WRITE_ARMED) | (write_state_q == WRITE_SKEW);
-  assign stop = (write_state_q == WRITE_CUT);
-  assign fill = stop & fill_settled_q;
+  assign arm       = (write_state_q == WRITE_ARMED) | (write_state_q == WRITE_SKEW);
+  assign stop      = (write_state_q == WRITE_CUT);
+  assign cut_begin = stop & !fill_settled_q;
 
   // buffer memories, one pair per subcarrier
 

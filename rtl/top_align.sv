@@ -10,7 +10,7 @@ module top_align
   input  logic                   sc_sym_sof,
   input  logic                   arm,
   input  logic                   stop,
-  input  logic                   fill,
+  input  logic                   cut_begin,
   input  logic [SRAM_ADDR_W:0]   fill_target,
   input  logic [SRAM_ADDR_W:0]   read_pointer,
   output logic                   start,
@@ -27,6 +27,7 @@ module top_align
   localparam int HALF_W = 2 * SYM_W;
 
   logic                 running_q;
+  logic                 cutting_q;
   logic                 second_q;
   logic [HALF_W-1:0]    lane0_first_q;
   logic [HALF_W-1:0]    lane0_second_q;
@@ -49,7 +50,7 @@ module top_align
   logic                 write;
 
   // classify the incoming pair
-  assign take        = sc_sym_valid & !stop;
+  assign take        = sc_sym_valid & !stop & !cutting_q;
   assign start       = arm & take & sc_sym_sof & !running_q;
   assign first_half  = take & (start | (running_q & !second_q));
   assign second_half = take & running_q & second_q;
@@ -61,8 +62,21 @@ module top_align
   // pick the word to write
   assign data_write = second_half & !full;
   assign overflow   = second_half & full;
-  assign fill_write = fill & (pointer_q != fill_target) & !full;
+  assign fill_write = cutting_q & (pointer_q != fill_target) & !full;
   assign write      = data_write | fill_write;
+
+  // Follow this writer's own cut, from the first cut cycle until its pointer reaches the fill target.
+  // After a rate switch the writers can be armed again before a writer that lags has written all of
+  // its cut words, and that writer takes no frame start until it has.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cutting_q <= 1'b0;
+    end else if (cut_begin) begin
+      cutting_q <= 1'b1;
+    end else if (pointer_q == fill_target) begin
+      cutting_q <= 1'b0;
+    end
+  end
 
   // track the writer state and word half
   always_ff @(posedge clk) begin
