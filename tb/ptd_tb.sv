@@ -2318,6 +2318,66 @@ module ptd_tb;
   real pause_last_ns  [2];
   real pause_first_ns [2];
 
+  // size the pause checks
+  localparam real PAUSE_TOLERANCE_NS = 0.003;
+  localparam real SELECT_SETTLE_NS   = 100.0;
+  localparam real SELECT_MARGIN_NS   = 0.9;
+
+  // watch the rate select against core_clk
+  real core_rise_ns = -1.0;
+  real core_fall_ns = -1.0;
+  int  select_pending = 0;
+  real select_first_ns;
+  real select_last_ns;
+  real select_rise_ns;
+  real core_pause_last_ns = -1.0;
+  real core_pause_first_ns = -1.0;
+
+  // give the pause of core_clk, 7 rx_clk_f periods into half rate and 4 out of it
+  function automatic real exact_pause_ns(input bit into_half);
+    return into_half ? 14.0 * RX_F_HALF_NS + rx_h_skew_ns : 8.0 * RX_F_HALF_NS - rx_h_skew_ns;
+  endfunction
+
+  // The writers and the partitions take the rate select without a synchronizer, so every change must
+  // fall inside a pause of core_clk, after its last falling edge and at least 900 ps before its next
+  // rising edge. The enable flops have no reset, so the watch starts once they have settled.
+  always @(dut.u_clock.sel_half) begin
+    if ($realtime > SELECT_SETTLE_NS && !test_mode) begin
+      if (select_pending == 0) begin
+        select_first_ns = $realtime;
+        select_rise_ns = core_rise_ns;
+      end
+      select_last_ns = $realtime;
+      select_pending = select_pending + 1;
+    end
+  end
+
+  always @(negedge dut.u_clock.core_clk) begin
+    core_fall_ns = $realtime;
+  end
+
+  always @(posedge dut.u_clock.core_clk) begin
+    if (select_pending != 0) begin
+      if (select_rise_ns < 0.0 || $realtime - select_rise_ns < 4.0 * RX_F_HALF_NS + 0.1 ||
+          core_fall_ns <= select_rise_ns || core_fall_ns > select_first_ns + 0.0005 ||
+          $realtime - select_last_ns < SELECT_MARGIN_NS - 0.0005) begin
+        fail($sformatf("the rate select changed at %0.3f ns between core_clk rising edges at %0.3f and %0.3f ns (falling edge at %0.3f ns), expected a change inside a pause and at least %0.3f ns before the next rising edge",
+                       select_last_ns, select_rise_ns, $realtime, core_fall_ns, SELECT_MARGIN_NS));
+      end
+      note($sformatf("rate select changed to %s rate %0.3f ns into a %0.3f ns pause of core_clk, %0.3f ns before its next edge",
+                     pick(dut.u_clock.sel_half, "half", "full"), select_first_ns - select_rise_ns, $realtime - select_rise_ns,
+                     $realtime - select_last_ns));
+      select_pending = 0;
+    end
+
+    // keep the last pause of core_clk
+    if (core_rise_ns >= 0.0 && $realtime - core_rise_ns > 4.0 * RX_F_HALF_NS + 0.1) begin
+      core_pause_last_ns = core_rise_ns;
+      core_pause_first_ns = $realtime;
+    end
+    core_rise_ns = $realtime;
+  end
+
   function automatic int ring_class(input real edge_ns);
     real phase;
     phase = edge_ns - RX_F_HALF_NS;
@@ -2454,8 +2514,7 @@ module ptd_tb;
   endtask
 
   // Every gap between two edges that moved a timing error pin is a core_clk period, except the pause
-  // of each switch. A pause from full to half rate lasts 4.7 ns to 6.6 ns, one from half to full rate
-  // 2.8 ns to 3.8 ns, and no period is shorter than rx_clk_f.
+  // of each switch, which must be exact. No period is shorter than rx_clk_f.
   task automatic check_pauses(input real from_ns, input real to_ns, input bit half, input bit bounce);
     real last;
     real gap;
@@ -2493,13 +2552,10 @@ module ptd_tb;
     end
     for (int j = 0; j < count; j++) begin
       into_half = (bounce && j == 0) ? !half : half;
-      if (into_half && (pauses[j] < 4.7 - 0.01 || pauses[j] > 6.6 + 0.01)) begin
-        fail($sformatf("core_clk paused for %0.3f ns on the switch to half rate, expected 4.7 ns to 6.6 ns",
-                       pauses[j]));
-      end
-      if (!into_half && (pauses[j] < 2.8 - 0.01 || pauses[j] > 3.8 + 0.01)) begin
-        fail($sformatf("core_clk paused for %0.3f ns on the switch to full rate, expected 2.8 ns to 3.8 ns",
-                       pauses[j]));
+      if (pauses[j] < exact_pause_ns(into_half) - PAUSE_TOLERANCE_NS ||
+          pauses[j] > exact_pause_ns(into_half) + PAUSE_TOLERANCE_NS) begin
+        fail($sformatf("core_clk paused for %0.3f ns on the switch to %s rate, expected %0.3f ns", pauses[j],
+                       pick(into_half, "half", "full"), exact_pause_ns(into_half)));
       end
     end
   endtask
@@ -2580,49 +2636,94 @@ module ptd_tb;
     return first + period * $floor((at_ns - first + 0.01) / period);
   endfunction
 
+  // Search the ring edges from the time on for a RATE write after which the next frame start falls
+  // j words after the word taken at the last core_clk edge before the pause, and on a whole group of
+  // an open frame that starts at the word.
+  task automatic find_placed_write(input bit half, input int j, input int start, input real after_ns,
+                                   output bit found, output real edge_ns, output real last_ns,
+                                   output real first_ns, output int last_word, output int length);
+    int  class_index;
+    real old_period;
+    old_period = drive_half ? 4.0 * RX_F_HALF_NS : 2.0 * RX_F_HALF_NS;
+    found = 1'b0;
+    edge_ns = ring_rise_ns;
+    while (edge_ns < after_ns) begin
+      edge_ns = edge_ns + ring_period_ns;
+    end
+    for (int i = 0; i < 200 && !found; i++) begin
+      class_index = ring_class(edge_ns);
+      if (lead_known[half][class_index]) begin
+        last_ns = edge_ns + lead_last[half][class_index];
+        first_ns = edge_ns + lead_first[half][class_index];
+        last_word = drive_edge_tick + int'($floor((last_ns - drive_edge_ns) / old_period + 0.5));
+        length = last_word + j - start;
+        found = length >= 256 && length % 4 == 0 && last_word + j - 2 > drive_tick + 4;
+      end
+      if (!found) begin
+        edge_ns = edge_ns + ring_period_ns;
+      end
+    end
+  endtask
+
   // Place a switch out of the open frame A so that the first word of the next frame B is taken j words
   // after the word taken at the last core_clk edge before the pause. The demux follows core_clk, or,
   // with keep set, goes on at the old rate through the pause and takes the new rate at the first edge
   // after it. B and a frame C follow, then a new open frame.
+  // Into half rate the last full-rate edge always falls on an rx_clk_f edge that rx_clk_h does not
+  // share, so from one frame grid only every second j can be reached. Where j is not, the frame before
+  // A is sent on the odd pair phase and A on the even one again, which moves A by one word while every
+  // frame keeps its length.
   task automatic place_switch(input bit half, input int j, input bit keep, output int open_id);
     int  index;
     int  after_frame;
     int  start;
     int  length;
     int  last_word;
-    int  found;
     int  next_frame;
-    int  class_index;
     int  pause_words;
+    bit  found;
     real old_period;
+    real reach_ns;
     real edge_ns;
     real last_ns;
     real first_ns;
     real take_ns;
     string what;
     open_id = tx_count - 1;
-    start = frame_first_tick(open_id);
     old_period = drive_half ? 4.0 * RX_F_HALF_NS : 2.0 * RX_F_HALF_NS;
+    what = $sformatf("switch to %s rate, next frame start %0d words after the pause%s", pick(half, "half", "full"), j,
+                     pick(keep, " with the demux at the old rate through it", ""));
+
+    // move the frame grid by one word if the open frame's grid misses j
+    wait_tick(drive_tick + 2);
+    start = frame_first_tick(open_id);
+    reach_ns = drive_edge_ns + old_period * real'(start + 150 - drive_edge_tick) + 2.0 * ring_period_ns;
+    find_placed_write(half, j, start, reach_ns, found, edge_ns, last_ns, first_ns, last_word, length);
+    if (!found) begin
+      find_placed_write(half, j, start + 1, reach_ns + old_period, found, edge_ns, last_ns, first_ns, last_word,
+                        length);
+      if (!found) begin
+        fail($sformatf("%s: no RATE write reaches it from either word grid", what));
+      end
+      if (open_id < 1 || frame_first_tick(open_id - 1) < drive_tick + 8) begin
+        fail($sformatf("%s: the frame before the open frame %0d has started, so the grid cannot move", what,
+                       open_id));
+      end
+      note($sformatf("%s: frame %0d moves one word later through the pair phase of frame %0d", what, open_id,
+                     open_id - 1));
+      for (int k = 0; k < 4; k++) begin
+        flip_phase(k, open_id - 1);
+        flip_phase(k, open_id);
+      end
+    end
+    start = frame_first_tick(open_id);
     wait_tick(start + 150);
     judge_listed();
     ring_wait_all();
 
     // find a write whose next frame start falls on a whole group of the open frame
-    found = 0;
-    edge_ns = ring_rise_ns;
-    for (int i = 0; i < 200 && !found; i++) begin
-      edge_ns = edge_ns + ring_period_ns;
-      class_index = ring_class(edge_ns);
-      if (edge_ns > $realtime + 2.0 * ring_period_ns && lead_known[half][class_index]) begin
-        last_ns = edge_ns + lead_last[half][class_index];
-        first_ns = edge_ns + lead_first[half][class_index];
-        last_word = drive_edge_tick + int'($floor((last_ns - drive_edge_ns) / old_period + 0.5));
-        length = last_word + j - start;
-        if (length >= 256 && length % 4 == 0 && last_word + j - 2 > drive_tick + 4) begin
-          found = 1;
-        end
-      end
-    end
+    find_placed_write(half, j, start, $realtime + 2.0 * ring_period_ns + 0.001, found, edge_ns, last_ns, first_ns,
+                      last_word, length);
     if (!found) begin
       fail($sformatf("no RATE write places the next frame start %0d words after the pause", j));
     end
@@ -2639,11 +2740,24 @@ module ptd_tb;
     drive_switch_ns = keep ? rate_edge_before(!half, first_ns) : last_ns;
     drive_switch_resume_ns = first_ns;
     drive_switch_pending = 1'b1;
-    what = $sformatf("switch to %s rate, next frame start %0d words after the pause%s", pick(half, "half", "full"), j,
-                     pick(keep, " with the demux at the old rate through it", ""));
     note($sformatf("%s: core_clk pauses from %0.3f to %0.3f ns after word %0d, frame %0d starts at word %0d", what,
                    last_ns, first_ns, last_word, next_frame, last_word + j));
     post_rate_at(half, edge_ns, index, take_ns);
+
+    // check that core_clk paused exactly where the write was placed
+    if ($realtime < first_ns + 0.01) begin
+      #(first_ns + 0.01 - $realtime);
+    end
+    if (core_pause_last_ns < last_ns - PAUSE_TOLERANCE_NS || core_pause_last_ns > last_ns + PAUSE_TOLERANCE_NS ||
+        core_pause_first_ns < first_ns - PAUSE_TOLERANCE_NS || core_pause_first_ns > first_ns + PAUSE_TOLERANCE_NS) begin
+      fail($sformatf("%s: core_clk paused from %0.3f to %0.3f ns, placed from %0.3f to %0.3f ns", what,
+                     core_pause_last_ns, core_pause_first_ns, last_ns, first_ns));
+    end
+    if (core_pause_first_ns - core_pause_last_ns < exact_pause_ns(half) - PAUSE_TOLERANCE_NS ||
+        core_pause_first_ns - core_pause_last_ns > exact_pause_ns(half) + PAUSE_TOLERANCE_NS) begin
+      fail($sformatf("%s: core_clk paused for %0.3f ns, expected %0.3f ns", what,
+                     core_pause_first_ns - core_pause_last_ns, exact_pause_ns(half)));
+    end
 
     // A frame begun at the old rate is cut, and one begun after the pause must come out whole and
     // right. With the demux at the old rate through the pause, a frame whose start marker falls in
