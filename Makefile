@@ -19,6 +19,8 @@ $(SC)/%: LEVEL_THREADS = $(SC_THREADS)
 $(TOP)/%: LEVEL_THREADS = $(TOP_THREADS)
 runs/%: LEVEL_THREADS = $(THREADS)
 RTL_FILES := $(sort $(wildcard $(RTL_DIR)/*.sv))
+include flow/ptd_sc/sources.mk
+SC_RTL_FILES := $(addprefix $(RTL_DIR)/,$(SC_SOURCES))
 
 # Every stage depends on a stamp that holds a hash of its inputs and settings and is rewritten only
 # when that changes, so stages rerun on content, never on dates.
@@ -114,7 +116,7 @@ synth-sc: $(SC)/1_synth.odb
 place-sc: $(SC)/reports/3_4_detail_place.pass $(SC)/trial/ptd_sc.lef
 
 $(SC)/stamps/1_synth: force
-	@$(STAMP) $@ flow/ptd_sc/config.mk $(RTL_FILES) $(SC_SDC) THREADS=$(LEVEL_THREADS) "DONT_USE=$(DONT_USE)"
+	@$(STAMP) $@ flow/ptd_sc/config.mk flow/ptd_sc/sources.mk $(SC_RTL_FILES) $(SC_SDC) THREADS=$(LEVEL_THREADS) "DONT_USE=$(DONT_USE)"
 $(SC)/1_synth.odb: $(SC)/stamps/1_synth
 	$(call synthesize,ptd_sc)
 

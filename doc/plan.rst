@@ -512,7 +512,9 @@ follows:
    ``core_clk`` restarts with the next rising edge of ``rx_clk_h``.
 
 From the last full-rate rising edge to the first half-rate one, ``core_clk``
-pauses for exactly 7 ``rx_clk_f`` periods (6.6 ns). The switch back withdraws
+pauses for exactly 7 ``rx_clk_f`` periods (6.6 ns). While the receive reset is
+asserted the toggle stands still, the stop comes at once, and the pause is 6 or
+7 periods, which does not matter because the partitions are in reset. The switch back withdraws
 the grant, lets the half-rate enable fall on a falling edge of ``rx_clk_h`` once
 the grant is seen there, takes that into ``rx_clk_f`` on a falling edge and then
 through two flops, and raises the full-rate enable on a falling edge of

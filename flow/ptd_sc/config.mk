@@ -3,10 +3,11 @@
 export DESIGN_NAME = ptd_sc
 export PLATFORM = asap7
 
-# sources, package first
+# Only the partition's own sources are read, so that a change to the top alone leaves its synthesis be.
 RTL_DIR ?= rtl
 SDC_DIR ?= constraints
-export VERILOG_FILES = $(RTL_DIR)/ptd_pkg.sv $(filter-out $(RTL_DIR)/ptd_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+include $(dir $(DESIGN_CONFIG))sources.mk
+export VERILOG_FILES = $(addprefix $(RTL_DIR)/,$(SC_SOURCES))
 export SDC_FILE = $(SDC_DIR)/ptd_sc_full.sdc
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_REPEATABLE_BUILD = 1
