@@ -9,9 +9,12 @@ module ptd_tb;
   localparam real HOST_RESET_NS = 2.4;
   localparam real RING_RESET_NS = 16.0;
 
-  // After a ring reset alone, ring_in takes its first packet at the fourth ring_clk edge after the
-  // release, but u_sc0 answers normally only a packet taken at the fifth edge or later.
-  localparam int SC0_ANSWER_EDGE = 5;
+  // After a ring reset alone, ring_in takes its first packet at the fourth ring_clk edge after the release.
+  localparam int FIRST_TAKE_EDGE = 4;
+
+  // A ring_clk edge falls this long after the first core cycle of the frame whose start the writers
+  // meet with a full buffer. The two cuts around that start then fall between two ring_clk edges.
+  localparam real CUT_PAIR_TARGET_NS = 1.41;
 
   // set the clock periods
   localparam real RX_F_HALF_NS  = 0.4706;
@@ -37,6 +40,7 @@ module ptd_tb;
   localparam int  MAX_RESETS    = 64;
   localparam int  HISTORY_TICKS = 4096;
   localparam int  MAX_CHANGES   = 4096;
+  localparam int  MAX_PAUSES    = 64;
   localparam real RING_STALL_NS = 4000.0;
   localparam real RING_PERIOD_NS = 2.0 * RING_HALF_NS;
 
@@ -71,6 +75,7 @@ module ptd_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_LOW    = 2;
   localparam int READY_DROP   = 3;
+  localparam int READY_DROP_AT = 4;
 
   // map the registers
   localparam logic [5:0] TOP_ID      = 6'h00;
@@ -268,6 +273,8 @@ module ptd_tb;
   int           ready_mode;
   int           ready_low_percent;
   int           drop_phase;
+  int           drop_frame;
+  int           drop_beats;
   bit           axi_prev_valid;
   bit           axi_prev_ready;
   bit           axi_prev_last;
@@ -298,6 +305,19 @@ module ptd_tb;
   int          ring_ready_percent;
   bit          ring_in_reset;
   bit          ring_reset_seen;
+
+  // check the handshakes from the instant a reset is asserted
+  bit          ring_strict;
+  bit          host_strict;
+  bit          ring_hold_offer;
+
+  // record what the partitions' register banks see
+  real         access_request_at [4];
+  int          access_count      [4];
+  real         access_edge_at    [4][4];
+  real         pause_from [MAX_PAUSES];
+  real         pause_to   [MAX_PAUSES];
+  int          pause_count = 0;
 
   // record the receive resets
   int  rx_reset_count;
@@ -1429,6 +1449,11 @@ module ptd_tb;
     // packer has read last when it stops. After n beats were taken it waits to send beat n + 2.
     if (ready_mode == READY_DROP && frame_open && frame_beats % 3 == drop_phase) begin
       ready_mode = READY_LOW;
+      drop_frame = frame_id;
+      drop_beats = frame_beats;
+    end
+    if (ready_mode == READY_DROP_AT && frame_open && frame_id == drop_frame && frame_beats == drop_beats) begin
+      ready_mode = READY_LOW;
     end
 
     // drive tready for the next edge
@@ -1641,7 +1666,9 @@ module ptd_tb;
       end
       ring_in_reset = 1'b1;
       ring_drop_outstanding();
-      ring_in_valid = 1'b0;
+      if (!ring_hold_offer) begin
+        ring_in_valid = 1'b0;
+      end
       ring_out_ready = 1'b1;
       ring_in_prev_valid = 1'b0;
       ring_out_prev_valid = 1'b0;
@@ -1695,6 +1722,57 @@ module ptd_tb;
       ring_step();
     end
   end
+
+  // A reset must close a handshake at once, not at the next clock edge, so while these checks are on
+  // the ports are judged from the instant the reset falls and at every edge while it is held.
+  always @(negedge ring_rst_n or posedge ring_in_ready) begin
+    if (ring_strict) begin
+      #(0.001);
+      if (!ring_rst_n && ring_in_ready) begin
+        fail("ring_in_ready is high while ring_rst_n is asserted");
+      end
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_strict && !ring_rst_n && ring_in_valid && ring_in_ready) begin
+      fail("ring_in took a packet while ring_rst_n was asserted");
+    end
+  end
+
+  always @(negedge host_rst_n or posedge m_axis_tvalid) begin
+    if (host_strict) begin
+      #(0.001);
+      if (!host_rst_n && m_axis_tvalid) begin
+        fail("m_axis_tvalid is high while host_rst_n is asserted");
+      end
+    end
+  end
+
+  always @(posedge host_clk) begin
+    if (host_strict && !host_rst_n && m_axis_tvalid && m_axis_tready) begin
+      fail("a beat was transferred while host_rst_n was asserted");
+    end
+  end
+
+  // keep what the register banks report
+  function automatic void record_request(input int lane, input real at_ns);
+    access_request_at[lane] = at_ns;
+    access_count[lane] = access_count[lane] + 1;
+    for (int i = 0; i < 4; i++) begin
+      access_edge_at[lane][i] = -1.0;
+    end
+  endfunction
+
+  function automatic void record_request_edge(input int lane, input int number, input real at_ns);
+    access_edge_at[lane][number] = at_ns;
+  endfunction
+
+  function automatic void record_pause(input real from_ns, input real to_ns);
+    pause_from[pause_count % MAX_PAUSES] = from_ns;
+    pause_to[pause_count % MAX_PAUSES] = to_ns;
+    pause_count = pause_count + 1;
+  endfunction
 
   // count the ring_clk edges after one time up to and including another
   function automatic int ring_edges_between(input real from_ns, input real to_ns);
@@ -1852,6 +1930,8 @@ module ptd_tb;
     ready_mode = READY_HIGH;
     ready_low_percent = 0;
     drop_phase = 0;
+    drop_frame = -1;
+    drop_beats = 0;
     axi_prev_valid = 1'b0;
     axi_prev_ready = 1'b1;
     axi_in_reset = 1'b0;
@@ -1872,6 +1952,9 @@ module ptd_tb;
     ring_in_reset = 1'b0;
     ring_reset_seen = 1'b1;
     ring_offered_at = 0.0;
+    ring_strict = 1'b0;
+    ring_hold_offer = 1'b0;
+    host_strict = 1'b0;
     ted_sample_decisive = 0;
     rx_reset_count = 0;
   endtask
@@ -2548,8 +2631,15 @@ module ptd_tb;
     read_defaults();
     mu = (default_mu[0] == 16'd5) ? 16'd6 : 16'd5;
     write_mu_all(mu);
+
+    // Freeze the estimate and the phase and set the timing gains of the offset pattern, which the
+    // rate switches at the end of the run send across the pause.
+    for (int k = 0; k < 4; k++) begin
+      ring_write(k + 1, SC_CONTROL, 16'h0003);
+      ring_write(k + 1, SC_TED_GAIN, {7'h00, 5'd31, 4'd10});
+    end
     start_identity(0, 23, 41, 60, 1'b0, 1'b0, 1'b1, 1'b1);
-    schedule_frames(20, 256, drive_tick + 120, first);
+    schedule_frames(24, 256, drive_tick + 120, first);
 
     wait_tick(frame_first_tick(2));
     wait_for_pair(130, reset_frame);
@@ -2591,15 +2681,304 @@ module ptd_tb;
     ready_mode = READY_HIGH;
     note($sformatf("m_axis_tready high again after the overflow, expect frame %0d whole", resume + 7));
     last_id = resume + 8;
-    finish_identity_run(last_id);
+    wait_frame(last_id, 20000.0);
     expect_good(resume + 7, last_id);
+
+    host_reset_sweep();
+    host_reset_in_pause();
+    finish_identity_run(tx_count - 2);
   endtask
 
-  // Assert a minimum ring reset alone in an idle ring and read MU of u_sc0 after it. A take edge of 0
-  // queues the read during the reset, so that ring_in takes it as early as it can. Otherwise the read
-  // is offered so that ring_in takes it at that ring_clk edge after the release.
-  task automatic read_sc0_after_ring_reset(input int take_edge, input int kind, input logic [15:0] want,
-                                           output int taken_edge);
+  // keep frames scheduled until at least the given number of core cycles ahead
+  task automatic keep_frames_ahead(input int ticks);
+    int first;
+    while (tx_start[0][tx_count - 1] / 2 + tx_length[tx_count - 1] < drive_tick + ticks) begin
+      schedule_frames(1, 256, -1, first);
+    end
+  endtask
+
+  // drop the scheduled frames that have not started on any subcarrier
+  task automatic drop_unsent_frames();
+    while (tx_count > 1 && frame_first_tick(tx_count - 1) > drive_tick + 4) begin
+      tx_count = tx_count - 1;
+    end
+  endtask
+
+  // give the ring_clk edge at or after a time
+  function automatic real ring_edge_from(input real at_ns);
+    real first_edge;
+    first_edge = RING_START_NS + RING_HALF_NS;
+    return first_edge + RING_PERIOD_NS * $ceil((at_ns - first_edge - 0.001) / RING_PERIOD_NS);
+  endfunction
+
+  // number the ring_clk edges from the first one
+  function automatic int ring_edge_index(input real at_ns);
+    return $rtoi($floor((at_ns - RING_START_NS - RING_HALF_NS) / RING_PERIOD_NS + 0.5));
+  endfunction
+
+  task automatic wait_until(input real at_ns);
+    if (at_ns > $realtime) begin
+      #(at_ns - $realtime);
+    end
+  endtask
+
+  // Find the first pause of core_clk after a time among the edges that moved a timing error pin, and
+  // give the last edge before it and the first edge after it.
+  task automatic find_pause(input real from_ns, output real last_ns, output real first_ns);
+    real previous;
+    real edge_ns;
+    int  first;
+    last_ns = -1.0;
+    first_ns = -1.0;
+    previous = -1.0;
+    first = (ted_change_count > MAX_CHANGES) ? ted_change_count - MAX_CHANGES : 0;
+    for (int i = first; i < ted_change_count && last_ns < 0.0; i++) begin
+      edge_ns = ted_change_at[i % MAX_CHANGES];
+      if (edge_ns >= from_ns) begin
+        if (previous >= 0.0 && edge_ns - previous > 2.5) begin
+          last_ns = previous;
+          first_ns = edge_ns;
+        end
+        previous = edge_ns;
+      end
+    end
+    if (last_ns < 0.0) begin
+      fail($sformatf("no pause of core_clk was seen after %0.3f ns", from_ns));
+    end
+  endtask
+
+  // Assert minimum host resets alone while frames stream with tready high, at eight points spread over
+  // one host_clk period. Each time m_axis_tvalid must fall with the reset, and output must resume with
+  // the next common frame start.
+  task automatic host_reset_sweep();
+    int  release_tick;
+    int  resume;
+    int  first;
+    real offset_ns;
+    host_strict = 1'b1;
+    allow_gap = 1'b1;
+    allow_bad = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      // take the first such point in mid-frame at which a beat is offered
+      offset_ns = real'(i) * 2.0 * HOST_HALF_NS / 8.0 + 0.01;
+      wait (frame_open && frame_beats > 30);
+      @(posedge host_clk);
+      #(offset_ns);
+      while (!m_axis_tvalid) begin
+        @(posedge host_clk);
+        #(offset_ns);
+      end
+      assert_host_reset();
+      #(HOST_RESET_NS);
+      host_rst_n = 1'b1;
+      release_tick = drive_tick;
+      min_allowed_frame = first_frame_after(release_tick + 3);
+      resume = first_frame_after(release_tick + 100);
+      while (resume + 3 >= tx_count) begin
+        schedule_frames(1, 256, -1, first);
+        resume = first_frame_after(release_tick + 100);
+      end
+      note($sformatf("host reset %0.3f ns after a host_clk edge with m_axis_tvalid high, expect frame %0d",
+                     offset_ns, resume));
+      wait_frame(resume, 10000.0);
+    end
+  endtask
+
+  // Let the samples follow the new rate once STATUS has shown it three times, and end frame id, which
+  // ran on across the switch, 200 cycles later.
+  task automatic settle_rate(input bit half, input int id);
+    int index;
+    int settled;
+    settled = 0;
+    for (int i = 0; i < 60 && settled < 3; i++) begin
+      index = ring_post(0, TOP_STATUS, 1'b0, 16'h0000, ANSWER_OK, 1'b0, 16'h0000);
+      ring_wait(index);
+      settled = (ring_answer[index][0] == half) ? settled + 1 : 0;
+    end
+    if (settled < 3) begin
+      fail($sformatf("STATUS never settled at %s rate", pick(half, "half", "full")));
+    end
+    drive_half = half;
+    tx_length[id] = ((drive_tick + 200 - frame_first_tick(id)) / 4 + 1) * 4;
+  endtask
+
+  // give the capture edge of a core cycle at full rate, up to the next rate change
+  function automatic real tick_time(input int tick);
+    return tick_edge[(drive_tick - 1) % HISTORY_TICKS] + real'(tick - drive_tick + 1) * 2.0 * RX_F_HALF_NS;
+  endfunction
+
+  // Write RATE so that ring_in takes the write at the ring_clk edge at take_ns. The ring must be idle.
+  task automatic rate_write_at(input bit half, input real take_ns, output int index);
+    wait_until(take_ns - RING_PERIOD_NS + 0.5);
+    index = ring_post(0, TOP_RATE, 1'b1, {15'h0000, half}, ANSWER_OK, 1'b1, {15'h0000, half});
+  endtask
+
+  task automatic expect_taken(input int index, input real take_ns, input string name);
+    if (ring_state[index] == PACKET_QUEUED || ring_sent_at[index] - RING_DRIVE_NS > take_ns + 0.01 ||
+        ring_sent_at[index] - RING_DRIVE_NS < take_ns - 0.01) begin
+      fail($sformatf("%s was not taken at the ring_clk edge at %0.3f ns", name, take_ns));
+    end
+  endtask
+
+  // Cut aligned frame id by a rate switch whose write ring_in takes at take_ns, and let the frame run on
+  // until the samples follow the new rate.
+  task automatic cut_by_rate(input bit half, input int id, input real take_ns);
+    int index;
+    tx_length[id] = 1 << 20;
+    tx_count = id + 1;
+    allow_gap = 1'b1;
+    allow_bad = 1'b1;
+    note($sformatf("switch to %s rate in frame %0d, RATE taken at %0.3f ns", pick(half, "half", "full"), id, take_ns));
+    ring_wait_all();
+    rate_write_at(half, take_ns, index);
+    ring_wait(index);
+    expect_taken(index, take_ns, "the RATE write");
+    settle_rate(half, id);
+  endtask
+
+  // Give the words that every writer had written of a frame closed with the bad-frame beat. A cut on
+  // an odd word leaves the rest of the even word in the closing beat.
+  function automatic int cut_words(input int id);
+    return 2 * (frame_cut_beats[id] / 3) + int'(frame_cut_beats[id] % 3 != 0);
+  endfunction
+
+  task automatic expect_cut(input int id);
+    wait_frame(id, 10000.0);
+    if (frame_status[id] != FRAME_BAD) begin
+      fail($sformatf("frame %0d was not closed with the bad-frame beat", id));
+    end
+    note($sformatf("frame %0d was cut after %0d words of every writer", id, cut_words(id)));
+  endtask
+
+  // The rate request is synchronized into rx_clk_f by two flops, so the last core_clk edge at full rate
+  // is the second rising edge of rx_clk_f after the ring_clk edge at which the request changes. These
+  // find that ring_clk edge, counted from the edge that took the write, and predict the last edge.
+  function automatic int request_cycles(input real take_ns, input real last_ns);
+    real request_ns;
+    request_ns = ring_edge_from(last_ns - 4.0 * RX_F_HALF_NS);
+    if (request_ns > last_ns - 2.0 * RX_F_HALF_NS) begin
+      request_ns = request_ns - RING_PERIOD_NS;
+    end
+    return ring_edge_index(request_ns) - ring_edge_index(take_ns);
+  endfunction
+
+  function automatic real last_full_edge(input real take_ns, input int cycles);
+    real request_ns;
+    request_ns = take_ns + real'(cycles) * RING_PERIOD_NS;
+    return RX_F_HALF_NS + 2.0 * RX_F_HALF_NS * ($floor((request_ns - RX_F_HALF_NS) / (2.0 * RX_F_HALF_NS)) + 2.0);
+  endfunction
+
+  // Switch the rate across a frame that carries the offset pattern, so that the timing error pins move
+  // at every core_clk edge and show the pause. The write is taken at the first ring_clk edge that is far
+  // enough ahead. With cycles not negative, a minimum host reset falls reset_after_ns after the last
+  // core_clk edge at full rate, predicted from the ring_clk edge at which the request changes.
+  task automatic pattern_switch(input bit half, input int cycles, input real reset_after_ns,
+                                output real take_ns, output real last_ns, output real first_ns,
+                                output real reset_ns, output int pattern_id);
+    int  index;
+    int  end_tick;
+    real predicted;
+
+    // send the pattern frame next
+    keep_frames_ahead(20);
+    pattern_id = schedule_frame(1 << 20, 1'b0, -1);
+    tx_pattern[pattern_id] = 1'b1;
+    wait_tick(frame_first_tick(pattern_id));
+    pattern_frame = pattern_id;
+    pattern_loose_from = 1 << 30;
+    pattern_loose_until = 1 << 30;
+    wait_tick(frame_last_tick(pattern_id) + 150);
+
+    // choose the ring_clk edge that takes the write
+    take_ns = ring_edge_from($realtime + 2.0 * RING_PERIOD_NS);
+    allow_gap = 1'b1;
+    allow_bad = 1'b1;
+    pattern_loose_from = drive_tick;
+    note($sformatf("switch to %s rate across frame %0d, RATE taken at %0.3f ns", pick(half, "half", "full"),
+                   pattern_id, take_ns));
+    ring_wait_all();
+    wait_until(take_ns - RING_PERIOD_NS + 0.5);
+    index = ring_post(0, TOP_RATE, 1'b1, {15'h0000, half}, ANSWER_OK, 1'b1, {15'h0000, half});
+
+    // place the host reset in the pause
+    reset_ns = -1.0;
+    if (cycles >= 0) begin
+      predicted = last_full_edge(take_ns, cycles);
+      wait_until(predicted + reset_after_ns);
+      reset_ns = $realtime;
+      note($sformatf("host reset of %0.1f ns %0.3f ns after the last full-rate core_clk edge expected at %0.3f ns",
+                     HOST_RESET_NS, reset_after_ns, predicted));
+      assert_host_reset();
+      #(HOST_RESET_NS);
+      host_rst_n = 1'b1;
+    end
+    ring_wait(index);
+    if (ring_sent_at[index] - RING_DRIVE_NS > take_ns + 0.01) begin
+      fail($sformatf("the RATE write was taken at %0.3f ns, planned at %0.3f ns", ring_sent_at[index] - RING_DRIVE_NS,
+                     take_ns));
+    end
+
+    settle_rate(half, pattern_id);
+    end_tick = 0;
+    for (int k = 0; k < 4; k++) begin
+      if ((tx_start[k][pattern_id] + 2 * tx_length[pattern_id]) / 2 > end_tick) begin
+        end_tick = (tx_start[k][pattern_id] + 2 * tx_length[pattern_id]) / 2;
+      end
+    end
+    pattern_loose_until = end_tick + 14;
+    find_pause(take_ns, last_ns, first_ns);
+    note($sformatf("core_clk paused from %0.3f ns to %0.3f ns", last_ns, first_ns));
+  endtask
+
+  // Place a minimum host reset 0.35 ns after the last core_clk edge before the pause of a switch into
+  // half rate, so that the reset and the edges that release its synchronizer lie in the pause. The
+  // first switch finds the pause, the second returns to full rate and the third is timed from the first.
+  task automatic host_reset_in_pause();
+    int  pattern_id;
+    int  first;
+    int  resume;
+    int  release_tick;
+    int  cycles;
+    real take_ns;
+    real last_ns;
+    real first_ns;
+    real reset_ns;
+    real release_ns;
+    real synchronized_ns;
+
+    // find the ring_clk edge at which the request changes in a switch into half rate
+    pattern_switch(1'b1, -1, 0.0, take_ns, last_ns, first_ns, reset_ns, pattern_id);
+    cycles = request_cycles(take_ns, last_ns);
+    note($sformatf("the rate request changed %0d ring_clk cycles after the write was taken", cycles));
+    schedule_frames(2, 256, -1, first);
+    pattern_switch(1'b0, -1, 0.0, take_ns, last_ns, first_ns, reset_ns, pattern_id);
+    schedule_frames(2, 256, -1, first);
+
+    // reset the host side inside the next one
+    host_strict = 1'b1;
+    pattern_switch(1'b1, cycles, 0.35, take_ns, last_ns, first_ns, reset_ns, pattern_id);
+    release_ns = reset_ns + HOST_RESET_NS;
+    release_tick = drive_tick;
+    resume = pattern_id + 1;
+    min_allowed_frame = resume;
+    schedule_frames(3, 256, -1, first);
+
+    // check that the reset and its synchronizer's release lay in the pause
+    synchronized_ns = HOST_START_NS + 2.0 * HOST_HALF_NS * ($ceil((release_ns - HOST_START_NS) / (2.0 * HOST_HALF_NS)) + 1.0);
+    if (reset_ns - last_ns < 0.1 || reset_ns - last_ns > 0.6 || synchronized_ns > first_ns) begin
+      fail($sformatf("the host reset at %0.3f ns and its second host_clk edge at %0.3f ns do not lie in the pause from %0.3f to %0.3f ns",
+                     reset_ns, synchronized_ns, last_ns, first_ns));
+    end
+    note($sformatf("host reset %0.3f ns after the last full-rate core_clk edge, synchronizer released at %0.3f ns, %0.3f ns before the pause ended",
+                   reset_ns - last_ns, synchronized_ns, first_ns - synchronized_ns));
+    wait_frame(resume + 1, 10000.0);
+    expect_good(resume, resume + 1);
+    note($sformatf("output resumed with frame %0d from its first beat", resume));
+  endtask
+
+  // Assert a minimum ring reset alone in an idle ring with an access to MU of u_sc0 queued during it,
+  // so that ring_in takes the access as early as it can.
+  task automatic access_sc0_after_ring_reset(input bit write, input logic [15:0] data, output int taken_edge);
     int  index;
     real release_ns;
 
@@ -2608,20 +2987,210 @@ module ptd_tb;
     @(posedge ring_clk);
     #(2.0);
     assert_ring_reset();
-    if (take_edge == 0) begin
-      index = ring_post(1, SC_MU, 1'b0, 16'h0000, kind, 1'b1, want);
-    end
+    index = ring_post(1, SC_MU, write, write ? data : 16'h0000, ANSWER_OK, 1'b1, data);
     #(RING_RESET_NS);
     ring_rst_n = 1'b1;
     release_ns = $realtime;
-
-    // offer the read one edge ahead of the take
-    if (take_edge > 0) begin
-      repeat (take_edge - 1) @(posedge ring_clk);
-      index = ring_post(1, SC_MU, 1'b0, 16'h0000, kind, 1'b1, want);
-    end
     ring_wait(index);
     taken_edge = ring_edges_between(release_ns, ring_sent_at[index] - RING_DRIVE_NS);
+    if (taken_edge != FIRST_TAKE_EDGE) begin
+      fail($sformatf("ring_in took the first access after the ring reset at edge %0d, expected edge %0d",
+                     taken_edge, FIRST_TAKE_EDGE));
+    end
+  endtask
+
+  // Offer a packet that only passes the ring, then assert a ring reset halfway to the next edge. The
+  // packet stays offered through the reset and must be taken only after it.
+  task automatic ring_reset_under_offer();
+    int  index;
+    real release_ns;
+    ring_wait_all();
+    ring_strict = 1'b1;
+    ring_hold_offer = 1'b1;
+    @(posedge ring_clk);
+    index = ring_post_raw({1'b0, 1'b0, 3'd6, 1'b0, SC_MU, 16'h5a5a}, ANSWER_PASS);
+    #(RING_HALF_NS);
+    note("ring reset halfway between two edges with a passing packet offered at ring_in");
+    assert_ring_reset();
+    #(3.0 * RING_PERIOD_NS);
+    ring_rst_n = 1'b1;
+    release_ns = $realtime;
+    ring_wait(index);
+    if (ring_sent_at[index] - RING_DRIVE_NS < release_ns) begin
+      fail("the packet offered during the ring reset was taken before the release");
+    end
+    ring_hold_offer = 1'b0;
+    note($sformatf("the offered packet was taken at ring_clk edge %0d after the release and left ring_out",
+                   ring_edges_between(release_ns, ring_sent_at[index] - RING_DRIVE_NS)));
+  endtask
+
+  // give the first pause of core_clk that the register bank of u_sc0 saw after a time
+  task automatic bank_pause(input real from_ns, output real last_ns, output real first_ns);
+    last_ns = -1.0;
+    first_ns = -1.0;
+    for (int i = (pause_count > MAX_PAUSES) ? pause_count - MAX_PAUSES : 0; i < pause_count && last_ns < 0.0; i++) begin
+      if (pause_from[i % MAX_PAUSES] > from_ns) begin
+        last_ns = pause_from[i % MAX_PAUSES];
+        first_ns = pause_to[i % MAX_PAUSES];
+      end
+    end
+    if (last_ns < 0.0) begin
+      fail($sformatf("the register bank of u_sc0 saw no pause of core_clk after %0.3f ns", from_ns));
+    end
+  endtask
+
+  // Cut aligned frames by rate switches in mid-frame, the last one into half rate with a ring reset
+  // under a pending partition write. The partition's request rises at the ring_clk edge at which the
+  // rate request changes, so its synchronizer's second edge is the last core_clk edge at full rate and
+  // the write is performed at the first half-rate edge, after the pause and near the edge that first
+  // sees the ring reset. The earlier switch into half rate gives that ring_clk edge and the words cut
+  // at a known core_clk edge, so that the last switch can also cut where every writer has written an
+  // even number of words.
+  task automatic rate_cuts_under_ring_reset();
+    int          zero_id;
+    int          first;
+    int          id;
+    int          index;
+    int          access_index;
+    int          lane;
+    int          cycles;
+    int          edges_then;
+    int          words_then;
+    int          edges_now;
+    int          want_edges;
+    int          end_tick;
+    real         take_ns;
+    real         access_ns;
+    real         request_ns;
+    real         last_ns;
+    real         first_ns;
+    real         start_then_ns;
+    real         start_ns;
+    logic [15:0] old_mu;
+    logic [15:0] new_mu;
+
+    // switch to full rate across a zero frame and align the frame starts of all four subcarriers
+    drop_unsent_frames();
+    keep_frames_ahead(20);
+    zero_id = schedule_frame(1 << 20, 1'b1, -1);
+    wait_tick(frame_last_tick(zero_id) + 150);
+    cut_by_rate(1'b0, zero_id, ring_edge_from($realtime + 2.0 * RING_PERIOD_NS));
+    end_tick = 0;
+    for (int k = 0; k < 4; k++) begin
+      lane_skew[k] = 0;
+      lane_odd[k] = 1'b0;
+      if (tx_start[k][zero_id] / 2 + tx_length[zero_id] > end_tick) begin
+        end_tick = tx_start[k][zero_id] / 2 + tx_length[zero_id];
+      end
+    end
+    first = schedule_frame(256, 1'b0, end_tick + 4);
+    keep_frames_ahead(600);
+    note($sformatf("frames with aligned starts from frame %0d", first));
+
+    // cut an aligned frame into half rate and find where the rate request changed
+    id = first + 1;
+    wait_tick(pair_tick(0, id, 176));
+    take_ns = ring_edge_from($realtime + 2.0 * RING_PERIOD_NS);
+    start_then_ns = tick_edge[(tx_start[0][id] / 2) % HISTORY_TICKS];
+    cut_by_rate(1'b1, id, take_ns);
+    bank_pause(take_ns, last_ns, first_ns);
+    cycles = request_cycles(take_ns, last_ns);
+    edges_then = $rtoi($floor((last_ns - start_then_ns) / (2.0 * RX_F_HALF_NS) + 0.5)) + 1;
+    keep_frames_ahead(600);
+    expect_cut(id);
+    words_then = cut_words(id);
+    note($sformatf("the rate request changed %0d ring_clk cycles after the write was taken, frame %0d had %0d core_clk edges at full rate",
+                   cycles, id, edges_then));
+
+    // cut an aligned frame into full rate
+    id = id + 2;
+    wait_tick(pair_tick(0, id, 176));
+    cut_by_rate(1'b0, id, ring_edge_from($realtime + 2.0 * RING_PERIOD_NS));
+    keep_frames_ahead(600);
+    expect_cut(id);
+
+    // Choose the last switch's ring_clk edge so that two more or fewer full-rate edges of the cut frame
+    // turn an odd number of words into an even one, and an even one stays even. The partition write
+    // goes to the first partition whose packet ring_in can take at least two cycles apart from the
+    // rate write.
+    id = id + 2;
+    lane = 0;
+    while (lane < 3 && (cycles - 2 * lane - 3 > -2 && cycles - 2 * lane - 3 < 2)) begin
+      lane = lane + 1;
+    end
+    ring_read(lane + 1, SC_MU, old_mu);
+    new_mu = old_mu ^ 16'h0003;
+    wait_tick(frame_first_tick(id) + 2);
+    start_ns = tick_edge[(tx_start[0][id] / 2) % HISTORY_TICKS];
+    want_edges = (edges_then + ((words_then % 2 == 1) ? 2 : 0)) % 4;
+    take_ns = ring_edge_from(start_ns + 150.0 * 2.0 * RX_F_HALF_NS);
+    if (take_ns < ring_edge_from($realtime + 12.0 * RING_PERIOD_NS)) begin
+      fail("frame start too late to plan the last switch");
+    end
+    edges_now = $rtoi($floor((last_full_edge(take_ns, cycles) - start_ns) / (2.0 * RX_F_HALF_NS) + 0.5)) + 1;
+    while (edges_now % 4 != want_edges) begin
+      take_ns = take_ns + RING_PERIOD_NS;
+      edges_now = $rtoi($floor((last_full_edge(take_ns, cycles) - start_ns) / (2.0 * RX_F_HALF_NS) + 0.5)) + 1;
+    end
+
+    // let the partition write raise its request with the rate request
+    request_ns = take_ns + real'(cycles) * RING_PERIOD_NS;
+    access_ns = request_ns - real'(2 * lane + 3) * RING_PERIOD_NS;
+    tx_length[id] = 1 << 20;
+    tx_count = id + 1;
+    allow_gap = 1'b1;
+    allow_bad = 1'b1;
+    note($sformatf("switch to half rate in frame %0d, RATE taken at %0.3f ns, write of u_sc%0d taken at %0.3f ns, both requests at %0.3f ns",
+                   id, take_ns, lane, access_ns, request_ns));
+    ring_wait_all();
+    if (access_ns < take_ns) begin
+      wait_until(access_ns - RING_PERIOD_NS + 0.5);
+      access_index = ring_post(lane + 1, SC_MU, 1'b1, new_mu, ANSWER_ANY, 1'b0, 16'h0000);
+      rate_write_at(1'b1, take_ns, index);
+    end else begin
+      rate_write_at(1'b1, take_ns, index);
+      wait_until(access_ns - RING_PERIOD_NS + 0.5);
+      access_index = ring_post(lane + 1, SC_MU, 1'b1, new_mu, ANSWER_ANY, 1'b0, 16'h0000);
+    end
+
+    // reset the ring halfway to the next edge
+    wait_until(request_ns + RING_HALF_NS);
+    note($sformatf("ring reset of %0.1f ns with the write of u_sc%0d pending", RING_RESET_NS, lane));
+    assert_ring_reset();
+    #(RING_RESET_NS);
+    ring_rst_n = 1'b1;
+    ring_wait(index);
+    expect_taken(index, take_ns, "the RATE write");
+    expect_taken(access_index, access_ns, "the partition write");
+    settle_rate(1'b1, id);
+
+    // check the placement and then the register
+    bank_pause(take_ns, last_ns, first_ns);
+    if (access_request_at[lane] < request_ns - 0.01 || access_request_at[lane] > request_ns + 0.01 ||
+        access_edge_at[lane][1] < last_ns - 0.01 || access_edge_at[lane][1] > last_ns + 0.01) begin
+      fail($sformatf("the request of u_sc%0d rose at %0.3f ns with its second core_clk edge at %0.3f ns, expected %0.3f ns and the last full-rate edge at %0.3f ns",
+                     lane, access_request_at[lane], access_edge_at[lane][1], request_ns, last_ns));
+    end
+    note($sformatf("u_sc%0d saw its request at %0.3f ns and core_clk edges at %0.3f, %0.3f (last at full rate) and %0.3f ns",
+                   lane, access_request_at[lane], access_edge_at[lane][0], access_edge_at[lane][1],
+                   access_edge_at[lane][2]));
+    index = ring_post(lane + 1, SC_MU, 1'b0, 16'h0000, ANSWER_OK, 1'b0, 16'h0000);
+    ring_wait(index);
+    if (ring_answer[index][15:0] != old_mu && ring_answer[index][15:0] != new_mu) begin
+      fail($sformatf("MU of u_sc%0d reads %0d after the ring reset, neither its old value %0d nor the written %0d",
+                     lane, ring_answer[index][15:0], old_mu, new_mu));
+    end
+    note($sformatf("MU of u_sc%0d reads %0d after the ring reset (old %0d, written %0d)", lane,
+                   ring_answer[index][15:0], old_mu, new_mu));
+    ring_write(lane + 1, SC_MU, old_mu);
+    keep_frames_ahead(600);
+    expect_cut(id);
+    if (cut_words(id) % 2 != 0) begin
+      fail($sformatf("the switch cut frame %0d at an odd word, expected it to cut where every writer had written an even number",
+                     id));
+    end
+    finish_identity_run(id + 2);
+    expect_good(id + 1, id + 2);
   endtask
 
   task automatic run_reset_ring();
@@ -2654,8 +3223,8 @@ module ptd_tb;
     assert_ring_reset();
     #(RING_RESET_NS / 2.0);
 
-    // The first packet is taken at once and meets the five error cycles of u_sc0 after the reset.
-    index = ring_post(1, SC_MU, 1'b0, 16'h0000, ANSWER_ERROR, 1'b0, 16'h0000);
+    // The first packet is taken at the first edge with ring_in_ready set, and u_sc0 must perform it.
+    index = ring_post(1, SC_MU, 1'b0, 16'h0000, ANSWER_OK, 1'b1, mu);
     index = ring_post(0, TOP_ID, 1'b0, 16'h0000, ANSWER_OK, 1'b1, 16'hd570);
     index = ring_post(4, SC_MU, 1'b0, 16'h0000, ANSWER_OK, 1'b1, mu);
     #(RING_RESET_NS / 2.0);
@@ -2666,31 +3235,25 @@ module ptd_tb;
     index = ring_post(3, SC_TED_GAIN, 1'b0, 16'h0000, ANSWER_OK, 1'b1, ted_gain);
     ring_wait(index);
 
-    // The ring reset clears the synchronizer that carries the core reset flag into each node, so
-    // u_sc0 still sees the flag when a read taken at once reaches it. It answers with the error bit.
+    // A ring reset alone leaves the partitions running, so an access taken at the first edge with
+    // ring_in_ready set must be performed.
     note("ring reset alone, then a read of u_sc0 taken at once");
-    read_sc0_after_ring_reset(0, ANSWER_ERROR, 16'h0000, taken_edge);
-    if (taken_edge != SC0_ANSWER_EDGE - 1) begin
-      fail($sformatf("ring_in took the first read after the ring reset at edge %0d, expected edge %0d",
-                     taken_edge, SC0_ANSWER_EDGE - 1));
-    end
-    note($sformatf("read of u_sc0 taken at ring_clk edge %0d after the release returned the error bit",
-                   taken_edge));
+    access_sc0_after_ring_reset(1'b0, mu, taken_edge);
+    note($sformatf("read of u_sc0 taken at ring_clk edge %0d after the release returned MU %0d", taken_edge, mu));
+    note("ring reset alone, then a write of u_sc0 taken at once");
+    mu = mu ^ 16'h0003;
+    access_sc0_after_ring_reset(1'b1, mu, taken_edge);
+    ring_expect(1, SC_MU, mu);
+    note($sformatf("write of u_sc0 taken at ring_clk edge %0d after the release set MU to %0d", taken_edge, mu));
 
-    // read u_sc0 one ring cycle later
-    note("ring reset alone, then a read of u_sc0 taken one ring cycle later");
-    read_sc0_after_ring_reset(SC0_ANSWER_EDGE, ANSWER_OK, mu, taken_edge);
-    if (taken_edge != SC0_ANSWER_EDGE) begin
-      fail($sformatf("ring_in took the read of u_sc0 at edge %0d after the release, expected edge %0d",
-                     taken_edge, SC0_ANSWER_EDGE));
-    end
-    note($sformatf("read of u_sc0 taken at ring_clk edge %0d after the release returned MU %0d",
-                   taken_edge, mu));
+    ring_reset_under_offer();
 
     last_id = first_frame_after(drive_tick + 10) + 1;
-    finish_identity_run(last_id);
+    wait_frame(last_id, 20000.0);
     expect_good(0, last_id);
     note("ring reset left the data path, the rate and the partition registers untouched");
+
+    rate_cuts_under_ring_reset();
   endtask
 
   task automatic run_reset_all();
@@ -2775,6 +3338,94 @@ module ptd_tb;
     note("output started cleanly after every release");
   endtask
 
+  // The writers, with equal pointers, overflow at an even pointer four words before the next frame
+  // start while tready is held low. No writer has a word to fill, so the cut ends at once, and the
+  // writers arm, start with that frame and overflow again 8 core cycles after the first cut. The
+  // earlier even round gives how far past the last word read the writers overflow. The frame before
+  // the cut frame is lengthened so that a ring_clk edge falls target_ns after the next frame's first
+  // core cycle, which leaves both cuts between two ring_clk edges. CUTS is read after the pair and
+  // again after two more frame starts, while tready is still low.
+  task automatic close_cut_pair(input int offset_words, input real target_ns, output int cut_id,
+                                output int resume_id);
+    int          before_id;
+    int          best_m;
+    int          words_read;
+    int          pair_cuts;
+    int          later_cuts;
+    real         best_error;
+    real         error;
+    logic [15:0] cuts [3];
+
+    // lengthen the frame before the cut frame to set the ring_clk phase
+    keep_frames_ahead(3000);
+    before_id = upcoming_frame(0, 0, 50);
+    cut_id = before_id + 1;
+    best_m = 0;
+    best_error = RING_PERIOD_NS;
+    for (int m = 0; m < 17; m++) begin
+      error = tick_time(tx_start[0][before_id] / 2 + 512 + 4 * m) + target_ns - RING_START_NS - RING_HALF_NS;
+      error = error - RING_PERIOD_NS * $floor(error / RING_PERIOD_NS + 0.5);
+      if (error < 0.0) begin
+        error = -error;
+      end
+      if (error < best_error) begin
+        best_error = error;
+        best_m = m;
+      end
+    end
+    tx_length[before_id] = 256 + 4 * best_m;
+    for (int j = before_id + 1; j < tx_count; j++) begin
+      for (int k = 0; k < 4; k++) begin
+        tx_start[k][j] = tx_start[k][j - 1] + 2 * tx_length[j - 1];
+      end
+    end
+
+    // stop the packer so that the writers overflow at word 124 of the cut frame
+    words_read = 124 + 2 * best_m - offset_words;
+    ring_read(0, TOP_CUTS, cuts[0]);
+    allow_gap = 1'b1;
+    allow_bad = 1'b1;
+    drop_frame = before_id;
+    drop_beats = 3 * words_read / 2 - 1;
+    ready_mode = READY_DROP_AT;
+    note($sformatf("frame %0d of %0d pairs, m_axis_tready low after beat %0d so that frame %0d overflows four words before its end",
+                   before_id, tx_length[before_id], drop_beats, cut_id));
+    wait (ready_mode == READY_LOW);
+    wait_tick(tx_start[0][cut_id + 1] / 2 + 40);
+    ring_read(0, TOP_CUTS, cuts[1]);
+    wait_tick(tx_start[0][cut_id + 3] / 2 + 40);
+    ring_read(0, TOP_CUTS, cuts[2]);
+    ready_mode = READY_HIGH;
+    resume_id = first_frame_after(drive_tick + 100);
+
+    // Tell from the later starts, which lie a frame apart, whether the cut ended at once, and then
+    // require the exact count of the pair.
+    pair_cuts = int'(16'(cuts[1] - cuts[0]));
+    later_cuts = int'(16'(cuts[2] - cuts[1]));
+    note($sformatf("CUTS %0d -> %0d over the pair, %0d over the next two frame starts", cuts[0], cuts[1], later_cuts));
+    if (later_cuts == 2) begin
+      if (pair_cuts != 2) begin
+        fail($sformatf("CUTS counted %0d of the 2 cuts around the start of frame %0d, which lie within one ring cycle",
+                       pair_cuts, cut_id + 1));
+      end
+    end else if (later_cuts == 0) begin
+      if (pair_cuts != 1) begin
+        fail($sformatf("CUTS counted %0d cuts for one overflow that waited for room", pair_cuts));
+      end
+    end else begin
+      fail($sformatf("CUTS counted %0d cuts over two frame starts into a full buffer, expected 2 or 0", later_cuts));
+    end
+
+    // the cut frame must end with the bad-frame beat after its last whole group
+    wait_frame(resume_id + 1, 10000.0);
+    expect_cut(cut_id);
+    if (cut_words(cut_id) != 124) begin
+      fail($sformatf("frame %0d overflowed after %0d words, expected 124", cut_id, cut_words(cut_id)));
+    end
+    expect_good(resume_id, resume_id + 1);
+    keep_frames_ahead(5000);
+  endtask
+
   task automatic run_tready();
     int          first;
     int          last_id;
@@ -2783,6 +3434,11 @@ module ptd_tb;
     int          cuts_made;
     int          cuts_counted;
     int          latest_cut_tick;
+    int          offset_words;
+    int          lag_words;
+    int          lead_words;
+    int          pair_cut;
+    int          pair_resume;
     logic [15:0] cuts_before;
     logic [15:0] cuts_after;
 
@@ -2824,12 +3480,33 @@ module ptd_tb;
       wait (ready_mode == READY_LOW);
       note($sformatf("m_axis_tready low for 700 host cycles after beat %0d of frame %0d", frame_beats,
                      frame_id));
+
+      // Align the frame starts of all subcarriers from a frame that the full buffer loses anyway.
+      if (round == 0) begin
+        if (frame_first_tick(cut_frame[round] + 2) < drive_tick + 4) begin
+          fail($sformatf("frame %0d started before the frame starts could be aligned", cut_frame[round] + 2));
+        end
+        for (int k = 1; k < 4; k++) begin
+          lane_skew[k] = 0;
+          lane_odd[k] = lane_odd[0];
+          for (int j = cut_frame[round] + 2; j < tx_count; j++) begin
+            tx_start[k][j] = tx_start[0][j];
+          end
+        end
+        note($sformatf("frame starts aligned from frame %0d", cut_frame[round] + 2));
+      end
       repeat (700) @(posedge host_clk);
       ready_mode = READY_HIGH;
       resume[round] = first_frame_after(drive_tick + 100);
       note($sformatf("m_axis_tready high again, expect frame %0d whole", resume[round]));
       wait_frame(resume[round] + 1, 10000.0);
       ring_read(0, TOP_CUTS, cuts_after);
+
+      // With equal pointers the packer trails the writers by less than a frame start's distance, so
+      // the overflow can land in the next frame.
+      while (cut_frame[round] + 1 < resume[round] && frame_status[cut_frame[round]] != FRAME_BAD) begin
+        cut_frame[round] = cut_frame[round] + 1;
+      end
 
       // An overflow at an even pointer ends its cut at once, so every later frame start meets the
       // full buffer and cuts again until a frame goes through. At an odd pointer the cut waits for
@@ -2852,8 +3529,11 @@ module ptd_tb;
                        cut_frame[round]));
       end
 
-      // compare CUTS with the cuts of the writers
+      // An overflow cut that waits for room counts once, wherever the pointer stands.
       cuts_counted = int'(cuts_after - cuts_before);
+      if (cuts_counted == 1 && cuts_made > 1) begin
+        cuts_made = 1;
+      end
       if (cuts_counted > cuts_made) begin
         fail($sformatf("CUTS counted %0d cuts, more than the %0d that the writers made", cuts_counted,
                        cuts_made));
@@ -2865,12 +3545,30 @@ module ptd_tb;
       note($sformatf("CUTS %0d -> %0d for %0d %s, the overflow %0d core cycles or more before a start",
                      cuts_before, cuts_after, cuts_made, pick(cuts_made == 1, "cut", "cuts"),
                      frame_first_tick(cut_frame[round] + 1) - latest_cut_tick));
+
+      // The cut frame ends where the last subcarrier stopped, lag words behind the leading writer,
+      // which overflowed at an even pointer. That gives how far past the last word read the writers
+      // overflow, for a close pair of cuts.
+      if (round == 0) begin
+        lag_words = (tx_start[3][cut_frame[round]] - tx_start[0][cut_frame[round]]) / 4;
+        lead_words = cut_words(cut_frame[round]) + lag_words;
+        lead_words = lead_words + lead_words % 2;
+        offset_words = lead_words + 128 * (cut_frame[round] - drop_frame) - 2 * (drop_beats + 1) / 3 - 128;
+        if (offset_words < 0 || offset_words > 16 || offset_words % 2 != 0) begin
+          fail($sformatf("the writers overflowed %0d words past the last word read, expected a small even number",
+                         offset_words));
+        end
+        note($sformatf("the leading writer overflowed at word %0d of frame %0d, %0d words past the last word read",
+                       lead_words, cut_frame[round], offset_words));
+        close_cut_pair(offset_words, CUT_PAIR_TARGET_NS, pair_cut, pair_resume);
+      end
     end
 
     last_id = resume[1] + 2;
     finish_identity_run(last_id);
     expect_good(0, cut_frame[0] - 1);
-    expect_good(resume[0], cut_frame[1] - 1);
+    expect_good(resume[0], pair_cut - 1);
+    expect_good(pair_resume, cut_frame[1] - 1);
     expect_good(resume[1], last_id);
     for (int round = 0; round < 2; round++) begin
       if (frame_status[cut_frame[round]] != FRAME_BAD) begin
@@ -3348,3 +4046,102 @@ module ptd_tb;
   end
 
 endmodule
+
+// Partition access hold check
+
+// Bound into every partition register bank. The bank decodes the address, direction and data that the
+// ring node holds, so these must stay as they were at the request until the bank's acknowledge has
+// fallen, whatever the ring does meanwhile. A core reset of the bank ends the access.
+module partition_access_check (
+  input logic        clk,
+  input logic        rst_n,
+  input logic        acc_req,
+  input logic        acc_write,
+  input logic [5:0]  acc_addr,
+  input logic [15:0] acc_wdata,
+  input logic        acc_ack
+);
+
+  int          lane = -1;
+  bit          idle_seen = 1'b0;
+  bit          holding = 1'b0;
+  bit          ack_seen = 1'b0;
+  int          edges = 4;
+  real         last_edge = -1.0;
+  logic        held_write;
+  logic [5:0]  held_addr;
+  logic [15:0] held_wdata;
+
+  // find the partition from the instance path
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    for (int i = 0; i + 4 < path.len(); i++) begin
+      if (path.substr(i, i + 3) == "u_sc" && path.getc(i + 4) >= "0" && path.getc(i + 4) <= "3") begin
+        lane = path.getc(i + 4) - "0";
+      end
+    end
+  end
+
+  // follow one access from the request to the falling acknowledge
+  always @(acc_req or acc_write or acc_addr or acc_wdata or acc_ack or rst_n) begin
+    real at_ns;
+    at_ns = $realtime;
+    #(0.001);
+    if (lane >= 0) begin
+      if (!rst_n) begin
+        holding = 1'b0;
+        idle_seen = !acc_req && !acc_ack;
+      end else if (!holding) begin
+        if (!acc_req && !acc_ack) begin
+          idle_seen = 1'b1;
+        end else if (acc_req && idle_seen) begin
+          holding = 1'b1;
+          ack_seen = acc_ack;
+          idle_seen = 1'b0;
+          held_write = acc_write;
+          held_addr = acc_addr;
+          held_wdata = acc_wdata;
+          edges = 0;
+          ptd_tb.record_request(lane, at_ns);
+        end
+      end else begin
+        if (acc_ack) begin
+          ack_seen = 1'b1;
+        end
+        if (ack_seen && !acc_ack) begin
+          holding = 1'b0;
+          idle_seen = !acc_req;
+        end else if (acc_write != held_write || acc_addr != held_addr ||
+                     (held_write && acc_wdata != held_wdata)) begin
+          ptd_tb.fail($sformatf("u_sc%0d: the access of %s %02h changed to %s %02h data %04h at %0.3f ns, before the acknowledge fell",
+                                lane, ptd_tb.pick(held_write, "write", "read"), held_addr,
+                                ptd_tb.pick(acc_write, "write", "read"), acc_addr, acc_wdata, at_ns));
+        end
+      end
+    end
+  end
+
+  // note the core_clk edges after a request and every pause of core_clk
+  always @(posedge clk) begin
+    if (lane >= 0 && edges < 4) begin
+      ptd_tb.record_request_edge(lane, edges, $realtime);
+      edges = edges + 1;
+    end
+    if (lane == 0 && last_edge >= 0.0 && $realtime - last_edge > 2.5) begin
+      ptd_tb.record_pause(last_edge, $realtime);
+    end
+    last_edge = $realtime;
+  end
+
+endmodule
+
+bind sc_regs partition_access_check u_access_check (
+  .clk       (clk),
+  .rst_n     (rst_n),
+  .acc_req   (acc_req),
+  .acc_write (acc_write),
+  .acc_addr  (acc_addr),
+  .acc_wdata (acc_wdata),
+  .acc_ack   (acc_ack)
+);
