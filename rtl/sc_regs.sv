@@ -179,4 +179,10 @@ module sc_regs
     end
   end
 
+  // check that the ring node holds the access
+  // The address, direction and data come from the node's buffer without a synchronizer, so they must
+  // stand still from the request until the acknowledge falls, whatever the ring does meanwhile.
+  access_hold: assert property (@(posedge clk) disable iff (!rst_n)
+    (request | acc_ack) && $past(request | acc_ack) |-> $stable({acc_write, acc_addr, acc_wdata}));
+
 endmodule
