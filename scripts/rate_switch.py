@@ -53,6 +53,11 @@ CLOCK_ROOTS = ["u_clock/u_test_mux/u_merge", "u_clock/u_rx_f_test_mux/u_merge", 
 PROBE_NAMES = ["rate_mux", "test_mux", "u_sc0", "u_sc1", "u_sc2", "u_sc3"]
 PROBE_TEXT = {"rate_mux": "rate mux output", "test_mux": "test mux output"}
 
+# the rate select register and the partitions' rate_half pins, and the least time from a change of
+# the select to the next rising edge at a partition's core_clk pin
+SELECT_NAMES = ["u_clock", "u_sc0", "u_sc1", "u_sc2", "u_sc3"]
+SELECT_MARGIN_PS = 900.0
+
 VIEWS_TCL = r"""
 read_db $::env(IN_ODB)
 foreach library $::env(LIB_FILES) {
@@ -130,6 +135,20 @@ foreach root $::env(CLOCK_ROOTS) {
   puts "views: clock_root $root [get_full_name $net] $sinks"
 }
 
+# The rate select register drives every partition's rate_half pin through buffers alone. Its output
+# pin is named, so that the probe can undo an inverted output.
+foreach partition {u_sc0 u_sc1 u_sc2 u_sc3} {
+  set net [get_nets -of_objects [pin_of $partition/rate_half]]
+  set cell [driving_flop $net]
+  if {$cell eq ""} {
+    puts "views: no flop drives $partition/rate_half"
+    exit 1
+  }
+  set pin [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
+  set output [get_nets -of_objects $pin]
+  puts "views: select_flop $partition [get_full_name $cell] [get_full_name $output] [get_property $cell ref_name] [get_property $pin lib_pin_name]"
+}
+
 # The first flop of the request synchronizer is the one whose data does not come from the other.
 set request_flops {}
 set request_names {}
@@ -174,7 +193,8 @@ module rate_switch_probes (
   output wire enable_full,
   output wire enable_half,
   output wire request_clk,
-  output wire request_d
+  output wire request_d,
+  output wire rate_select
 );
 
   assign mux_out = rate_switch_tb.dut.{mux};
@@ -183,6 +203,7 @@ module rate_switch_probes (
   assign enable_half = rate_switch_tb.dut.{half};
   assign request_clk = rate_switch_tb.dut.{request_clk};
   assign request_d = rate_switch_tb.dut.{request_d};
+  assign #({select_delay}) rate_select = {select_sense}rate_switch_tb.dut.{select};
 
 endmodule
 """
@@ -329,7 +350,7 @@ def write_cell_models(folder):
 
 
 def read_views(lines):
-    views = {"enable": {}, "roots": {}}
+    views = {"enable": {}, "roots": {}, "select": {}}
     for line in lines:
         fields = line.split()
         if len(fields) < 3 or fields[0] != "views:":
@@ -342,10 +363,15 @@ def read_views(lines):
             views["roots"][fields[2]] = (fields[3], int(fields[4]))
         elif fields[1] == "request_flop":
             views["request"] = (fields[2], fields[3])
+        elif fields[1] == "select_flop" and len(fields) == 7:
+            views["select"][fields[2]] = (fields[3], fields[4], fields[5], fields[6])
     if ("mux" not in views or "request" not in views or len(views["enable"]) != 2 or
-            len(views["roots"]) != len(CLOCK_ROOTS)):
-        raise Failure("the timing run did not name the rate mux output, its enable flops, the clock roots "
-                      "and the request flop")
+            len(views["roots"]) != len(CLOCK_ROOTS) or len(views["select"]) != 4):
+        raise Failure("the timing run did not name the rate mux output, its enable flops, the clock roots, "
+                      "the request flop and the rate select flop")
+    flops = {entry[0] for entry in views["select"].values()}
+    if len(flops) != 1:
+        raise Failure("the partitions' rate_half pins come from different flops: " + ", ".join(sorted(flops)))
     return views
 
 
@@ -534,15 +560,17 @@ def netlist_corner(args, corner, folder):
 
     # prepare the SDF
     delay_instance = args.delay_instance
-    if args.delay_enable:
+    if args.delay_enable == "select":
+        delay_instance = views["select"]["u_sc0"][0]
+    elif args.delay_enable:
         delay_instance = views["enable"]["u_gate0" if args.delay_enable == "full" else "u_gate1"][0]
     raw_sdf = (folder / "ptd_top_raw.sdf").read_text()
     output_ps = partition_output_ps(raw_sdf, core_tree_ps, delays)
     pick = max if delays == "max" else min
     sdf = prepare_sdf(folder / "ptd_top_raw.sdf", folder / "ptd_top.sdf", views, delay_instance, args.delay_ps, pick)
-    for gate, (flop, net, master) in views["enable"].items():
+    for flop, net, master in list(views["enable"].values()) + [views["select"]["u_sc0"][:3]]:
         if not master.startswith("SDFL") and not master.startswith("DFFL"):
-            raise Failure(f"the enable flop {flop} is a {master}, not a falling-edge flop")
+            raise Failure(f"the flop {flop} is a {master}, not a falling-edge flop")
 
     # name the probes
     (folder / "ptd_top.v").write_text(HEADER + undot_netlist((folder / "ptd_top_raw.v").read_text()))
@@ -552,7 +580,9 @@ def netlist_corner(args, corner, folder):
         core=verilog_name(views["roots"][CLOCK_ROOTS[0]][0].replace(".", DOT)),
         full=verilog_name(views["enable"]["u_gate0"][1].replace(".", DOT)),
         half=verilog_name(views["enable"]["u_gate1"][1].replace(".", DOT)),
-        request_clk=request + ".CLK", request_d=request + ".D"))
+        request_clk=request + ".CLK", request_d=request + ".D",
+        select=verilog_name(views["select"]["u_sc0"][1].replace(".", DOT)), select_delay=0,
+        select_sense="!" if views["select"]["u_sc0"][3] == "QN" else ""))
     return {"corner": corner, "odb": odb, "spef": spef, "sc_lib": sc_lib, "delays": delays, "views": views,
             "sdf": sdf, "output_ps": output_ps, "core_tree_ps": core_tree_ps, "ring_tree_ps": ring_tree_ps,
             "delay_instance": delay_instance, "sdf_path": folder / "ptd_top.sdf"}
@@ -561,8 +591,11 @@ def netlist_corner(args, corner, folder):
 # The top's RTL runs without delays behind the same bench, to tell a fault of the design from one of
 # the layout. Its outputs change at the ideal clock edge, before the partitions' internal edge, so the
 # partition model holds them back by the insertion delay and 60 ps, or the partitions would take the
-# rate a cycle early.
+# rate a cycle early. With no SDF to slow a flop, --delay-enable select delays the probe of the rate
+# select register instead.
 def rtl_corner(args, folder):
+    if args.delay_enable in ("full", "half") or args.delay_instance:
+        raise Failure("the top's RTL has no SDF, so only --delay-enable select applies to it")
     design = json.loads(require(ROOT / "design.json").read_text())
     partition_only = {name for name in SC_RTL if name.startswith("sc_") or name == "ptd_sc.sv"}
     sources = " ".join(str(require(ROOT / name)) for name in design["files"] if Path(name).name not in partition_only)
@@ -574,9 +607,11 @@ def rtl_corner(args, folder):
     (folder / "probes.v").write_text(PROBES.format(
         mux=verilog_name(f"u_clock{DOT}rate_clk"), core="core_clk", full=verilog_name(f"u_clock{DOT}enable_full"),
         half=verilog_name(f"u_clock{DOT}enable_half"), request_clk=verilog_name(f"u_clock{DOT}u_request_sync{DOT}clk"),
-        request_d=verilog_name(f"u_clock{DOT}u_request_sync{DOT}d")))
+        request_d=verilog_name(f"u_clock{DOT}u_request_sync{DOT}d"), select=verilog_name(f"u_clock{DOT}sel_half"),
+        select_delay=args.delay_ps if args.delay_enable == "select" else 0, select_sense=""))
     return {"corner": "rtl", "delays": "max", "output_ps": 40.0, "input_ps": core_tree_ps + 60.0,
-            "core_tree_ps": core_tree_ps, "ring_tree_ps": core_tree_ps, "sdf_path": None, "delay_instance": None}
+            "core_tree_ps": core_tree_ps, "ring_tree_ps": core_tree_ps, "sdf_path": None,
+            "delay_instance": None, "select_delay": args.delay_enable == "select"}
 
 
 def compile_and_run(args, setup, folder, common):
@@ -592,7 +627,7 @@ def compile_and_run(args, setup, folder, common):
                 f"+sc_output_ps={setup['output_ps']}", f"+sc_input_ps={setup.get('input_ps', 0.0)}"] + \
         (["+even_lanes"] if args.even_lanes else [])
     lines = run(f"{corner} simulation", ["vvp", "-n", "rate_switch.vvp"] + plusargs, folder, args.timeout,
-                echo=lambda line: (not line.startswith(("SDF WARNING", "PHASES", "SWITCH", "FIRST", "frame ")) and
+                echo=lambda line: (not line.startswith(("SDF WARNING", "PHASES", "SWITCH", "SELECT", "FIRST", "frame ")) and
                                    "VCD" not in line and "$finish" not in line))
     return lines
 
@@ -605,7 +640,7 @@ def parse_value(text):
 def judge(setup, lines, plan_size):
     corner = setup["corner"]
     problems = []
-    result = {"phases": {}, "switches": [], "first": [], "lanes": [], "verdict": None}
+    result = {"phases": {}, "switches": [], "selects": [], "first": [], "lanes": [], "verdict": None}
     for line in lines:
         fields = line.split()
         if line.startswith("PHASES ") and len(fields) == 11:
@@ -620,6 +655,12 @@ def judge(setup, lines, plan_size):
             switch = dict(zip(pairs[0::2], pairs[1::2]))
             switch["index"] = int(fields[1])
             result["switches"].append(switch)
+        elif line.startswith("SELECT ") and len(fields) == 13:
+            result["selects"].append({"index": int(fields[1]), "signal": fields[2], "changes": int(fields[4]),
+                                      "inside": fields[6] == "1", "after_fall": parse_value(fields[8]),
+                                      "pause": parse_value(fields[10]), "margin": parse_value(fields[12])})
+        elif line.startswith("SELECT "):
+            problems.append(f"unread select line: {line}")
         elif line.startswith("FIRST "):
             result["first"].append(line)
         elif line.startswith("frame ") and " subcarrier " in line:
@@ -667,6 +708,26 @@ def judge(setup, lines, plan_size):
         if missing:
             problems.append(f"no switch to {rate} rate met rx_clk_h " +
                             ", ".join(f"{level} with the request {side}" for level, side in sorted(missing)))
+    # The rate select changes in every switch, at the register and at every partition pin, while the rate
+    # mux output is stopped low and at least 900 ps before the next rising edge at the partitions.
+    seen = {(entry["index"], entry["signal"]): entry for entry in result["selects"]}
+    for index in range(plan_size):
+        for signal in SELECT_NAMES:
+            entry = seen.get((index, signal))
+            where = "the rate select register" if signal == "u_clock" else f"the rate_half pin of {signal}"
+            if entry is None or entry["changes"] == 0:
+                problems.append(f"switch {index}: {where} did not change")
+                continue
+            if entry["changes"] > 1:
+                problems.append(f"switch {index}: {where} changed {entry['changes']} times")
+            if not entry["inside"]:
+                problems.append(f"switch {index}: {where} changed outside a pause of the rate mux output or "
+                                "before its last falling edge")
+            if entry["margin"] is None or entry["margin"] < SELECT_MARGIN_PS:
+                problems.append(f"switch {index}: {where} changed " +
+                                ("with no rising edge after it" if entry["margin"] is None else
+                                 f"{entry['margin']:.1f} ps") +
+                                f" before the next rising edge at the partitions, less than {SELECT_MARGIN_PS:.0f} ps")
     first_whole = [line for line in result["first"] if " whole " in line and line.endswith(" wrong 0")]
     if len(result["first"]) != 2 or len(first_whole) != 2:
         problems.append("the first frames after bring-up were not delivered whole and exact")
@@ -682,6 +743,9 @@ def describe(setup):
             f"{setup['core_tree_ps']:.1f} ps, their inputs from the top held back by {setup['input_ps']:.1f} ps, "
             "with the SRAMs as the bench model. This tells a fault of the design from one of the layout and signs "
             "off nothing")
+        if setup["select_delay"]:
+            say(f"rtl: the probe of the rate select register is delayed by {setup['delay_ps']:.0f} ps, which must "
+                "make the run fail")
         return
     sdf = setup["sdf"]
     say(f"{corner}: top {shown(setup['odb'])} as its netlist with SDF delays written by OpenSTA at "
@@ -712,6 +776,10 @@ def describe(setup):
             "which must make the run fail")
 
 
+def ps_text(value):
+    return "-" if value is None else f"{value:.1f}"
+
+
 def report(results, seconds):
     say("each switch by corner and number, with its new rate and place, rx_clk_h at the edge that takes the "
         "request, the request's lead on that edge, the pause, the cycles from the pause to the next frame start, "
@@ -726,6 +794,15 @@ def report(results, seconds):
                 f"{switch['wrong_whole']}  {switch['wrong_cut']}/{switch['turned_cut']}  "
                 f"{switch['rate_mux_high']}/{switch['rate_mux_low']}  "
                 f"{switch['test_mux_high']}/{switch['test_mux_low']}  {switch['pins_high']}/{switch['pins_low']}")
+    say("rate select by corner and switch, at the register and at each partition's rate_half pin, with its "
+        "changes, whether they fell in a pause after the last falling edge at the rate mux output, the time from "
+        "that edge, the pause between rising edges there and the least time to the next rising edge at a "
+        "partition's core_clk pin, in ps")
+    for corner, result in results.items():
+        for entry in result["selects"]:
+            say(f"  {corner:5} {entry['index']:>2} {entry['signal']:8} {entry['changes']} "
+                f"{'inside' if entry['inside'] else 'OUTSIDE':7} {ps_text(entry['after_fall']):>7} "
+                f"{ps_text(entry['pause']):>7} {ps_text(entry['margin']):>7}")
     say("phases by corner, window and probe, with the shortest and longest high, the shortest and longest low "
         "and the number of phases")
     for corner, result in results.items():
@@ -756,7 +833,9 @@ def main():
     parser.add_argument("--even-lanes", action="store_true",
                         help="put every subcarrier on the even pair phase, so that no pair straddles a pause")
     parser.add_argument("--delay-instance", help="cell whose delays are increased, to check that the check fails")
-    parser.add_argument("--delay-enable", choices=["full", "half"], help="slow the full- or half-rate enable flop")
+    parser.add_argument("--delay-enable", choices=["full", "half", "select"],
+                        help="slow the full- or half-rate enable flop or the rate select flop (behind the top's "
+                             "RTL, select delays the probe of the rate select register)")
     parser.add_argument("--delay-ps", type=float, default=600.0, help="added delay in ps (default 600)")
     parser.add_argument("--delay-mode", choices=["max", "min"],
                         help="delays taken from the SDF (default: max at SS, min at FF)")

@@ -2320,63 +2320,29 @@ module ptd_tb;
 
   // size the pause checks
   localparam real PAUSE_TOLERANCE_NS = 0.003;
-  localparam real SELECT_SETTLE_NS   = 100.0;
-  localparam real SELECT_MARGIN_NS   = 0.9;
-
-  // watch the rate select against core_clk
-  real core_rise_ns = -1.0;
-  real core_fall_ns = -1.0;
-  int  select_pending = 0;
-  real select_first_ns;
-  real select_last_ns;
-  real select_rise_ns;
-  real core_pause_last_ns = -1.0;
-  real core_pause_first_ns = -1.0;
 
   // give the pause of core_clk, 7 rx_clk_f periods into half rate and 4 out of it
   function automatic real exact_pause_ns(input bit into_half);
     return into_half ? 14.0 * RX_F_HALF_NS + rx_h_skew_ns : 8.0 * RX_F_HALF_NS - rx_h_skew_ns;
   endfunction
 
-  // The writers and the partitions take the rate select without a synchronizer, so every change must
-  // fall inside a pause of core_clk, after its last falling edge and at least 900 ps before its next
-  // rising edge. The enable flops have no reset, so the watch starts once they have settled.
-  always @(dut.u_clock.sel_half) begin
-    if ($realtime > SELECT_SETTLE_NS && !test_mode) begin
-      if (select_pending == 0) begin
-        select_first_ns = $realtime;
-        select_rise_ns = core_rise_ns;
+  // Give the last core edge before the time at which a timing error pin moved, and the first such
+  // edge after it, or -1 where the log holds none.
+  task automatic ted_edges_around(input real at_ns, output real before_ns, output real after_ns);
+    real edge_ns;
+    int  first;
+    before_ns = -1.0;
+    after_ns = -1.0;
+    first = (ted_change_count > MAX_CHANGES) ? ted_change_count - MAX_CHANGES : 0;
+    for (int i = first; i < ted_change_count; i++) begin
+      edge_ns = ted_change_at[i % MAX_CHANGES];
+      if (edge_ns < at_ns) begin
+        before_ns = edge_ns;
+      end else if (after_ns < 0.0) begin
+        after_ns = edge_ns;
       end
-      select_last_ns = $realtime;
-      select_pending = select_pending + 1;
     end
-  end
-
-  always @(negedge dut.u_clock.core_clk) begin
-    core_fall_ns = $realtime;
-  end
-
-  always @(posedge dut.u_clock.core_clk) begin
-    if (select_pending != 0) begin
-      if (select_rise_ns < 0.0 || $realtime - select_rise_ns < 4.0 * RX_F_HALF_NS + 0.1 ||
-          core_fall_ns <= select_rise_ns || core_fall_ns > select_first_ns + 0.0005 ||
-          $realtime - select_last_ns < SELECT_MARGIN_NS - 0.0005) begin
-        fail($sformatf("the rate select changed at %0.3f ns between core_clk rising edges at %0.3f and %0.3f ns (falling edge at %0.3f ns), expected a change inside a pause and at least %0.3f ns before the next rising edge",
-                       select_last_ns, select_rise_ns, $realtime, core_fall_ns, SELECT_MARGIN_NS));
-      end
-      note($sformatf("rate select changed to %s rate %0.3f ns into a %0.3f ns pause of core_clk, %0.3f ns before its next edge",
-                     pick(dut.u_clock.sel_half, "half", "full"), select_first_ns - select_rise_ns, $realtime - select_rise_ns,
-                     $realtime - select_last_ns));
-      select_pending = 0;
-    end
-
-    // keep the last pause of core_clk
-    if (core_rise_ns >= 0.0 && $realtime - core_rise_ns > 4.0 * RX_F_HALF_NS + 0.1) begin
-      core_pause_last_ns = core_rise_ns;
-      core_pause_first_ns = $realtime;
-    end
-    core_rise_ns = $realtime;
-  end
+  endtask
 
   function automatic int ring_class(input real edge_ns);
     real phase;
@@ -2688,6 +2654,8 @@ module ptd_tb;
     real last_ns;
     real first_ns;
     real take_ns;
+    real pause_from_ns;
+    real pause_to_ns;
     string what;
     open_id = tx_count - 1;
     old_period = drive_half ? 4.0 * RX_F_HALF_NS : 2.0 * RX_F_HALF_NS;
@@ -2745,18 +2713,19 @@ module ptd_tb;
     post_rate_at(half, edge_ns, index, take_ns);
 
     // check that core_clk paused exactly where the write was placed
-    if ($realtime < first_ns + 0.01) begin
-      #(first_ns + 0.01 - $realtime);
+    if ($realtime < first_ns + PAUSE_TOLERANCE_NS) begin
+      #(first_ns + PAUSE_TOLERANCE_NS - $realtime);
     end
-    if (core_pause_last_ns < last_ns - PAUSE_TOLERANCE_NS || core_pause_last_ns > last_ns + PAUSE_TOLERANCE_NS ||
-        core_pause_first_ns < first_ns - PAUSE_TOLERANCE_NS || core_pause_first_ns > first_ns + PAUSE_TOLERANCE_NS) begin
-      fail($sformatf("%s: core_clk paused from %0.3f to %0.3f ns, placed from %0.3f to %0.3f ns", what,
-                     core_pause_last_ns, core_pause_first_ns, last_ns, first_ns));
+    ted_edges_around(0.5 * (last_ns + first_ns), pause_from_ns, pause_to_ns);
+    if (pause_from_ns < last_ns - PAUSE_TOLERANCE_NS || pause_from_ns > last_ns + PAUSE_TOLERANCE_NS ||
+        pause_to_ns < first_ns - PAUSE_TOLERANCE_NS || pause_to_ns > first_ns + PAUSE_TOLERANCE_NS) begin
+      fail($sformatf("%s: the timing error pins moved at %0.3f and next at %0.3f ns, core_clk placed to pause from %0.3f to %0.3f ns",
+                     what, pause_from_ns, pause_to_ns, last_ns, first_ns));
     end
-    if (core_pause_first_ns - core_pause_last_ns < exact_pause_ns(half) - PAUSE_TOLERANCE_NS ||
-        core_pause_first_ns - core_pause_last_ns > exact_pause_ns(half) + PAUSE_TOLERANCE_NS) begin
-      fail($sformatf("%s: core_clk paused for %0.3f ns, expected %0.3f ns", what,
-                     core_pause_first_ns - core_pause_last_ns, exact_pause_ns(half)));
+    if (pause_to_ns - pause_from_ns < exact_pause_ns(half) - PAUSE_TOLERANCE_NS ||
+        pause_to_ns - pause_from_ns > exact_pause_ns(half) + PAUSE_TOLERANCE_NS) begin
+      fail($sformatf("%s: core_clk paused for %0.3f ns, expected %0.3f ns", what, pause_to_ns - pause_from_ns,
+                     exact_pause_ns(half)));
     end
 
     // A frame begun at the old rate is cut, and one begun after the pause must come out whole and

@@ -148,6 +148,7 @@ module rate_switch_tb;
 
   localparam real PHASE_FLOOR_PS = 470.0;
   localparam real PAUSE_PS       = 1500.0;
+  localparam real SELECT_MARGIN_PS = 900.0;
   localparam real WATCHDOG_PS    = 20.0e6;
 
   // plan the frames
@@ -175,6 +176,9 @@ module rate_switch_tb;
   localparam int WINDOW_ALL  = 0;
   localparam int WINDOW_FULL = 1;
   localparam int WINDOW_HALF = 2;
+
+  // rate select probes, the register in u_clock and then each partition's rate_half pin
+  localparam int SELECTS = 5;
 
   // connect the netlist
   reg          rx_clk_f;
@@ -241,13 +245,15 @@ module rate_switch_tb;
   );
 
   // The script writes this module. It names the rate mux output and its enables, core_clk behind the
-  // test mux, and the clock and data pins of the flop that first takes the rate request in rx_clk_f.
+  // test mux, the clock and data pins of the flop that first takes the rate request in rx_clk_f, and
+  // the output of the rate select register.
   wire mux_out;
   wire core_out;
   wire enable_full;
   wire enable_half;
   wire request_clk;
   wire request_d;
+  wire rate_select;
 
   rate_switch_probes u_probes (
     .mux_out     (mux_out),
@@ -255,7 +261,8 @@ module rate_switch_tb;
     .enable_full (enable_full),
     .enable_half (enable_half),
     .request_clk (request_clk),
-    .request_d   (request_d)
+    .request_d   (request_d),
+    .rate_select (rate_select)
   );
 
   // track the run
@@ -355,6 +362,20 @@ module rate_switch_tb;
   bit  rx_h_rose;
   real mux_rise_ps;
   real mux_fall_ps;
+  real mux_rise_at;
+  real mux_fall_at;
+
+  // every change of the rate select
+  real select_at        [0:SELECTS-1];
+  real select_rise      [0:SELECTS-1];
+  bit  select_wait_mux  [0:SELECTS-1];
+  bit  select_wait_pin  [0:SELECTS-1][0:3];
+  int  select_changes   [0:MAX_SWITCHES-1][0:SELECTS-1];
+  bit  select_inside    [0:MAX_SWITCHES-1][0:SELECTS-1];
+  real select_after_fall [0:MAX_SWITCHES-1][0:SELECTS-1];
+  real select_pause     [0:MAX_SWITCHES-1][0:SELECTS-1];
+  real select_margin    [0:MAX_SWITCHES-1][0:SELECTS-1];
+  int  select_switch    [0:SELECTS-1];
 
   // report failures and keep going, so that the summary covers the whole run
   task automatic fail(input string message);
@@ -935,6 +956,12 @@ module rate_switch_tb;
     end
     previous_phase = phase;
     take_phase(PROBE_RATE, mux_out);
+    if (mux_out === 1'b1) begin
+      select_mux_edge();
+      mux_rise_at = $realtime;
+    end else if (mux_out === 1'b0) begin
+      mux_fall_at = $realtime;
+    end
   end
 
   // A short phase repeats at every cycle if the mux distorts the duty cycle, so each length is listed
@@ -994,6 +1021,116 @@ module rate_switch_tb;
                      index, pause, low_ps, high_ps));
     end
   endtask
+
+  // check the rate select against core_clk
+
+  function automatic string select_name(input int signal);
+    string name;
+    name = "u_clock";
+    if (signal > 0) begin
+      name = $sformatf("u_sc%0d", signal - 1);
+    end
+    return name;
+  endfunction
+
+  // The writers and the partitions take the rate select without a synchronizer. Each change must
+  // come while the rate mux output is low after its last falling edge, in a pause of core_clk, and at
+  // least 900 ps before the next rising edge at every partition's core_clk pin.
+  task automatic take_select(input int signal, input logic level);
+    int  index;
+    bit  in_pause;
+    real changed_at;
+    real after_fall;
+    if (!phases_armed) begin
+      return;
+    end
+    if (level !== 1'b0 && level !== 1'b1) begin
+      fail($sformatf("the rate select at %0s is unknown", select_name(signal)));
+      return;
+    end
+    index = switch_now;
+    changed_at = $realtime;
+
+    // Behind the top's RTL the select and the rate mux output change in the same time step, so the
+    // mux is read once that step has settled.
+    #(0.001);
+    after_fall = changed_at - mux_fall_at;
+    in_pause = mux_out === 1'b0 && mux_fall_at > mux_rise_at;
+    if (index < 0) begin
+      fail($sformatf("the rate select at %0s changed outside a switch", select_name(signal)));
+      return;
+    end
+    if (!in_pause) begin
+      fail($sformatf("the rate select at %0s changed to %0s rate while the rate mux output was high, %0.1f ps after its last rising edge",
+                     select_name(signal), rate_name(level), changed_at - mux_rise_at));
+    end
+    note($sformatf("rate select at %0s changed to %0s rate %0.1f ps after the last falling edge at the rate mux output",
+                   select_name(signal), rate_name(level), after_fall));
+    select_changes[index][signal] = select_changes[index][signal] + 1;
+    if (select_changes[index][signal] == 1 || !in_pause) begin
+      select_inside[index][signal] = in_pause;
+    end
+    if (select_changes[index][signal] == 1 || after_fall < select_after_fall[index][signal]) begin
+      select_after_fall[index][signal] = after_fall;
+    end
+    select_at[signal] = changed_at;
+    select_rise[signal] = mux_rise_at;
+    select_switch[signal] = index;
+    select_wait_mux[signal] = 1'b1;
+    for (int lane = 0; lane < 4; lane++) begin
+      select_wait_pin[signal][lane] = 1'b1;
+    end
+  endtask
+
+  // A pause at the rate mux output lasts longer than a half-rate period.
+  task automatic select_mux_edge();
+    int  index;
+    real pause;
+    for (int signal = 0; signal < SELECTS; signal++) begin
+      if (select_wait_mux[signal]) begin
+        index = select_switch[signal];
+        pause = $realtime - select_rise[signal];
+        select_wait_mux[signal] = 1'b0;
+        if (select_changes[index][signal] == 1 || pause < select_pause[index][signal]) begin
+          select_pause[index][signal] = pause;
+        end
+        if (pause < RX_H_PERIOD_PS + 100.0) begin
+          select_inside[index][signal] = 1'b0;
+          fail($sformatf("the rate select at %0s changed between rising edges of the rate mux output %0.1f ps apart, outside a pause",
+                         select_name(signal), pause));
+        end
+      end
+    end
+  endtask
+
+  task automatic select_pin_edge(input int lane);
+    int  index;
+    real margin;
+    for (int signal = 0; signal < SELECTS; signal++) begin
+      if (select_wait_pin[signal][lane]) begin
+        index = select_switch[signal];
+        margin = $realtime - select_at[signal];
+        select_wait_pin[signal][lane] = 1'b0;
+        if (margin < select_margin[index][signal]) begin
+          select_margin[index][signal] = margin;
+        end
+        if (margin < SELECT_MARGIN_PS) begin
+          fail($sformatf("the rate select at %0s changed %0.1f ps before the next rising edge at the core_clk pin of u_sc%0d, less than %0.1f ps",
+                         select_name(signal), margin, lane, SELECT_MARGIN_PS));
+        end
+      end
+    end
+  endtask
+
+  always @(rate_select) take_select(0, rate_select);
+  always @(dut.u_sc0.rate_half) take_select(1, dut.u_sc0.rate_half);
+  always @(dut.u_sc1.rate_half) take_select(2, dut.u_sc1.rate_half);
+  always @(dut.u_sc2.rate_half) take_select(3, dut.u_sc2.rate_half);
+  always @(dut.u_sc3.rate_half) take_select(4, dut.u_sc3.rate_half);
+  always @(posedge dut.u_sc0.core_clk) select_pin_edge(0);
+  always @(posedge dut.u_sc1.core_clk) select_pin_edge(1);
+  always @(posedge dut.u_sc2.core_clk) select_pin_edge(2);
+  always @(posedge dut.u_sc3.core_clk) select_pin_edge(3);
 
   // see the rate request reach the first flop in rx_clk_f and the edge that takes it
   always @(request_d) begin
@@ -1341,6 +1478,26 @@ module rate_switch_tb;
     end
   endtask
 
+  // give each switch's changes of the rate select, the earliest after the falling edge at the rate
+  // mux output, the shortest pause around them and the smallest margin to a partition's rising edge
+  task automatic report_selects();
+    string after_fall;
+    string pause;
+    for (int i = 0; i < switch_count; i++) begin
+      for (int signal = 0; signal < SELECTS; signal++) begin
+        after_fall = "-";
+        pause = "-";
+        if (select_changes[i][signal] > 0) begin
+          after_fall = phase_text(select_after_fall[i][signal]);
+          pause = phase_text(select_pause[i][signal]);
+        end
+        $display("SELECT %0d %0s changes %0d inside %0d after_fall_ps %0s pause_ps %0s margin_ps %0s", i,
+                 select_name(signal), select_changes[i][signal], select_inside[i][signal], after_fall, pause,
+                 phase_text(select_margin[i][signal]));
+      end
+    end
+  endtask
+
   task automatic finish_run();
     $display("%0d phases measured at the rate mux output, %0d of them shorter than %0.1f ps",
              phase_count[WINDOW_ALL][PROBE_RATE], short_count, PHASE_FLOOR_PS);
@@ -1351,6 +1508,7 @@ module rate_switch_tb;
     report_phases();
     report_lanes();
     report_switches();
+    report_selects();
     for (int f = 0; f < FIRST_FRAMES; f++) begin
       $display("FIRST frame %0d state %0s beats %0d symbols %0d wrong %0d", f,
                (frame_state[f] == FRAME_GOOD) ? "whole" : (frame_state[f] == FRAME_CUT) ? "cut" : "lost",
@@ -1403,6 +1561,24 @@ module rate_switch_tb;
     rx_h_rise_at = 0.0;
     mux_rise_ps = 0.0;
     mux_fall_ps = 0.0;
+    mux_rise_at = 0.0;
+    mux_fall_at = 0.0;
+    for (int signal = 0; signal < SELECTS; signal++) begin
+      select_at[signal] = 0.0;
+      select_rise[signal] = 0.0;
+      select_wait_mux[signal] = 1'b0;
+      select_switch[signal] = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        select_wait_pin[signal][lane] = 1'b0;
+      end
+      for (int i = 0; i < MAX_SWITCHES; i++) begin
+        select_changes[i][signal] = 0;
+        select_inside[i][signal] = 1'b0;
+        select_after_fall[i][signal] = 0.0;
+        select_pause[i][signal] = 0.0;
+        select_margin[i][signal] = 1.0e9;
+      end
+    end
     ring_hold_until = 0.0;
     ring_latency = 0.0;
     request_watch = 1'b0;
