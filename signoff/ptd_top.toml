@@ -92,7 +92,7 @@ reason = "the rate in effect for the status register, two flops in ring_clk"
 [[crossing]]
 scheme = "other"
 from = ["u_clock.sel_half"]
-reason = "the rate select into the core clock, taken without a synchronizer by the writers and the partitions. It changes on a falling edge of rx_clk_h only while core_clk is stopped, 941 ps before the first half-rate edge and 2.8 ns before the first full-rate edge, and the half mode times it as a half-cycle path; the testbench asserts that it never changes while core_clk runs"
+reason = "the rate select into the core clock, taken without a synchronizer by the writers and the partitions. It changes on a falling edge of rx_clk_h only while core_clk is stopped, 941 ps before the first half-rate edge and 2.8 ns before the first full-rate edge, and the half mode times it as a half-cycle path; the rate-switch netlist simulation checks that it changes only inside a pause and at least 900 ps before the next edge at the partitions"
 
 # alignment buffer pointers
 [[crossing]]
