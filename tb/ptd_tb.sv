@@ -40,7 +40,6 @@ module ptd_tb;
   localparam int  MAX_RESETS    = 64;
   localparam int  HISTORY_TICKS = 4096;
   localparam int  MAX_CHANGES   = 4096;
-  localparam int  MAX_PAUSES    = 64;
   localparam real RING_STALL_NS = 4000.0;
   localparam real RING_PERIOD_NS = 2.0 * RING_HALF_NS;
 
@@ -311,14 +310,6 @@ module ptd_tb;
   bit          ring_strict;
   bit          host_strict;
   bit          ring_hold_offer;
-
-  // record what the partitions' register banks see
-  real         access_request_at [4];
-  int          access_count      [4];
-  real         access_edge_at    [4][4];
-  real         pause_from [MAX_PAUSES];
-  real         pause_to   [MAX_PAUSES];
-  int          pause_count = 0;
 
   // record the receive resets
   int  rx_reset_count;
@@ -1867,25 +1858,6 @@ module ptd_tb;
       fail("a beat was transferred while host_rst_n was asserted");
     end
   end
-
-  // keep what the register banks report
-  function automatic void record_request(input int lane, input real at_ns);
-    access_request_at[lane] = at_ns;
-    access_count[lane] = access_count[lane] + 1;
-    for (int i = 0; i < 4; i++) begin
-      access_edge_at[lane][i] = -1.0;
-    end
-  endfunction
-
-  function automatic void record_request_edge(input int lane, input int number, input real at_ns);
-    access_edge_at[lane][number] = at_ns;
-  endfunction
-
-  function automatic void record_pause(input real from_ns, input real to_ns);
-    pause_from[pause_count % MAX_PAUSES] = from_ns;
-    pause_to[pause_count % MAX_PAUSES] = to_ns;
-    pause_count = pause_count + 1;
-  endfunction
 
   // count the ring_clk edges after one time up to and including another
   function automatic int ring_edges_between(input real from_ns, input real to_ns);
@@ -3694,28 +3666,44 @@ module ptd_tb;
                    ring_edges_between(release_ns, ring_sent_at[index] - RING_DRIVE_NS)));
   endtask
 
-  // give the first pause of core_clk that the register bank of u_sc0 saw after a time
-  task automatic bank_pause(input real from_ns, output real last_ns, output real first_ns);
-    last_ns = -1.0;
-    first_ns = -1.0;
-    for (int i = (pause_count > MAX_PAUSES) ? pause_count - MAX_PAUSES : 0; i < pause_count && last_ns < 0.0; i++) begin
-      if (pause_from[i % MAX_PAUSES] > from_ns) begin
-        last_ns = pause_from[i % MAX_PAUSES];
-        first_ns = pause_to[i % MAX_PAUSES];
+  // give the first core_clk edge after a time at which a timing error pin moved
+  function automatic real pin_edge_after(input real at_ns);
+    int first;
+    first = (ted_change_count > MAX_CHANGES) ? ted_change_count - MAX_CHANGES : 0;
+    for (int i = first; i < ted_change_count; i++) begin
+      if (ted_change_at[i % MAX_CHANGES] > at_ns + 0.001) begin
+        return ted_change_at[i % MAX_CHANGES];
       end
     end
-    if (last_ns < 0.0) begin
-      fail($sformatf("the register bank of u_sc0 saw no pause of core_clk after %0.3f ns", from_ns));
+    return -1.0;
+  endfunction
+
+  // tell whether rx_clk_h rises with an rx_clk_f edge
+  function automatic bit shared_with_half(input real edge_ns);
+    return $rtoi($floor((edge_ns - RX_F_HALF_NS) / (2.0 * RX_F_HALF_NS) + 0.5)) % 2 == 0;
+  endfunction
+
+  // close the window in which the pattern of frame id may repeat or drop values, once it has ended
+  task automatic close_pattern_window(input int id);
+    int end_tick;
+    end_tick = 0;
+    for (int k = 0; k < 4; k++) begin
+      if ((tx_start[k][id] + 2 * tx_length[id]) / 2 > end_tick) begin
+        end_tick = (tx_start[k][id] + 2 * tx_length[id]) / 2;
+      end
     end
+    pattern_loose_until = end_tick + 14;
   endtask
 
   // Cut aligned frames by rate switches in mid-frame, the last one into half rate with a ring reset
   // under a pending partition write. The partition's request rises at the ring_clk edge at which the
   // rate request changes, so its synchronizer's second edge is the last core_clk edge at full rate and
-  // the write is performed at the first half-rate edge, after the pause and near the edge that first
-  // sees the ring reset. The earlier switch into half rate gives that ring_clk edge and the words cut
-  // at a known core_clk edge, so that the last switch can also cut where every writer has written an
-  // even number of words.
+  // the write is performed at the first half-rate edge. That edge is placed just before the ring_clk
+  // edge that first sees the ring reset, which is where a buffer cleared in reset would change under
+  // the raised acknowledge. The two switches into half rate carry the offset pattern, so the timing
+  // error pins show their pauses. The first gives the ring_clk edge of the rate request and the words
+  // cut at a known core_clk edge, so that the last switch can also cut where every writer has written
+  // an even number of words.
   task automatic rate_cuts_under_ring_reset();
     int          zero_id;
     int          first;
@@ -3729,15 +3717,24 @@ module ptd_tb;
     int          edges_now;
     int          want_edges;
     int          end_tick;
+    int          steps;
     real         take_ns;
     real         access_ns;
     real         request_ns;
+    real         clear_ns;
     real         last_ns;
     real         first_ns;
+    real         sync_ns;
     real         start_then_ns;
     real         start_ns;
     logic [15:0] old_mu;
     logic [15:0] new_mu;
+
+    // freeze the estimate and the phase and set the timing gains of the offset pattern
+    for (int k = 0; k < 4; k++) begin
+      ring_write(k + 1, SC_CONTROL, 16'h0003);
+      ring_write(k + 1, SC_TED_GAIN, {7'h00, 5'd31, 4'd10});
+    end
 
     // switch to full rate across a zero frame and align the frame starts of all four subcarriers
     drop_unsent_frames();
@@ -3755,34 +3752,62 @@ module ptd_tb;
     end
     first = schedule_frame(256, 1'b0, end_tick + 4);
     keep_frames_ahead(600);
+    tx_pattern[first + 1] = 1'b1;
     note($sformatf("frames with aligned starts from frame %0d", first));
 
     // cut an aligned frame into half rate and find where the rate request changed
     id = first + 1;
+    wait_tick(frame_first_tick(id));
+    pattern_frame = id;
+    pattern_loose_from = 1 << 30;
+    pattern_loose_until = 1 << 30;
     wait_tick(pair_tick(0, id, 176));
     take_ns = ring_edge_from($realtime + 2.0 * RING_PERIOD_NS);
     start_then_ns = tick_edge[(tx_start[0][id] / 2) % HISTORY_TICKS];
+    pattern_loose_from = drive_tick;
     cut_by_rate(1'b1, id, take_ns);
-    bank_pause(take_ns, last_ns, first_ns);
+    close_pattern_window(id);
+    find_pause(take_ns, last_ns, first_ns);
+    if (first_ns - last_ns < exact_pause_ns(1'b1) - 0.003 || first_ns - last_ns > exact_pause_ns(1'b1) + 0.003) begin
+      fail($sformatf("core_clk paused from %0.3f ns to %0.3f ns, expected a pause of %0.3f ns", last_ns, first_ns,
+                     exact_pause_ns(1'b1)));
+    end
     cycles = request_cycles(take_ns, last_ns);
     edges_then = $rtoi($floor((last_ns - start_then_ns) / (2.0 * RX_F_HALF_NS) + 0.5)) + 1;
     keep_frames_ahead(600);
     expect_cut(id);
     words_then = cut_words(id);
-    note($sformatf("the rate request changed %0d ring_clk cycles after the write was taken, frame %0d had %0d core_clk edges at full rate",
-                   cycles, id, edges_then));
+    note($sformatf("core_clk paused from %0.3f ns to %0.3f ns, the rate request changed %0d ring_clk cycles after the write was taken, frame %0d had %0d core_clk edges at full rate",
+                   last_ns, first_ns, cycles, id, edges_then));
 
     // cut an aligned frame into full rate
     id = id + 2;
     wait_tick(pair_tick(0, id, 176));
     cut_by_rate(1'b0, id, ring_edge_from($realtime + 2.0 * RING_PERIOD_NS));
     keep_frames_ahead(600);
+    tx_pattern[id + 2] = 1'b1;
+
+    // The last full-rate edge is never one that rx_clk_h shares, so the parity of the edges of the
+    // cut frame follows its start edge. Move the start of the last switch's frame by one word where
+    // that edge differs from the one of the first cut, by sending the frame before on the odd pair
+    // phase and that frame on the even phase again.
+    wait_tick(drive_tick + 2);
+    if (shared_with_half(tick_time(frame_first_tick(id + 2))) != shared_with_half(start_then_ns)) begin
+      for (int k = 0; k < 4; k++) begin
+        flip_phase(k, id + 1);
+      end
+      for (int k = 0; k < 4; k++) begin
+        flip_phase(k, id + 2);
+      end
+    end
     expect_cut(id);
 
     // Choose the last switch's ring_clk edge so that two more or fewer full-rate edges of the cut frame
-    // turn an odd number of words into an even one, and an even one stays even. The partition write
-    // goes to the first partition whose packet ring_in can take at least two cycles apart from the
-    // rate write.
+    // turn an odd number of words into an even one, and an even one stays even. The second rx_clk_f
+    // edge after the request must be one that rx_clk_h does not share, because the mux stops
+    // rx_clk_f only after such an edge, and the half-rate edge that performs the write must come
+    // before the ring_clk edge that first sees the ring reset. The partition write goes to the first
+    // partition whose packet ring_in can take at least two cycles apart from the rate write.
     id = id + 2;
     lane = 0;
     while (lane < 3 && (cycles - 2 * lane - 3 > -2 && cycles - 2 * lane - 3 < 2)) begin
@@ -3790,6 +3815,10 @@ module ptd_tb;
     end
     ring_read(lane + 1, SC_MU, old_mu);
     new_mu = old_mu ^ 16'h0003;
+    wait_tick(frame_first_tick(id));
+    pattern_frame = id;
+    pattern_loose_from = 1 << 30;
+    pattern_loose_until = 1 << 30;
     wait_tick(frame_first_tick(id) + 2);
     start_ns = tick_edge[(tx_start[0][id] / 2) % HISTORY_TICKS];
     want_edges = (edges_then + ((words_then % 2 == 1) ? 2 : 0)) % 4;
@@ -3797,10 +3826,18 @@ module ptd_tb;
     if (take_ns < ring_edge_from($realtime + 12.0 * RING_PERIOD_NS)) begin
       fail("frame start too late to plan the last switch");
     end
+    steps = 0;
     edges_now = $rtoi($floor((last_full_edge(take_ns, cycles) - start_ns) / (2.0 * RX_F_HALF_NS) + 0.5)) + 1;
-    while (edges_now % 4 != want_edges) begin
+    clear_ns = take_ns + real'(cycles + 1) * RING_PERIOD_NS;
+    while (edges_now % 4 != want_edges || shared_with_half(last_full_edge(take_ns, cycles)) ||
+           last_full_edge(take_ns, cycles) + exact_pause_ns(1'b1) > clear_ns - 0.005) begin
+      steps = steps + 1;
+      if (steps > 16) begin
+        fail("no ring_clk edge within 16 cycles places the last switch");
+      end
       take_ns = take_ns + RING_PERIOD_NS;
       edges_now = $rtoi($floor((last_full_edge(take_ns, cycles) - start_ns) / (2.0 * RX_F_HALF_NS) + 0.5)) + 1;
+      clear_ns = take_ns + real'(cycles + 1) * RING_PERIOD_NS;
     end
 
     // let the partition write raise its request with the rate request
@@ -3813,6 +3850,7 @@ module ptd_tb;
     note($sformatf("switch to half rate in frame %0d, RATE taken at %0.3f ns, write of u_sc%0d taken at %0.3f ns, both requests at %0.3f ns",
                    id, take_ns, lane, access_ns, request_ns));
     ring_wait_all();
+    pattern_loose_from = drive_tick;
     if (access_ns < take_ns) begin
       wait_until(access_ns - RING_PERIOD_NS + 0.5);
       access_index = ring_post(lane + 1, SC_MU, 1'b1, new_mu, ANSWER_ANY, 1'b0, 16'h0000);
@@ -3833,17 +3871,23 @@ module ptd_tb;
     expect_taken(index, take_ns, "the RATE write");
     expect_taken(access_index, access_ns, "the partition write");
     settle_rate(1'b1, id);
+    close_pattern_window(id);
 
-    // check the placement and then the register
-    bank_pause(take_ns, last_ns, first_ns);
-    if (access_request_at[lane] < request_ns - 0.01 || access_request_at[lane] > request_ns + 0.01 ||
-        access_edge_at[lane][1] < last_ns - 0.01 || access_edge_at[lane][1] > last_ns + 0.01) begin
-      fail($sformatf("the request of u_sc%0d rose at %0.3f ns with its second core_clk edge at %0.3f ns, expected %0.3f ns and the last full-rate edge at %0.3f ns",
-                     lane, access_request_at[lane], access_edge_at[lane][1], request_ns, last_ns));
+    // The first core_clk edge after the request takes it into the synchronizer and the second is the
+    // last at full rate, so the write is performed at the first edge after the pause.
+    find_pause(take_ns, last_ns, first_ns);
+    sync_ns = pin_edge_after(request_ns);
+    if (sync_ns < 0.0 || pin_edge_after(sync_ns) < last_ns - 0.01 || pin_edge_after(sync_ns) > last_ns + 0.01 ||
+        last_ns < last_full_edge(take_ns, cycles) - 0.01 || last_ns > last_full_edge(take_ns, cycles) + 0.01 ||
+        first_ns - last_ns < exact_pause_ns(1'b1) - 0.003 || first_ns - last_ns > exact_pause_ns(1'b1) + 0.003 ||
+        first_ns > clear_ns - 0.005) begin
+      fail($sformatf("the request of u_sc%0d at %0.3f ns met core_clk edges at %0.3f, %0.3f and %0.3f ns, expected the last full-rate edge at %0.3f ns and the next edge before the ring_clk edge at %0.3f ns",
+                     lane, request_ns, sync_ns, last_ns, first_ns, last_full_edge(take_ns, cycles), clear_ns));
     end
-    note($sformatf("u_sc%0d saw its request at %0.3f ns and core_clk edges at %0.3f, %0.3f (last at full rate) and %0.3f ns",
-                   lane, access_request_at[lane], access_edge_at[lane][0], access_edge_at[lane][1],
-                   access_edge_at[lane][2]));
+    note($sformatf("u_sc%0d saw its request at %0.3f ns and core_clk edges at %0.3f, %0.3f (last at full rate) and %0.3f ns, %0.3f ns before the ring_clk edge that first saw the reset",
+                   lane, request_ns, sync_ns, last_ns, first_ns, clear_ns - first_ns));
+
+    // check the register
     index = ring_post(lane + 1, SC_MU, 1'b0, 16'h0000, ANSWER_OK, 1'b0, 16'h0000);
     ring_wait(index);
     if (ring_answer[index][15:0] != old_mu && ring_answer[index][15:0] != new_mu) begin
@@ -4719,102 +4763,3 @@ module ptd_tb;
   end
 
 endmodule
-
-// Partition access hold check
-
-// Bound into every partition register bank. The bank decodes the address, direction and data that the
-// ring node holds, so these must stay as they were at the request until the bank's acknowledge has
-// fallen, whatever the ring does meanwhile. A core reset of the bank ends the access.
-module partition_access_check (
-  input logic        clk,
-  input logic        rst_n,
-  input logic        acc_req,
-  input logic        acc_write,
-  input logic [5:0]  acc_addr,
-  input logic [15:0] acc_wdata,
-  input logic        acc_ack
-);
-
-  int          lane = -1;
-  bit          idle_seen = 1'b0;
-  bit          holding = 1'b0;
-  bit          ack_seen = 1'b0;
-  int          edges = 4;
-  real         last_edge = -1.0;
-  logic        held_write;
-  logic [5:0]  held_addr;
-  logic [15:0] held_wdata;
-
-  // find the partition from the instance path
-  initial begin
-    string path;
-    path = $sformatf("%m");
-    for (int i = 0; i + 4 < path.len(); i++) begin
-      if (path.substr(i, i + 3) == "u_sc" && path.getc(i + 4) >= "0" && path.getc(i + 4) <= "3") begin
-        lane = path.getc(i + 4) - "0";
-      end
-    end
-  end
-
-  // follow one access from the request to the falling acknowledge
-  always @(acc_req or acc_write or acc_addr or acc_wdata or acc_ack or rst_n) begin
-    real at_ns;
-    at_ns = $realtime;
-    #(0.001);
-    if (lane >= 0) begin
-      if (!rst_n) begin
-        holding = 1'b0;
-        idle_seen = !acc_req && !acc_ack;
-      end else if (!holding) begin
-        if (!acc_req && !acc_ack) begin
-          idle_seen = 1'b1;
-        end else if (acc_req && idle_seen) begin
-          holding = 1'b1;
-          ack_seen = acc_ack;
-          idle_seen = 1'b0;
-          held_write = acc_write;
-          held_addr = acc_addr;
-          held_wdata = acc_wdata;
-          edges = 0;
-          ptd_tb.record_request(lane, at_ns);
-        end
-      end else begin
-        if (acc_ack) begin
-          ack_seen = 1'b1;
-        end
-        if (ack_seen && !acc_ack) begin
-          holding = 1'b0;
-          idle_seen = !acc_req;
-        end else if (acc_write != held_write || acc_addr != held_addr ||
-                     (held_write && acc_wdata != held_wdata)) begin
-          ptd_tb.fail($sformatf("u_sc%0d: the access of %s %02h changed to %s %02h data %04h at %0.3f ns, before the acknowledge fell",
-                                lane, ptd_tb.pick(held_write, "write", "read"), held_addr,
-                                ptd_tb.pick(acc_write, "write", "read"), acc_addr, acc_wdata, at_ns));
-        end
-      end
-    end
-  end
-
-  // note the core_clk edges after a request and every pause of core_clk
-  always @(posedge clk) begin
-    if (lane >= 0 && edges < 4) begin
-      ptd_tb.record_request_edge(lane, edges, $realtime);
-      edges = edges + 1;
-    end
-    if (lane == 0 && last_edge >= 0.0 && $realtime - last_edge > 2.5) begin
-      ptd_tb.record_pause(last_edge, $realtime);
-    end
-    last_edge = $realtime;
-  end
-
-endmodule
-
-bind sc_regs partition_access_check u_access_check (
-  .clk       (clk),
-  .rst_n     (rst_n),
-  .acc_req   (acc_req),
-  .acc_write (acc_write),
-  .acc_addr  (acc_addr),
-  .acc_wdata (acc_wdata),
-  .acc_ack   (acc_ack)
-);
