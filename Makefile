@@ -183,7 +183,9 @@ SC_CTS := CLOCK_LAYER=M5 CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_L \
   SETUP_MARGIN=10 HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=10
 SC_BALANCE := DELAY_BUFFER=BUFx4_ASAP7_75t_L BALANCE_STEP=24 BALANCE_TOLERANCE=15 MAX_DELAY_BUFFERS=20 \
   BALANCE_PORT=ring_clk BALANCE_CLOCK=ring_clk REFERENCE_CLOCK=core_clk
-SC_GRT := LAYER_ADJUSTMENT=0.25 SETUP_MARGIN=5 HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=10
+# Slew is repaired with a 10% margin on the global routes, because detailed routing took an 86-load
+# net of u_lms from under the limit to 324 ps at SS and 340 ps at FF against 320 ps (run sc-9).
+SC_GRT := LAYER_ADJUSTMENT=0.25 SETUP_MARGIN=5 HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=10 SLEW_MARGIN=10
 
 route-sc: $(SC)/final.gds
 
@@ -207,11 +209,14 @@ $(SC)/4_3_repair.odb: $(SC)/stamps/4_3_repair | $(SC)/4_2_balance.odb
 # apart above the partition's pins: u_regs/acc_ack to u_ack_sync/stage_q[0][0] had +28.5 ps in the
 # routed partition of run sc-6 and -3.1 ps in flat timing of u_sc0 in runs top-28 and top-29.
 SC_CROSS_HOLD := CROSS_HOLD_MARGIN=45 CROSS_HOLD_STEPS=4 CROSS_HOLD_BUFFER=BUFx2_ASAP7_75t_R
+# Shift-mode hold takes a 20 ps margin on the placement estimate, because routing took about 10 ps from
+# scan_in_ring to the first ring chain flop, which then missed by 0.9 fs at FF (run sc-9).
+SC_SHIFT_HOLD := HOLD_MARGIN=20
 $(SC)/stamps/4_4_shift_hold: $(SC)/stamps/4_3_repair force
 	@$(STAMP) $@ $< flow/scripts/repair_mode_hold.tcl flow/scripts/cross_hold.tcl flow/scripts/load_corners.tcl $(SC_SDC_FILES) \
-	  $(SC_CTS) $(SC_CROSS_HOLD) THREADS=$(LEVEL_THREADS)
+	  $(SC_CTS) $(SC_CROSS_HOLD) $(SC_SHIFT_HOLD) THREADS=$(LEVEL_THREADS)
 $(SC)/4_4_shift_hold.odb: $(SC)/stamps/4_4_shift_hold | $(SC)/4_3_repair.odb
-	$(call stage,$(SC_ROUTE_ENV) $(SC_CTS) $(SC_CROSS_HOLD) HOLD_SDC=$(SDC_DIR)/ptd_sc_shift.sdc,$(OPENROAD) flow/scripts/repair_mode_hold.tcl)
+	$(call stage,$(SC_ROUTE_ENV) $(SC_CTS) $(SC_CROSS_HOLD) $(SC_SHIFT_HOLD) HOLD_SDC=$(SDC_DIR)/ptd_sc_shift.sdc,$(OPENROAD) flow/scripts/repair_mode_hold.tcl)
 
 $(SC)/stamps/5_1_global_route: $(SC)/stamps/4_4_shift_hold force
 	@$(STAMP) $@ $< flow/scripts/global_route.tcl flow/scripts/load_corners.tcl $(SC_GRT) THREADS=$(LEVEL_THREADS)

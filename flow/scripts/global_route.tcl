@@ -15,7 +15,11 @@ puts "global_route: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
-repair_design
+if {[info exists ::env(SLEW_MARGIN)]} {
+  repair_design -slew_margin $::env(SLEW_MARGIN)
+} else {
+  repair_design
+}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 # Let repair buffers move far enough to reach rows from pins that stand away from any row, such as
