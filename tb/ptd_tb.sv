@@ -2643,7 +2643,7 @@ module ptd_tb;
     end
     note($sformatf("CUTS %0d -> %0d, every symbol exact, ted_error steady", cuts_before, cuts_after));
 
-    if (run_this("frames") || run_this("keep")) begin
+    if (run_this("frames") || run_this("keep") || run_this("armed")) begin
       sweep_frame_starts();
     end
   endtask
@@ -2686,6 +2686,26 @@ module ptd_tb;
     end
   endtask
 
+  // Wait for the end of a placed pause and check that core_clk paused exactly where it was placed.
+  task automatic expect_placed_pause(input bit half, input real last_ns, input real first_ns, input string what);
+    real pause_from_ns;
+    real pause_to_ns;
+    if ($realtime < first_ns + PAUSE_TOLERANCE_NS) begin
+      #(first_ns + PAUSE_TOLERANCE_NS - $realtime);
+    end
+    ted_edges_around(0.5 * (last_ns + first_ns), pause_from_ns, pause_to_ns);
+    if (pause_from_ns < last_ns - PAUSE_TOLERANCE_NS || pause_from_ns > last_ns + PAUSE_TOLERANCE_NS ||
+        pause_to_ns < first_ns - PAUSE_TOLERANCE_NS || pause_to_ns > first_ns + PAUSE_TOLERANCE_NS) begin
+      fail($sformatf("%s: the timing error pins moved at %0.3f and next at %0.3f ns, core_clk placed to pause from %0.3f to %0.3f ns",
+                     what, pause_from_ns, pause_to_ns, last_ns, first_ns));
+    end
+    if (pause_to_ns - pause_from_ns < exact_pause_ns(half) - PAUSE_TOLERANCE_NS ||
+        pause_to_ns - pause_from_ns > exact_pause_ns(half) + PAUSE_TOLERANCE_NS) begin
+      fail($sformatf("%s: core_clk paused for %0.3f ns, expected %0.3f ns", what, pause_to_ns - pause_from_ns,
+                     exact_pause_ns(half)));
+    end
+  endtask
+
   // Place a switch out of the open frame A so that the first word of the next frame B is taken j words
   // after the word taken at the last core_clk edge before the pause. The demux follows core_clk, or,
   // with keep set, goes on at the old rate through the pause and takes the new rate at the first edge
@@ -2709,8 +2729,6 @@ module ptd_tb;
     real last_ns;
     real first_ns;
     real take_ns;
-    real pause_from_ns;
-    real pause_to_ns;
     string what;
     open_id = tx_count - 1;
     old_period = drive_half ? 4.0 * RX_F_HALF_NS : 2.0 * RX_F_HALF_NS;
@@ -2766,22 +2784,7 @@ module ptd_tb;
     note($sformatf("%s: core_clk pauses from %0.3f to %0.3f ns after word %0d, frame %0d starts at word %0d", what,
                    last_ns, first_ns, last_word, next_frame, last_word + j));
     post_rate_at(half, edge_ns, index, take_ns);
-
-    // check that core_clk paused exactly where the write was placed
-    if ($realtime < first_ns + PAUSE_TOLERANCE_NS) begin
-      #(first_ns + PAUSE_TOLERANCE_NS - $realtime);
-    end
-    ted_edges_around(0.5 * (last_ns + first_ns), pause_from_ns, pause_to_ns);
-    if (pause_from_ns < last_ns - PAUSE_TOLERANCE_NS || pause_from_ns > last_ns + PAUSE_TOLERANCE_NS ||
-        pause_to_ns < first_ns - PAUSE_TOLERANCE_NS || pause_to_ns > first_ns + PAUSE_TOLERANCE_NS) begin
-      fail($sformatf("%s: the timing error pins moved at %0.3f and next at %0.3f ns, core_clk placed to pause from %0.3f to %0.3f ns",
-                     what, pause_from_ns, pause_to_ns, last_ns, first_ns));
-    end
-    if (pause_to_ns - pause_from_ns < exact_pause_ns(half) - PAUSE_TOLERANCE_NS ||
-        pause_to_ns - pause_from_ns > exact_pause_ns(half) + PAUSE_TOLERANCE_NS) begin
-      fail($sformatf("%s: core_clk paused for %0.3f ns, expected %0.3f ns", what, pause_to_ns - pause_from_ns,
-                     exact_pause_ns(half)));
-    end
+    expect_placed_pause(half, last_ns, first_ns, what);
 
     // A frame begun at the old rate is cut, and one begun after the pause must come out whole and
     // right. With the demux at the old rate through the pause, a frame whose start marker falls in
@@ -2801,10 +2804,99 @@ module ptd_tb;
     end
   endtask
 
+  // Switch to the other rate out of the open frame A and back again while the writers wait armed for
+  // the next frame B, whose first word is taken j words after the word taken at the last core_clk edge
+  // before the second pause. A is cut at the first switch. With j of 0 or less B began at the old rate,
+  // so it must not come out whole, and the frame C after it must be whole and right.
+  // The first switch is placed as if B started j words after its own pause. Into half rate the last
+  // full-rate edge falls on an rx_clk_f edge that rx_clk_h does not share, and the first full-rate edge
+  // after a half-rate pause falls on one that it shares, so the second switch then finds B on the word
+  // grid of A as well.
+  task automatic place_armed_switch(input bit half, input int j, output int open_id);
+    int  index;
+    int  start;
+    int  length;
+    int  first_word;
+    int  last_word;
+    int  next_frame;
+    int  after_frame;
+    int  wait_words;
+    bit  found;
+    real edge_ns;
+    real last_ns;
+    real first_ns;
+    real take_ns;
+    string what;
+    open_id = tx_count - 1;
+    what = $sformatf("switch to %s rate with the writers armed, next frame start %0d words after the pause",
+                     pick(half, "half", "full"), j);
+    if (drive_half != half) begin
+      fail($sformatf("%s: the bench is not at %s rate before the first switch", what, pick(half, "half", "full")));
+    end
+
+    // switch out of the open frame
+    start = frame_first_tick(open_id);
+    wait_tick(start + 150);
+    judge_listed();
+    ring_wait_all();
+    find_placed_write(!half, j, start, $realtime + 2.0 * ring_period_ns + 0.001, found, edge_ns, last_ns, first_ns,
+                      last_word, length);
+    if (!found) begin
+      fail($sformatf("%s: no RATE write places the switch to %s rate", what, pick(!half, "half", "full")));
+    end
+    first_word = last_word + 1;
+    drive_switch_half = !half;
+    drive_switch_ns = last_ns;
+    drive_switch_resume_ns = first_ns;
+    drive_switch_pending = 1'b1;
+    note($sformatf("%s: core_clk pauses from %0.3f to %0.3f ns after word %0d on the switch to %s rate", what, last_ns,
+                   first_ns, last_word, pick(!half, "half", "full")));
+    post_rate_at(!half, edge_ns, index, take_ns);
+    expect_placed_pause(!half, last_ns, first_ns, what);
+
+    // switch back with the next frame start placed around the pause
+    wait_tick(drive_tick + 2);
+    ring_wait_all();
+    find_placed_write(half, j, start, $realtime + 2.0 * ring_period_ns + 0.001, found, edge_ns, last_ns, first_ns,
+                      last_word, length);
+    if (!found) begin
+      fail($sformatf("%s: no RATE write places the next frame start", what));
+    end
+
+    // The writers arm 7 core cycles after the first pause, so B must start well after it.
+    wait_words = last_word + j - first_word;
+    if (wait_words < 20) begin
+      fail($sformatf("%s: frame %0d would start %0d words after the first pause", what, open_id + 1, wait_words));
+    end
+
+    // end A where B starts, and follow core_clk through the second pause
+    tx_length[open_id] = length;
+    next_frame = schedule_frame(256, 1'b0, -1);
+    after_frame = schedule_frame(256, 1'b0, -1);
+    open_id = schedule_frame(1 << 20, 1'b0, -1);
+    for (int id = next_frame; id <= open_id; id++) begin
+      judge_half[id] = half;
+    end
+    drive_switch_half = half;
+    drive_switch_ns = last_ns;
+    drive_switch_resume_ns = first_ns;
+    drive_switch_pending = 1'b1;
+    note($sformatf("%s: core_clk pauses from %0.3f to %0.3f ns after word %0d, frame %0d starts at word %0d, %0d words after the first pause",
+                   what, last_ns, first_ns, last_word, next_frame, last_word + j, wait_words));
+    post_rate_at(half, edge_ns, index, take_ns);
+    expect_placed_pause(half, last_ns, first_ns, what);
+
+    // judge the frames
+    expect_frame(CHECK_CUT, next_frame - 1, next_frame - 1, what);
+    expect_frame(CHECK_LOST, next_frame, next_frame, what);
+    expect_right(after_frame, after_frame, what);
+  endtask
+
   // Lock the loops at a 30 MHz carrier, then switch the rate with the start of the next frame placed
   // j words after the last word before the pause, both ways. The list runs j = 1, 5, 6, 3, 0, -1 and
   // -2, or -6 to 16 with +full_sweep. Then two switches with a demux that keeps the old rate through
-  // a pause that begins 3 core cycles before a frame start (DR-28).
+  // a pause that begins 3 core cycles before a frame start (DR-28), and two switches that find the
+  // writers armed, with the next frame start 0 and -4 words after the pause.
   task automatic sweep_frame_starts();
     int  steps [32];
     int  step_count;
@@ -2850,6 +2942,13 @@ module ptd_tb;
     if (run_this("keep")) begin
       place_switch(1'b1, 3, 1'b1, open_id);
       place_switch(1'b0, 3, 1'b1, open_id);
+    end
+
+    // switch while the writers wait armed, into full rate and, after a switch to half rate, into half
+    if (run_this("armed")) begin
+      place_armed_switch(1'b0, 0, open_id);
+      place_switch(1'b1, 1, 1'b0, open_id);
+      place_armed_switch(1'b1, -4, open_id);
     end
     tx_length[open_id] = 256;
     last_id = schedule_frame(256, 1'b0, -1);
