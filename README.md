@@ -166,18 +166,19 @@ The project's own checks of the routed netlists run outside CI:
 
 ## Known limitations
 
-Two faults of the design review stay open in this release, because the RTL
-is frozen. Neither changes the data on the stream (`doc/interface.rst`,
-Known limitations):
+The fault list of the design review has no open entry. The partition's
+layout of this RTL (run sc-10) still misses two sign-off items, which
+`signoff/pending` lists with their figures:
 
-- `CUTS` can miss a pair of cuts that come within one ring cycle, which
-  happens only when the buffer overflows with `m_axis_tready` held low and
-  the next frame starts into the full buffer (DR-19). Take stream beats often
-  enough that the buffer does not overflow, or read `CUTS` as a lower bound.
-- After a ring reset alone, a packet to `u_sc0` that `ring_in` takes at the
-  first ready edge returns the error bit (DR-20). Wait until `ring_in_ready`
-  has been set for one ring cycle, five ring cycles or 40 ns after the
-  release of `ring_rst_n`, before the first packet to `u_sc0`.
+- One net of `u_lms`, which a placement buffer drives into 86 pins, reaches
+  320.7 ps of slew at SS and 336.6 ps at FF against the 320 ps limit.
+- The clock skew goal is 36.4 ps against 30 ps, because the ring clock tree
+  arrives about 28 ps after the core clock tree.
+
+The testbench reads nothing inside the design. Where a check needs an
+internal signal, it is an assertion in the RTL (`access_hold` in
+`rtl/sc_regs.sv`) or part of the rate-switch netlist simulation, which
+probes the rate select (`tb/README.rst`).
 
 ## Contents
 
