@@ -16,6 +16,13 @@ module ptd_tb;
   // meet with a full buffer. The two cuts around that start then fall between two ring_clk edges.
   localparam real CUT_PAIR_TARGET_NS = 1.41;
 
+  // Subcarriers 1 to 3 start this many core cycles after subcarrier 0 in the last overflow of the
+  // tready run, and tready rises this many core cycles after the first pair of subcarrier 0 of the
+  // frame met. The cut ends about 11 cycles after the rise, near the middle of that frame's starts
+  // at the writers, so the rise can move by 27 cycles either way.
+  localparam int LATE_SKEW [4] = '{0, 44, 50, 56};
+  localparam int RISE_TICKS    = 25;
+
   // set the clock periods
   localparam real RX_F_HALF_NS  = 0.4706;
   localparam real HOST_HALF_NS  = 0.58825;
@@ -4208,6 +4215,88 @@ module ptd_tb;
     keep_frames_ahead(5000);
   endtask
 
+  // The writers, with equal pointers, overflow while tready is held low for more than three frame
+  // lengths, so their cut waits for room through several frame starts. Subcarriers 1 to 3 start late
+  // from a frame that the cut loses, and tready rises so that the room, and with it the end of the cut,
+  // comes after the first start of the frame met and before the others. That frame lies within the
+  // quiet window and must be lost, the cut must count once, and the frames after must be whole.
+  task automatic hold_cut_past_starts(output int open_id, output int resume_id);
+    int          sent_id;
+    int          cut_id;
+    int          met_id;
+    int          fall_tick;
+    int          cuts_counted;
+    logic [15:0] cuts_before;
+    logic [15:0] cuts_after;
+
+    // hold tready low until the buffer overflows and long after
+    keep_frames_ahead(4000);
+    ring_read(0, TOP_CUTS, cuts_before);
+    wait_for_pair(20, sent_id);
+    allow_gap = 1'b1;
+    allow_bad = 1'b1;
+    drop_phase = 2;
+    ready_mode = READY_DROP;
+    wait (ready_mode == READY_LOW);
+    fall_tick = drive_tick;
+    open_id = (frame_id >= 0) ? frame_id : last_delivered + 1;
+
+    // The buffer fills within one frame length of the fall, so the frame before the one met is lost to
+    // the cut and can carry the new skew.
+    met_id = upcoming_frame(0, 0, 3 * 256 + 32);
+    if (met_id >= tx_count - 4 || frame_first_tick(met_id - 1) < fall_tick + 256 + 32) begin
+      fail($sformatf("frame %0d cannot carry the new skew ahead of the frame met", met_id - 1));
+    end
+    for (int k = 1; k < 4; k++) begin
+      lane_skew[k] = LATE_SKEW[k];
+      for (int j = met_id - 1; j < tx_count; j++) begin
+        tx_start[k][j] = tx_start[0][j] + 2 * LATE_SKEW[k];
+      end
+    end
+    note($sformatf("m_axis_tready low after beat %0d of frame %0d, subcarriers 1 to 3 start %0d, %0d and %0d cycles late from frame %0d",
+                   drop_beats, open_id, LATE_SKEW[1], LATE_SKEW[2], LATE_SKEW[3], met_id - 1));
+
+    // raise tready within the starts of the frame met
+    wait_tick(tx_start[0][met_id] / 2 + RISE_TICKS);
+    ready_mode = READY_HIGH;
+    resume_id = met_id + 1;
+    note($sformatf("m_axis_tready high again after %0d core cycles, within the starts of frame %0d, expect frame %0d whole",
+                   drive_tick - fall_tick, met_id, resume_id));
+    wait_frame(resume_id + 1, 10000.0);
+    ring_read(0, TOP_CUTS, cuts_after);
+
+    // find the cut frame
+    cut_id = open_id;
+    while (cut_id < met_id && frame_status[cut_id] != FRAME_BAD) begin
+      cut_id = cut_id + 1;
+    end
+    if (cut_id == met_id) begin
+      fail($sformatf("no frame from %0d on was closed with the bad-frame beat", open_id));
+    end
+    expect_good(open_id, cut_id - 1);
+    note($sformatf("frame %0d was cut after %0d words of every writer", cut_id, cut_words(cut_id)));
+
+    // Every start while the writers wait for room is lost, and so is the frame met.
+    if (frame_status[met_id] == FRAME_GOOD) begin
+      fail($sformatf("frame %0d came out whole, so the cut ended before its first start", met_id));
+    end
+    for (int id = cut_id + 1; id <= met_id; id++) begin
+      if (frame_status[id] != FRAME_NONE) begin
+        fail($sformatf("frame %0d was delivered, but it started while the writers waited for room or within the quiet window after",
+                       id));
+      end
+    end
+
+    // count the cut once
+    cuts_counted = int'(16'(cuts_after - cuts_before));
+    note($sformatf("CUTS %0d -> %0d over the overflow, frames %0d to %0d lost", cuts_before, cuts_after,
+                   cut_id + 1, met_id));
+    if (cuts_counted != 1) begin
+      fail($sformatf("CUTS counted %0d cuts for one overflow that waited for room, expected 1", cuts_counted));
+    end
+    expect_good(resume_id, resume_id + 1);
+  endtask
+
   task automatic run_tready();
     int          first;
     int          last_id;
@@ -4221,6 +4310,8 @@ module ptd_tb;
     int          lead_words;
     int          pair_cut;
     int          pair_resume;
+    int          late_open;
+    int          late_resume;
     logic [15:0] cuts_before;
     logic [15:0] cuts_after;
 
@@ -4346,12 +4437,16 @@ module ptd_tb;
       end
     end
 
-    last_id = resume[1] + 2;
+    // meet a frame start with the end of a cut that waited
+    hold_cut_past_starts(late_open, late_resume);
+
+    last_id = late_resume + 2;
     finish_identity_run(last_id);
     expect_good(0, cut_frame[0] - 1);
     expect_good(resume[0], pair_cut - 1);
     expect_good(pair_resume, cut_frame[1] - 1);
-    expect_good(resume[1], last_id);
+    expect_good(resume[1], late_open - 1);
+    expect_good(late_resume, last_id);
     for (int round = 0; round < 2; round++) begin
       if (frame_status[cut_frame[round]] != FRAME_BAD) begin
         fail($sformatf("frame %0d in which the buffer overflowed was not closed as cut", cut_frame[round]));
