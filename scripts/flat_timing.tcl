@@ -308,6 +308,23 @@ foreach {check side} {setup max hold min} {
   lappend rows [list $mode $corner $check [ps $worst] [ps $total] $failing $crossing_slack {*}$crossing]
 }
 
+# give the least slack between the receive clocks, which bounds the skew of rx_clk_h at the pins
+if {[llength [get_clocks -quiet rx_clk_f]] && [llength [get_clocks -quiet rx_clk_h]]} {
+  foreach {from to} {rx_clk_h rx_clk_f rx_clk_f rx_clk_h} {
+    foreach {check side} {setup max hold min} {
+      set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
+        -group_path_count 1 -sort_by_slack]
+      if {[llength $ends]} {
+        set end [lindex $ends 0]
+        puts [format "flat_timing: receive clocks %s %s %s to %s %s ps, %s -> %s" $session $check $from $to \
+          [ps [$end slack]] [get_full_name [[[$end path] start_path] pin]] [get_full_name [[$end path] pin]]]
+      } else {
+        puts "flat_timing: receive clocks $session $check $from to $to no path"
+      }
+    }
+  }
+}
+
 # write the session's rows
 set summary [open $out/${mode}_${corner}.tsv w]
 foreach row $rows {
