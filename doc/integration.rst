@@ -117,7 +117,15 @@ Clock        Period (ps) Setup uncertainty   Defined in
 ============ =========== =================== ===================================
 
 Both receive clocks must run in every mode, because the rate mux keeps
-control flops on each. The rate is chosen with the ``RATE`` register (the
+control flops on each. ``rx_clk_h`` must rise with every second rising edge of
+``rx_clk_f``, as the demux's PHY divides it. Every signal between the two
+clocks changes on a falling edge of one and is taken on a rising edge of the
+other, or the other way round, and the constraints time these paths with both
+clocks rising at 0, so the skew of ``rx_clk_h`` at the pins may use the least
+slack of those paths, which ``scripts/flat_timing.sh`` prints for each mode and
+corner (not yet measured on a routed top of this RTL). The rate switch's pauses
+are exact within that range, and ``+test=ratecarrier`` checks them with
+``rx_clk_h`` 15 ps early and late. The rate is chosen with the ``RATE`` register (the
 Dacite-PTD interface, section Top registers). Each mode holds the test inputs
 by case analysis, so they must stand at these values on the chip:
 

@@ -465,5 +465,49 @@ standard-cell area without taps and fill.
      - 0
      - 13,897
      - 1,755.6
+   * - sc-9
+     - ``ptd_sc``
+     - f4a35fe, the mended RTL
+     - GDS and whole sign-off, SIGNOFF FAIL (slew of one u_lms net, shift-mode hold 0.9 fs short at FF, clock skew goal 36.8 ps)
+     - +9.1 (flow's final report)
+     - 0
+     - -0.0009 ps
+     - 0
+     - 0
+     - not kept (50,461 after synthesis)
+     - 6,183.2
+   * - top-34
+     - ``ptd_top``
+     - f4a35fe, on sc-9
+     - stopped in the first repair stage on the routed database
+     - +28.3 at global route
+     - 0
+     - not run
+     - 0
+     - not run
+     - not counted
+     - not counted
+   * - sc-10
+     - ``ptd_sc``
+     - f4a35fe with slew and shift-mode hold margins (flow of 7590f35)
+     - GDS and whole sign-off, SIGNOFF FAIL (slew of one u_lms net, clock skew goal 36.4 ps)
+     - +11.0
+     - 0
+     - +11.0 ps
+     - 0
+     - 0
+     - 51,000
+     - 6,293.0
+   * - top-35
+     - ``ptd_top``
+     - f4a35fe, on sc-10
+     - in the repair stages on the routed database, not finished
+     - +45.5 on the flow's estimate
+     - 0
+     - not run
+     - 0
+     - not run
+     - not counted
+     - not counted
 
 Each run has a short record beside this table, titled by what the run did.

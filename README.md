@@ -8,77 +8,81 @@ top (`ptd_top`) holds the glitch-free rate mux, the reset control, the
 alignment buffer of eight two-clock SRAMs and the 256-bit AXI4-Stream packer.
 The block is built in ASAP7 at 1.0625 GHz and carries 8 symbols per core cycle.
 
-![Routed top level, run top-33](runs/ptd_top_routed.png)
+![Routed top level, run top-33, of the RTL before the mends](runs/ptd_top_routed.png)
 
-The partition `ptd_sc` is routed to GDS and signed off on its own: SIGNOFF
-PASS (run sc-8, rebuilt with the same figures for run top-33), setup
-+12.9 ps, hold +7.7 ps. The top `ptd_top` is routed to GDS on the
-partition's routed views, on the locked outline of 193.860 x 274.320 um:
-SIGNOFF PASS (run top-33, flow of commit e56fe19), with setup +44.3 ps, hold
-+8.3 ps, the clock skew goal at 61.9 ps against 80 ps, IR drop 1.35% against
-the top's 2% share, and 52.4% utilization against 52%. Flat timing through
-both levels' netlists passes too (least setup +13.8 ps, least hold +8.3 ps).
+The RTL carries the mends of the faults that simulation of the top from its
+ports found at resets, cuts and rate switches (DR-19, DR-20 and DR-28 to
+DR-35 of the design review, all fixed in the design). Each has a check in the
+testbench, or for DR-35 an assertion in the RTL, that fails on the RTL before
+its mend (commit messages from 2479fec to f4a35fe and the bench commits after
+them). The main changes of behaviour are these (`doc/plan.rst`):
+
+- A rate switch pauses `core_clk` for exactly 7 `rx_clk_f` periods into half
+  rate and 4 out of it. The partitions take the rate select without a
+  synchronizer and step the NCO by the whole pause at the first edge after it,
+  so a frame whose first word is captured after the pause is decided right.
+  The pause count and the partition port `rate_pause` are gone. `rx_clk_h`
+  must rise with every second rising edge of `rx_clk_f`, and every path between
+  the two clocks is timed (`doc/integration.rst`).
+- The NCO steps in every core cycle and looks up r1 half a step earlier for an
+  odd pair, so the carrier loop keeps its lock through pair-phase changes.
+- Every cut writes at least one cut word and closes its frame with the
+  bad-frame beat, and `CUTS` counts every cut in Gray code.
+- The handshake outputs at the ports are low from a reset's assertion, the
+  host side of the SRAM crossing waits for its reset to return from
+  `core_clk`, the ring node holds a partition access through a ring reset, and
+  a ring reset alone no longer blocks the partitions' nodes.
+
+The partition was laid out again from this RTL, and the top's layout on it
+was still running, both stage by stage in a fresh build folder and not as one
+`make signoff` from a clean checkout. The block is not signed off:
+
+- `ptd_sc` (run sc-10, flow of commit 7590f35): SIGNOFF FAIL on two items that
+  `signoff/pending` lists, the slew of one 86-load net of `u_lms` (320.7 ps at
+  SS and 336.6 ps at FF against 320 ps) and the clock skew goal (36.4 ps
+  against 30 ps, with the ring clock tree 28 ps after the core clock tree).
+  Setup +11.0 ps, hold +11.0 ps, IR drop 0.112%, every own check passes.
+- `ptd_top` (run top-35, on the views of run sc-10): the top's layout of this
+  RTL had reached its repair stages on the routed database when this was
+  written, with setup +36.1 ps and hold +4.7 ps on the flow's own global-route
+  estimate, and it is not yet signed off. Its die is 193.266 x 274.320 um
+  (53,017 um2) with 2.664 um channels. Run top-33, the last top that signed
+  off, was built from the RTL before these mends and no longer describes the
+  design. Its picture above is kept only as the last routed top.
+- The rate-switch netlist simulation (`scripts/rate_switch.py`) needs the
+  routed top and was not run on this RTL. Its RTL mode (`--rtl-top`) passes:
+  every switch, mid-frame and 3 cycles before a frame start, cuts only its open
+  frame, with no wrong symbol, and the rate select changes only inside a pause
+  and 941.2 ps (into half rate) or 2,823.6 ps (into full rate) before the next
+  edge.
 
 The functional data inputs take the tester's shift-mode budget: while
 `scan_en` is 1 they change no earlier than half the scan period after a
-`scan_clk` edge (`doc/interface.rst`, Scan). With a budget of 0 ps they had
-asked for hold buffers at the deselected scan inputs of the partitions'
-sample registers, which cost the sample ports their full-rate setup (+0.7 ps
-in run top-30). The scan shift simulation toggles those inputs at random in
-every shift cycle and still passes.
+`scan_clk` edge (`doc/interface.rst`, Scan). The scan shift simulation toggles
+them at random in every shift cycle and still passes.
 
 The partition's mean clock arrival, which the top's balance, repair and trim
 stages aim at, is written by a stage of its own without the driving cell on
-the partition's clock port (164.6 ps for `core_clk` at SS). The per-sink
-skew of `core_clk` over all 10,863 sinks of the flat top is
-21.7 ps nominal and 85.2 ps derated with the shared path credited at full
-rate and SS (103.5 ps derated without the credit), from 439.6 to 461.4 ps of
-insertion (run top-33, `runs/top-33_clock_table.txt`). The limit of 100 ps
-holds the derated skew less the early and late difference at the clock's
-source, which every sink shares, because the plan's Budgets section keeps
-44 ps for 5% OCV on the 440 ps below the mux.
+the partition's clock port (163.6 ps for `core_clk` and 204.9 ps for
+`ring_clk` at SS in run sc-10). The repair stages on the routed top legalize
+only the cells that they insert or resize, route only the nets of changed
+cells and print both counts. No ECO script or metal patch of an earlier
+layout fell out of use, so none is kept outside the flow. Chip integration
+notes are in `doc/integration.rst`.
 
-The repair stages on the routed top legalize only the cells that they insert
-or resize, route only the nets of changed cells and print both counts
-(`runs/top-32.rst`). The floorplan, its derivation and the trials behind it
-are in the plan's Floorplan section and `runs/top-31.rst`.
+## Outline
 
-One of the project's own checks fails, so the block is not yet signed off
-against all of its own targets. The rate-switch netlist simulation
-(`scripts/rate_switch.py`) switches both ways at SS and FF with a carrier
-offset. Every mid-frame switch cuts only its open frame, with no wrong
-symbol, and no `core_clk` phase at the rate mux output is shorter than
-470.5 ps. A switch whose pause begins 3 core cycles before a frame start also
-loses that frame, with no wrong symbol, and the top's RTL does the same
-(DR-28 of the design review, open because the RTL is frozen). The simulation
-holds the top as its routed netlist with SDF delays, the partitions as their
-RTL behind their extracted clock insertion delays, which the partition's
-sign-off `rtl` check ties to its netlist, and the SRAMs as a model without
-read delay. It leaves out the timing checks, crosstalk, the skew inside the
-partitions and the wire delays of single bits of vector ports, which Icarus
-cannot annotate (`runs/top-33.rst`). The partitions' clock pins see a low
-phase of 465.5 ps at SS, which the 470 ps floor at the mux output does not
-bound.
-
-Both levels were built in one fresh build folder this way, with the top's
-power grid and clock stages run again after the fixes of run top-32, not as
-one `make signoff` from a clean checkout. Chip integration notes are in
-`doc/integration.rst`.
-
-## RTL freeze and outline
-
-RTL is frozen at commit 59908fb, the last change to `rtl/`. After it, an RTL
-change needs a reason from a report, a review or a failing test. The outlines
-are the locked limits' die-area goals, derived in the Floorplan section of
-`doc/plan.rst`: the partition from its placed, scan-swapped and repaired
-area, the top from its data flow and the planned utilization of its routed
-cells. Utilization is measured by `scripts/utilization.py` on the routed
-databases, without fillers:
+The RTL was last changed at commit f4a35fe. The outlines follow from the
+floorplan stages, derived in the Floorplan section of `doc/plan.rst`: the
+partition from its placed, scan-swapped and repaired area, the top from its
+data flow and the planned utilization of its routed cells. Utilization is
+measured by `scripts/utilization.py` on the routed databases, without
+fillers:
 
 | Level | Die width (um) | Die height (um) | Die area (um2), goal | Utilization, target |
 |---|---|---|---|---|
-| `ptd_sc` | 168.156 | 65.880 | 11,078, at most 11,080 | 57.8%, 58% (run sc-8) |
-| `ptd_top` | 193.860 | 274.320 | 53,180, at most 53,250 | 52.4%, 52% (run top-33) |
+| `ptd_sc` | 166.968 | 65.880 | 11,000, at most 11,080 | 58.9%, 58% (run sc-10) |
+| `ptd_top` | 193.266 | 274.320 | 53,017, at most 53,250 | not measured yet (run top-35 in progress) |
 
 ## Targets and results
 
@@ -88,30 +92,20 @@ extracted parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 8 symbols per core cycle | 8.000 | bench `+test=workload`, sc-6 |
+| Throughput | 8 symbols per core cycle | 8.000 | bench `+test=workload` |
 | LMS loop, oldest contribution | at most 11 cycles | 10 | `model/check_model.py` and the bench |
 | Timing loop, pin to pin | at most 12 registers | 11 even, 12 odd | bench `+test=latency_ring` |
-| Rate switch with a carrier offset | no corrupt symbol | no wrong symbol (RTL simulation; a one-cycle miscount of the pause is not absorbed, see `tb/README.rst`) | bench `+test=ratecarrier` |
-| Rate-switch netlist simulation | every `core_clk` phase at least 470 ps; output resumes at the next pilot boundary with no corrupt symbol | 470.5 ps high and 470.7 ps low at the rate mux output at SS (470.1 ps at FF); no wrong symbol; a switch 3 cycles before a frame start also loses that frame, fail, open (DR-28) | `scripts/rate_switch.py`, top-33 |
-| Coverage and mutants | 90% of lines and branches | pass at both levels (top: 99.8% of lines, 98.2% of branches, 29 of 30 and 20 of 20 mutants); one survivor a level, which no test catches and which the RTL, as read, lets differ only under stimulus that the specification rules out (`tb/README.rst`, Surviving mutants) | sc-8, top-33 |
-| `ptd_sc` sign-off | SIGNOFF PASS | PASS | sc-8 (commit 654597a) |
-| `ptd_sc` setup and hold slack | not negative | +12.9 ps, +7.7 ps | sc-8 |
-| `ptd_sc` clock skew and latency (plan) | 30 ps, 240 ps | 17.3 ps, 186.5 ps | sc-8 |
-| `ptd_sc` IR drop (plan share) | at most 1.0% | 0.122% | sc-8 |
-| `ptd_sc` own checks | scan flush, four-state reset, flat timing, per-sink insertion | all pass; 2571 `core_clk` sinks, 177.6 to 195.2 ps, skew 17.6 ps (46.2 ps derated) | `runs/sc-8_own_checks.txt` |
-| `ptd_sc` cells | about 25,000, ceiling 50,000 | 49,784 placed | sc-8 |
-| `ptd_top` sign-off | SIGNOFF PASS | PASS | top-33 (commit e56fe19) |
-| `ptd_top` setup and hold slack | not negative | +44.3 ps, +8.3 ps | top-33 |
-| `ptd_top` clock skew (goal) | at most 80 ps | 61.9 ps | top-33 |
-| `ptd_top` IR drop (plan share) | at most 2.0% | 1.35%, partitions at 18.68 mW each | top-33 |
-| `ptd_top` own cells | about 14,000, ceiling 28,000 | 13,897 placed with taps and buffers | top-33 |
-| `ptd_top` own checks | as for `ptd_sc`, and the rate switch | scan flush with the functional inputs toggling, four-state, flat timing (least setup +13.8 ps, least hold +8.3 ps) and per-sink clocks pass; rate switch fails, open | `runs/top-33_own_checks.txt` |
-| `core_clk` insertion and skew, all sinks | 600 ps; 100 ps derated, less the early and late difference at the rate mux output | 461.4 ps (467.8 at half rate); 21.7 ps nominal, 85.2 ps credited (103.5 ps derated without the credit) | top-33 |
-| `host_clk` insertion and skew | 350 ps, 80 ps derated | 269.5 ps; 21.9 ps nominal, 62.5 ps derated | top-33 |
-| SLVT share | at most 35% | 33.1% (`ptd_sc`), 16.0% (`ptd_top`) | sc-8, top-33 |
-| Utilization | 58%, 52% | 57.8% (`ptd_sc`), 52.4% (`ptd_top`) | sc-8, top-33 |
-| Outline | about 1.4:1, taller than wide, locked die area | 193.860 x 274.320 um (1.42), 53,180 um² against 53,250 | top-33 |
-| Channels between partitions | at most 10 um | 2.664 um | top-33 |
+| Rate switch with a carrier offset | no corrupt symbol | no wrong symbol at 50 MHz, also across pair-phase changes and with `rx_clk_h` 15 ps early and late; frames starting from 6 words before to 16 after the pause: cut for 0 and before, whole and right after | bench `+test=ratecarrier`, `+test=ratechange` (RTL) |
+| Rate-switch netlist simulation | every `core_clk` phase at least 470 ps; output resumes at the next pilot boundary with no corrupt symbol | not run on the routed top of this RTL; the RTL mode passes (no wrong symbol, every switch costs only its open frame, 470.6 ps phases, the rate select inside every pause) | `scripts/rate_switch.py --rtl-top` |
+| Coverage and mutants | 90% of lines and branches | pass at both levels (`ptd_sc`: 100% of lines, 98% of branches, 29 of 30 and 20 of 20 mutants, one survivor that the specification's reset length rules out, `tb/README.rst`; `ptd_top`: 30 of 30 and 20 of 20 mutants) | sc-10, bench of commit 1021eec |
+| `ptd_sc` sign-off | SIGNOFF PASS | FAIL: slew of one `u_lms` net and the clock skew goal, listed in `signoff/pending` | sc-10 (flow of commit 7590f35) |
+| `ptd_sc` setup and hold slack | not negative | +11.0 ps, +11.0 ps | sc-10 |
+| `ptd_sc` clock skew and latency (plan) | 30 ps, 240 ps | 36.4 ps (fail), 206.0 ps | sc-10 |
+| `ptd_sc` IR drop (plan share) | at most 1.0% | 0.112% | sc-10 |
+| `ptd_sc` own checks | scan flush, four-state reset, flat timing, per-sink insertion | all pass; 2,525 `core_clk` sinks, 175.3 to 189.6 ps, skew 14.3 ps (42.4 ps derated) | `runs/sc-10_own_checks.txt` |
+| `ptd_sc` cells | about 25,000, 50,000 planned | 51,000 placed, 2% over the plan; 47,171 logic cells against sign-off's ceiling of 75,000 | sc-10 |
+| `ptd_top` sign-off and own checks | SIGNOFF PASS, and the checks of `ptd_sc` with the rate switch | not run on this RTL (run top-35 in progress) | top-35 |
+| SLVT share | at most 35% | 32.1% (`ptd_sc`, 16,348 of 51,000 cells, counted as `scripts/utilization.py` counts them); `ptd_top` not measured yet | sc-10 |
 
 ## Tools
 
