@@ -530,7 +530,7 @@ def partition_model(out):
     (out / "icg_stub.v").write_text("(* blackbox *)\nmodule ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, "
                                     "output GCLK);\nendmodule\n")
     sources = " ".join(str(require(ROOT / "rtl" / name)) for name in SC_RTL)
-    run("partition", ["yosys", "-q", "-p", f"read_slang icg_stub.v {sources} --top ptd_sc; hierarchy -top ptd_sc; "
+    run("partition", ["yosys", "-q", "-p", f"read_slang --ignore-assertions icg_stub.v {sources} --top ptd_sc; hierarchy -top ptd_sc; "
                       "proc; opt_clean; rename ptd_sc ptd_sc_rtl; write_verilog -noattr ptd_sc_raw.v"], out, 600)
     (out / "ptd_sc_rtl.v").write_text(HEADER + (out / "ptd_sc_raw.v").read_text())
     sram_model = require(ROOT / "tb" / "models" / f"{SRAM}.sv")
@@ -600,7 +600,7 @@ def rtl_corner(args, folder):
     partition_only = {name for name in SC_RTL if name.startswith("sc_") or name == "ptd_sc.sv"}
     sources = " ".join(str(require(ROOT / name)) for name in design["files"] if Path(name).name not in partition_only)
     (folder / "boxes.v").write_text(RTL_BOXES.format(sram=SRAM))
-    run("rtl top", ["yosys", "-q", "-p", f"read_slang boxes.v {sources} --top ptd_top; hierarchy -top ptd_top; "
+    run("rtl top", ["yosys", "-q", "-p", f"read_slang --ignore-assertions boxes.v {sources} --top ptd_top; hierarchy -top ptd_top; "
                     "proc; opt_clean; write_verilog -noattr ptd_top_raw.v"], folder, 600)
     (folder / "ptd_top.v").write_text(HEADER + undot_netlist((folder / "ptd_top_raw.v").read_text()))
     core_tree_ps = args.sc_tree_ps or 170.0
