@@ -501,8 +501,8 @@ standard-cell area without taps and fill.
    * - top-35
      - ``ptd_top``
      - f4a35fe, on sc-10
-     - in the repair stages on the routed database, not finished
-     - +45.5 on the flow's estimate
+     - GDS; sign-off unfinished, crossings failed on a merged register name
+     - +45.5 (flow's final report)
      - 0
      - not run
      - 0

@@ -8,7 +8,7 @@ top (`ptd_top`) holds the glitch-free rate mux, the reset control, the
 alignment buffer of eight two-clock SRAMs and the 256-bit AXI4-Stream packer.
 The block is built in ASAP7 at 1.0625 GHz and carries 8 symbols per core cycle.
 
-![Routed top level, run top-33, of the RTL before the mends](runs/ptd_top_routed.png)
+![Routed top level, run top-35](runs/ptd_top_routed.png)
 
 The RTL carries the mends of the faults that simulation of the top from its
 ports found at resets, cuts and rate switches (DR-19, DR-20 and DR-28 to
@@ -42,15 +42,18 @@ was still running, both stage by stage in a fresh build folder and not as one
   SS and 336.6 ps at FF against 320 ps) and the clock skew goal (36.4 ps
   against 30 ps, with the ring clock tree 28 ps after the core clock tree).
   Setup +11.0 ps, hold +11.0 ps, IR drop 0.112%, every own check passes.
-- `ptd_top` (run top-35, on the views of run sc-10): the top's layout of this
-  RTL had reached its repair stages on the routed database when this was
-  written, with setup +36.1 ps and hold +4.7 ps on the flow's own global-route
-  estimate, and it is not yet signed off. Its die is 193.266 x 274.320 um
-  (53,017 um2) with 2.664 um channels. Run top-33, the last top that signed
-  off, was built from the RTL before these mends and no longer describes the
-  design. Its picture above is kept only as the last routed top.
-- The rate-switch netlist simulation (`scripts/rate_switch.py`) needs the
-  routed top and was not run on this RTL. Its RTL mode (`--rtl-top`) passes:
+- `ptd_top` (run top-35, on the views of run sc-10): routed to GDS, with
+  setup +45.5 ps and hold +13.8 ps in the flow's final report, on a die of
+  193.266 x 274.320 um (53,017 um2) with 2.664 um channels. Its sign-off run
+  was still going when this was written. Of the checks it had finished,
+  every one passed (timing, electrical, clocks, IR, gatesim, rtl, equiv and
+  others) except `crossings`: synthesis merged the rate select `sel_half`
+  into the half-rate enable, whose copy it is, so the crossing list named a
+  register that the netlist lacks. The list now names `u_clock.enable_half`,
+  and sign-off has not run again with it. The scan flush, the four-state
+  reset and the flat timing pass (least setup +11.0 ps, least hold +7.5 ps).
+- The rate-switch netlist simulation (`scripts/rate_switch.py`) on run top-35
+  was still running when this was written. Its RTL mode (`--rtl-top`) passes:
   every switch, mid-frame and 3 cycles before a frame start, cuts only its open
   frame, with no wrong symbol, and the rate select changes only inside a pause
   and 941.2 ps (into half rate) or 2,823.6 ps (into full rate) before the next
@@ -82,7 +85,7 @@ fillers:
 | Level | Die width (um) | Die height (um) | Die area (um2), goal | Utilization, target |
 |---|---|---|---|---|
 | `ptd_sc` | 166.968 | 65.880 | 11,000, at most 11,080 | 58.9%, 58% (run sc-10) |
-| `ptd_top` | 193.266 | 274.320 | 53,017, at most 53,250 | not measured yet (run top-35 in progress) |
+| `ptd_top` | 193.266 | 274.320 | 53,017, at most 53,250 | not measured yet (run top-35) |
 
 ## Targets and results
 
@@ -104,7 +107,7 @@ extracted parasitics.
 | `ptd_sc` IR drop (plan share) | at most 1.0% | 0.112% | sc-10 |
 | `ptd_sc` own checks | scan flush, four-state reset, flat timing, per-sink insertion | all pass; 2,525 `core_clk` sinks, 175.3 to 189.6 ps, skew 14.3 ps (42.4 ps derated) | `runs/sc-10_own_checks.txt` |
 | `ptd_sc` cells | about 25,000, 50,000 planned | 51,000 placed, 2% over the plan; 47,171 logic cells against sign-off's ceiling of 75,000 | sc-10 |
-| `ptd_top` sign-off and own checks | SIGNOFF PASS, and the checks of `ptd_sc` with the rate switch | not run on this RTL (run top-35 in progress) | top-35 |
+| `ptd_top` sign-off and own checks | SIGNOFF PASS, and the checks of `ptd_sc` with the rate switch | sign-off unfinished, `crossings` failed on a merged register name; scan flush, four-state and flat timing pass; rate switch and per-sink clocks unfinished | top-35 |
 | SLVT share | at most 35% | 32.1% (`ptd_sc`, 16,348 of 51,000 cells, counted as `scripts/utilization.py` counts them); `ptd_top` not measured yet | sc-10 |
 
 ## Tools
