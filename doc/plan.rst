@@ -521,7 +521,8 @@ through two flops, and raises the full-rate enable on a falling edge of
 ``rx_clk_f``. That pause is exactly 4 ``rx_clk_f`` periods (3.8 ns). No phase of
 ``core_clk`` is shorter than the shorter input phase.
 
-The rate select is a copy of the half-rate enable. It changes only while
+The rate select is the half-rate enable (the RTL writes a copy of it, which
+synthesis merges with the enable). It changes only while
 ``core_clk`` is stopped, 941 ps before the first half-rate edge and 2.8 ns before
 the first full-rate edge, so the writers and the partitions take it without a
 synchronizer and act on the new rate at the first edge after the pause. The
