@@ -108,7 +108,10 @@ on cells and nets.
 Clock        Period (ps) Setup uncertainty   Defined in
 ============ =========== =================== ===================================
 ``rx_clk_f`` 941.2       28.3 ps             every mode
-``rx_clk_h`` 1882.4      56.5 ps             every mode
+``rx_clk_h`` 1882.4      56.5 ps             every mode; rises with every second
+                                             rising edge of ``rx_clk_f``, at most
+                                             126.5 ps late or 283.0 ps early at
+                                             the pins (run top-35)
 ``core_clk`` 941.2       28.3 ps             full, from ``rx_clk_f``
 ``core_clk`` 1882.4      56.5 ps             half, from ``rx_clk_h``
 ``host_clk`` 1176.5      35.3 ps             every mode
@@ -117,18 +120,16 @@ Clock        Period (ps) Setup uncertainty   Defined in
 ============ =========== =================== ===================================
 
 Both receive clocks must run in every mode, because the rate mux keeps
-control flops on each. ``rx_clk_h`` must rise with every second rising edge of
-``rx_clk_f``, as the demux's PHY divides it. Every signal between the two
-clocks changes on a falling edge of one and is taken on a rising edge of the
-other, or the other way round, and the constraints time these paths with both
-clocks rising at 0, so the skew of ``rx_clk_h`` at the pins may use the least
-slack of those paths, which ``scripts/flat_timing.sh`` prints for each mode and
-corner. On run top-35 that is 126.5 ps with ``rx_clk_h`` late (setup from
-``rx_clk_h`` to ``rx_clk_f`` at SS) and 283.0 ps with it early (setup from
-``rx_clk_f`` to ``rx_clk_h`` at SS), both with the clock uncertainty and OCV
-of the constraints. The rate switch's pauses
-are exact within that range, and ``+test=ratecarrier`` checks them with
-``rx_clk_h`` 15 ps early and late. The rate is chosen with the ``RATE`` register (the
+control flops on each. ``rx_clk_h`` is divided from ``rx_clk_f`` by the demux's
+PHY. Every signal between the two clocks changes on a falling edge of one and is
+taken on a rising edge of the other, or the other way round, and the
+constraints time these paths with both clocks rising at 0. The skew of
+``rx_clk_h`` in the table is therefore the least setup slack at SS of those
+paths, with the clock uncertainty and OCV of the constraints: from ``rx_clk_h``
+to ``rx_clk_f`` for ``rx_clk_h`` late, the other way for it early, as
+``scripts/flat_timing.sh`` prints them for each mode and corner. Within that
+skew the rate switch's pauses are exact, and ``+test=ratecarrier`` checks them
+with ``rx_clk_h`` 15 ps early and late. The rate is chosen with the ``RATE`` register (the
 Dacite-PTD interface, section Top registers). Each mode holds the test inputs
 by case analysis, so they must stand at these values on the chip:
 

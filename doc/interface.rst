@@ -231,7 +231,8 @@ pairs per subcarrier takes 3L/4 beats. The stream has no ``tkeep`` or
 * A cut frame ends with one extra beat that carries ``m_axis_tlast`` and
   ``m_axis_tuser[1]`` (bad frame). Its data is zero, except that a cut on the
   odd word of a group leaves the rest of the even word (group bits [383:256])
-  in bits [127:0]. No other beat sets ``m_axis_tuser[1]``.
+  in bits [127:0]. After a receive reset it follows the last beat sent, and its
+  data is zero. No other beat sets ``m_axis_tuser[1]``.
 * While ``m_axis_tvalid`` is set and ``m_axis_tready`` is low, data, last and
   user hold.
 * ``m_axis_tvalid`` is low from the assertion of ``host_rst_n`` and until the
@@ -256,8 +257,11 @@ after a partition core reset  while the core reset is seen in ``ring_clk`` and
                               acknowledge is low. With a reset of at least the
                               minimum length, the registers hold their reset
                               values after it.
-write to a register while     The datapath uses the new value from the next
-the datapath uses it          core cycle after the write reaches the register.
+write to a register while     The write reaches the register at the third
+the datapath uses it          ``core_clk`` edge after the node raises its
+                              request. CONTROL and TED_GAIN are used from the
+                              next core cycle, MU and CPR_GAIN from the one
+                              after.
 reads of related registers    Each register is read in its own access, so W1_I
                               and W1_Q, or PHASE and FREQ, can come from
                               different updates.

@@ -312,8 +312,10 @@ Arming and cuts
 
 After reset and after every cut the four write pointers are equal and even, and
 the writers are idle. They are armed once no subcarrier has shown a frame start
-for 65 cycles (the quiet window). Each writer then starts with its own next frame
-start. If the other three have not started within 64 cycles of the first one,
+for 65 cycles (the quiet window), counted from the end of a reset, and across a
+cut from the last frame start. After a rate switch they are armed at the eighth
+edge after the pause, without the quiet window (see Rate mux). Each writer then
+starts with its own next frame start. If the other three have not started within 64 cycles of the first one,
 the writers cut.
 
 The writers cut on a rate change, on an overflow of any writer and on a start
