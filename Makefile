@@ -181,8 +181,11 @@ SC_ROUTE_ENV := $(SC_ENV) "FAST_LIB_FILES=$(FAST_CELL_LIBS)" MAX_LAYER=M5 REPORT
 SC_CTS := CLOCK_LAYER=M5 CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_L \
   "CTS_BUFFERS=BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=30 \
   SETUP_MARGIN=10 HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=10
+# The ring tree aims 16 ps below the core tree's estimated mean, because in run sc-10 the routed core
+# tree came 17.3 ps before its placement estimate (194.9 to 177.6 ps at SS) and the ring tree, behind six
+# delay buffers at its port, 1.0 ps (207.0 to 206.0 ps), which set the shift-mode clock skew at 36.4 ps.
 SC_BALANCE := DELAY_BUFFER=BUFx4_ASAP7_75t_L BALANCE_STEP=24 BALANCE_TOLERANCE=15 MAX_DELAY_BUFFERS=20 \
-  BALANCE_PORT=ring_clk BALANCE_CLOCK=ring_clk REFERENCE_CLOCK=core_clk
+  BALANCE_PORT=ring_clk BALANCE_CLOCK=ring_clk REFERENCE_CLOCK=core_clk BALANCE_OFFSET=-16
 # Slew is repaired with a 10% margin on the global routes, because detailed routing took an 86-load
 # net of u_lms from under the limit to 324 ps at SS and 340 ps at FF against 320 ps (run sc-9).
 SC_GRT := LAYER_ADJUSTMENT=0.25 SETUP_MARGIN=5 HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=10 SLEW_MARGIN=10
@@ -209,9 +212,11 @@ $(SC)/4_3_repair.odb: $(SC)/stamps/4_3_repair | $(SC)/4_2_balance.odb
 # apart above the partition's pins: u_regs/acc_ack to u_ack_sync/stage_q[0][0] had +28.5 ps in the
 # routed partition of run sc-6 and -3.1 ps in flat timing of u_sc0 in runs top-28 and top-29.
 SC_CROSS_HOLD := CROSS_HOLD_MARGIN=45 CROSS_HOLD_STEPS=4 CROSS_HOLD_BUFFER=BUFx2_ASAP7_75t_R
-# Shift-mode hold takes a 20 ps margin on the placement estimate, because routing took about 10 ps from
-# scan_in_ring to the first ring chain flop, which then missed by 0.9 fs at FF (run sc-9).
-SC_SHIFT_HOLD := HOLD_MARGIN=20
+# Shift-mode hold takes a 10 ps margin on the placement estimate. At 20 ps it added 1,533 buffers, one on
+# nearly every chain hop (run sc-10), to mend one input path that routing took about 10 ps from
+# (scan_in_ring to the first ring chain flop, 0.9 fs short at FF in run sc-9); the routed stage below
+# mends such misses on the extracted wires.
+SC_SHIFT_HOLD := HOLD_MARGIN=10
 $(SC)/stamps/4_4_shift_hold: $(SC)/stamps/4_3_repair force
 	@$(STAMP) $@ $< flow/scripts/repair_mode_hold.tcl flow/scripts/cross_hold.tcl flow/scripts/load_corners.tcl $(SC_SDC_FILES) \
 	  $(SC_CTS) $(SC_CROSS_HOLD) $(SC_SHIFT_HOLD) THREADS=$(LEVEL_THREADS)
@@ -228,9 +233,23 @@ $(SC)/stamps/5_2_detail_route: $(SC)/stamps/5_1_global_route force
 $(SC)/5_2_detail_route.odb: $(SC)/stamps/5_2_detail_route | $(SC)/5_1_global_route.odb
 	$(call stage,$(SC_ROUTE_ENV),$(OPENROAD) flow/scripts/detail_route.tcl)
 
-$(SC)/stamps/6_1_finish: $(SC)/stamps/5_2_detail_route force
+# Slew and shift-mode hold once more on the extracted wires of the routed database, legalizing only the
+# cells that the stage inserts or resizes and routing again only the nets that those reach (as the top's
+# repair stages do, flow/scripts/routed_eco.sh). Detailed routing took an 86-load net of u_lms from under
+# the limit on the global routes, repaired with a 10% margin, to 320.7 ps at SS and 336.6 ps at FF
+# against 320 ps (run sc-10). Shift-mode hold is repaired to 12 ps, because flat timing of the top reads
+# hold inside a partition a few ps worse than the partition alone, and the placement margin of 10 ps
+# left 7.1 ps at FF on the routed wires, with 101 endpoints under 12 ps (run sc-11).
+SC_ECO := REPAIR_SLEW=1 SLEW_MARGIN=5 REPAIR_SETUP=0 HOLD_MARGIN=12 HOLD_BUFFER_PERCENT=5
+$(SC)/stamps/5_3_eco: $(SC)/stamps/5_2_detail_route force
+	@$(STAMP) $@ $< flow/scripts/eco.tcl flow/scripts/eco_changes.tcl flow/scripts/extract.tcl flow/scripts/routed_eco.sh \
+	  $(SC_SDC_FILES) $(SC_ECO) THREADS=$(LEVEL_THREADS)
+$(SC)/5_3_eco.odb: $(SC)/stamps/5_3_eco | $(SC)/5_2_detail_route.odb
+	$(call stage,$(SC_ROUTE_ENV) $(SC_ECO) ECO_SDC=$(SDC_DIR)/ptd_sc_shift.sdc "OPENROAD_COMMAND=$(OPENROAD)",sh flow/scripts/routed_eco.sh flow/scripts/eco.tcl)
+
+$(SC)/stamps/6_1_finish: $(SC)/stamps/5_3_eco force
 	@$(STAMP) $@ $< flow/scripts/finish.tcl "FILL_CELLS=$(FILL_CELLS)"
-$(SC)/final.odb: $(SC)/stamps/6_1_finish | $(SC)/5_2_detail_route.odb
+$(SC)/final.odb: $(SC)/stamps/6_1_finish | $(SC)/5_3_eco.odb
 	$(call stage,$(SC_ROUTE_ENV) "FILL_CELLS=$(FILL_CELLS)" OUT_DEF=$(SC)/final.def OUT_NETLIST=$(SC)/final.v \
 	  OUT_SPEF=$(SC)/final.spef,$(OPENROAD) flow/scripts/finish.tcl)
 

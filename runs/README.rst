@@ -501,13 +501,24 @@ standard-cell area without taps and fill.
    * - top-35
      - ``ptd_top``
      - f4a35fe, on sc-10
-     - GDS; sign-off unfinished, crossings failed on a merged register name
-     - +45.5 (flow's final report)
+     - GDS and whole sign-off, SIGNOFF FAIL (levels on sc-10's verdict, record; crossings open on a merged register name, passing once the list was corrected)
+     - +45.5
      - 0
-     - not run
+     - +5.3 ps
      - 0
-     - not run
+     - 0
      - not counted
-     - not counted
+     - 1,831.6
+   * - sc-11
+     - ``ptd_sc``
+     - f4a35fe with a moved ring clock target, a 10 ps shift-mode hold margin and a routed repair stage
+     - GDS and whole sign-off, SIGNOFF PASS
+     - +15.4
+     - 0
+     - +12.0 ps
+     - 0
+     - 0
+     - 49,593
+     - 6,190.7
 
 Each run has a short record beside this table, titled by what the run did.

@@ -3,19 +3,19 @@ ptd_sc,bench_cycles,11547
 ptd_sc,bench_symbols_per_cycle,8
 ptd_sc,bench_traffic_end_ns,10726.4
 ptd_sc,bench_traffic_start_ns,3949.7
-ptd_sc,cell_area_um2,6226.35
-ptd_sc,core_area_um2,10826.5
-ptd_sc,die_area_um2,11078.1
+ptd_sc,cell_area_um2,6190.73
+ptd_sc,core_area_um2,10749.5
+ptd_sc,die_area_um2,10999.9
 ptd_sc,excepted_endpoints,264
 ptd_sc,exceptions,5
-ptd_sc,hold_slack_ns,0.007696
+ptd_sc,hold_slack_ns,0.012001
 ptd_sc,max_delays_ns,2.8236
 ptd_sc,period_ns,0.9412
-ptd_sc,power_mw,18.6785
-ptd_sc,setup_slack_ns,0.012881
-ptd_sc,synth_cells,50810
-ptd_sc,timed_endpoints,16149
-ptd_sc,wire_length_um,176321
+ptd_sc,power_mw,18.4907
+ptd_sc,setup_slack_ns,0.015413
+ptd_sc,synth_cells,50461
+ptd_sc,timed_endpoints,15882
+ptd_sc,wire_length_um,176078
 ptd_top,bench_cycles,11547
 ptd_top,bench_symbols_per_cycle,8
 ptd_top,bench_traffic_end_ns,10726.4

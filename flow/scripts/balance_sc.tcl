@@ -14,6 +14,8 @@ set block [ord::get_db_block]
 
 # In shift mode scan_clk enters on both clock ports, so the ring tree is delayed at its port to the
 # core tree's mean arrival, one buffer at a time, until the two are within half a buffer's delay.
+# The target is the core tree's mean on these placement estimates plus BALANCE_OFFSET (ps), because
+# routing shortens the core tree's many long leaf wires more than the ring tree's buffers at its port.
 set port_net [[$block findBTerm $::env(BALANCE_PORT)] getNet]
 set master [[ord::get_db] findMaster $::env(DELAY_BUFFER)]
 set added 0
@@ -22,8 +24,8 @@ while {1} {
   estimate_parasitics -placement
   set reference [mean_clock_arrival $::env(REFERENCE_CLOCK)]
   set balanced [mean_clock_arrival $::env(BALANCE_CLOCK)]
-  set difference [expr {$reference - $balanced}]
-  puts [format "balance: %s %.1f ps, %s %.1f ps, difference %.1f ps" $::env(REFERENCE_CLOCK) $reference \
+  set difference [expr {$reference + $::env(BALANCE_OFFSET) - $balanced}]
+  puts [format "balance: %s %.1f ps, %s %.1f ps, difference to the target %.1f ps" $::env(REFERENCE_CLOCK) $reference \
     $::env(BALANCE_CLOCK) $balanced $difference]
   if {$added > 0} {
     set step [expr {abs($last_difference - $difference)}]
