@@ -117,8 +117,8 @@ module top_clock (
   );
 
   // switch the half-rate enable while rx_clk_h is low
-  // The rate select is a copy of the enable, so that its loads in the core clock leave the enable at
-  // the rate mux gate alone.
+  // The rate select is written as a copy of the enable. Synthesis merges the two, since they have
+  // the same input, so the netlist's rate select is the enable itself.
   always_ff @(negedge rx_h_clk_tree) begin
     enable_half <= half_grant_sync & !full_enabled_sync;
     sel_half    <= half_grant_sync & !full_enabled_sync;

@@ -85,14 +85,14 @@ reason = "rate request of the ring register bank, two flops in rx_clk_f"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clock.enable_half", "u_clock.sel_half"]
+from = ["u_clock.enable_half"]
 to = ["u_regs.u_status_sync.stage_q"]
 reason = "the rate in effect for the status register, two flops in ring_clk"
 
 [[crossing]]
 scheme = "other"
-from = ["u_clock.enable_half", "u_clock.sel_half"]
-reason = "the rate select into the core clock, taken without a synchronizer by the writers and the partitions. It changes on a falling edge of rx_clk_h only while core_clk is stopped, 941 ps before the first half-rate edge and 2.8 ns before the first full-rate edge, and the half mode times it as a half-cycle path; the rate-switch netlist simulation checks that it changes only inside a pause and at least 900 ps before the next edge at the partitions"
+from = ["u_clock.enable_half"]
+reason = "the rate select into the core clock (the half-rate enable, with which synthesis merges the RTL's copy sel_half), taken without a synchronizer by the writers and the partitions. It changes on a falling edge of rx_clk_h only while core_clk is stopped, 941 ps before the first half-rate edge and 2.8 ns before the first full-rate edge, and the half mode times it as a half-cycle path; the rate-switch netlist simulation checks that it changes only inside a pause and reaches each partition within the partition's rate_half input budget before the next edge there"
 
 # alignment buffer pointers
 [[crossing]]

@@ -132,5 +132,6 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators
 if {[info exists ::env(PIN_BUFFER_CANDIDATES)]} {
-  puts [format "eco: rate mux output fall less rise %.2f ps on the new wires" [rate_mux_duty_error]]
+  puts [format "eco: rate mux output fall less rise %.2f ps at SS and %.2f ps at FF on the new wires" \
+    [rate_mux_duty_error slow] [rate_mux_duty_error fast]]
 }
