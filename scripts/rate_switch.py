@@ -53,10 +53,25 @@ CLOCK_ROOTS = ["u_clock/u_test_mux/u_merge", "u_clock/u_rx_f_test_mux/u_merge", 
 PROBE_NAMES = ["rate_mux", "test_mux", "u_sc0", "u_sc1", "u_sc2", "u_sc3"]
 PROBE_TEXT = {"rate_mux": "rate mux output", "test_mux": "test mux output"}
 
-# the rate select register and the partitions' rate_half pins, and the least time from a change of
-# the select to the next rising edge at a partition's core_clk pin
+# the rate select register and the partitions' rate_half pins
 SELECT_NAMES = ["u_clock", "u_sc0", "u_sc1", "u_sc2", "u_sc3"]
-SELECT_MARGIN_PS = 900.0
+
+# The least time from a change of the rate select to the next rising edge at a partition's core_clk pin.
+# The partition's constraints let rate_half arrive up to 0.4 of the core_clk period after an internal
+# edge (constraints/ptd_sc_common.sdc), and its sign-off times the paths inside to the full-rate period,
+# the tighter of the two. A change therefore has to reach the pin 0.6 of the full-rate period before the
+# next internal edge, which comes the partition's core_clk insertion after the edge at its pin.
+RX_F_PERIOD_PS = 941.2
+SELECT_BUDGET_PS = 0.6 * RX_F_PERIOD_PS
+
+
+def select_margin_ps(setup):
+    return SELECT_BUDGET_PS - setup["core_tree_ps"]
+
+
+# The shortest phase allowed at the rate mux output, where core_clk is defined: 470 ps, as the
+# requirements state for the rate-switch netlist simulation.
+PHASE_FLOOR_PS = 470.0
 
 VIEWS_TCL = r"""
 read_db $::env(IN_ODB)
@@ -624,7 +639,8 @@ def compile_and_run(args, setup, folder, common):
     plusargs = [f"+sdf={setup['sdf_path'] or 'none'}", f"+corner={corner}", f"+plan={args.plan}",
                 f"+ramp_ns={args.ramp_ns}", f"+carrier_mhz={args.carrier_mhz}",
                 f"+sc_core_tree_ps={setup['core_tree_ps']}", f"+sc_ring_tree_ps={setup['ring_tree_ps']}",
-                f"+sc_output_ps={setup['output_ps']}", f"+sc_input_ps={setup.get('input_ps', 0.0)}"] + \
+                f"+sc_output_ps={setup['output_ps']}", f"+sc_input_ps={setup.get('input_ps', 0.0)}",
+                f"+phase_floor_ps={PHASE_FLOOR_PS}", f"+select_margin_ps={select_margin_ps(setup)}"] + \
         (["+even_lanes"] if args.even_lanes else [])
     lines = run(f"{corner} simulation", ["vvp", "-n", "rate_switch.vvp"] + plusargs, folder, args.timeout,
                 echo=lambda line: (not line.startswith(("SDF WARNING", "PHASES", "SWITCH", "SELECT", "FIRST", "frame ")) and
@@ -688,8 +704,8 @@ def judge(setup, lines, plan_size):
             if entry is None or entry["count"] == 0 or None in entry["high"] + entry["low"]:
                 problems.append(f"no phases measured at {probe} in the window {window}")
     low = result["phases"].get(("all", "rate_mux"))
-    if low and None not in low["high"] + low["low"] and min(low["high"][0], low["low"][0]) < 470.0:
-        problems.append(f"a phase at the rate mux output is shorter than 470 ps")
+    if low and None not in low["high"] + low["low"] and min(low["high"][0], low["low"][0]) < PHASE_FLOOR_PS:
+        problems.append(f"a phase at the rate mux output is shorter than {PHASE_FLOOR_PS:.1f} ps")
 
     # every switch costs one frame, and together they meet rx_clk_h both ways from both sides
     if len(result["switches"]) != plan_size:
@@ -701,7 +717,7 @@ def judge(setup, lines, plan_size):
         if switch.get("wrong_whole") != "0" or switch.get("wrong_cut") != "0":
             problems.append(f"switch {switch['index']} delivered wrong symbols")
         if switch.get("steered") == "1":
-            side = "late" if float(switch["request_ps"]) < 470.6 else "early"
+            side = "late" if float(switch["request_ps"]) < RX_F_PERIOD_PS / 2 else "early"
             met[switch["to"]].add((switch["rx_clk_h"], side))
     for rate, classes in met.items():
         missing = {(level, side) for level in ("rising", "falling") for side in ("early", "late")} - classes
@@ -723,11 +739,11 @@ def judge(setup, lines, plan_size):
             if not entry["inside"]:
                 problems.append(f"switch {index}: {where} changed outside a pause of the rate mux output or "
                                 "before its last falling edge")
-            if entry["margin"] is None or entry["margin"] < SELECT_MARGIN_PS:
+            if entry["margin"] is None or entry["margin"] < select_margin_ps(setup):
                 problems.append(f"switch {index}: {where} changed " +
                                 ("with no rising edge after it" if entry["margin"] is None else
                                  f"{entry['margin']:.1f} ps") +
-                                f" before the next rising edge at the partitions, less than {SELECT_MARGIN_PS:.0f} ps")
+                                f" before the next rising edge at the partitions, less than {select_margin_ps(setup):.1f} ps")
     first_whole = [line for line in result["first"] if " whole " in line and line.endswith(" wrong 0")]
     if len(result["first"]) != 2 or len(first_whole) != 2:
         problems.append("the first frames after bring-up were not delivered whole and exact")
@@ -738,6 +754,10 @@ def judge(setup, lines, plan_size):
 # say what the simulation holds and what it leaves out
 def describe(setup):
     corner = setup["corner"]
+    say(f"{corner}: every phase at the rate mux output must last {PHASE_FLOOR_PS:.1f} ps or more, and every change of "
+        f"the rate select must reach each partition's rate_half pin {select_margin_ps(setup):.1f} ps or more before "
+        f"the next rising edge at its core_clk pin ({SELECT_BUDGET_PS:.1f} ps of budget less "
+        f"{setup['core_tree_ps']:.1f} ps of insertion)")
     if corner == "rtl":
         say("rtl: the top's RTL without delays and the partitions' RTL behind an insertion delay of "
             f"{setup['core_tree_ps']:.1f} ps, their inputs from the top held back by {setup['input_ps']:.1f} ps, "

@@ -146,9 +146,10 @@ module rate_switch_tb;
   localparam real SAMPLE_DRIVE_PS = 300.0;
   localparam real RING_DRIVE_PS   = 1000.0;
 
-  localparam real PHASE_FLOOR_PS = 470.0;
   localparam real PAUSE_PS       = 1500.0;
-  localparam real SELECT_MARGIN_PS = 900.0;
+  // Both bounds come from the script (+phase_floor_ps, +select_margin_ps), which states how it sets them.
+  real phase_floor_ps;
+  real select_margin_ps;
   localparam real WATCHDOG_PS    = 20.0e6;
 
   // plan the frames
@@ -941,7 +942,7 @@ module rate_switch_tb;
     real phase;
     phase = $realtime - probe_change[PROBE_RATE];
     if (phases_armed && probe_started[PROBE_RATE] && (mux_out === 1'b0 || mux_out === 1'b1)) begin
-      if (phase < PHASE_FLOOR_PS) begin
+      if (phase < phase_floor_ps) begin
         short_phase(phase, !mux_out);
       end
       if (phase > PAUSE_PS) begin
@@ -1114,9 +1115,9 @@ module rate_switch_tb;
         if (margin < select_margin[index][signal]) begin
           select_margin[index][signal] = margin;
         end
-        if (margin < SELECT_MARGIN_PS) begin
+        if (margin < select_margin_ps) begin
           fail($sformatf("the rate select at %0s changed %0.1f ps before the next rising edge at the core_clk pin of u_sc%0d, less than %0.1f ps",
-                         select_name(signal), margin, lane, SELECT_MARGIN_PS));
+                         select_name(signal), margin, lane, select_margin_ps));
         end
       end
     end
@@ -1500,7 +1501,7 @@ module rate_switch_tb;
 
   task automatic finish_run();
     $display("%0d phases measured at the rate mux output, %0d of them shorter than %0.1f ps",
-             phase_count[WINDOW_ALL][PROBE_RATE], short_count, PHASE_FLOOR_PS);
+             phase_count[WINDOW_ALL][PROBE_RATE], short_count, phase_floor_ps);
     for (int i = 0; i < short_kinds; i++) begin
       $display("%0s phase of %0.1f ps %0d times from %0.3f ns on", short_high[i] ? "high" : "low", short_length[i],
                short_times[i], short_first[i] / 1000.0);
@@ -1658,6 +1659,14 @@ module rate_switch_tb;
     scan_in = 5'd0;
 
     // take the settings
+    if (!$value$plusargs("phase_floor_ps=%f", phase_floor_ps)) begin
+      $display("RATE SWITCH BENCH FAIL: no +phase_floor_ps=PS given");
+      $finish;
+    end
+    if (!$value$plusargs("select_margin_ps=%f", select_margin_ps)) begin
+      $display("RATE SWITCH BENCH FAIL: no +select_margin_ps=PS given");
+      $finish;
+    end
     if (!$value$plusargs("sdf=%s", sdf_file)) begin
       $display("RATE SWITCH BENCH FAIL: no +sdf=FILE given");
       $finish;
