@@ -110,8 +110,8 @@ Clock        Period (ps) Setup uncertainty   Defined in
 ``rx_clk_f`` 941.2       28.3 ps             every mode
 ``rx_clk_h`` 1882.4      56.5 ps             every mode; rises with every second
                                              rising edge of ``rx_clk_f``, at most
-                                             126.5 ps late or 283.0 ps early at
-                                             the pins (run top-35)
+                                             189.2 ps late or 258.1 ps early at
+                                             the pins (run top-36)
 ``core_clk`` 941.2       28.3 ps             full, from ``rx_clk_f``
 ``core_clk`` 1882.4      56.5 ps             half, from ``rx_clk_h``
 ``host_clk`` 1176.5      35.3 ps             every mode
@@ -363,8 +363,7 @@ The sign-off configurations are ``signoff/ptd_sc.toml`` and
 files beside them. The top's configuration reads the partition's views from
 ``build/ptd_sc``. ``make signoff`` rebuilds both levels, runs both
 configurations and then the project's own checks. The partition gives
-SIGNOFF PASS (run sc-8), and so does the top (run top-33), with +44.3 ps of
-setup and +8.3 ps of hold. In flat timing the ``rx_sample`` ports keep over
-108 ps of setup at full rate and SS. Items that are still open, with their
-figures, are listed in ``signoff/pending``, which you should read before you
-rely on the views.
+SIGNOFF PASS (run sc-11), and so does the top (run top-36), with +10.3 ps of
+setup and +6.5 ps of hold. Items that are still open, with their figures, are
+listed in ``signoff/pending`` whenever there are any; on run top-36 there are
+none.

@@ -525,9 +525,11 @@ through two flops, and raises the full-rate enable on a falling edge of
 
 The rate select is the half-rate enable (the RTL writes a copy of it, which
 synthesis merges with the enable). It changes only while
-``core_clk`` is stopped, 941 ps before the first half-rate edge and 2.8 ns before
-the first full-rate edge, so the writers and the partitions take it without a
-synchronizer and act on the new rate at the first edge after the pause. The
+``core_clk`` is stopped, at the register 941 ps before the first half-rate edge
+and 2.8 ns before the first full-rate edge, so the writers and the partitions
+take it without a synchronizer and act on the new rate at the first edge after
+the pause. It must reach each partition within the partition's ``rate_half``
+input budget (0.4 of the ``core_clk`` period after an internal edge). The
 writers cut if they are starting or running, and the open frame is closed on
 the stream with the bad-frame beat. The demux must send frames at the new rate
 from the switch on. The pairs of the last word captured before the pause reach

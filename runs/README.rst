@@ -520,5 +520,16 @@ standard-cell area without taps and fill.
      - 0
      - 49,593
      - 6,190.7
+   * - top-36
+     - ``ptd_top``
+     - 0c8966d, on sc-11
+     - GDS and whole sign-off, SIGNOFF PASS
+     - +10.3
+     - 0
+     - +6.5 ps
+     - 0
+     - 0
+     - 14,721
+     - 1,810.2
 
 Each run has a short record beside this table, titled by what the run did.

@@ -1,7 +1,8 @@
 Partition with a routed repair stage and a moved ring clock target (sc-11)
 =========================================================================
 
-This run rebuilt the partition from the ring clock balance stage, on the RTL
+This run (flow of commit d7bbaaf) rebuilt the partition from the ring clock
+balance stage, on the RTL
 of run sc-9 (f4a35fe), to mend the two sign-off misses of run sc-10 and to
 bring the placed cells under the ceiling of 50,000. Three flow settings
 changed, each from a cause read in run sc-10:

@@ -20,16 +20,16 @@ ptd_top,bench_cycles,11547
 ptd_top,bench_symbols_per_cycle,8
 ptd_top,bench_traffic_end_ns,10726.4
 ptd_top,bench_traffic_start_ns,3949.7
-ptd_top,cell_area_um2,1755.58
-ptd_top,core_area_um2,52173.1
-ptd_top,die_area_um2,53179.7
-ptd_top,excepted_endpoints,314
-ptd_top,exceptions,32
-ptd_top,hold_slack_ns,0.008259
+ptd_top,cell_area_um2,1810.24
+ptd_top,core_area_um2,52011.4
+ptd_top,die_area_um2,53016.7
+ptd_top,excepted_endpoints,348
+ptd_top,exceptions,26
+ptd_top,hold_slack_ns,0.00645
 ptd_top,max_delays_ns,12.0001
 ptd_top,period_ns,0.9412
-ptd_top,power_mw,155.619
-ptd_top,setup_slack_ns,0.044341
-ptd_top,synth_cells,8902
-ptd_top,timed_endpoints,13864
-ptd_top,wire_length_um,111258
+ptd_top,power_mw,154.838
+ptd_top,setup_slack_ns,0.010296
+ptd_top,synth_cells,9633
+ptd_top,timed_endpoints,13895
+ptd_top,wire_length_um,113848

@@ -120,7 +120,7 @@ global_route -end_incremental
 # Route again only the nets whose pins changed or that reach a cell that the stage inserted, resized or
 # moved; the other nets keep their wires, which the router rips up only to clear a violation (eco_reroute).
 eco_reroute $block $before
-detailed_route -output_drc $::env(REPORT_DIR)/[file rootname [file tail $::env(OUT_ODB)]]_drc.rpt -droute_end_iter 64 -verbose 1
+eco_detailed_route $block $::env(REPORT_DIR)/[file rootname [file tail $::env(OUT_ODB)]]_drc.rpt
 
 # Write the database before extraction, because extract_parasitics drops the router's patches.
 write_db $::env(OUT_ODB)

@@ -82,3 +82,43 @@ proc eco_reroute {block before} {
   puts "eco: $inserted cells inserted, $resized resized, $moved moved"
   puts "eco: $unrouted nets to route ($dropped of them dropped here), $routed keep their wires"
 }
+
+# Detailed routing of a repair stage. The router can stop with DRT-1231 (a pin without an access
+# point) on a pin whose own net the stage left alone, next to cells that it added: in run top-36 the
+# shift-mode stage stopped so at u_packer/tail_q[146]$_DFFE_PP_/SE. The wires of each such pin's net
+# are then dropped too and the router runs again, at most three times; any other error, or a DRT-1231
+# whose pin cannot be found, stops the stage.
+proc eco_detailed_route {block drc_file} {
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_file -droute_end_iter 64 -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {$attempt > 3 || [llength $pins] == 0} {
+      error $message
+    }
+    foreach {- printed} $pins {
+      set iterm "NULL"
+      foreach name [list $printed [string map {\\ {}} $printed]] {
+        set slash [string last / $name]
+        set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+        if {$inst ne "NULL"} {
+          set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+          break
+        }
+      }
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        puts "eco: DRT-1231 names $printed, which is no connected pin of the design"
+        error $message
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco: DRT-1231 at $printed, the wires of [$net getName] are dropped and detailed routing runs again"
+    }
+  }
+}

@@ -256,7 +256,7 @@ global_route -end_incremental
 # Route again only the nets of the cells whose master changed (flow/scripts/eco_changes.tcl).
 puts "trim: $steps steps"
 eco_reroute $block $before
-detailed_route -output_drc $::env(REPORT_DIR)/[file rootname [file tail $::env(OUT_ODB)]]_drc.rpt -droute_end_iter 64 -verbose 1
+eco_detailed_route $block $::env(REPORT_DIR)/[file rootname [file tail $::env(OUT_ODB)]]_drc.rpt
 write_db $::env(OUT_ODB)
 
 # report on the new wires

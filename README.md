@@ -8,7 +8,7 @@ top (`ptd_top`) holds the glitch-free rate mux, the reset control, the
 alignment buffer of eight two-clock SRAMs and the 256-bit AXI4-Stream packer.
 The block is built in ASAP7 at 1.0625 GHz and carries 8 symbols per core cycle.
 
-![Routed top level, run top-35](runs/ptd_top_routed.png)
+![Routed top level, run top-36](runs/ptd_top_routed.png)
 
 The RTL carries the mends of the faults that simulation of the top from its
 ports found at resets, cuts and rate switches (DR-19, DR-20 and DR-28 to
@@ -33,31 +33,23 @@ them). The main changes of behaviour are these (`doc/plan.rst`):
   `core_clk`, the ring node holds a partition access through a ring reset, and
   a ring reset alone no longer blocks the partitions' nodes.
 
-The partition was laid out again from this RTL, and the top's layout on it
-was still running, both stage by stage in a fresh build folder and not as one
-`make signoff` from a clean checkout. The block is not signed off:
+Both levels were laid out again from this RTL, stage by stage in a fresh
+build folder and not as one `make signoff` from a clean checkout:
 
-- `ptd_sc` (run sc-10, flow of commit 7590f35): SIGNOFF FAIL on two items that
-  `signoff/pending` lists, the slew of one 86-load net of `u_lms` (320.7 ps at
-  SS and 336.6 ps at FF against 320 ps) and the clock skew goal (36.4 ps
-  against 30 ps, with the ring clock tree 28 ps after the core clock tree).
-  Setup +11.0 ps, hold +11.0 ps, IR drop 0.112%, every own check passes.
-- `ptd_top` (run top-35, on the views of run sc-10): routed to GDS, with
-  setup +45.5 ps and hold +13.8 ps in the flow's final report, on a die of
-  193.266 x 274.320 um (53,017 um2) with 2.664 um channels. Its sign-off run
-  was still going when this was written. Of the checks it had finished,
-  every one passed (timing, electrical, clocks, IR, gatesim, rtl, equiv and
-  others) except `crossings`: synthesis merged the rate select `sel_half`
-  into the half-rate enable, whose copy it is, so the crossing list named a
-  register that the netlist lacks. The list now names `u_clock.enable_half`,
-  and sign-off has not run again with it. The scan flush, the four-state
-  reset and the flat timing pass (least setup +11.0 ps, least hold +7.5 ps).
-- The rate-switch netlist simulation (`scripts/rate_switch.py`) on run top-35
-  was still running when this was written. Its RTL mode (`--rtl-top`) passes:
-  every switch, mid-frame and 3 cycles before a frame start, cuts only its open
-  frame, with no wrong symbol, and the rate select changes only inside a pause
-  and 941.2 ps (into half rate) or 2,823.6 ps (into full rate) before the next
-  edge.
+- `ptd_sc` (run sc-11): SIGNOFF PASS. Setup +15.4 ps, hold +12.0 ps, clock
+  skew 13.1 ps, IR drop 0.108%, 49,593 placed cells; every own check passes.
+- `ptd_top` (run top-36, on the views of run sc-11): SIGNOFF PASS. Setup +10.3 ps and
+  hold +6.5 ps over every mode and corner, on a die of 193.266 x 274.320 um
+  (53,017 um2) with 2.664 um channels. The scan flush, the four-state reset,
+  the flat timing (least setup +10.3 ps, least hold +6.4 ps), the per-sink
+  clock insertion and the utilization check pass.
+- The rate-switch netlist simulation (`scripts/rate_switch.py`) on run
+  top-36: RATE SWITCH PASS at SS and FF. Ten
+  switches, mid-frame and 3 cycles before a frame start, each cut only its
+  open frame with no wrong symbol; the shortest phase at the rate mux output
+  is 470.6 ps at SS and 470.1 ps at FF, and each partition's `rate_half` pin
+  changes at least 703.9 ps (SS) and 805.9 ps (FF) before the next edge there,
+  against the partition's input budget of 401.4 and 464.0 ps.
 
 The functional data inputs take the tester's shift-mode budget: while
 `scan_en` is 1 they change no earlier than half the scan period after a
@@ -66,16 +58,19 @@ them at random in every shift cycle and still passes.
 
 The partition's mean clock arrival, which the top's balance, repair and trim
 stages aim at, is written by a stage of its own without the driving cell on
-the partition's clock port (163.6 ps for `core_clk` and 204.9 ps for
-`ring_clk` at SS in run sc-10). The repair stages on the routed top legalize
-only the cells that they insert or resize, route only the nets of changed
-cells and print both counts. No ECO script or metal patch of an earlier
-layout fell out of use, so none is kept outside the flow. Chip integration
+the partition's clock port (163.3 ps for `core_clk` and 180.9 ps for
+`ring_clk` at SS in run sc-11). The repair stages on the routed databases
+(four at the top, one in the partition) legalize only the cells that they
+insert or resize, route only the nets of changed cells and print both
+counts. Where the router stops on a pin without an access point (DRT-1231),
+the stage drops that pin's net's wires too and routes again, at most three
+times. No ECO script or metal patch of an earlier layout fell out of use, so
+none is kept outside the flow. Chip integration
 notes are in `doc/integration.rst`.
 
 ## Outline
 
-The RTL was last changed at commit f4a35fe. The outlines follow from the
+The RTL was last changed at commit 0c8966d (a comment; its logic at f4a35fe). The outlines follow from the
 floorplan stages, derived in the Floorplan section of `doc/plan.rst`: the
 partition from its placed, scan-swapped and repaired area, the top from its
 data flow and the planned utilization of its routed cells. Utilization is
@@ -84,8 +79,8 @@ fillers:
 
 | Level | Die width (um) | Die height (um) | Die area (um2), goal | Utilization, target |
 |---|---|---|---|---|
-| `ptd_sc` | 166.968 | 65.880 | 11,000, at most 11,080 | 58.9%, 58% (run sc-10) |
-| `ptd_top` | 193.266 | 274.320 | 53,017, at most 53,250 | not measured yet (run top-35) |
+| `ptd_sc` | 166.968 | 65.880 | 11,000, at most 11,080 | 57.9%, 58% (run sc-11) |
+| `ptd_top` | 193.266 | 274.320 | 53,017, at most 53,250 | 52.1%, 52% (run top-36) |
 
 ## Targets and results
 
@@ -99,16 +94,16 @@ extracted parasitics.
 | LMS loop, oldest contribution | at most 11 cycles | 10 | `model/check_model.py` and the bench |
 | Timing loop, pin to pin | at most 12 registers | 11 even, 12 odd | bench `+test=latency_ring` |
 | Rate switch with a carrier offset | no corrupt symbol | no wrong symbol at 50 MHz, also across pair-phase changes and with `rx_clk_h` 15 ps early and late; frames starting from 6 words before to 16 after the pause: cut for 0 and before, whole and right after | bench `+test=ratecarrier`, `+test=ratechange` (RTL) |
-| Rate-switch netlist simulation | every `core_clk` phase at least 470 ps; output resumes at the next pilot boundary with no corrupt symbol | not run on the routed top of this RTL; the RTL mode passes (no wrong symbol, every switch costs only its open frame, 470.6 ps phases, the rate select inside every pause) | `scripts/rate_switch.py --rtl-top` |
-| Coverage and mutants | 90% of lines and branches | pass at both levels (`ptd_sc`: 100% of lines, 98% of branches, 29 of 30 and 20 of 20 mutants, one survivor that the specification's reset length rules out, `tb/README.rst`; `ptd_top`: 30 of 30 and 20 of 20 mutants) | sc-10, bench of commit 1021eec |
-| `ptd_sc` sign-off | SIGNOFF PASS | FAIL: slew of one `u_lms` net and the clock skew goal, listed in `signoff/pending` | sc-10 (flow of commit 7590f35) |
-| `ptd_sc` setup and hold slack | not negative | +11.0 ps, +11.0 ps | sc-10 |
-| `ptd_sc` clock skew and latency (plan) | 30 ps, 240 ps | 36.4 ps (fail), 206.0 ps | sc-10 |
-| `ptd_sc` IR drop (plan share) | at most 1.0% | 0.112% | sc-10 |
-| `ptd_sc` own checks | scan flush, four-state reset, flat timing, per-sink insertion | all pass; 2,525 `core_clk` sinks, 175.3 to 189.6 ps, skew 14.3 ps (42.4 ps derated) | `runs/sc-10_own_checks.txt` |
-| `ptd_sc` cells | about 25,000, 50,000 planned | 51,000 placed, 2% over the plan; 47,171 logic cells against sign-off's ceiling of 75,000 | sc-10 |
-| `ptd_top` sign-off and own checks | SIGNOFF PASS, and the checks of `ptd_sc` with the rate switch | sign-off unfinished, `crossings` failed on a merged register name; scan flush, four-state and flat timing pass; rate switch and per-sink clocks unfinished | top-35 |
-| SLVT share | at most 35% | 32.1% (`ptd_sc`, 16,348 of 51,000 cells, counted as `scripts/utilization.py` counts them); `ptd_top` not measured yet | sc-10 |
+| Rate-switch netlist simulation | every `core_clk` phase at least 470 ps; output resumes at the next pilot boundary with no corrupt symbol | pass at SS and FF: shortest phase 470.6 ps (SS) and 470.1 ps (FF), every switch costs only its open frame, no wrong symbol, the rate select inside every pause and within the partitions' input budget | top-36, `scripts/rate_switch.py` |
+| Coverage and mutants | 90% of lines and branches | pass at both levels (`ptd_sc`: 100% of lines, 98% of branches, 29 of 30 and 20 of 20 mutants, one survivor that the specification's reset length rules out, `tb/README.rst`; `ptd_top`: 30 of 30 and 20 of 20 mutants) | sc-11, top-36, bench of commit 1021eec |
+| `ptd_sc` sign-off | SIGNOFF PASS | SIGNOFF PASS | sc-11 |
+| `ptd_sc` setup and hold slack | not negative | +15.4 ps, +12.0 ps | sc-11 |
+| `ptd_sc` clock skew and latency (plan) | 30 ps, 240 ps | 13.1 ps, 181.8 ps | sc-11 |
+| `ptd_sc` IR drop (plan share) | at most 1.0% | 0.108% | sc-11 |
+| `ptd_sc` own checks | scan flush, four-state reset, flat timing, per-sink insertion | all pass; 2,525 `core_clk` sinks, 175.8 to 189.8 ps, skew 14.0 ps (42.1 ps derated) | `runs/sc-11_own_checks.txt` |
+| `ptd_sc` cells | about 25,000, ceiling 50,000 | 49,593 placed, under the ceiling (sign-off counts the same; its synthesized netlist has 50,461 with buffers and ties, 47,171 without) | sc-11 |
+| `ptd_top` sign-off and own checks | SIGNOFF PASS, and the checks of `ptd_sc` with the rate switch | SIGNOFF PASS; scan flush, four-state, flat timing, per-sink clocks (`core_clk` skew 26.5 ps, 83.0 ps derated with the shared path credited, against 100 ps; `host_clk` 26.6 ps against 80 ps) and the rate switch pass | `runs/top-36_own_checks.txt` |
+| SLVT share | at most 35% | 33.0% (`ptd_sc`, 16,377 of 49,593 cells, counted as `scripts/utilization.py` counts them); 19.9% (`ptd_top`, 2,930 of 14,721 cells) | sc-11, top-36 |
 
 ## Tools
 
@@ -163,14 +158,15 @@ The project's own checks of the routed netlists run outside CI:
 
 ## Known limitations
 
-The fault list of the design review has no open entry. The partition's
-layout of this RTL (run sc-10) still misses two sign-off items, which
-`signoff/pending` lists with their figures:
+The fault list of the design review has no open entry. Both levels are signed off (runs sc-11 and
+top-36), and `signoff/pending` lists nothing open.
 
-- One net of `u_lms`, which a placement buffer drives into 86 pins, reaches
-  320.7 ps of slew at SS and 336.6 ps at FF against the 320 ps limit.
-- The clock skew goal is 36.4 ps against 30 ps, because the ring clock tree
-  arrives about 28 ps after the core clock tree.
+The testbench's known weaknesses are listed in `tb/README.rst` (Known
+weakness): among them two failures seen only with settings that the listed
+runs do not use and not traced, `+test=ratechange +full_sweep` with seeds 2
+and 3 (one or two wrong decisions in the first frame, before any switch) and
+random initial values stopping `+test=frames` on the `update_age` assertion
+of `sc_lms` within the first core cycles.
 
 The testbench reads nothing inside the design. Where a check needs an
 internal signal, it is an assertion in the RTL (`access_hold` in
