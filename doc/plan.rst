@@ -476,14 +476,14 @@ to ``SDFH``. The test mux
 selects ``scan_clk`` while ``test_mode`` is set.
 
 The 470 ps floor holds at the rate mux output, where ``core_clk`` is
-defined. The rate-switch netlist simulation of run top-33 measured the
-steady full-rate phases there at 470.5 ps high and 470.7 ps low at SS and
+defined. The rate-switch netlist simulation of run top-36 measured the
+steady full-rate phases there at 470.6 ps high and 470.6 ps low at SS and
 471.1 and 470.1 ps at FF, and no switch made a shorter one. Behind the test
-mux the steady phases are 466.9 ps high and 474.3 ps low at SS over about
-7,500 cycles without a switch (938.4 and 944.0 ps at half rate), so the
-3.7 ps is the test mux's difference between rise and fall delay on a clean
+mux the steady phases are 466.0 ps high and 475.2 ps low at SS over about
+6,700 cycles without a switch (938.0 and 944.4 ps at half rate), so the
+4.6 ps is the test mux's difference between rise and fall delay on a clean
 clock, not a switching event. At FF it is 470.7 and 470.5 ps. The partitions'
-clock pins see 465.5 ps low at SS and 468.4 ps at FF, from the tree below the
+clock pins see 465.7 ps low at SS and 468.3 ps at FF, from the tree below the
 test mux, which the floor does not bound.
 
 The ``rx_clk_f`` side owns the switch. It disables its own clock before it
