@@ -58,7 +58,9 @@ The project's own checks pass on this database (``runs/top-36_own_checks.txt``):
   ``rx_clk_f`` and 258.1 ps the other way;
 - per-sink insertion: ``core_clk`` 10,686 sinks from 437.2 to 463.7 ps at SS
   in full mode (skew 26.5 ps, 98.7 ps derated, 83.0 ps with the shared path
-  credited, against 100 ps), ``host_clk`` 1,037 sinks, skew 26.6 ps;
+  credited, against 100 ps), ``host_clk`` 1,037 sinks, skew 26.6 ps; the
+  per-sink table of both clocks in both functional modes, from
+  ``scripts/clock_table.sh``, is summarized in ``runs/top-36_clock_table.txt``;
 - utilization 52.1% (target 52%), channels 2.66 um, SLVT share 19.9%;
 - the rate-switch netlist simulation at SS and FF (``RATE SWITCH PASS``):
   10 switches, each cutting only its open frame, no wrong symbol; the
