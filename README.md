@@ -158,8 +158,9 @@ The project's own checks of the routed netlists run outside CI:
 
 ## Known limitations
 
-The fault list of the design review has no open entry. Both levels are signed off (runs sc-11 and
-top-36), and `signoff/pending` lists nothing open.
+The fault list of the design review has no open entry. Both levels are
+signed off (runs sc-11 and top-36), and no sign-off item is pending, so the
+project has no `signoff/pending` file.
 
 The testbench's known weaknesses are listed in `tb/README.rst` (Known
 weakness): among them two failures seen only with settings that the listed
