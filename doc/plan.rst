@@ -314,7 +314,7 @@ After reset and after every cut the four write pointers are equal and even, and
 the writers are idle. They are armed once no subcarrier has shown a frame start
 for 65 cycles (the quiet window), counted from the end of a reset, and across a
 cut from the last frame start. After a rate switch they are armed at the eighth
-edge after the pause, without the quiet window (see Rate mux). Each writer then
+edge after the pause, without the quiet window (see Rate change). Each writer then
 starts with its own next frame start. If the other three have not started within 64 cycles of the first one,
 the writers cut.
 
@@ -515,8 +515,9 @@ follows:
 
 From the last full-rate rising edge to the first half-rate one, ``core_clk``
 pauses for exactly 7 ``rx_clk_f`` periods (6.6 ns). While the receive reset is
-asserted the toggle stands still, the stop comes at once, and the pause is 6 or
-7 periods, which does not matter because the partitions are in reset. The switch back withdraws
+asserted the toggle stands still, the stop comes at once and the grant can rise
+with it, so the pause is 5 to 7 periods, which does not matter because the
+partitions are in reset. The switch back withdraws
 the grant, lets the half-rate enable fall on a falling edge of ``rx_clk_h`` once
 the grant is seen there, takes that into ``rx_clk_f`` on a falling edge and then
 through two flops, and raises the full-rate enable on a falling edge of
